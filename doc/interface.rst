@@ -1,0 +1,284 @@
+MARKHOR-HPE interface
+=====================
+
+This is what the neighbours of the hop engine see: the packet parser on the
+west side, the calendar block on the east side, the management block on the
+south side, and the clocks, resets and scan on the north side. The function
+behind the ports is given in *MARKHOR-HPE hop engine specification*, whose
+descriptor, table and time formats are used here.
+
+Ports
+-----
+
+======================= ===== ======== ========== =============================================
+port                    dir   side     clock      meaning
+======================= ===== ======== ========== =============================================
+``clk_core``            in    north    (clock)    937.5 MHz
+``clk_reg``             in    north    (clock)    50 MHz, asynchronous to clk_core
+``clk_scan``            in    north    (clock)    100 MHz, shift mode only
+``rst_n``               in    north    async      engine reset, low active
+``rst_reg_n``           in    north    async      register port reset, low active
+``test_mode``           in    north    static     1 in scan modes
+``scan_en``             in    north    clk_scan   1 to shift
+``scan_in[7:0]``        in    north    clk_scan   chain inputs
+``scan_out[7:0]``       out   north    clk_scan   chain outputs
+``ig_valid[1:0]``       in    west     clk_half   descriptor 0 and 1 valid
+``ig_desc[255:0]``      in    west     clk_half   descriptor 0 in bits 127:0, descriptor 1 in
+                                                  bits 255:128
+``ig_ready``            out   west     clk_half   the engine takes both descriptors at the next
+                                                  clk_half edge
+``ig_phase``            out   west     clk_core   1 in the clk_core cycle that ends on a
+                                                  clk_half rising edge
+``cal_tx_valid``        out   east     clk_core   a descriptor to the calendar
+``cal_tx_desc[127:0]``  out   east     clk_core   the descriptor, with its due time
+``cal_tx_credit``       in    east     clk_core   one transmit credit returned per cycle at 1
+``cal_rx_valid``        in    east     clk_core   a descriptor returned by the calendar
+``cal_rx_desc[127:0]``  in    east     clk_core   the returned descriptor
+``cal_rx_credit``       out   east     clk_core   one recirculation credit granted per cycle at 1
+``cal_link_up``         out   east     clk_core   the engine is initialized and takes traffic
+``cal_peer_up``         in    east     clk_core   the calendar is up
+``reg_req``             in    south    clk_reg    request, held until ``reg_ack``
+``reg_write``           in    south    clk_reg    1 for a write
+``reg_addr[15:0]``      in    south    clk_reg    byte address, a multiple of 4
+``reg_wdata[31:0]``     in    south    clk_reg    write data
+``reg_ack``             out   south    clk_reg    the request is done
+``reg_rdata[31:0]``     out   south    clk_reg    read data, valid while ``reg_ack`` is 1
+``reg_error``           out   south    clk_reg    the request failed and had no effect, valid
+                                                  while ``reg_ack`` is 1
+======================= ===== ======== ========== =============================================
+
+Port timing is given against the clock named in the table, with 0.85 ns
+outside the block on the west side, 0.48 ns on the east side and 10 ns on the
+south side, in both directions. ``ig_phase`` is launched from a clk_core
+register and has 0.85 ns outside against clk_core, so the parser can sample it
+on the next clk_core edge. The divided clocks are internal, so the west
+neighbour learns the clk_half phase from ``ig_phase`` alone.
+
+West: ingress
+-------------
+
+The parser presents up to two descriptors per clk_half cycle. At a clk_half
+rising edge at which ``ig_ready`` is 1, every descriptor whose ``ig_valid`` bit
+is 1 is taken, descriptor 0 ahead of descriptor 1. ``ig_ready`` says that the
+gearbox has room for two descriptors, and is independent of ``ig_valid``. A
+descriptor at an edge at which ``ig_ready`` is 0 is not taken and must be
+presented again.
+
+The parser finds the clk_half phase from ``ig_phase``: a clk_core edge that
+follows a cycle in which ``ig_phase`` is 1 is a clk_half rising edge. Each
+``rst_n`` restarts the dividers, so the phase must be found again after every
+engine reset. ``ig_phase`` is 0 while the dividers are held.
+
+East: calendar
+--------------
+
+Both directions carry at most one descriptor per clk_core cycle and are
+credit based.
+
+Transmit. The engine drives ``cal_tx_valid`` only while it holds a transmit
+credit, and uses one credit per descriptor. The calendar returns a credit by
+driving ``cal_tx_credit`` to 1 for one cycle per credit. It must return the
+credit of a descriptor that it sends back to the engine no later than the
+cycle in which it drives that descriptor on ``cal_rx_valid``. With that rule
+every descriptor in flight can leave, and the engine never needs to stall its
+pipeline. The calendar holds its credits for the engine at 0 while
+``cal_link_up`` is 0.
+
+Receive. The engine grants one recirculation credit per cycle in which
+``cal_rx_credit`` is 1. The calendar may drive ``cal_rx_valid`` only while it
+holds a credit. After the engine raises ``cal_link_up`` and while
+``cal_peer_up`` is 1, the engine grants ``RECIRC_DEPTH`` credits, and then one
+more each time a return leaves the recirculation buffer.
+
+Every descriptor that leaves with hop 7 (done or dropped) goes to egress at
+its due time and is never returned. A returned descriptor carries in its time
+field the due time that the engine gave it.
+
+Calendar reset. While ``cal_peer_up`` is 0 the engine holds its transmit
+credits at 0 and ``cal_tx_valid`` at 0, issues no new descriptors, ignores
+``cal_rx_valid``, grants no recirculation credits, and discards and counts
+every descriptor that reaches its output. When ``cal_peer_up`` rises, the
+engine grants ``RECIRC_DEPTH`` less the recirculation buffer's occupancy, and
+counts transmit credits from 0 again.
+
+Latency. A return sampled on ``cal_rx_valid`` at a clk_core edge is driven on
+``cal_tx_valid`` after the eighth edge that follows, when no other return is
+ahead of it.
+
+South: register port
+--------------------
+
+The port uses a four-phase handshake on clk_reg. The manager raises
+``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` and holds them
+until ``reg_ack`` is 1. It then lowers ``reg_req``, and the port lowers
+``reg_ack`` after it has seen ``reg_req`` at 0. ``reg_rdata`` and
+``reg_error`` are valid while ``reg_ack`` is 1. A write returns 0 on
+``reg_rdata``. A request with ``reg_error`` at 1 had no effect.
+
+The port answers with ``reg_error`` when the address is not a multiple of 4,
+not in the register map, or read-only for a write; when a table command names
+no table, an index beyond the table, or a write to the service table; and
+when the request needs the engine before its initialization has finished.
+Only ID and STATUS are answered without the engine.
+
+Registers
+---------
+
+========= ============== ====== ==============================================================
+address   name           access meaning
+========= ============== ====== ==============================================================
+0x0000    ID             R      0x4D480001
+0x0004    STATUS         R      bit 0: initialization done, as seen on clk_reg
+0x0008    CONTROL        RW     bit 0: generator enable; other bits read 0; reset 0
+0x000C    SEED           RW     visit generator seed; a write loads the generator (0 loads 1);
+                                reads the last value written; reset 0x5EED0001
+0x0010    NOW            R      the engine's current time
+0x0014    CREDITS        R      7:0 transmit credits held; 15:8 descriptors in flight;
+                                23:16 recirculation buffer occupancy; 31:24 recirculation
+                                credits outstanding
+0x0020    DATA0          RW     staging bits 31:0
+0x0024    DATA1          RW     staging bits 63:32
+0x0028    DATA2          RW     staging bits 95:64
+0x002C    DATA3          RW     staging bits 127:96
+0x0030    COMMAND        W      table command, acknowledged when done
+0x0100 +  COUNTER0 .. 31 R/C    statistics counters; a write of any value clears one
+4n
+========= ============== ====== ==============================================================
+
+Table commands
+~~~~~~~~~~~~~~
+
+A COMMAND write starts a command on a table: bit 31 is 1 for a write and 0
+for a read, bits 18:16 name the table, and bits 9:0 give the index. Other bits
+are ignored. A write copies the staging registers into the table, and a read
+copies the table into them. The acknowledge comes when the write has taken
+effect or the read data is in the staging registers.
+
+===== ========= ========== ========== =========================================================
+table name      index      data       notes
+===== ========= ========== ========== =========================================================
+0     path      flow       DATA0..3   the whole word that holds flows f and f XOR 2; index
+                                      bit 1 is ignored
+1     profile   hop 0..511 DATA0..3
+2     state     hop 0..511 DATA0..1   written as given, valid bit included
+3     service   word 0..127 DATA0..1  read only
+4     source    lane x 256 DATA0..1   index bits 9:8 are the lane, 7:0 the address
+                + address
+===== ========= ========== ========== =========================================================
+
+A read of a 64-bit table clears DATA2 and DATA3. Path, profile and state
+commands take one pipeline slot and are ordered with the visits. Service
+reads take a slot too. Source commands are carried out by the generator in a
+spare cycle of the sweep, or at once while the lanes are stopped, so a source
+command can take up to one sweep (2.2 us).
+
+Counters
+~~~~~~~~
+
+Every counter is 32 bits on clk_core and wraps.
+
+=== ================ =======================================================================
+n   name             counts
+=== ================ =======================================================================
+0   VISITS           slots that visited a hop (invalid paths excluded)
+1   NEW_IN           descriptors taken at the west port
+2   RETURNS_IN       descriptors taken at the east input
+3   TX_OUT           descriptors driven on ``cal_tx_valid``
+4   DONE_OUT         descriptors sent with hop 7 and cause 0
+5   QUEUE_DROPS      queue-limit drops
+6   LOSS_DROPS       random-loss drops
+7   INVALID_PATHS    descriptors that left with cause 3
+8   PEER_DISCARDS    descriptors discarded at the output while ``cal_peer_up`` was 0
+9   SCRUB_SLOTS      scrub slots
+10  SCRUB_CLEARS     states cleared by the scrub
+11  FORCED_SCRUBS    scrub slots forced after 65,535 cycles
+12  TABLE_COMMANDS   table commands carried out
+13  INGRESS_WAITS    cycles in which a new descriptor waited at the merge
+14  CREDIT_WAITS     cycles in which the credit rule held a new descriptor back
+15  RECIRC_FULL      cycles with the recirculation buffer full
+16  HOP0_VISITS      visits at hop index 0
+17  HOP1_VISITS      visits at hop index 1
+18  HOP2_VISITS      visits at hop index 2
+19  HOP3_VISITS      visits at hop index 3
+20  HOP4_VISITS      visits at hop index 4
+21  HOP5_VISITS      visits at hop index 5
+22  WAITED           visits that waited for the link (start later than arrival)
+23  WAIT_SUM         sum of waits, in clk_core cycles (ticks / 16, rounded down each time)
+24  SERVICE_SUM      sum of frame service times, in clk_core cycles
+25  SWEEPS           generator sweeps finished
+26  SERVICE_WRITES   service-table words written by the lanes
+27  SERVICE_BYPASS   service reads taken from the lanes' write registers
+28  FORWARDED        visits whose last departure came from a slot still in the pipeline
+29  IDLE_STATES      visits that found their state idle
+30  RX_CREDITS       recirculation credits granted
+31  TX_CREDITS       transmit credits received
+=== ================ =======================================================================
+
+Resets at the ports
+-------------------
+
+No port accepts a transfer while the logic behind it is in reset.
+
+================ ============================================= ====================================
+reset            during                                        after
+================ ============================================= ====================================
+``rst_n``        ``ig_ready``, ``cal_tx_valid``,               the state, service and source
+                 ``cal_rx_credit``, ``cal_link_up`` and         tables are cleared; then
+                 ``ig_phase`` are 0; every descriptor in the    ``cal_link_up`` rises, credits are
+                 engine is lost; requests that need the engine  granted as for a calendar that came
+                 are answered with ``reg_error``                up, and ``ig_ready`` may rise
+``rst_reg_n``    ``reg_ack``, ``reg_error`` and ``reg_rdata``   the port takes no request until the
+                 are 0 and requests are ignored                 core half has finished any old
+                                                                command; then the first request is
+                                                                served normally
+``cal_peer_up``  see Calendar reset                             see Calendar reset
+low
+================ ============================================= ====================================
+
+``rst_n`` takes 2 clk_core cycles to act. A descriptor taken in those cycles is
+lost with the rest. From the rise of ``rst_n`` to ``cal_link_up`` takes about
+66 clk_core cycles for the sequencer and 1,024 for the source clear.
+
+A command that the core half has already taken when ``rst_n`` arrives may or
+may not have taken effect, and is answered with ``reg_error``. The state,
+service and source tables are cleared anyway, and the path and profile tables
+keep whatever the command left. CONTROL, SEED, the staging registers and the
+counters return to their reset values.
+
+A command that the core half has taken when ``rst_reg_n`` arrives is carried
+out, and its answer is discarded. The manager must read back what it needs to
+know. The core half keeps the staging registers and counters across
+``rst_reg_n``.
+
+Requests that meet
+------------------
+
+Wherever two requests meet on one address or resource, the outcome is
+defined below, or the order is stated to be free.
+
+============================================ =====================================================
+case                                         outcome
+============================================ =====================================================
+table command and a visit to the same entry  ordered by slot: visits issued before the command see
+                                             the old entry and visits after it the new one; which
+                                             visits come before is free
+state write and visits one to four slots     the visits after the write see the written state,
+ahead or behind                              under the idle test, exactly as if in memory
+service read on the edge of its lane write   the new word, always
+scrub and a visit to the same hop            ordered by slot; a state old enough to clear is idle
+                                             for any visit that meets input rule 1, so the visit's
+                                             result is the same either way
+source write and the sweep                   carried out between two sweep accesses, so the next
+                                             update of those sources starts from the written word
+staging registers                            one request at a time; a read command overwrites them
+CONTROL or SEED write and visits             the write takes effect at once in the core half; its
+                                             place among the visits is free
+counter clear and an event in one cycle      the clear wins, and the event is not counted
+credits across ``rst_n``                     both sides restart from 0; the engine grants
+                                             ``RECIRC_DEPTH`` after initialization
+credits across ``cal_peer_up`` low           the engine zeroes its transmit credits and forgets
+                                             its grants; at the rise it grants ``RECIRC_DEPTH``
+                                             less the occupancy
+return while the buffer is full              cannot happen while the calendar keeps to its credits;
+                                             the engine does not check it
+============================================ =====================================================
