@@ -49,6 +49,7 @@ Descriptor
 
 A descriptor is 128 bits. The engine rewrites only the time, hop index and
 cause fields. The buffer pointer and the reserved bits pass through unchanged.
+Reserved bits of the path and profile entries are ignored by the engine.
 
 ========= =========== ==========================================================================
 bits      field       meaning
@@ -88,7 +89,11 @@ path length (or the length is 0 or 7), the descriptor leaves at once with hop
 7 and cause 3, its time unchanged, and no state is read or written.
 
 The per-byte service time ``s`` is the service-table value of the hop, or the
-profile's link rate where the table value is 0. Both use the service encoding
+profile's link rate where the whole 16-bit table value is 0. The lanes write 0
+for a hop whose source words hold a rate of 0, so a hop runs at its profile's
+link rate until the generators give it a rate. The generators keep their own
+copy of the rate in the source words, and the register port writes the two
+copies with separate commands. Both use the service encoding
 below. The service time of the frame is
 
     svc = min(floor(length x m x 2^e / 4096), 2^25 - 1)
@@ -136,7 +141,10 @@ The visit generator is a 32-bit Galois LFSR with the feedback mask
 ``0xA3000000``: a step shifts right by one and, if the bit shifted out was 1,
 XORs the mask in. It is loaded with ``0x5EED0001`` by reset and with the SEED
 register's value (``0x00000001`` where that value is 0) on a write. A visit
-uses the value it finds and then steps the generator.
+uses the value it finds and then steps the generator. Note that a seed with
+few bits set gives low bits of 0 for the first visits (after a seed of 1,
+``r[15:0]`` stays 0 for about 16 visits), so every frame at a hop with a
+loss bound is lost in that stretch.
 
 For example, a 1,500-byte frame at a hop with a 10 Gb/s link (0.8 ns, or 12
 ticks, per byte, encoded as e = 4, m = 0xC00) has svc = 18,000 ticks
@@ -151,7 +159,8 @@ The departure loop compares times in 28 bits (see below), which is exact under
 two rules that any real time base meets:
 
 1. The arrival times of the descriptors in any eight consecutive slots lie
-   within 2^25 ticks (2.24 ms) of each other.
+   within 2^25 ticks (2.24 ms) of each other. Register commands and scrubs
+   in those slots carry no time and do not count.
 2. A descriptor never arrives at a hop more than 2^25 ticks before the arrival
    of an earlier visit to that hop whose state is still valid.
 
@@ -295,8 +304,13 @@ A source update, done for the sources of a word in the order 0, 1 (or 2, 3):
   ``g AND (2^min(code, 12) - 1)``, where ``g`` is the lane generator's value
   and ``code`` is the on code for a source that is now on, else the off code.
 - Otherwise the timer is decremented.
-- The lane generator steps once for every source updated, after the value is
-  used.
+- The lane generator steps once for every source updated, whether or not its
+  timer was reloaded, after the value is used. It does not step during the
+  clear after reset or for a register source command.
+
+A source with weight 0 has no effect on the service time, whatever its on
+bit does. Note that a timer of 0 with a code of 0 toggles the on bit in every
+sweep.
 
 The lane generator is a 16-bit Fibonacci LFSR with taps 16, 14, 13 and 11: a
 step shifts right by one and puts ``g[0] XOR g[2] XOR g[3] XOR g[5]`` into bit
