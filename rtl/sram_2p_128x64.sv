@@ -1,0 +1,26 @@
+// Two-port 128x64 register file, separate read and write clocks
+module sram_2p_128x64 (
+    input  logic        rclk,
+    input  logic        ren,
+    input  logic [6:0]  raddr,
+    output logic [63:0] rdata,
+    input  logic        wclk,
+    input  logic        wen,
+    input  logic [6:0]  waddr,
+    input  logic [63:0] wdata
+);
+
+    // Whole words only, so the write mask is tied to all ones
+    fakeregfile_128x64 u_macro (
+        .rclk      (rclk),
+        .ren_in    (ren),
+        .raddr_in  (raddr),
+        .rdata_out (rdata),
+        .wclk      (wclk),
+        .wen_in    (wen),
+        .waddr_in  (waddr),
+        .wdata_in  (wdata),
+        .wmask_in  ({64{1'b1}})
+    );
+
+endmodule
