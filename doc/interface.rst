@@ -235,8 +235,12 @@ reset            during                                        after
 low
 ================ ============================================= ====================================
 
-``rst_n`` takes 2 clk_core cycles to act. A descriptor taken in those cycles is
-lost with the rest. From the rise of ``rst_n`` to ``cal_link_up`` takes about
+``rst_n`` takes up to 5 clk_core cycles to act at the ports: two synchronizer
+stages, the domain reset register, and on the west side the next clk_half
+edge. A descriptor taken in those cycles is lost with the rest. The dividers
+keep running until the half and quarter domains have seen their reset on at
+least one edge, so ``ig_phase`` can toggle for about 7 clk_core cycles after
+``rst_n`` falls. From the rise of ``rst_n`` to ``cal_link_up`` takes about
 66 clk_core cycles for the sequencer and 1,024 for the source clear.
 
 A command that the core half has already taken when ``rst_n`` arrives may or
