@@ -1,0 +1,64 @@
+# MARKHOR-HPE on ASAP7, read by the ORFS Makefile
+export PROJECT_DIR ?= $(abspath $(dir $(DESIGN_CONFIG))/..)
+export FLOW_DIR = $(PROJECT_DIR)/flow
+
+export DESIGN_NAME = markhor_hpe
+export DESIGN_NICKNAME = markhor_hpe
+export PLATFORM = asap7
+
+# sources
+export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(PROJECT_DIR)/constraints/markhor_hpe_func.sdc
+# The tree step sources the SDC again after SDC_FILE has been cleared.
+export MARKHOR_SDC = $(SDC_FILE)
+
+# memories
+MACRO_NAMES = fakeram_256x128 fakeram_256x64 fakeregfile_128x64
+export ADDITIONAL_LEFS = $(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(name).lef)
+export ADDITIONAL_LIBS = $(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
+export GDS_ALLOW_EMPTY = fake.*
+
+# libraries and corners
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# synthesis
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export ABC_AREA = 0
+export ABC_CLOCK_PERIOD_IN_PS = 1066
+
+# floorplan
+# The die is sized from the synthesized netlist in die.tcl, at these figures.
+export MARKHOR_UTILIZATION = 0.53
+export MARKHOR_ASPECT = 1.3
+export MARKHOR_CORE_MARGIN = 2.16
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/die.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# placement
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_DENSITY = 0.62
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_checks.tcl
+
+# routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# runs
+export NUM_CORES ?= 8
+export SKIP_REPORT_METRICS ?= 0

@@ -1,0 +1,252 @@
+# Scan chains, stitched by location after the first global placement
+# Eight chains, scan_in[k] to scan_out[k]. Flops are grouped by clock tree and
+# walked in stripes across the die, so neighbours in a chain are neighbours on
+# the die. Where a chain passes from one tree to the next, a DLLx1 lockup latch
+# on the launching clock holds the data for half a cycle.
+source $::env(FLOW_DIR)/setup.tcl
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set chain_count 8
+set stripe [dbu 10.0]
+set lockup_master [$db findMaster DLLx1_ASAP7_75t_L]
+
+proc is_scan_flop {inst} {
+  return [string match SDFH* [[$inst getMaster] getName]]
+}
+
+proc is_repeater {inst} {
+  return [regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc input_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+# The clock tree of a flop is the net where its clock leaves the clock mux,
+# found by walking back through clock gates and repeaters.
+proc clock_root {flop} {
+  set net [[$flop findITerm CLK] getNet]
+  while {1} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[is_repeater $inst]} {
+      set net [[input_of $inst] getNet]
+    } else {
+      break
+    }
+  }
+  return [$net getName]
+}
+
+# Flops whose output reaches the D pin of one other flop and nothing else,
+# through repeaters only. Such pairs (synchronizer stages among them) stay
+# adjacent and in order, so that no chain ends on a first stage.
+proc only_successor {flop} {
+  set pending [list [[$flop findITerm QN] getNet]]
+  set found {}
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[is_repeater $inst]} {
+        lappend pending [output_net $inst]
+      } elseif {[is_scan_flop $inst] && [[$iterm getMTerm] getName] eq "D"} {
+        lappend found $inst
+      } else {
+        return NULL
+      }
+    }
+    if {[llength [$net getBTerms]]} {
+      return NULL
+    }
+  }
+  if {[llength $found] != 1 || [lindex $found 0] eq $flop} {
+    return NULL
+  }
+  return [lindex $found 0]
+}
+
+
+# flops by clock tree
+set flops {}
+foreach inst [$block getInsts] {
+  if {[is_scan_flop $inst]} {
+    lappend flops $inst
+    set root($inst) [clock_root $inst]
+    lappend tree_flops($root($inst)) $inst
+  }
+}
+if {![llength $flops]} {
+  error "no scan flops to stitch"
+}
+
+# fixed pairs
+foreach flop $flops {
+  set next [only_successor $flop]
+  if {$next ne "NULL" && $root($next) eq $root($flop) && ![info exists previous($next)]} {
+    set successor($flop) $next
+    set previous($next) $flop
+  }
+}
+
+# Units are runs of fixed pairs, walked from their head; a ring of pairs is cut
+# where it is first met.
+set seen {}
+proc run_from {head} {
+  upvar successor successor seen seen
+  set run {}
+  set flop $head
+  while {$flop ne "" && ![dict exists $seen $flop]} {
+    dict set seen $flop 1
+    lappend run $flop
+    set flop [expr {[info exists successor($flop)] ? $successor($flop) : ""}]
+  }
+  return $run
+}
+
+# Trees are walked from the largest, and within a tree units are sorted into
+# 10 um stripes from south to north, west to east in even stripes and back in
+# odd ones.
+set sizes {}
+foreach tree [lsort [array names tree_flops]] {
+  lappend sizes [list [llength $tree_flops($tree)] $tree]
+}
+set trees {}
+foreach entry [lsort -integer -decreasing -index 0 $sizes] {
+  lappend trees [lindex $entry 1]
+}
+set units {}
+foreach tree $trees {
+  set keyed {}
+  foreach flop $tree_flops($tree) {
+    if {[info exists previous($flop)] || [dict exists $seen $flop]} continue
+    set run [run_from $flop]
+    lassign [$flop getLocation] x y
+    set band [expr {$y / $stripe}]
+    set along [expr {$band % 2 ? -$x : $x}]
+    lappend keyed [list $band $along $tree $run]
+  }
+  foreach flop $tree_flops($tree) {
+    if {![dict exists $seen $flop]} {
+      set run [run_from $flop]
+      lassign [$flop getLocation] x y
+      lappend keyed [list [expr {$y / $stripe}] $x $tree $run]
+    }
+  }
+  foreach unit [lsort -integer -index 1 [lsort -integer -index 0 $keyed]] {
+    lappend units [lrange $unit 2 3]
+  }
+}
+
+# cut into chains of about equal length, never inside a unit
+set total [llength $flops]
+set chain_index 0
+set chains {}
+set current {}
+set placed 0
+foreach unit $units {
+  lassign $unit tree run
+  if {[llength $current] && $chain_index < $chain_count - 1 &&
+      $placed + [llength $run] / 2.0 > ($chain_index + 1) * double($total) / $chain_count} {
+    lappend chains $current
+    set current {}
+    incr chain_index
+  }
+  foreach flop $run {
+    lappend current [list $tree $flop]
+  }
+  incr placed [llength $run]
+}
+lappend chains $current
+
+# stitch
+set report [open $::env(REPORTS_DIR)/markhor_scan_chains.rpt w]
+set lockups 0
+for {set k 0} {$k < [llength $chains]} {incr k} {
+  set chain [lindex $chains $k]
+  set scan_in [$block findBTerm "scan_in\[$k\]"]
+  set net [$scan_in getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "scan_in\[$k\]"]
+    $scan_in connect $net
+  }
+  set tree ""
+  set trees_seen {}
+  foreach element $chain {
+    lassign $element flop_tree flop
+    if {$tree ne "" && $flop_tree ne $tree} {
+      set latch [odb::dbInst_create $block $lockup_master "scan_lockup_${k}_$lockups"]
+      lassign [$last getLocation] x y
+      $latch setLocation $x $y
+      $latch setPlacementStatus PLACED
+      [$latch findITerm CLK] connect [[$last findITerm CLK] getNet]
+      [$latch findITerm D] connect $net
+      set net [odb::dbNet_create $block "scan_lockup_${k}_${lockups}_q"]
+      [$latch findITerm Q] connect $net
+      incr lockups
+    }
+    [$flop findITerm SI] connect $net
+    set net [[$flop findITerm QN] getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block "[$flop getName]_qn"]
+      [$flop findITerm QN] connect $net
+    }
+    if {$flop_tree ne $tree} {
+      lappend trees_seen $flop_tree
+    }
+    set tree $flop_tree
+    set last $flop
+  }
+
+  # scan_out is tied low in the RTL; move it to the last flop and drop the tie.
+  set scan_out [$block findBTerm "scan_out\[$k\]"]
+  set tie_net [$scan_out getNet]
+  if {$tie_net ne "NULL"} {
+    $scan_out disconnect
+    if {![llength [$tie_net getBTerms]]} {
+      set sinks 0
+      foreach iterm [$tie_net getITerms] {
+        if {[$iterm isInputSignal]} { incr sinks }
+      }
+      if {!$sinks} {
+        foreach iterm [$tie_net getITerms] {
+          odb::dbInst_destroy [$iterm getInst]
+        }
+        odb::dbNet_destroy $tie_net
+      }
+    }
+  }
+  $scan_out connect $net
+  puts $report "chain $k length [llength $chain] trees [llength $trees_seen] ([join $trees_seen {, }]) first [[lindex $chain 0 1] getName] last [$last getName]"
+}
+puts $report "lockup latches $lockups"
+close $report
+puts "markhor scan: [llength $chains] chains over $total flops, $lockups lockup latches"

@@ -1,0 +1,70 @@
+# MARKHOR-HPE hop engine, flat on ASAP7
+include = "signoff/markhor_hpe.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/markhor_hpe/results/asap7/markhor_hpe/base/1_2_yosys.v"
+odb = "build/markhor_hpe/results/asap7/markhor_hpe/base/6_final.odb"
+gds = "build/markhor_hpe/results/asap7/markhor_hpe/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/markhor_hpe_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/markhor_hpe_shift.sdc"]
+
+# The kit's models of these memories are wrong or missing, so our own stand in.
+[[macro]]
+name = "fakeram_256x128"
+model = ["macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, chains and lockup latches are added to the placed database, and the RTL ties scan_out low"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "DLLx1 lockup latches where a scan chain passes from one clock tree to the next"
+
+# register port handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_port.core_req", "u_register_port.core_ack", "u_register_port.core_busy", "init_done"]
+reason = "request, acknowledge, busy and init-done levels of the clk_reg handshake, each through a sync_cell"
+
+[[crossing]]
+scheme = "qualified"
+from = ["reg_write", "reg_addr", "reg_wdata"]
+reason = "held by the manager until reg_ack, and captured by a clock gate enabled from the synchronized request"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "rst_reg_n"]
+modes = ["func"]
+reason = "raw resets, each into its own reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "rst_reg_n"]
+modes = ["shift"]
+reason = "resets are held inactive by the tester during shift"
+
+[power]
+workload = "workload"
+macro_mw.fakeram_256x128 = 3.0
+macro_mw.fakeram_256x64 = 2.0
+macro_mw.fakeregfile_128x64 = 2.0
