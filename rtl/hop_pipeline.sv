@@ -64,6 +64,7 @@ module hop_pipeline (
   output logic         cmd_c6,
   output logic [127:0] slot_c6,
   output logic [31:0]  departure,
+  output logic         departure_carry,
 
   output logic [31:0]  stat_event,
   output logic [21:0]  stat_wait_cycles,
@@ -353,8 +354,11 @@ module hop_pipeline (
   logic        command_write;
   logic        checked_write;
   logic [63:0] checked_word;
+  logic [63:0] checked_word_c6;
+  logic        scrub_c6;
   logic [63:0] written_word;
   logic [63:0] word_c7;
+  logic [27:0] departure_c6;
   logic [63:0] word_c8;
   logic        write_c6;
   logic        write_c7;
@@ -368,21 +372,35 @@ module hop_pipeline (
   assign command_write = cmd_c5 & cmd_is_state & cmd_write;
   assign checked_write = command_write | scrub_clear;
   assign checked_word = scrub_c5 ? 64'd0 : cmd_data[63:0];
+  assign checked_word_c6 = scrub_c6 ? 64'd0 : cmd_data[63:0];
 
   logic [63:0] candidate;
   logic        candidate_forwarded;
   logic [31:0] arrival;
-  logic [31:0] gap;
+  logic [31:0] gap_less;
   logic [31:0] age;
   logic        busy;
   logic        far_drop;
+  logic        near2_visit;
+  logic        near2_used;
+  logic [27:0] near2_gap_less;
+  logic        near2_busy;
+  logic        near2_drop;
+
+  // A visit two slots ahead has only its 28-bit departure in a register yet. It is recent, so
+  // the 28-bit test is exact for it and keeps the rebuilt word out of this stage.
+  assign near2_visit = near2_c4 & write_c6 & visit_c6;
+  assign near2_used = near2_visit & ~(near1_c4 & checked_write);
+  assign near2_gap_less = departure_c6 + ~arrival[27:0];
+  assign near2_busy = ~near2_gap_less[27];
+  assign near2_drop = near2_busy & (near2_gap_less[26:0] >= {1'd0, limit_c4});
 
   always_comb begin
     if (near1_c4 & checked_write) begin
       candidate = checked_word;
       candidate_forwarded = 1'b1;
     end else if (near2_c4 & write_c6) begin
-      candidate = written_word;
+      candidate = checked_word_c6;
       candidate_forwarded = 1'b1;
     end else if (near3_c4 & write_c7) begin
       candidate = word_c7;
@@ -396,12 +414,13 @@ module hop_pipeline (
     end
   end
 
-  // idle and drop tests on the full 32-bit time
+  // Idle and drop tests on the full 32-bit time. As in the loop, gap_less is the gap less one,
+  // so its sign is the idle test and the drop test needs no zero check.
   assign arrival = slot_c4[127:96];
-  assign gap = candidate[31:0] - arrival;
+  assign gap_less = candidate[31:0] + ~arrival;
   assign age = arrival - candidate[31:0];
-  assign busy = candidate[63] & ~gap[31] & (gap != 32'd0);
-  assign far_drop = busy & (gap[30:0] > {5'd0, limit_c4});
+  assign busy = candidate[63] & ~gap_less[31];
+  assign far_drop = busy & (gap_less[30:0] >= {5'd0, limit_c4});
 
   logic        desc_c5;
   logic        last_c5;
@@ -411,7 +430,9 @@ module hop_pipeline (
   logic        base_busy_c5;
   logic        base_drop_c5;
   logic        forwarded_c5;
-  logic [27:0] limit_time_c5;
+  logic [27:0] arrival_not_c5;
+  logic [27:0] limit_not_c5;
+  logic        near2_visit_c5;
 
   always_ff @(posedge clk_core_g) begin
     if (rst_core) begin
@@ -432,20 +453,30 @@ module hop_pipeline (
     slot_c5 <= slot_c4;
     hop_c5 <= hop_c4;
     service_c5 <= (scaled[28:25] != 4'd0) ? 25'h1FFFFFF : scaled[24:0];
-    base_start_c5 <= busy ? candidate[27:0] : arrival[27:0];
-    base_busy_c5 <= busy;
-    base_drop_c5 <= far_drop;
+    if (near2_used) begin
+      base_start_c5 <= near2_busy ? departure_c6 : arrival[27:0];
+      base_busy_c5 <= near2_busy;
+      base_drop_c5 <= near2_drop;
+    end else begin
+      base_start_c5 <= busy ? candidate[27:0] : arrival[27:0];
+      base_busy_c5 <= busy;
+      base_drop_c5 <= far_drop;
+    end
     forwarded_c5 <= candidate_forwarded;
-    clear_c5 <= candidate[63] & (age >= 32'h40000000) & ~age[31];
-    limit_time_c5 <= arrival[27:0] + {2'd0, limit_c4};
+    clear_c5 <= candidate[63] & (age >= 32'h40000000) & ~age[31] & ~near2_used;
+    near2_visit_c5 <= near2_used;
+    arrival_not_c5 <= ~arrival[27:0];
+    limit_not_c5 <= ~(arrival[27:0] + {2'd0, limit_c4});
     near1_c5 <= near1_c4;
   end
 
   // C6: departure loop
-  logic [27:0] departure_c6;
   logic [27:0] arrival_low;
+  // Only the sign of these two sums is used.
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [27:0] near_gap;
   logic [27:0] near_over;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic        near_busy;
   logic        near_drop;
   logic [27:0] near_sum;
@@ -453,17 +484,24 @@ module hop_pipeline (
   logic [27:0] base_sum;
   logic        drop_next;
 
+  // Adding the inverted arrival gives departure - arrival - 1, whose sign alone tells whether the
+  // departure is later. That spares the zero test after the carry chain.
   assign arrival_low = slot_c5[123:96];
-  assign near_gap = departure_c6 - arrival_low;
-  assign near_over = departure_c6 - limit_time_c5;
-  assign near_busy = ~near_gap[27] & (near_gap != 28'd0);
-  assign near_drop = ~near_over[27] & (near_over != 28'd0);
+  assign near_gap = departure_c6 + arrival_not_c5;
+  assign near_over = departure_c6 + limit_not_c5;
+  assign near_busy = ~near_gap[27];
+  assign near_drop = ~near_over[27];
   assign near_sum = departure_c6 + {3'd0, service_c5};
   assign arrival_sum = arrival_low + {3'd0, service_c5};
   assign base_sum = base_start_c5 + {3'd0, service_c5};
   assign drop_next = near_use ? near_drop : base_drop_c5;
 
-  logic        scrub_c6;
+  // The sums are selected with gates, not a mux. Synthesis shares the adders behind a mux and
+  // would put the compare in series with one adder, about 0.6 ns more in the loop.
+  logic [27:0] near_result;
+
+  assign near_result = ({28{near_busy}} & near_sum) | ({28{~near_busy}} & arrival_sum);
+
   logic        busy_c6;
   logic        forwarded_c6;
   logic [24:0] service_c6;
@@ -487,11 +525,7 @@ module hop_pipeline (
   end
 
   always_ff @(posedge clk_core_g) begin
-    if (near_use) begin
-      departure_c6 <= near_busy ? near_sum : arrival_sum;
-    end else begin
-      departure_c6 <= base_sum;
-    end
+    departure_c6 <= near_use ? near_result : base_sum;
     busy_c6 <= near_use ? near_busy : base_busy_c5;
     forwarded_c6 <= near_use | forwarded_c5;
     last_c6 <= last_c5;
@@ -509,6 +543,7 @@ module hop_pipeline (
   assign backlog = {1'b0, departure_c6} - {1'b0, slot_c6[123:96]};
   assign departure_high = slot_c6[127:124] + {3'd0, backlog[28]};
   assign departure = {departure_high, departure_c6};
+  assign departure_carry = backlog[28];
 
   always_comb begin
     if (visit_c6) begin
@@ -581,8 +616,8 @@ module hop_pipeline (
   assign result_load = (cmd_c1 & cmd_is_path & ~cmd_write)
                      | (cmd_c3 & cmd_is_profile & ~cmd_write)
                      | (cmd_c3 & cmd_is_service)
-                     | state_read_c4
-                     | (state_read_c5 & near_use);
+                     | (state_read_c4 & ~near2_used)
+                     | (state_read_c5 & (near_use | near2_visit_c5));
 
   always_comb begin
     if (cmd_c1 & cmd_is_path) begin
@@ -593,8 +628,10 @@ module hop_pipeline (
       result_next = {64'd0, service_word};
     end else if (state_read_c4) begin
       result_next = {64'd0, candidate};
-    end else begin
+    end else if (near_use) begin
       result_next = {64'd0, written_word};
+    end else begin
+      result_next = {64'd0, word_c7};
     end
   end
 

@@ -22,6 +22,7 @@ module loss_jitter (
   input  logic [127:0] slot_c6,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic [31:0]  departure,
+  input  logic         departure_carry,
 
   input  logic         cal_peer_up,
   input  logic         tx_credit_ok,
@@ -46,26 +47,28 @@ module loss_jitter (
     end
   end
 
-  // C5: loss and jitter
-  logic [19:0] jitter;
+  // C5: loss, and jitter in two partial products
   logic        lose_c5;
-  logic [19:0] jitter_c5;
+  logic [25:0] jitter_low_c5;
+  logic [25:0] jitter_high_c5;
   logic [29:0] delay_c5;
-
-  assign jitter = 20'((36'(random[31:16]) * 36'(jitter_bound_c4)) >> 16);
 
   always_ff @(posedge clk_core_g) begin
     lose_c5 <= random[15:0] < loss_bound_c4;
-    jitter_c5 <= jitter;
+    jitter_low_c5 <= random[31:16] * jitter_bound_c4[9:0];
+    jitter_high_c5 <= random[31:16] * jitter_bound_c4[19:10];
     delay_c5 <= delay_c4;
   end
 
   // C6: delay plus jitter
+  logic [19:0] jitter;
   logic [31:0] offset_c6;
   logic        lose_c6;
 
+  assign jitter = 20'(({10'd0, jitter_low_c5} + {jitter_high_c5, 10'd0}) >> 16);
+
   always_ff @(posedge clk_core_g) begin
-    offset_c6 <= {2'd0, delay_c5} + {12'd0, jitter_c5};
+    offset_c6 <= {2'd0, delay_c5} + {12'd0, jitter};
     lose_c6 <= lose_c5;
   end
 
@@ -74,6 +77,7 @@ module loss_jitter (
   logic        lost;
   logic        invalid;
   logic        forwarded;
+  logic [31:0] due_base;
   logic [31:0] due;
   logic [31:0] out_time;
   logic [2:0]  out_hop;
@@ -83,7 +87,9 @@ module loss_jitter (
   assign lost = visit_c6 & ~queue_drop_c6 & lose_c6;
   assign invalid = desc_c6 & ~visit_c6;
   assign forwarded = visit_c6 & ~queue_drop_c6 & ~lose_c6;
-  assign due = departure + offset_c6;
+  // The upper departure bits wait for a 28-bit borrow, so we add it after the offset.
+  assign due_base = {slot_c6[127:124], departure[27:0]} + offset_c6;
+  assign due = {due_base[31:28] + {3'd0, departure_carry}, due_base[27:0]};
 
   always_comb begin
     if (forwarded) begin

@@ -337,6 +337,7 @@ module markhor_hpe #(
   logic         cmd_c6;
   logic [127:0] slot_c6;
   logic [31:0]  departure;
+  logic         departure_carry;
 
   hop_pipeline u_hop_pipeline (
     .clk_core_g          (clk_core_g),
@@ -390,6 +391,7 @@ module markhor_hpe #(
     .cmd_c6              (cmd_c6),
     .slot_c6             (slot_c6),
     .departure           (departure),
+    .departure_carry     (departure_carry),
     .stat_event          (pipeline_stat),
     .stat_wait_cycles    (stat_wait_cycles),
     .stat_service_cycles (stat_service_cycles)
@@ -504,6 +506,7 @@ module markhor_hpe #(
     .cmd_c6          (cmd_c6),
     .slot_c6         (slot_c6),
     .departure       (departure),
+    .departure_carry (departure_carry),
     .cal_peer_up     (cal_peer_up),
     .tx_credit_ok    (tx_credit_ok),
     .tx_send         (tx_send),
