@@ -94,7 +94,10 @@ Every descriptor that leaves with hop 7 (done or dropped) goes to egress at
 its due time and is never returned. A returned descriptor carries in its time
 field the due time that the engine gave it.
 
-Calendar reset. While ``cal_peer_up`` is 0 the engine holds its transmit
+Calendar reset. The engine registers ``cal_peer_up`` and so reacts one
+clk_core cycle after it changes. The calendar must accept or drop a
+descriptor driven in the first cycle after it lowers ``cal_peer_up``. While
+``cal_peer_up`` is 0 the engine holds its transmit
 credits at 0 and ``cal_tx_valid`` at 0, issues no new descriptors, ignores
 ``cal_rx_valid``, grants no recirculation credits, and discards and counts
 every descriptor that reaches its output. When ``cal_peer_up`` rises, the
@@ -181,14 +184,15 @@ Every counter is 32 bits on clk_core and wraps.
 n   name             counts
 === ================ =======================================================================
 0   VISITS           slots that visited a hop (invalid paths excluded)
-1   NEW_IN           descriptors taken at the west port
+1   NEW_IN           new descriptors issued by the merge
 2   RETURNS_IN       descriptors taken at the east input
 3   TX_OUT           descriptors driven on ``cal_tx_valid``
 4   DONE_OUT         descriptors sent with hop 7 and cause 0
 5   QUEUE_DROPS      queue-limit drops
 6   LOSS_DROPS       random-loss drops
 7   INVALID_PATHS    descriptors that left with cause 3
-8   PEER_DISCARDS    descriptors discarded at the output while ``cal_peer_up`` was 0
+8   PEER_DISCARDS    descriptors discarded at the output, while ``cal_peer_up`` was 0 or
+                     with no transmit credit held
 9   SCRUB_SLOTS      scrub slots
 10  SCRUB_CLEARS     states cleared by the scrub
 11  FORCED_SCRUBS    scrub slots forced after 65,535 cycles
@@ -202,9 +206,11 @@ n   name             counts
 19  HOP3_VISITS      visits at hop index 3
 20  HOP4_VISITS      visits at hop index 4
 21  HOP5_VISITS      visits at hop index 5
-22  WAITED           visits that waited for the link (start later than arrival)
-23  WAIT_SUM         sum of waits, in clk_core cycles (ticks / 16, rounded down each time)
-24  SERVICE_SUM      sum of frame service times, in clk_core cycles
+22  WAITED           visits not dropped on the queue limit that waited for the link
+23  WAIT_SUM         sum of those waits, in clk_core cycles (ticks / 16, rounded down each
+                     time)
+24  SERVICE_SUM      sum of frame service times of visits not dropped on the queue limit,
+                     in clk_core cycles
 25  SWEEPS           generator sweeps finished
 26  SERVICE_WRITES   service-table words written by the lanes
 27  SERVICE_BYPASS   service reads taken from the lanes' write registers

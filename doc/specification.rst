@@ -361,11 +361,13 @@ C1      merge issues a return, a new descriptor, a register command or a scrub;
         path address to the macro
 C2      path word out; half by flow bit 1 and hop number by hop index
 C3      profile, state and service-time addresses to the macros
-C4      memory data registered; service-time select; multiply stage 1;
-        forwarding candidates for distances two to four
-C5      multiply stage 2; 32-bit idle test; arrival + queue limit;
-        arrival + svc and candidate + svc
-C6      departure loop and drop decision
+C4      memory data registered; service-time select; same-hop flags
+        against the four slots ahead
+C5      service multiply; candidate state from the slots two to four ahead
+        or memory; 32-bit idle, drop and scrub-age tests; arrival + queue
+        limit
+C6      departure loop and drop decision, with arrival + svc and
+        candidate + svc beside the loop adder
 C7      state write; loss compare; jitter; 32-bit departure and due time
 C8      east output register (``cal_tx_*``)
 ======= ======================================================================
@@ -380,9 +382,10 @@ Departure loop
 Back-to-back visits to one hop form a loop of one clk_core cycle: the
 departure of a visit is the last departure of the next. The loop holds a
 forwarding mux, a 28-bit compare with select and a 28-bit add. We compute
-``arrival + svc`` and ``candidate + svc`` one stage ahead, and
-``arrival + queue limit`` too, so the drop test is a second compare beside
-the first and the loop itself adds only the distance-one value.
+``arrival + svc`` and ``candidate + svc`` in parallel with the loop adder,
+and ``arrival + queue limit`` one stage ahead, so the drop test is a second
+compare beside the first and the loop itself adds only the distance-one
+value.
 
 The loop works on the low 28 bits. The 32-bit idle test runs one stage
 earlier on every value that comes from memory or from a register command or
