@@ -1,0 +1,169 @@
+#!/usr/bin/env python3
+"""Four-state reset simulation of markhor_hpe: no control output may be unknown after reset."""
+
+import argparse
+import glob
+import os
+import re
+import shutil
+import subprocess
+import sys
+
+import cell_models
+
+ROOT = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
+BENCH = os.path.join(ROOT, "tests", "xcheck", "tb_reset_xcheck.sv")
+CONTROL_SIGNALS = 8
+SIGNAL_LINE = re.compile(r"^XCHECK signal (\w+) +(control|data) unknown (\d+) first (-?\d+) invalid_unknown (\d+) known_from (-?\d+)$")
+INSTANCE = re.compile(r"^(\s*)([A-Za-z]\w*)(\s+)(\\\S+|\w+)(\s*\()(.*?)\);", re.MULTILINE | re.DOTALL)
+
+
+class CheckError(Exception):
+    pass
+
+
+def run(command, log_path, timeout):
+    try:
+        result = subprocess.run(command, capture_output=True, text=True, timeout=timeout)
+    except FileNotFoundError:
+        raise CheckError(f"{command[0]} is not installed")
+    except subprocess.TimeoutExpired:
+        raise CheckError(f"{os.path.basename(command[0])} ran past {timeout} s")
+    with open(log_path, "w") as log:
+        log.write(" ".join(command) + "\n" + result.stdout + result.stderr)
+    return result
+
+
+def trunk_flops_without_delay(netlist, copy):
+    """Copy a netlist with no output delay on the flops clocked straight from clk_core.
+
+    Those flops are the clock dividers. With the delay their clocks would edge
+    at the same instant as the data launched by clk_core, and the divided
+    domains would race it.
+    """
+    with open(netlist) as source:
+        text = source.read()
+    changed = []
+
+    def edit(match):
+        cell, name, pins = match.group(2), match.group(4), match.group(6)
+        if cell_models.STORAGE.match(cell) and re.search(r"\.CLK\(\s*clk_core\s*\)", pins):
+            changed.append(name)
+            return f"{match.group(1)}{cell} #(.OUTPUT_DELAY(0)){match.group(3)}{name}{match.group(5)}{pins});"
+        return match.group(0)
+
+    text = INSTANCE.sub(edit, text)
+    with open(copy, "w") as target:
+        target.write(text)
+    return changed
+
+
+def sources(args, work):
+    macros = sorted(glob.glob(os.path.join(ROOT, "macros", "*.sv")))
+    library = cell_models.write_library(args.flow_home, os.path.join(work, "asap7_cells.v"),
+                                        skip=cell_models.defined_modules(macros))
+    if args.netlist:
+        if not os.path.isfile(args.netlist):
+            raise CheckError(f"{args.netlist} is missing")
+        design = [os.path.join(work, "netlist.v")]
+        trunk = trunk_flops_without_delay(args.netlist, design[0])
+        if not trunk:
+            raise CheckError(f"no flop on clk_core found in {args.netlist}")
+    else:
+        design = sorted(glob.glob(os.path.join(args.rtl, "*.sv")))
+        if not design:
+            raise CheckError(f"no RTL in {args.rtl}")
+    return [BENCH, *design, *macros, library]
+
+
+def read_results(output):
+    signals = {}
+    link_up = None
+    edges = None
+    for line in output.splitlines():
+        if not line.startswith("XCHECK"):
+            continue
+        match = SIGNAL_LINE.match(line)
+        if match:
+            name, kind, *counts = match.groups()
+            signals[name] = (kind, *map(int, counts))
+        elif line.startswith("XCHECK link_up "):
+            link_up = int(line.split()[2])
+        elif line.startswith("XCHECK end edges "):
+            edges = line[len("XCHECK end "):].replace("edges ", "").replace(" cycles", " edges of cycles")
+        else:
+            raise CheckError(f"unparsed bench line: {line}")
+    if edges is None or len(signals) != CONTROL_SIGNALS + 2:
+        raise CheckError("the bench stopped before its report")
+    return signals, link_up, edges
+
+
+def check(args):
+    label = "netlist" if args.netlist else "rtl"
+    work = os.path.join(args.work, label)
+    shutil.rmtree(work, ignore_errors=True)
+    os.makedirs(work)
+
+    files = sources(args, work)
+    image = os.path.join(work, "tb_reset_xcheck.vvp")
+    compiled = run(["iverilog", "-g2012", "-s", "tb_reset_xcheck", "-o", image, *files],
+                   os.path.join(work, "compile.log"), args.timeout)
+    if compiled.returncode != 0:
+        errors = [line for line in compiled.stderr.splitlines() if "error" in line.lower()]
+        raise CheckError(f"iverilog failed: {'; '.join(errors[:3]) or compiled.stderr.strip()[:300]}")
+
+    # Icarus reads an always_comb with a constant part select as sensitive to
+    # the whole vector, which changes nothing in the result. Other sorry lines
+    # on our own files mean a construct it cannot simulate.
+    own_sorry = [line for line in compiled.stderr.splitlines()
+                 if "sorry" in line and "constant selects in always_*" not in line
+                 and not line.startswith(os.path.join(work, "asap7_cells.v"))]
+    if own_sorry:
+        raise CheckError(f"iverilog cannot read: {'; '.join(own_sorry[:3])}")
+
+    simulated = run(["vvp", "-n", image], os.path.join(work, "simulate.log"), args.timeout)
+    if simulated.returncode != 0:
+        raise CheckError(f"vvp exited with {simulated.returncode}, see {work}/simulate.log")
+    signals, link_up, edges = read_results(simulated.stdout)
+
+    problems = []
+    for name, (kind, unknown, first, invalid, known_from) in signals.items():
+        if unknown:
+            what = "unknown" if kind == "control" else "unknown while valid"
+            problems.append(f"{name} {what} at {unknown} edges from cycle {first}")
+    if link_up is None or link_up < 0:
+        problems.append("cal_link_up never rose")
+    notes = [f"{name} unknown at {invalid} edges while not valid"
+             for name, (kind, unknown, first, invalid, known_from) in signals.items() if invalid]
+    latest = max((known_from, name) for name, (kind, *_, known_from) in signals.items() if kind == "control")
+
+    detail = (f"{CONTROL_SIGNALS} control outputs known at {edges}, all from cycle {latest[0]} ({latest[1]}), "
+              f"cal_link_up at cycle {link_up}")
+    if notes:
+        detail += "; note: " + ", ".join(notes)
+    if problems:
+        print(f"FAIL reset xcheck {label}: " + "; ".join(problems))
+        return False
+    print(f"PASS reset xcheck {label}: {detail}")
+    return True
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--netlist", help="a synthesized or final netlist; the RTL when left out")
+    parser.add_argument("--rtl", default=os.path.join(ROOT, "rtl"))
+    parser.add_argument("--work", default=os.path.join(ROOT, "build", "scripts", "xcheck"))
+    parser.add_argument("--flow-home", default=os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
+    parser.add_argument("--timeout", type=int, default=900)
+    args = parser.parse_args()
+
+    try:
+        passed = check(args)
+    except (CheckError, cell_models.ModelError, OSError) as error:
+        print(f"FAIL reset xcheck {'netlist' if args.netlist else 'rtl'}: {error}")
+        passed = False
+    sys.exit(0 if passed else 1)
+
+
+if __name__ == "__main__":
+    main()
