@@ -20,7 +20,7 @@ ORFS := env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOME)/
 	$(if $(VERILOG_FILES),'VERILOG_FILES=$(VERILOG_FILES)')
 
 .PHONY: all synth floorplan place cts route final clean
-.PHONY: check-flow check-floorplan check-floorplan-faults early
+.PHONY: check-flow check-floorplan check-floorplan-faults early timing
 .PHONY: ci ci-signoff ci-model ci-flow ci-early ci-floorplan
 
 all: final
@@ -45,6 +45,11 @@ check-floorplan: place
 check-floorplan-faults: place
 	python3 tests/check_floorplan_faults.py --odb $(PLACED) --config flow/config.mk --reports $(REPORTS) \
 		--work $(WORK)/faults
+
+# placed slack per mode, for example make timing MODE=shift
+MODE ?= func
+timing: place
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl RUN_LOG_NAME_STEM=timing_$(MODE) MODE=$(MODE)
 
 early: place
 	signoff run signoff/$(DESIGN).toml --early $(PLACED) --out build/signoff-early
@@ -77,3 +82,29 @@ ci-flow:
 ci-early: early
 
 ci-floorplan: check-floorplan check-floorplan-faults
+
+# project checks
+.PHONY: xcheck xcheck-netlist xcheck-faults scan-shift scan-shift-faults vt-share vt-share-faults
+
+xcheck:
+	python3 scripts/reset_xcheck.py
+
+xcheck-netlist: synth
+	python3 scripts/reset_xcheck.py --netlist $(RESULTS)/1_2_yosys.v
+
+xcheck-faults:
+	python3 tests/reset_xcheck_faults.py
+
+scan-shift: place
+	python3 scripts/scan_shift.py --odb $(PLACED) --chains $(REPORTS)/markhor_scan_chains.rpt
+
+scan-shift-faults: place
+	python3 tests/scan_shift_faults.py --odb $(PLACED) --chains $(REPORTS)/markhor_scan_chains.rpt
+
+# SLVT share of the placed database, or of another with VT_DESIGN=
+VT_DESIGN ?= $(PLACED)
+vt-share: place
+	python3 scripts/vt_share.py $(VT_DESIGN)
+
+vt-share-faults:
+	python3 tests/vt_share_faults.py

@@ -7,8 +7,10 @@ set half_root [get_pins u_clock_reset.u_half_mux.u_ao22/Y]
 set qtr_root [get_pins u_clock_reset.u_qtr_mux.u_ao22/Y]
 
 # mode
+# clk_scan is held low outside scan, so it is a constant here like the two enables.
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports clk_scan]
 
 # clk_core
 create_clock -name clk_core -period 1066.66 [get_ports clk_core]
@@ -93,14 +95,20 @@ set_max_delay -ignore_clock_latency 11066 -from $held_inputs -to $engine_clocks
 set_false_path -hold -from $held_inputs -to $engine_clocks
 
 # resets
-# rst_n and rst_reg_n are asynchronous and enter only through reset_sync, so they
-# carry a bound to the first stage and no hold check.
+# rst_n and rst_reg_n are asynchronous and enter only through reset_sync. They
+# are given to the clock of their synchronizer so that the paths exist, and are
+# then bounded to the first stage with no hold check.
+set_input_delay -clock clk_core 0 [get_ports rst_n]
 set_max_delay -ignore_clock_latency 1066 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
+set_input_delay -clock clk_reg 0 [get_ports rst_reg_n]
 set_max_delay -ignore_clock_latency 10000 -from [get_ports rst_reg_n]
 set_false_path -hold -from [get_ports rst_reg_n]
 
 # scan ports
-# With scan_en at 0 the chains carry no data, so the scan ports are not timed here.
-set_false_path -from [get_ports {scan_in[*]}]
-set_false_path -to [get_ports {scan_out[*]}]
+# With scan_en at 0 the chains carry no data. The ports are still timed on
+# clk_core with 100 ps outside, so that no endpoint is left open.
+set_input_delay {*}$core -max 100 [get_ports {scan_in[*]}]
+set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core -max 100 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]

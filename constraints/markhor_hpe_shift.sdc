@@ -2,6 +2,7 @@
 source /opt/signoff/sdc.tcl
 
 # mode
+# The tester holds test_mode and scan_en at 1 for the whole shift.
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
@@ -43,13 +44,12 @@ set_output_delay {*}$tester -max 2000 [all_outputs]
 set_output_delay {*}$tester -min 0 [all_outputs]
 
 # divider
-# The divider flops run on clk_core ahead of the scan muxes and meet the shifting
-# registers only through the sequencer's hold and the phase register, neither of
-# which carries shift data, so both directions are bounded to one clk_core period.
+# The divider flops run on clk_core ahead of the scan muxes. During shift they
+# take the phase counter's next state from registers that now shift on
+# clk_scan, and their outputs stop at the muxes, so that one direction carries
+# no shift data and is only bounded to one clk_core period.
 set_max_delay -ignore_clock_latency 1066 -from [get_clocks clk_scan] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_scan] -to [get_clocks clk_core]
-set_max_delay -ignore_clock_latency 1066 -from [get_clocks clk_core] -to [get_clocks clk_scan]
-set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_scan]
 
 # resets
 # The resets are asynchronous and enter only through reset_sync.

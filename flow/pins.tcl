@@ -32,9 +32,9 @@ set south_west $core_x1
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   lassign [box_microns [$inst getBBox]] x0 y0 x1 y1
-  if {$y1 >= $core_y1 - 0.01} {
+  if {$y1 >= $core_y1 - 1.0} {
     lappend north_spans [list $x0 $x1]
-  } elseif {$y0 <= $core_y0 + 0.01} {
+  } elseif {$y0 <= $core_y0 + 1.0} {
     set south_top [expr {max($south_top, $y1)}]
     set south_west [expr {min($south_west, $x0)}]
   }
@@ -59,6 +59,9 @@ set east_to [expr {$die_y1 - $clearance}]
 set south_from [expr {$kx1 + $clearance}]
 set south_to [expr {$south_west - $clearance}]
 lassign $widest north_from north_to
+if {$north_to - $north_from < 10.0} {
+  error "no gap of 10 um between the north memories for the north pins"
+}
 set_io_pin_constraint -pin_names $ports(west) -region left:$west_from-$west_to
 set_io_pin_constraint -pin_names $ports(east) -region right:$east_from-$east_to
 set_io_pin_constraint -pin_names $ports(south) -region bottom:$south_from-$south_to

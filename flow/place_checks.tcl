@@ -9,9 +9,19 @@ read_sdc $::env(MARKHOR_SDC)
 check_setup -verbose
 puts "markhor check_setup end"
 
+# legal placement
+if {[catch {check_placement -verbose} message]} {
+  puts "markhor placement FAIL $message"
+} else {
+  puts "markhor placement clean"
+}
+
 # supply
-# Every supply pin must be on its net and every net must pass check_power_grid.
-# The flow's own check is switched off, so a failure stops the run here.
+# Placement adds buffers and the scan lockups after the grid, so the global
+# connections are applied again first. Every supply pin must then be on its net
+# and every net must pass check_power_grid. The flow's own check is switched
+# off, so a failure stops the run here.
+global_connect
 set block [ord::get_db_block]
 set loose {}
 foreach inst [$block getInsts] {

@@ -56,11 +56,11 @@ def main():
     # legal placement
     problems = []
     if text is not None:
-        match = re.search(r"Placement violations (\d+)", text)
+        match = re.search(r"^markhor placement (.*)$", text, re.M)
         if match is None:
             problems.append("no check_placement result in 3_5_place_dp.log")
-        elif int(match.group(1)):
-            problems.append(f"{match.group(1)} placement violations")
+        elif match.group(1) != "clean":
+            problems.append(match.group(1))
     check(not problems, "placement", "check_placement is clean" if not problems else problems[0])
 
     # supply

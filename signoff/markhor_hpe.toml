@@ -15,6 +15,33 @@ sdc = ["constraints/markhor_hpe_func.sdc"]
 name = "shift"
 sdc = ["constraints/markhor_hpe_shift.sdc"]
 
+# clk_core still clocks the dividers during shift
+[[timing.clock]]
+name = "clk_core"
+modes = ["shift"]
+period_ns = 1.06666
+uncertainty_ns = [0.008, 0.032]
+
+# the scan ports in functional mode, where they carry no data
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+
+# every port during shift, against clk_scan
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# drivers and loads of the neighbours
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 2.0
+
 # The kit's models of these memories are wrong or missing, so our own stand in.
 [[macro]]
 name = "fakeram_256x128"
