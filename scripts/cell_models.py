@@ -19,7 +19,12 @@ def kit_files(flow_home):
     files = sorted(glob.glob(os.path.join(folder, "asap7sc7p5t_*_RVT_*.v")))
     if not files:
         raise ModelError(f"no RVT cell models in {folder}")
-    return files
+
+    # Taps, fill and decap have empty modules of their own.
+    physical = os.path.join(folder, "empty.v")
+    if not os.path.isfile(physical):
+        raise ModelError(f"{physical} is missing")
+    return files + [physical]
 
 
 def defined_modules(paths):
