@@ -108,29 +108,3 @@ vt-share: place
 
 vt-share-faults:
 	python3 tests/vt_share_faults.py
-
-# project checks
-.PHONY: xcheck xcheck-netlist xcheck-faults scan-shift scan-shift-faults vt-share vt-share-faults
-
-xcheck:
-	python3 scripts/reset_xcheck.py
-
-xcheck-netlist: synth
-	python3 scripts/reset_xcheck.py --netlist $(RESULTS)/1_2_yosys.v
-
-xcheck-faults:
-	python3 tests/reset_xcheck_faults.py
-
-scan-shift: place
-	python3 scripts/scan_shift.py --odb $(PLACED) --chains $(REPORTS)/markhor_scan_chains.rpt
-
-scan-shift-faults: place
-	python3 tests/scan_shift_faults.py --odb $(PLACED) --chains $(REPORTS)/markhor_scan_chains.rpt
-
-# SLVT share of the placed database, or of another with VT_DESIGN=
-VT_DESIGN ?= $(PLACED)
-vt-share: place
-	python3 scripts/vt_share.py $(VT_DESIGN)
-
-vt-share-faults:
-	python3 tests/vt_share_faults.py
