@@ -20,7 +20,7 @@ ORFS := env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOME)/
 	$(if $(VERILOG_FILES),'VERILOG_FILES=$(VERILOG_FILES)')
 
 .PHONY: all synth floorplan place cts route final clean
-.PHONY: check-flow check-floorplan check-floorplan-faults early timing
+.PHONY: check-flow check-flow-faults check-floorplan check-floorplan-faults early timing
 .PHONY: ci ci-signoff ci-model ci-flow ci-early ci-floorplan
 
 all: final
@@ -39,12 +39,15 @@ clean:
 check-flow: place
 	python3 scripts/check_flow.py --logs $(LOGS) --reports $(REPORTS)
 
+check-flow-faults: place
+	python3 tests/check_flow_faults.py --logs $(LOGS) --reports $(REPORTS) --work $(WORK)/faults/flow
+
 check-floorplan: place
 	python3 scripts/check_floorplan.py --odb $(PLACED) --config flow/config.mk --reports $(REPORTS)
 
 check-floorplan-faults: place
 	python3 tests/check_floorplan_faults.py --odb $(PLACED) --config flow/config.mk --reports $(REPORTS) \
-		--work $(WORK)/faults
+		--work $(WORK)/faults/floorplan
 
 # placed slack per mode, for example make timing MODE=shift
 MODE ?= func
@@ -77,7 +80,7 @@ ci-model:
 # always builds afresh.
 ci-flow:
 	rm -rf $(WORK)
-	$(MAKE) --no-print-directory check-flow
+	$(MAKE) --no-print-directory check-flow check-flow-faults
 
 ci-early: early
 

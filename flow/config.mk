@@ -53,7 +53,7 @@ export IO_PLACER_V = M5
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.62
-export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_checks.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 
 # clock tree
 export SKIP_CTS_REPAIR_TIMING = 1
