@@ -1,7 +1,4 @@
 # Memory placement from the data flow
-# Every memory has its pins on its west edge (M4), so it is placed R0 or MY only.
-# A facing pair is MY then R0, with the pins of both facing the channel between
-# them, where the logic that reads them is placed.
 source $::env(FLOW_DIR)/setup.tcl
 
 lassign [core_box] core_x0 core_y0 core_x1 core_y1
@@ -39,8 +36,11 @@ proc place {inst x y orientation {right ""} {top ""}} {
 }
 
 # north band, path pair at the west end
-# The north memories stand flush with the core edges, so that no short rows
-# without taps are left beside them.
+# Every memory has its pins on its west edge (M4), so it is placed R0 or MY
+# only. A facing pair is MY then R0, with the pins of both on the channel
+# between them, where the logic that reads them is placed. The north memories
+# stand flush with the core edges, so that no short rows without taps are left
+# beside them.
 lassign [memories u_path_ram*] path0 path1
 lassign [master_size $path0] path_width path_height
 set x $core_x0

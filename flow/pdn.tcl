@@ -1,5 +1,4 @@
-# Power grid: rails on M1 and M2, straps on M5 to M7, mesh on M8 and M9, fed at
-# M9 pins on the block edge
+# Power grid, fed at M9 pins on the block edge
 
 # connections
 add_global_connection -net VDD -pin_pattern {^VDD$} -power

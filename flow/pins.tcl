@@ -1,7 +1,4 @@
 # Pin sides by interface
-# ig_ west, cal_ east, reg_ south, clocks, resets and scan north. The edges next
-# to the keep-out and the memories are left free, and the north pins sit in the
-# widest gap between the north memories, under the clock centre.
 source $::env(FLOW_DIR)/setup.tcl
 
 set block [ord::get_db_block]
@@ -52,6 +49,9 @@ foreach span [lsort -real -index 0 $north_spans] {
 }
 
 # regions
+# The edges beside the keep-out and the south-east memories are left free, and
+# the north pins sit in the widest gap between the north memories, over the
+# clock centre.
 set west_from [expr {$ky1 + $clearance}]
 set west_to [expr {$die_y1 - $clearance}]
 set east_from [expr {$south_top + $clearance}]

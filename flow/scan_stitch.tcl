@@ -1,8 +1,4 @@
 # Scan chains, stitched by location after the first global placement
-# Eight chains, scan_in[k] to scan_out[k]. Flops are grouped by clock tree and
-# walked in stripes across the die, so neighbours in a chain are neighbours on
-# the die. Where a chain passes from one tree to the next, a DLLx1 lockup latch
-# on the launching clock holds the data for half a cycle.
 source $::env(FLOW_DIR)/setup.tcl
 
 set db [ord::get_db]
@@ -69,6 +65,9 @@ proc clock_root {flop} {
 # through repeaters only. Such pairs (synchronizer stages among them) stay
 # adjacent and in order, so that no chain ends on a first stage.
 proc only_successor {flop} {
+  if {[[$flop findITerm QN] getNet] eq "NULL"} {
+    return NULL
+  }
   set pending [list [[$flop findITerm QN] getNet]]
   set found {}
   while {[llength $pending]} {
@@ -134,7 +133,7 @@ proc run_from {head} {
 
 # Trees are walked from the largest, and within a tree units are sorted into
 # 10 um stripes from south to north, west to east in even stripes and back in
-# odd ones.
+# odd ones, so that neighbours in a chain are neighbours on the die.
 set sizes {}
 foreach tree [lsort [array names tree_flops]] {
   lappend sizes [list [llength $tree_flops($tree)] $tree]
@@ -188,6 +187,8 @@ foreach unit $units {
 lappend chains $current
 
 # stitch
+# Where a chain passes from one tree to the next, a DLLx1 lockup latch on the
+# launching clock holds the data for half a cycle.
 set report [open $::env(REPORTS_DIR)/markhor_scan_chains.rpt w]
 set lockups 0
 for {set k 0} {$k < [llength $chains]} {incr k} {

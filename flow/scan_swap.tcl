@@ -1,7 +1,5 @@
 # Scan flops in place of plain ones
-# scan_replace crashes on ASAP7, so the swap is done on the database. Flops that
-# are clocked straight from a port (the clock dividers, ahead of the scan muxes)
-# stay plain and are listed in the report.
+# scan_replace crashes on ASAP7, so the swap is done on the database.
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -9,6 +7,8 @@ set swapped 0
 set unscanned {}
 set scan_enable [[$block findBTerm scan_en] getNet]
 
+# Flops clocked straight from a port (the clock dividers, ahead of the scan
+# muxes) stay plain and are listed in the report with the reason.
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> drive vt]} continue
