@@ -58,13 +58,16 @@ early: place
 	signoff run signoff/$(DESIGN).toml --early $(PLACED) --out build/signoff-early
 
 # continuous integration
+# CI builds in a folder of its own, which it empties first, so that a local
+# make ci leaves the working build alone.
 CI_STEPS := ci-signoff ci-model ci-flow ci-early ci-floorplan
+CI_WORK := build/ci
 
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 		echo "== $$step"; \
-		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+		if $(MAKE) --no-print-directory $$step WORK=$(CI_WORK); then passed=$$((passed + 1)); \
 		else failed=$$((failed + 1)); echo "== $$step FAILED"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
