@@ -6,10 +6,9 @@ import glob
 import os
 import re
 import shutil
-import subprocess
 import sys
 
-import cell_models
+import icarus
 
 ROOT = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
 BENCH = os.path.join(ROOT, "tests", "xcheck", "tb_reset_xcheck.sv")
@@ -20,18 +19,6 @@ INSTANCE = re.compile(r"^(\s*)([A-Za-z]\w*)(\s+)(\\\S+|\w+)(\s*\()(.*?)\);", re.
 
 class CheckError(Exception):
     pass
-
-
-def run(command, log_path, timeout):
-    try:
-        result = subprocess.run(command, capture_output=True, text=True, timeout=timeout)
-    except FileNotFoundError:
-        raise CheckError(f"{command[0]} is not installed")
-    except subprocess.TimeoutExpired:
-        raise CheckError(f"{os.path.basename(command[0])} ran past {timeout} s")
-    with open(log_path, "w") as log:
-        log.write(" ".join(command) + "\n" + result.stdout + result.stderr)
-    return result
 
 
 def trunk_flops_without_delay(netlist, copy):
@@ -47,7 +34,7 @@ def trunk_flops_without_delay(netlist, copy):
 
     def edit(match):
         cell, name, pins = match.group(2), match.group(4), match.group(6)
-        if cell_models.STORAGE.match(cell) and re.search(r"\.CLK\(\s*clk_core\s*\)", pins):
+        if icarus.STORAGE.match(cell) and re.search(r"\.CLK\(\s*clk_core\s*\)", pins):
             changed.append(name)
             return f"{match.group(1)}{cell} #(.OUTPUT_DELAY(0)){match.group(3)}{name}{match.group(5)}{pins});"
         return match.group(0)
@@ -58,22 +45,18 @@ def trunk_flops_without_delay(netlist, copy):
     return changed
 
 
-def sources(args, work):
-    macros = sorted(glob.glob(os.path.join(ROOT, "macros", "*.sv")))
-    library = cell_models.write_library(args.flow_home, os.path.join(work, "asap7_cells.v"),
-                                        skip=cell_models.defined_modules(macros))
+def design_files(args, work):
     if args.netlist:
         if not os.path.isfile(args.netlist):
             raise CheckError(f"{args.netlist} is missing")
-        design = [os.path.join(work, "netlist.v")]
-        trunk = trunk_flops_without_delay(args.netlist, design[0])
-        if not trunk:
+        netlist = os.path.join(work, "netlist.v")
+        if not trunk_flops_without_delay(args.netlist, netlist):
             raise CheckError(f"no flop on clk_core found in {args.netlist}")
-    else:
-        design = sorted(glob.glob(os.path.join(args.rtl, "*.sv")))
-        if not design:
-            raise CheckError(f"no RTL in {args.rtl}")
-    return [BENCH, *design, *macros, library]
+        return [netlist]
+    rtl = sorted(glob.glob(os.path.join(args.rtl, "*.sv")))
+    if not rtl:
+        raise CheckError(f"no RTL in {args.rtl}")
+    return rtl
 
 
 def read_results(output):
@@ -104,27 +87,9 @@ def check(args):
     shutil.rmtree(work, ignore_errors=True)
     os.makedirs(work)
 
-    files = sources(args, work)
-    image = os.path.join(work, "tb_reset_xcheck.vvp")
-    compiled = run(["iverilog", "-g2012", "-s", "tb_reset_xcheck", "-o", image, *files],
-                   os.path.join(work, "compile.log"), args.timeout)
-    if compiled.returncode != 0:
-        errors = [line for line in compiled.stderr.splitlines() if "error" in line.lower()]
-        raise CheckError(f"iverilog failed: {'; '.join(errors[:3]) or compiled.stderr.strip()[:300]}")
-
-    # Icarus reads an always_comb with a constant part select as sensitive to
-    # the whole vector, which changes nothing in the result. Other sorry lines
-    # on our own files mean a construct it cannot simulate.
-    own_sorry = [line for line in compiled.stderr.splitlines()
-                 if "sorry" in line and "constant selects in always_*" not in line
-                 and not line.startswith(os.path.join(work, "asap7_cells.v"))]
-    if own_sorry:
-        raise CheckError(f"iverilog cannot read: {'; '.join(own_sorry[:3])}")
-
-    simulated = run(["vvp", "-n", image], os.path.join(work, "simulate.log"), args.timeout)
-    if simulated.returncode != 0:
-        raise CheckError(f"vvp exited with {simulated.returncode}, see {work}/simulate.log")
-    signals, link_up, edges = read_results(simulated.stdout)
+    output = icarus.simulate("tb_reset_xcheck", [BENCH, *design_files(args, work)], work, args.flow_home,
+                             args.timeout)
+    signals, link_up, edges = read_results(output)
 
     problems = []
     for name, (kind, unknown, first, invalid, known_from) in signals.items():
@@ -159,7 +124,7 @@ def main():
 
     try:
         passed = check(args)
-    except (CheckError, cell_models.ModelError, OSError) as error:
+    except (CheckError, icarus.SimulationError, OSError) as error:
         print(f"FAIL reset xcheck {'netlist' if args.netlist else 'rtl'}: {error}")
         passed = False
     sys.exit(0 if passed else 1)

@@ -2,15 +2,13 @@
 """Scan shift simulation through every chain of the stitched markhor_hpe netlist."""
 
 import argparse
-import glob
 import os
 import random
 import re
 import shutil
-import subprocess
 import sys
 
-import cell_models
+import icarus
 
 ROOT = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
 BENCH = os.path.join(ROOT, "tests", "scan", "tb_scan_shift.sv")
@@ -24,18 +22,6 @@ SCAN_LINE = re.compile(r"^SCAN (\d+) ([01xz]{8})$")
 
 class CheckError(Exception):
     pass
-
-
-def run(command, log_path, timeout):
-    try:
-        result = subprocess.run(command, capture_output=True, text=True, timeout=timeout)
-    except FileNotFoundError:
-        raise CheckError(f"{command[0]} is not installed")
-    except subprocess.TimeoutExpired:
-        raise CheckError(f"{os.path.basename(command[0])} ran past {timeout} s")
-    with open(log_path, "w") as log:
-        log.write(" ".join(command) + "\n" + result.stdout + result.stderr)
-    return result
 
 
 def read_chain_report(path):
@@ -66,36 +52,23 @@ def write_netlist(odb_path, work, timeout):
     script = os.path.join(work, "write_netlist.tcl")
     with open(script, "w") as tcl:
         tcl.write(f"read_db {odb_path}\nwrite_verilog {netlist}\n")
-    result = run(["openroad", "-exit", "-no_splash", script], os.path.join(work, "write_netlist.log"), timeout)
+    result = icarus.run(["openroad", "-exit", "-no_splash", script], os.path.join(work, "write_netlist.log"), timeout)
     if result.returncode != 0 or not os.path.isfile(netlist):
         raise CheckError(f"openroad could not write the netlist, see {work}/write_netlist.log")
     return netlist
 
 
 def simulate(netlist, patterns, flow_home, work, timeout):
-    macros = sorted(glob.glob(os.path.join(ROOT, "macros", "*.sv")))
-    library = cell_models.write_library(flow_home, os.path.join(work, "asap7_cells.v"),
-                                        skip=cell_models.defined_modules(macros))
     pattern_file = os.path.join(work, "patterns.txt")
     with open(pattern_file, "w") as target:
         for bits in patterns:
             target.write("".join(str(bits[k]) for k in reversed(range(CHAIN_COUNT))) + "\n")
-
-    image = os.path.join(work, "tb_scan_shift.vvp")
-    compiled = run(["iverilog", "-g2012", "-s", "tb_scan_shift", "-o", image, BENCH, netlist, *macros, library],
-                   os.path.join(work, "compile.log"), timeout)
-    if compiled.returncode != 0:
-        errors = [line for line in compiled.stderr.splitlines() if "error" in line.lower()]
-        raise CheckError(f"iverilog failed: {'; '.join(errors[:3]) or compiled.stderr.strip()[:300]}")
-
-    simulated = run(["vvp", "-n", image, f"+patterns={pattern_file}", f"+cycles={len(patterns)}"],
-                    os.path.join(work, "simulate.log"), timeout)
-    if simulated.returncode != 0:
-        raise CheckError(f"vvp exited with {simulated.returncode}, see {work}/simulate.log")
+    output = icarus.simulate("tb_scan_shift", [BENCH, netlist], work, flow_home, timeout,
+                             [f"+patterns={pattern_file}", f"+cycles={len(patterns)}"])
 
     observed = []
     finished = False
-    for line in simulated.stdout.splitlines():
+    for line in output.splitlines():
         match = SCAN_LINE.match(line)
         if match and int(match.group(1)) == len(observed):
             observed.append([match.group(2)[CHAIN_COUNT - 1 - k] for k in range(CHAIN_COUNT)])
@@ -178,7 +151,7 @@ def main():
 
     try:
         passed = check(args)
-    except (CheckError, cell_models.ModelError, OSError) as error:
+    except (CheckError, icarus.SimulationError, OSError) as error:
         print(f"FAIL scan shift: {error}")
         passed = False
     sys.exit(0 if passed else 1)

@@ -63,7 +63,7 @@ def main():
         with open(netlist) as source:
             original = source.read()
         ends = chain_ends(args.chains)
-    except (scan_shift.CheckError, OSError) as error:
+    except (scan_shift.CheckError, scan_shift.icarus.SimulationError, OSError) as error:
         print(f"FAIL scan_shift_faults: {error}")
         sys.exit(1)
 

@@ -96,8 +96,7 @@ module tb_reset_xcheck;
   end
 
   // samples
-  string names [SIGNALS] = '{"ig_ready", "ig_phase", "cal_tx_valid", "cal_rx_credit", "cal_link_up",
-                             "reg_ack", "reg_error", "scan_out", "cal_tx_desc", "reg_rdata"};
+  string names [SIGNALS];
   logic  unknown [SIGNALS];
   logic  valid [SIGNALS];
   int    unknown_edges [SIGNALS];
@@ -108,6 +107,16 @@ module tb_reset_xcheck;
   int    link_up_cycle = -1;
 
   initial begin
+    names[0] = "ig_ready";
+    names[1] = "ig_phase";
+    names[2] = "cal_tx_valid";
+    names[3] = "cal_rx_credit";
+    names[4] = "cal_link_up";
+    names[5] = "reg_ack";
+    names[6] = "reg_error";
+    names[7] = "scan_out";
+    names[8] = "cal_tx_desc";
+    names[9] = "reg_rdata";
     for (int i = 0; i < SIGNALS; i++) begin
       unknown_edges[i] = 0;
       invalid_edges[i] = 0;
