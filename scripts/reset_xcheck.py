@@ -13,7 +13,8 @@ import icarus
 ROOT = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
 BENCH = os.path.join(ROOT, "tests", "xcheck", "tb_reset_xcheck.sv")
 CONTROL_SIGNALS = 8
-SIGNAL_LINE = re.compile(r"^XCHECK signal (\w+) +(control|data) unknown (\d+) first (-?\d+) invalid_unknown (\d+) known_from (-?\d+)$")
+SIGNAL_LINE = re.compile(r"^XCHECK signal (\w+) +(control|data) unknown (\d+) first (-?\d+) "
+                         r"invalid_unknown (\d+) known_from (-?\d+)$")
 INSTANCE = re.compile(r"^(\s*)([A-Za-z]\w*)(\s+)(\\\S+|\w+)(\s*\()(.*?)\);", re.MULTILINE | re.DOTALL)
 
 
@@ -61,6 +62,7 @@ def design_files(args, work):
 
 def read_results(output):
     signals = {}
+    scan_bits = ""
     link_up = None
     edges = None
     for line in output.splitlines():
@@ -70,6 +72,8 @@ def read_results(output):
         if match:
             name, kind, *counts = match.groups()
             signals[name] = (kind, *map(int, counts))
+        elif line.startswith("XCHECK scan_out_bits "):
+            scan_bits = line.split()[2]
         elif line.startswith("XCHECK link_up "):
             link_up = int(line.split()[2])
         elif line.startswith("XCHECK end edges "):
@@ -78,7 +82,7 @@ def read_results(output):
             raise CheckError(f"unparsed bench line: {line}")
     if edges is None or len(signals) != CONTROL_SIGNALS + 2:
         raise CheckError("the bench stopped before its report")
-    return signals, link_up, edges
+    return signals, scan_bits, link_up, edges
 
 
 def check(args):
@@ -89,12 +93,15 @@ def check(args):
 
     output = icarus.simulate("tb_reset_xcheck", [BENCH, *design_files(args, work)], work, args.flow_home,
                              args.timeout)
-    signals, link_up, edges = read_results(output)
+    signals, scan_bits, link_up, edges = read_results(output)
 
     problems = []
     for name, (kind, unknown, first, invalid, known_from) in signals.items():
         if unknown:
             what = "unknown" if kind == "control" else "unknown while valid"
+            if name == "scan_out":
+                unknown_bits = [str(bit) for bit in range(8) if scan_bits[7 - bit] == "1"]
+                what = f"bits {', '.join(unknown_bits)} unknown"
             problems.append(f"{name} {what} at {unknown} edges from cycle {first}")
     if link_up is None or link_up < 0:
         problems.append("cal_link_up never rose")

@@ -51,7 +51,7 @@ def write_netlist(odb_path, work, timeout):
     netlist = os.path.join(work, "markhor_hpe_scan.v")
     script = os.path.join(work, "write_netlist.tcl")
     with open(script, "w") as tcl:
-        tcl.write(f"read_db {odb_path}\nwrite_verilog {netlist}\n")
+        tcl.write(f"read_db {{{odb_path}}}\nwrite_verilog {{{netlist}}}\n")
     result = icarus.run(["openroad", "-exit", "-no_splash", script], os.path.join(work, "write_netlist.log"), timeout)
     if result.returncode != 0 or not os.path.isfile(netlist):
         raise CheckError(f"openroad could not write the netlist, see {work}/write_netlist.log")
@@ -128,9 +128,14 @@ def check(args):
             problems.append(f"scan_out[{chain}] {diagnose(stream, patterns)}, "
                             f"expected scan_in[{chain}]{' inverted' if inverted else ''} after {length}")
 
+    with open(netlist) as source:
+        latches = len(re.findall(r"^\s*DLL\w+\s+\\?scan_lockup_", source.read(), re.MULTILINE))
+    if latches != lockups:
+        problems.append(f"the netlist has {latches} lockup latches and the report {lockups}")
+
     total = sum(lengths.values())
     if problems:
-        print(f"FAIL scan shift: " + "; ".join(problems))
+        print("FAIL scan shift: " + "; ".join(problems))
         return False
     print(f"PASS scan shift: {CHAIN_COUNT} chains of {min(lengths.values())} to {max(lengths.values())} "
           f"flops ({total} in all, {lockups} lockup latches) shift {cycles} cycles with the report's "

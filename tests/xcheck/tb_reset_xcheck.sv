@@ -104,6 +104,7 @@ module tb_reset_xcheck;
   int    first_cycle [SIGNALS];
   int    last_unknown [SIGNALS];
   int    edges = 0;
+  logic [7:0] scan_unknown = 8'd0;
   int    link_up_cycle = -1;
 
   initial begin
@@ -149,6 +150,11 @@ module tb_reset_xcheck;
       valid[8] = cal_tx_valid !== 1'b0;
       valid[9] = reg_ack !== 1'b0;
       edges++;
+      for (int b = 0; b < 8; b++) begin
+        if ($isunknown(scan_out[b])) begin
+          scan_unknown[b] = 1'b1;
+        end
+      end
       for (int i = 0; i < SIGNALS; i++) begin
         if (unknown[i] && valid[i]) begin
           unknown_edges[i]++;
@@ -173,6 +179,7 @@ module tb_reset_xcheck;
                names[i], i < CONTROLS ? "control" : "data", unknown_edges[i], first_cycle[i], invalid_edges[i],
                last_unknown[i] + 1);
     end
+    $display("XCHECK scan_out_bits %b", scan_unknown);
     $display("XCHECK link_up %0d", link_up_cycle);
     $display("XCHECK end edges %0d cycles %0d to %0d", edges, SETTLE_CYCLES, LAST_CYCLE);
     $finish;
