@@ -69,13 +69,31 @@ reason = "DLLx1 lockup latches where a scan chain passes from one clock tree to 
 # register port handshake
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_register_port.core_req", "u_register_port.core_ack", "u_register_port.core_busy", "init_done"]
-reason = "request, acknowledge, busy and init-done levels of the clk_reg handshake, each through a sync_cell"
+from = ["u_register_port.core_req", "u_register_port.core_ack", "u_register_port.core_busy", "u_recirc_merge.cal_link_up"]
+reason = "request, acknowledge, busy and initialisation levels of the clk_reg handshake, each through a sync_cell"
+
+# The core half takes reg_write, reg_addr and reg_wdata straight from the ports,
+# which the SDC bounds by set_max_delay and which therefore count as
+# asynchronous, so no listed synchroniser is seen to qualify them.
+[[crossing]]
+scheme = "other"
+from = ["reg_write", "reg_addr", "reg_wdata"]
+to = ["u_register_port.request_write", "u_register_port.request_addr", "u_register_port.request_data"]
+reason = "held by the manager from reg_req until reg_ack, and captured through a clock gate enabled by the request out of u_req_sync"
 
 [[crossing]]
 scheme = "qualified"
-from = ["reg_write", "reg_addr", "reg_wdata"]
-reason = "held by the manager until reg_ack, and captured by a clock gate enabled from the synchronized request"
+from = ["u_register_port.core_rdata", "u_register_port.core_error"]
+to = ["u_register_port.reg_rdata", "u_register_port.reg_error"]
+reason = "held by the core half until the request drops, and taken on the synchronized acknowledge"
+
+# scan outputs in functional mode
+[[crossing]]
+scheme = "other"
+from = ["*"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "scan_out carries no data while scan_en is 0, and a chain may end on a register of any clock"
 
 # resets
 [[crossing]]
@@ -84,11 +102,11 @@ from = ["rst_n", "rst_reg_n"]
 modes = ["func"]
 reason = "raw resets, each into its own reset_sync"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "rst_reg_n"]
-modes = ["shift"]
-reason = "resets are held inactive by the tester during shift"
+# The cause field of an input descriptor is ignored, as the specification says.
+[[allow]]
+what = "unread_input"
+names = ["cal_rx_desc[67]", "cal_rx_desc[68]", "ig_desc[67]", "ig_desc[68]", "ig_desc[195]", "ig_desc[196]"]
+reason = "cause bits 68:67 of each input descriptor are ignored on input"
 
 [power]
 workload = "workload"
