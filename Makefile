@@ -26,10 +26,22 @@ ORFS := env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOME)/
 all: final
 
 # flow stages
-synth floorplan place cts route:
+# ORFS does not know our hooks, so a change to any of them drops every result
+# from the floorplan on.
+FLOW_INPUTS := flow/config.mk $(wildcard flow/*.tcl)
+
+$(RESULTS)/flow.stamp: $(FLOW_INPUTS)
+	rm -f $(RESULTS)/[23456]_*
+	mkdir -p $(RESULTS)
+	touch $@
+
+synth:
 	$(ORFS) $@
 
-final:
+floorplan place cts route: $(RESULTS)/flow.stamp
+	$(ORFS) $@
+
+final: $(RESULTS)/flow.stamp
 	$(ORFS) finish
 
 clean:
