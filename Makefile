@@ -126,3 +126,38 @@ vt-share: place
 
 vt-share-faults:
 	python3 tests/vt_share_faults.py
+
+# clock insertion and skew of the routed design, at both corners
+FINAL := $(RESULTS)/6_final.odb
+.PHONY: clock-report clock-report-faults signoff
+
+clock-report: final
+	python3 scripts/clock_report.py --odb $(FINAL) --spef $(RESULTS)/6_final.spef --work $(WORK)/clock_report
+
+clock-report-faults: final
+	python3 tests/clock_report_faults.py --odb $(FINAL) --spef $(RESULTS)/6_final.spef --work $(WORK)/faults/clock
+
+# whole sign-off
+# Every level is built to GDS from the sources, then the sign-off command and
+# the project's own checks run on it. Each step runs even if one before it
+# failed, and the target fails if any did.
+SIGNOFF_OUT ?= build/signoff-full
+SIGNOFF_STEPS := clock-report xcheck xcheck-netlist scan-shift-final vt-share-final
+
+signoff: final
+	@failed=0; \
+	echo "== signoff run"; \
+	signoff run signoff/$(DESIGN).toml -D work=$(WORK) --out $(SIGNOFF_OUT) || failed=$$((failed + 1)); \
+	for step in $(SIGNOFF_STEPS); do \
+		echo "== $$step"; \
+		$(MAKE) --no-print-directory $$step WORK=$(WORK) || { failed=$$((failed + 1)); echo "== $$step FAILED"; }; \
+	done; \
+	echo "signoff: $$failed steps failed"; \
+	test $$failed -eq 0
+
+.PHONY: scan-shift-final vt-share-final
+scan-shift-final: final
+	python3 scripts/scan_shift.py --odb $(FINAL) --chains $(REPORTS)/markhor_scan_chains.rpt
+
+vt-share-final: final
+	python3 scripts/vt_share.py $(FINAL)

@@ -2,10 +2,14 @@
 include = "signoff/markhor_hpe.limits.toml"
 design = "design.json"
 
+# The build folder, for example -D work=build/be-a for a scratch run
+[vars]
+work = "build/markhor_hpe"
+
 [files]
-synth = "build/markhor_hpe/results/asap7/markhor_hpe/base/1_2_yosys.v"
-odb = "build/markhor_hpe/results/asap7/markhor_hpe/base/6_final.odb"
-gds = "build/markhor_hpe/results/asap7/markhor_hpe/base/6_final.gds"
+synth = "$work/results/asap7/markhor_hpe/base/1_2_yosys.v"
+odb = "$work/results/asap7/markhor_hpe/base/6_final.odb"
+gds = "$work/results/asap7/markhor_hpe/base/6_final.gds"
 
 [[mode]]
 name = "func"
