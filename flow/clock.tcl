@@ -1,4 +1,140 @@
-# Timing repair once the tree is built
+# Memory clocks, root delay and timing repair once the tree is built
+source $::env(FLOW_DIR)/setup.tcl
+source /opt/signoff/sdc.tcl
+
+set block [ord::get_db_block]
+
+# A buffer named name, driven from net, takes over the load pin. insert_buffer
+# stops here with EST-0104 once parasitics are estimated, so the buffer is
+# built in the database.
+proc add_buffer {master name net load x y} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  $load disconnect
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  $load connect $output
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+proc is_clock_buffer {inst} {
+  return [regexp {^(BUF|CKINV)} [[$inst getMaster] getName]]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# Leaf nets below a root net, through tree buffers only. Each entry is
+# {net parent_net driver_x driver_y}.
+proc leaf_nets {root} {
+  set leaves {}
+  set pending [list [list $root NULL]]
+  while {[llength $pending]} {
+    set pending [lassign $pending entry]
+    lassign $entry net parent
+    set has_register 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[is_clock_buffer $inst]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [list [$output getNet] $net]
+          }
+        }
+      } elseif {[regexp {^(DFF|SDF|DLL)} [[$inst getMaster] getName]]} {
+        set has_register 1
+      }
+    }
+    set driver [net_driver $net]
+    if {$has_register && $driver ne "NULL" && $parent ne "NULL"} {
+      lassign [[$driver getInst] getLocation] x y
+      lappend leaves [list $net $parent $x $y]
+    }
+  }
+  return $leaves
+}
+
+# divider flops on the trunk tap
+# The trunk is the tree of the clk_core port, which ends at the core mux.
+set trunk [[[$block findInst u_clock_reset.u_core_mux.u_ao22] findITerm A1] getNet]
+foreach name $::markhor_divider_flops {
+  [[$block findInst $name] findITerm CLK] connect $trunk
+}
+puts "markhor dividers on [$trunk getName]"
+
+# memory clock pins
+# Each memory clock pin gets a buffer of its own on the parent of the nearest
+# leaf net of its clock, so that the memory is clocked with its flops.
+set memory_buffers 0
+foreach entry $::markhor_memory_clocks {
+  lassign $entry inst_name pin_name net_name
+  set iterm [[$block findInst $inst_name] findITerm $pin_name]
+  set pin_box [$iterm getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set parent [$block findNet $net_name]
+  set best -1
+  foreach leaf [leaf_nets $parent] {
+    lassign $leaf net leaf_parent x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best < 0 || $distance < $best} {
+      set best $distance
+      set parent $leaf_parent
+    }
+  }
+  add_buffer BUFx4_ASAP7_75t_L markhor_memory_clock_$memory_buffers $parent $iterm $pin_x $pin_y
+  puts [format "markhor memory clock: %s/%s on %s, leaf %.1f um away" $inst_name $pin_name \
+    [$parent getName] [microns [expr {max($best, 0)}]]]
+  incr memory_buffers
+}
+detailed_placement
+estimate_parasitics -placement
+
+# root delay
+# The divided clocks pass the divider flop ahead of their mux, so the core
+# clock is late by about one clock-to-output less a tree level. Buffers go on
+# the functional input of the earlier mux until the mean slow-corner arrivals
+# of the three related clocks lie within half a buffer of each other.
+set_propagated_clock [all_clocks]
+report_clock_latency -clocks {clk_core clk_half clk_qtr}
+set mux_inputs [dict create \
+  clk_core u_clock_reset.u_core_mux.u_ao22/A1 \
+  clk_half u_clock_reset.u_half_mux.u_ao22/A1 \
+  clk_qtr u_clock_reset.u_qtr_mux.u_ao22/A1]
+set step 0
+for {set round 0} {$round < 16} {incr round} {
+  set means {}
+  dict for {clock pin} $mux_inputs {
+    dict set means $clock [mean_clock_arrival $clock slow]
+  }
+  set latest [tcl::mathfunc::max {*}[dict values $means]]
+  puts "markhor root delay round $round: [dict map {clock mean} $means {format %.1f $mean}]"
+  set added 0
+  dict for {clock mean} $means {
+    if {$latest - $mean < 12.0} continue
+    lassign [split [dict get $mux_inputs $clock] /] mux pin
+    set load [[$block findInst $mux] findITerm $pin]
+    lassign [[$load getInst] getLocation] x y
+    add_buffer BUFx2_ASAP7_75t_L markhor_root_delay_$step [$load getNet] $load $x $y
+    incr step
+    incr added
+  }
+  if {!$added} break
+  estimate_parasitics -placement
+}
+puts "markhor root delay: $step buffers"
+detailed_placement
 
 # constraints after the tree
 # Port budgets count from the mean clock arrival at the registers, which exists
@@ -10,7 +146,17 @@ read_sdc $::env(MARKHOR_SDC)
 unset_case_analysis [get_ports scan_en]
 
 # repair
+# The HB delay cells are freed for hold repair, which otherwise strings BUFx2
+# cells in front of every memory input for their 50 ps of hold.
 estimate_parasitics -placement
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_*}]
 repair_timing_helper
 detailed_placement
 check_placement -verbose
+
+# summary
+estimate_parasitics -placement
+report_clock_skew -setup
+report_worst_slack -max
+report_worst_slack -min
+report_tns

@@ -56,9 +56,15 @@ export PLACE_DENSITY = 0.62
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 
 # clock tree
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_centre.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/clock.tcl
 export HOLD_SLACK_MARGIN = 10
+
+# final report
+# The platform gives M8 and M9 no resistance, which stops the drop analysis.
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_rc.tcl
 
 # routing layers
 export MIN_ROUTING_LAYER = M2

@@ -1,0 +1,110 @@
+# Clock centre and memory clock pins, before the tree is built
+source $::env(FLOW_DIR)/setup.tcl
+
+set block [ord::get_db_block]
+
+# clock wire estimate
+# The platform estimates clock wires at 51 ohm/um, which is about M4 at
+# minimum width. The trunk and upper tree levels route on M5 and M6.
+set_wire_rc -clock -layer M5
+
+# clock centre location
+# The centre is the mean location of the register clock pins, so that every
+# tree has about the same reach from it.
+set sum_x 0.0
+set sum_y 0.0
+set count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || ![string match *DFF* [$master getName]] && ![string match SDFH* [$master getName]]} continue
+  lassign [$inst getLocation] x y
+  set sum_x [expr {$sum_x + $x}]
+  set sum_y [expr {$sum_y + $y}]
+  incr count
+}
+set centre_x [microns [expr {round($sum_x / $count)}]]
+set centre_y [microns [expr {round($sum_y / $count)}]]
+
+# Step the centre south, clear of any memory and its halo.
+set clearance [expr {$::markhor_halo + 2.0}]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  lassign [box_microns [$inst getBBox]] x0 y0 x1 y1
+  if {$centre_x > $x0 - $clearance && $centre_x < $x1 + $clearance &&
+      $centre_y > $y0 - $clearance && $centre_y < $y1 + $clearance} {
+    set centre_y [expr {$y0 - $clearance}]
+  }
+}
+set ::markhor_clock_centre [list $centre_x $centre_y]
+puts [format "markhor clock centre: %.1f %.1f um, mean of %d registers" $centre_x $centre_y $count]
+
+# clock centre cells
+# The dividers, the four clock muxes and the reset sequencer are moved to the
+# centre and legalised there, with the cells between each divider flop and its
+# mux.
+set centre_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match u_clock_reset.* $name]} continue
+  if {[string match u_clock_reset.u_reg_reset_sync* $name]} continue
+  lappend centre_cells $inst
+}
+
+# divider flops
+# The divider flops are the flops clocked straight from the clk_core port.
+# The tree builder would balance them against the core tree behind the mux and
+# give them its whole insertion delay (eleven buffers on the first tree), so
+# their clock pins are taken off here and put on the trunk tap in clock.tcl.
+# Each divider and the cells up to its mux are upsized, because an x1 flop and
+# an x1 inverter with a stray wire gave 300 ps ahead of the divided tree.
+set ::markhor_divider_flops {}
+set db [ord::get_db]
+foreach inst [$block getInsts] {
+  if {![string match DFFHQN* [[$inst getMaster] getName]]} continue
+  set clock [$inst findITerm CLK]
+  set net [$clock getNet]
+  if {$net eq "NULL" || ![llength [$net getBTerms]]} continue
+  lappend ::markhor_divider_flops [$inst getName]
+  $clock disconnect
+  $inst swapMaster [$db findMaster DFFHQNx3_ASAP7_75t_L]
+  set net [[$inst findITerm QN] getNet]
+  while {$net ne "NULL"} {
+    set next NULL
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set cell [$iterm getInst]
+      if {[lsearch -exact $centre_cells $cell] >= 0} continue
+      if {![regexp {^(INV|BUF)x\d+\w*_ASAP7_75t_\w+$} [[$cell getMaster] getName] -> kind]} continue
+      $cell swapMaster [$db findMaster ${kind}x4_ASAP7_75t_L]
+      lappend centre_cells $cell
+      foreach output [$cell getITerms] {
+        if {[$output isOutputSignal]} { set next [$output getNet] }
+      }
+    }
+    set net $next
+  }
+}
+puts "markhor dividers: [join $::markhor_divider_flops {, }]"
+foreach inst $centre_cells {
+  $inst setLocation [dbu $centre_x] [dbu $centre_y]
+  $inst setPlacementStatus PLACED
+}
+detailed_placement
+puts "markhor clock centre: [llength $centre_cells] cells moved"
+
+# memory clock pins
+# The tree builder puts every memory on a macro tree of its own, which clocks
+# them up to 150 ps away from the flops that drive them. They are taken off
+# here and hung on the register trees in clock.tcl.
+set ::markhor_memory_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || ![string match *clk* [[$iterm getMTerm] getName]]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    lappend ::markhor_memory_clocks [list [$inst getName] [[$iterm getMTerm] getName] [$net getName]]
+    $iterm disconnect
+  }
+}
+puts "markhor memory clocks: [llength $::markhor_memory_clocks] pins taken off their nets"
