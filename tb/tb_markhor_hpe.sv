@@ -1,0 +1,1952 @@
+// Self-checking top-level testbench of the hop engine, one scenario per +test=NAME.
+`timescale 1ns/1ps
+
+module tb_markhor_hpe;
+
+  localparam int RECIRC_DEPTH = 12;
+  localparam int CALENDAR_POOL = 64;
+  localparam int REGISTER_TIMEOUT = 400;
+  localparam int MAX_ERRORS = 20;
+
+  // register map
+  localparam logic [15:0] ADDR_ID = 16'h0000;
+  localparam logic [15:0] ADDR_STATUS = 16'h0004;
+  localparam logic [15:0] ADDR_CONTROL = 16'h0008;
+  localparam logic [15:0] ADDR_SEED = 16'h000C;
+  localparam logic [15:0] ADDR_NOW = 16'h0010;
+  localparam logic [15:0] ADDR_CREDITS = 16'h0014;
+  localparam logic [15:0] ADDR_DATA0 = 16'h0020;
+  localparam logic [15:0] ADDR_DATA1 = 16'h0024;
+  localparam logic [15:0] ADDR_DATA2 = 16'h0028;
+  localparam logic [15:0] ADDR_DATA3 = 16'h002C;
+  localparam logic [15:0] ADDR_COMMAND = 16'h0030;
+  localparam logic [15:0] ADDR_COUNTER = 16'h0100;
+  localparam logic [31:0] ID_VALUE = 32'h4D48_0001;
+  localparam logic [31:0] SEED_RESET = 32'h5EED_0001;
+
+  // counters
+  localparam int VISITS = 0;
+  localparam int NEW_IN = 1;
+  localparam int RETURNS_IN = 2;
+  localparam int TX_OUT = 3;
+  localparam int DONE_OUT = 4;
+  localparam int QUEUE_DROPS = 5;
+  localparam int LOSS_DROPS = 6;
+  localparam int INVALID_PATHS = 7;
+  localparam int PEER_DISCARDS = 8;
+  localparam int SCRUB_SLOTS = 9;
+  localparam int SCRUB_CLEARS = 10;
+  localparam int FORCED_SCRUBS = 11;
+  localparam int TABLE_COMMANDS = 12;
+  localparam int INGRESS_WAITS = 13;
+  localparam int CREDIT_WAITS = 14;
+  localparam int RECIRC_FULL = 15;
+  localparam int HOP0_VISITS = 16;
+  localparam int WAITED = 22;
+  localparam int WAIT_SUM = 23;
+  localparam int SERVICE_SUM = 24;
+  localparam int SWEEPS = 25;
+  localparam int SERVICE_WRITES = 26;
+  localparam int SERVICE_BYPASS = 27;
+  localparam int FORWARDED = 28;
+  localparam int IDLE_STATES = 29;
+  localparam int RX_CREDITS = 30;
+  localparam int TX_CREDITS = 31;
+
+  // tables
+  localparam int PATH = 0;
+  localparam int PROFILE = 1;
+  localparam int STATE = 2;
+  localparam int SERVICE = 3;
+  localparam int SOURCE = 4;
+
+  // output causes
+  localparam int FORWARD = 0;
+  localparam int QUEUE_DROP = 1;
+  localparam int LOSS = 2;
+  localparam int INVALID = 3;
+
+  // service encodings
+  localparam logic [15:0] RATE_100G = 16'h199A;
+  localparam logic [15:0] RATE_40G = 16'h2C00;
+  localparam logic [15:0] RATE_25G = 16'h399A;
+  localparam logic [15:0] RATE_100M = 16'hB960;
+
+  localparam logic [25:0] LIMIT_MAX = 26'h3FF_FFFF;
+
+  // ports
+  logic clk_core = 1'b0;
+  logic clk_reg = 1'b0;
+  logic clk_scan = 1'b0;
+  logic rst_n = 1'b0;
+  logic rst_reg_n = 1'b0;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [7:0] scan_in = '0;
+  wire [7:0] scan_out;
+  logic [1:0] ig_valid = '0;
+  logic [255:0] ig_desc = '0;
+  wire ig_ready;
+  wire ig_phase;
+  wire cal_tx_valid;
+  wire [127:0] cal_tx_desc;
+  logic cal_tx_credit = 1'b0;
+  logic cal_rx_valid = 1'b0;
+  logic [127:0] cal_rx_desc = '0;
+  wire cal_rx_credit;
+  wire cal_link_up;
+  logic cal_peer_up = 1'b1;
+  logic reg_req = 1'b0;
+  logic reg_write = 1'b0;
+  logic [15:0] reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+  wire reg_ack;
+  wire [31:0] reg_rdata;
+  wire reg_error;
+
+  markhor_hpe dut (
+    .clk_core(clk_core),
+    .clk_reg(clk_reg),
+    .clk_scan(clk_scan),
+    .rst_n(rst_n),
+    .rst_reg_n(rst_reg_n),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .ig_valid(ig_valid),
+    .ig_desc(ig_desc),
+    .ig_ready(ig_ready),
+    .ig_phase(ig_phase),
+    .cal_tx_valid(cal_tx_valid),
+    .cal_tx_desc(cal_tx_desc),
+    .cal_tx_credit(cal_tx_credit),
+    .cal_rx_valid(cal_rx_valid),
+    .cal_rx_desc(cal_rx_desc),
+    .cal_rx_credit(cal_rx_credit),
+    .cal_link_up(cal_link_up),
+    .cal_peer_up(cal_peer_up),
+    .reg_req(reg_req),
+    .reg_write(reg_write),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_ack(reg_ack),
+    .reg_rdata(reg_rdata),
+    .reg_error(reg_error)
+  );
+
+  // clocks
+  real period_ns = 1.06666;
+  longint cycle = 0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns - period_ns / 2.0) clk_core = 1'b1;
+      #(period_ns / 2.0) clk_core = 1'b0;
+    end
+  end
+
+  initial begin
+    #3.1;
+    forever #10 clk_reg = ~clk_reg;
+  end
+
+  always @(posedge clk_core) cycle++;
+
+  // errors and the end of a run
+  int errors = 0;
+  string test_name = "";
+
+  function automatic void finish_bench();
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
+  endfunction
+
+  function automatic void fail(string message);
+    errors++;
+    $display("ERROR at %0.3f ns, cycle %0d (%s): %s", $realtime, cycle, test_name, message);
+    if (errors == 1) $display("BENCH FAIL");
+    $error("%s", message);
+    if (errors >= MAX_ERRORS) finish_bench();
+  endfunction
+
+  initial begin
+    #2_000_000;
+    fail("watchdog: the run did not finish in 2 ms of simulated time");
+    finish_bench();
+  end
+
+  // ---------------------------------------------------------------------------
+  // Reference model of the visit
+  // ---------------------------------------------------------------------------
+
+  logic [63:0] path_table[1024];
+  logic [127:0] profile_table[512];
+  logic [63:0] state_table[512];
+  logic [15:0] service_table[512];
+  logic [63:0] source_table[1024];
+  bit path_known[1024];
+  bit profile_known[512];
+  logic [31:0] visit_random = SEED_RESET;
+  logic [31:0] seed_value = SEED_RESET;
+  logic control_enable = 1'b0;
+  logic [31:0] staging[4];
+  longint count[32];
+  longint waited_used = 0;
+  longint waited_all = 0;
+  longint wait_sum_used = 0;
+  longint wait_sum_all = 0;
+  longint service_sum_used = 0;
+  longint service_sum_all = 0;
+  longint last_writer[512];
+
+  // state write whose slot among the visits is not known
+  bit pending_state = 1'b0;
+  int pending_hop = 0;
+  logic [63:0] pending_value = '0;
+  bit pending_seen_by_visit = 1'b0;
+
+  typedef struct {
+    logic [127:0] out;
+    int kind;
+    int hop;
+    int index;
+    bit idle;
+    logic [63:0] new_state;
+    logic [31:0] wait_ticks;
+    logic [31:0] service_ticks;
+  } visit_t;
+
+  function automatic logic [31:0] random_step(logic [31:0] value);
+    return value[0] ? ((value >> 1) ^ 32'hA300_0000) : (value >> 1);
+  endfunction
+
+  function automatic int hop_of(logic [127:0] descriptor);
+    logic [63:0] path = path_table[descriptor[81:72]];
+    int index = descriptor[71:69];
+    int length = path[56:54];
+    if (length == 0 || length == 7 || index >= length) return -1;
+    return int'(path[index*9 +: 9]);
+  endfunction
+
+  function automatic visit_t predict(logic [127:0] descriptor, logic [63:0] state, logic [31:0] random);
+    visit_t visit;
+    logic [31:0] arrival = descriptor[127:96];
+    logic [13:0] length = descriptor[95:82];
+    logic [9:0] flow = descriptor[81:72];
+    int index = descriptor[71:69];
+    logic [63:0] path = path_table[flow];
+    int path_length = path[56:54];
+    logic [127:0] profile;
+    logic [15:0] rate;
+    logic [63:0] product;
+    logic [31:0] service;
+    logic [31:0] last;
+    logic signed [31:0] difference;
+    logic [31:0] start;
+    logic [31:0] departure;
+    logic [63:0] jitter;
+
+    visit.out = descriptor;
+    visit.out[68:67] = 2'd0;
+    visit.index = index;
+    visit.hop = -1;
+    visit.idle = 1'b0;
+    visit.new_state = state;
+    visit.wait_ticks = '0;
+    visit.service_ticks = '0;
+
+    if (!path_known[flow]) fail($sformatf("bench: visit to flow %0d, whose path was never written", flow));
+    if (path_length == 0 || path_length == 7 || index >= path_length) begin
+      visit.kind = INVALID;
+      visit.out[71:69] = 3'd7;
+      visit.out[68:67] = 2'd3;
+      return visit;
+    end
+
+    visit.hop = int'(path[index*9 +: 9]);
+    if (!profile_known[visit.hop]) fail($sformatf("bench: visit to hop %0d, whose profile was never written", visit.hop));
+    profile = profile_table[visit.hop];
+    rate = service_table[visit.hop] != 16'd0 ? service_table[visit.hop] : profile[15:0];
+    product = (64'(length) * 64'(rate[11:0])) << rate[15:12];
+    service = (product >> 12) > 64'h1FF_FFFF ? 32'h1FF_FFFF : 32'(product >> 12);
+    last = state[31:0];
+    difference = $signed(last - arrival);
+    visit.idle = !state[63] || difference <= 0;
+    start = visit.idle ? arrival : last;
+    visit.wait_ticks = start - arrival;
+    visit.service_ticks = service;
+
+    if (!visit.idle && difference > $signed({6'd0, profile[71:46]})) begin
+      visit.kind = QUEUE_DROP;
+      visit.out[71:69] = 3'd7;
+      visit.out[68:67] = 2'd1;
+      return visit;
+    end
+
+    departure = start + service;
+    visit.new_state = {1'b1, 4'd0, 27'(departure - arrival), departure};
+    if (random[15:0] < profile[87:72]) begin
+      visit.kind = LOSS;
+      visit.out[127:96] = departure;
+      visit.out[71:69] = 3'd7;
+      visit.out[68:67] = 2'd2;
+      return visit;
+    end
+
+    jitter = (64'(random[31:16]) * 64'(profile[107:88])) >> 16;
+    visit.kind = FORWARD;
+    visit.out[127:96] = departure + 32'(profile[45:16]) + 32'(jitter);
+    visit.out[71:69] = (index + 1 == path_length) ? 3'd7 : 3'(index + 1);
+    return visit;
+  endfunction
+
+  function automatic void commit_visit(visit_t visit);
+    if (visit.kind == INVALID) return;
+    count[VISITS]++;
+    count[HOP0_VISITS + visit.index]++;
+    visit_random = random_step(visit_random);
+    if (visit.idle) count[IDLE_STATES]++;
+    if (cycle - last_writer[visit.hop] <= 4) count[FORWARDED]++;
+    if (!visit.idle) begin
+      waited_all++;
+      wait_sum_all += visit.wait_ticks / 16;
+    end
+    service_sum_all += visit.service_ticks / 16;
+    if (visit.kind != QUEUE_DROP) begin
+      state_table[visit.hop] = visit.new_state;
+      last_writer[visit.hop] = cycle;
+      service_sum_used += visit.service_ticks / 16;
+      if (!visit.idle) begin
+        waited_used++;
+        wait_sum_used += visit.wait_ticks / 16;
+      end
+    end
+  endfunction
+
+  function automatic string describe(logic [127:0] descriptor);
+    return $sformatf("time %08h length %0d flow %0d hop %0d cause %0d reserved %0d buffer %016h",
+                     descriptor[127:96], descriptor[95:82], descriptor[81:72], descriptor[71:69],
+                     descriptor[68:67], descriptor[66:64], descriptor[63:0]);
+  endfunction
+
+  function automatic void check_visit(logic [127:0] input_descriptor, logic [127:0] out);
+    visit_t visit;
+    visit_t written;
+    int hop = hop_of(input_descriptor);
+    visit = predict(input_descriptor, hop >= 0 ? state_table[hop] : 64'd0, visit_random);
+    if (pending_state && hop == pending_hop) begin
+      written = predict(input_descriptor, pending_value, visit_random);
+      if (out === written.out && out !== visit.out) begin
+        state_table[hop] = pending_value;
+        last_writer[hop] = cycle - 1;
+        pending_state = 1'b0;
+        pending_seen_by_visit = 1'b1;
+        visit = written;
+      end
+    end
+    if (out !== visit.out)
+      fail($sformatf("visit of %s\n    expected %s\n    seen     %s\n    hop %0d, state %016h, visit generator %08h",
+                     describe(input_descriptor), describe(visit.out), describe(out),
+                     hop, hop >= 0 ? state_table[hop] : 64'd0, visit_random));
+    commit_visit(visit);
+  endfunction
+
+  function automatic void reset_model();
+    for (int h = 0; h < 512; h++) begin
+      state_table[h] = '0;
+      service_table[h] = '0;
+      last_writer[h] = -100;
+    end
+    for (int i = 0; i < 1024; i++) source_table[i] = '0;
+    for (int n = 0; n < 32; n++) count[n] = 0;
+    for (int i = 0; i < 4; i++) staging[i] = '0;
+    visit_random = SEED_RESET;
+    seed_value = SEED_RESET;
+    control_enable = 1'b0;
+    waited_used = 0;
+    waited_all = 0;
+    wait_sum_used = 0;
+    wait_sum_all = 0;
+    service_sum_used = 0;
+    service_sum_all = 0;
+    pending_state = 1'b0;
+  endfunction
+
+  initial begin
+    for (int f = 0; f < 1024; f++) begin
+      path_table[f] = '0;
+      path_known[f] = 1'b0;
+    end
+    for (int h = 0; h < 512; h++) begin
+      profile_table[h] = '0;
+      profile_known[h] = 1'b0;
+    end
+    reset_model();
+  end
+
+  // ---------------------------------------------------------------------------
+  // Scoreboard queues and the calendar
+  // ---------------------------------------------------------------------------
+
+  typedef struct {
+    logic [127:0] descriptor;
+    longint cycle;
+  } entry_t;
+
+  typedef struct {
+    logic [127:0] descriptor;
+    longint due;
+  } held_t;
+
+  typedef struct {
+    bit valid;
+    bit forced;
+    bit pair_credit;
+    logic [127:0] descriptor;
+  } script_t;
+
+  entry_t new_queue[$];
+  entry_t return_queue[$];
+  held_t held[$];
+  script_t script[$];
+  logic [127:0] case_expected[$];
+  int case_outputs = 0;
+
+  bit calendar_auto = 1'b0;
+  int return_delay_min = 2;
+  int return_delay_max = 30;
+  bit tx_refund = 1'b1;
+  int tx_owed = 0;
+  int tx_credits = 0;
+  int rx_credits = 0;
+  int link_pool = CALENDAR_POOL;
+  int expect_latency = 0;
+  int latency_max = 0;
+  int latency_last = 0;
+  int latency_checked = 0;
+  longint outputs = 0;
+  longint new_outputs = 0;
+  longint return_outputs = 0;
+  longint last_output_cycle = 0;
+  logic [31:0] last_output_arrival = '0;
+  int script_stalls = 0;
+
+  // calendar reset (cal_peer_up low)
+  bit peer_request = 1'b1;
+  int peer_down_edges = 0;
+  longint peer_cutoff = -1;
+  longint discarded = 0;
+  int grants_since_rise = 0;
+
+  // engine reset tracking
+  int release_edges = 1000;
+  bit engine_down = 1'b0;
+  bit link_seen = 1'b0;
+  longint link_up_cycle = 0;
+  int link_ups = 0;
+
+  // west port
+  bit west_auto = 1'b0;
+  int west_rate = 100;
+  logic [127:0] west_queue[$];
+  bit slot_full[2];
+  logic [127:0] slot_descriptor[2];
+  bit west_refill = 1'b0;
+  bit phase_locked = 1'b0;
+  logic phase_last = 1'b0;
+
+  // traffic generation
+  int traffic_flows[$];
+  int hop_pool[6][$];
+  int start_index_random = 0;
+  logic [31:0] time_base = 32'h0100_0000;
+  longint time_anchor = 0;
+  int time_step = 16;
+  longint serial = 0;
+  int test_number = 0;
+
+  // throughput window
+  bit measuring = 1'b0;
+  longint window_visits = 0;
+  longint window_cycles = 0;
+
+  function automatic logic [31:0] system_time();
+    return time_base + 32'(longint'(time_step) * (cycle - time_anchor));
+  endfunction
+
+  function automatic void set_time(logic [31:0] value, int step);
+    time_base = value;
+    time_anchor = cycle;
+    time_step = step;
+  endfunction
+
+  function automatic logic [63:0] next_buffer();
+    serial++;
+    return {8'hA5, 8'(test_number), 16'($urandom), 32'(serial)};
+  endfunction
+
+  function automatic logic [127:0] make_descriptor(logic [31:0] arrival, int length, int flow, int index);
+    return {arrival, 14'(length), 10'(flow), 3'(index), 2'($urandom), 3'($urandom), next_buffer()};
+  endfunction
+
+  function automatic int pick_length();
+    int draw = $urandom_range(0, 999);
+    if (draw < 10) return 0;
+    if (draw < 20) return $urandom_range(9000, 16383);
+    if (draw < 600) return $urandom_range(64, 128);
+    if (draw < 900) return $urandom_range(129, 512);
+    return $urandom_range(1000, 1518);
+  endfunction
+
+  function automatic logic [127:0] new_descriptor();
+    int flow = traffic_flows[$urandom_range(0, traffic_flows.size() - 1)];
+    int index = 0;
+    if ($urandom_range(0, 99) < start_index_random) index = $urandom_range(0, 7);
+    return make_descriptor(system_time(), pick_length(), flow, index);
+  endfunction
+
+  // output of the engine
+  function automatic void take_output(logic [127:0] out);
+    entry_t source;
+    bit found = 1'b0;
+    bit from_return = 1'b0;
+    int latency;
+
+    if (new_queue.size() > 0 && new_queue[0].descriptor[63:0] === out[63:0]) begin
+      source = new_queue.pop_front();
+      found = 1'b1;
+    end else if (return_queue.size() > 0 && return_queue[0].descriptor[63:0] === out[63:0]) begin
+      source = return_queue.pop_front();
+      found = 1'b1;
+      from_return = 1'b1;
+    end else if (peer_cutoff >= 0) begin
+      // descriptors issued before the calendar reset may have been discarded
+      int skip = 0;
+      for (int i = 1; i < new_queue.size() && new_queue[i - 1].cycle <= peer_cutoff; i++) begin
+        if (new_queue[i].descriptor[63:0] === out[63:0]) begin
+          skip = i;
+          break;
+        end
+      end
+      if (skip > 0) begin
+        discarded += skip;
+        repeat (skip) void'(new_queue.pop_front());
+        source = new_queue.pop_front();
+        found = 1'b1;
+      end
+    end
+    if (!found) begin
+      fail($sformatf("descriptor on cal_tx that is not the next new one or the next return: %s", describe(out)));
+      return;
+    end
+
+    check_visit(source.descriptor, out);
+    outputs++;
+    count[TX_OUT]++;
+    last_output_cycle = cycle;
+    last_output_arrival = source.descriptor[127:96];
+    if (out[71:69] == 3'd7) begin
+      if (out[68:67] == 2'd0) count[DONE_OUT]++;
+      if (out[68:67] == 2'd1) count[QUEUE_DROPS]++;
+      if (out[68:67] == 2'd2) count[LOSS_DROPS]++;
+      if (out[68:67] == 2'd3) count[INVALID_PATHS]++;
+    end
+    if (measuring && out[68:67] != 2'd3) window_visits++;
+
+    if (from_return) begin
+      return_outputs++;
+      latency = int'(cycle - source.cycle);
+      latency_last = latency;
+      if (latency > latency_max) latency_max = latency;
+      if (expect_latency > 0) begin
+        latency_checked++;
+        if (latency != expect_latency)
+          fail($sformatf("return sampled at edge %0d left after edge %0d: latency %0d cycles, expected %0d",
+                         source.cycle, cycle, latency, expect_latency));
+      end
+    end else begin
+      new_outputs++;
+    end
+
+    if (case_expected.size() > 0) begin
+      logic [127:0] expected = case_expected.pop_front();
+      case_outputs++;
+      if (out !== expected)
+        fail($sformatf("case output %0d\n    expected %s\n    seen     %s", case_outputs, describe(expected), describe(out)));
+    end
+
+    if (calendar_auto && out[71:69] != 3'd7)
+      held.push_back('{descriptor: out, due: cycle + $urandom_range(return_delay_min, return_delay_max)});
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Per-cycle monitors and drivers, all at the falling edge of clk_core
+  // ---------------------------------------------------------------------------
+
+  function automatic void flush_engine();
+    new_queue.delete();
+    return_queue.delete();
+    reset_model();
+    tx_credits = 0;
+    tx_owed = 0;
+    rx_credits = 0;
+    link_seen = 1'b0;
+    phase_locked = 1'b0;
+  endfunction
+
+  bit trace = 1'b0;
+  initial trace = $test$plusargs("trace");
+  logic link_last = 1'b0;
+  logic rst_last = 1'b1;
+  int fall_edges = 0;
+  int link_target = 1;
+  bit link_dropped = 1'b0;
+
+  // Resets are driven a quarter cycle after a falling edge, so the monitors at
+  // the falling edges see each change one cycle after it was made.
+  task automatic set_engine_reset(input logic level);
+    @(negedge clk_core);
+    #(period_ns / 4.0);
+    rst_n = level;
+    if (!level) link_target = link_ups + 1;
+  endtask
+
+  function automatic void track_reset();
+    if (trace && (cal_link_up !== link_last || rst_n !== rst_last || (fall_edges > 0 && fall_edges < 16)))
+      $display("trace cycle %0d: rst_n %0d cal_link_up %0d ig_ready %0d ig_phase %0d", cycle, rst_n, cal_link_up, ig_ready, ig_phase);
+    link_last = cal_link_up;
+
+    // fall_edges counts the clk_core edges the engine has seen since rst_n fell
+    if (!rst_n && rst_last) fall_edges = 1;
+    else if (fall_edges > 0 && fall_edges < 1_000_000) fall_edges++;
+    rst_last = rst_n;
+    if (!rst_n) release_edges = 0;
+    else if (release_edges < 1_000_000) release_edges++;
+    if (fall_edges == 4) begin
+      engine_down = 1'b1;
+      link_dropped = 1'b0;
+      flush_engine();
+    end
+
+    if (engine_down) begin
+      if (cal_link_up === 1'b0) link_dropped = 1'b1;
+      else if (!link_dropped) fail("cal_link_up still high 4 clk_core cycles after rst_n fell");
+      if ((!rst_n || release_edges <= 4) && ig_phase !== 1'b0) fail("ig_phase high while the dividers are held");
+      if (cal_link_up === 1'b1 && link_dropped) begin
+        if (!rst_n) fail("cal_link_up rose while rst_n was low");
+        engine_down = 1'b0;
+        link_seen = 1'b1;
+        link_up_cycle = cycle;
+        link_ups++;
+        tx_owed = link_pool;
+        tx_credits = 0;
+        rx_credits = 0;
+        grants_since_rise = 0;
+      end else begin
+        if (ig_ready !== 1'b0) fail("ig_ready high while the engine is in reset");
+        if (cal_tx_valid !== 1'b0) fail("cal_tx_valid high while the engine is in reset");
+        if (cal_rx_credit !== 1'b0) fail("cal_rx_credit high while the engine is in reset");
+      end
+    end else if (link_seen && cal_link_up !== 1'b1) begin
+      fail("cal_link_up fell without a reset");
+      link_seen = 1'b0;
+    end
+  endfunction
+
+  function automatic void track_peer();
+    if (cal_peer_up != peer_request) begin
+      cal_peer_up = peer_request;
+      if (!peer_request) begin
+        peer_down_edges = 0;
+        peer_cutoff = cycle + 3;
+        held.delete();
+      end else begin
+        tx_credits = 0;
+        tx_owed = 0;
+        rx_credits = 0;
+        grants_since_rise = 0;
+      end
+    end else if (!cal_peer_up) begin
+      peer_down_edges++;
+      // one register stage on cal_peer_up is allowed before the engine reacts
+      if (peer_down_edges == 2) begin
+        tx_credits = 0;
+        tx_owed = 0;
+        rx_credits = 0;
+      end
+      if (peer_down_edges >= 2) begin
+        if (cal_tx_valid === 1'b1) fail("cal_tx_valid high while cal_peer_up is low");
+        if (cal_rx_credit === 1'b1) fail("cal_rx_credit high while cal_peer_up is low");
+      end
+    end
+  endfunction
+
+  function automatic void fill_slots();
+    for (int s = 0; s < 2; s++) begin
+      if (!slot_full[s] && $urandom_range(1, 100) <= west_rate) begin
+        if (west_queue.size() > 0) begin
+          slot_descriptor[s] = west_queue.pop_front();
+          slot_full[s] = 1'b1;
+        end else if (west_auto && traffic_flows.size() > 0) begin
+          slot_descriptor[s] = new_descriptor();
+          slot_full[s] = 1'b1;
+        end
+      end
+    end
+    ig_valid = {slot_full[1], slot_full[0]};
+    ig_desc = {slot_full[1] ? slot_descriptor[1] : 128'd0, slot_full[0] ? slot_descriptor[0] : 128'd0};
+  endfunction
+
+  function automatic void drive_west();
+    if (west_refill) begin
+      fill_slots();
+      west_refill = 1'b0;
+    end
+
+    if (!rst_n || (fall_edges > 0 && fall_edges <= 6)) phase_locked = 1'b0;
+    else if (phase_locked) begin
+      if (ig_phase === phase_last) fail($sformatf("ig_phase stayed at %0d for two clk_core cycles", phase_last));
+    end else if (ig_phase === 1'b1) phase_locked = 1'b1;
+    phase_last = ig_phase;
+
+    // the coming clk_core edge is a clk_half rising edge
+    if (ig_phase === 1'b1) begin
+      if (ig_ready === 1'b1) begin
+        for (int s = 0; s < 2; s++) begin
+          if (slot_full[s]) begin
+            new_queue.push_back('{descriptor: slot_descriptor[s], cycle: cycle + 1});
+            count[NEW_IN]++;
+            slot_full[s] = 1'b0;
+          end
+        end
+      end
+      west_refill = 1'b1;
+    end
+  endfunction
+
+  function automatic void drive_east();
+    bit pair_credit = 1'b0;
+    bit sent = 1'b0;
+    bit up = cal_link_up === 1'b1 && cal_peer_up;
+
+    // transmit side: the engine needs a credit from an earlier edge
+    if (cal_tx_valid === 1'b1) begin
+      if (tx_credits <= 0 && !(cal_peer_up == 1'b0 && peer_down_edges < 2))
+        fail("cal_tx_valid without a transmit credit");
+      tx_credits--;
+      if (cal_peer_up || peer_down_edges < 2) take_output(cal_tx_desc);
+      if (tx_refund) tx_owed++;
+    end
+
+    // receive side
+    cal_rx_valid = 1'b0;
+    if (script.size() > 0) begin
+      if (script[0].forced) begin
+        cal_rx_valid = 1'b1;
+        cal_rx_desc = script[0].descriptor;
+        void'(script.pop_front());
+      end else if (!script[0].valid) begin
+        void'(script.pop_front());
+      end else if (up && rx_credits > 0) begin
+        cal_rx_valid = 1'b1;
+        cal_rx_desc = script[0].descriptor;
+        pair_credit = script[0].pair_credit;
+        void'(script.pop_front());
+        sent = 1'b1;
+      end else begin
+        script_stalls++;
+      end
+    end else if (calendar_auto && up && rx_credits > 0) begin
+      for (int i = 0; i < held.size(); i++) begin
+        if (held[i].due <= cycle) begin
+          logic [127:0] descriptor = held[i].descriptor;
+          descriptor[68:67] = 2'($urandom);
+          cal_rx_valid = 1'b1;
+          cal_rx_desc = descriptor;
+          held.delete(i);
+          sent = 1'b1;
+          break;
+        end
+      end
+    end
+    if (sent) begin
+      rx_credits--;
+      return_queue.push_back('{descriptor: cal_rx_desc, cycle: cycle + 1});
+      count[RETURNS_IN]++;
+    end
+
+    // transmit credits to the engine
+    cal_tx_credit = 1'b0;
+    if (up) begin
+      if (pair_credit) cal_tx_credit = 1'b1;
+      else if (tx_owed > 0) begin
+        cal_tx_credit = 1'b1;
+        tx_owed--;
+      end
+    end
+    if (cal_tx_credit) begin
+      tx_credits++;
+      count[TX_CREDITS]++;
+    end
+
+    // recirculation credits from the engine
+    if (cal_rx_credit === 1'b1 && !engine_down) begin
+      count[RX_CREDITS]++;
+      if (cal_peer_up) begin
+        rx_credits++;
+        grants_since_rise++;
+      end
+    end
+    if (rx_credits > RECIRC_DEPTH) fail($sformatf("%0d recirculation credits outstanding", rx_credits));
+  endfunction
+
+  always @(negedge clk_core) begin
+    track_reset();
+    track_peer();
+    drive_west();
+    drive_east();
+    if (measuring) window_cycles++;
+    if (trace && measuring && cal_tx_valid !== 1'b1)
+      $display("trace cycle %0d: no output; ig_ready %0d phase %0d slots %0d%0d held %0d rx %0d tx %0d new %0d returns %0d",
+               cycle, ig_ready, ig_phase, slot_full[1], slot_full[0], held.size(), rx_credits, tx_credits,
+               new_queue.size(), return_queue.size());
+  end
+
+  // ---------------------------------------------------------------------------
+  // Register port
+  // ---------------------------------------------------------------------------
+
+  logic request_at_edge = 1'b0;
+  logic ack_last = 1'b0;
+  logic [31:0] rdata_last = '0;
+  logic error_last = 1'b0;
+  int register_reset_edges = 0;
+  longint request_cycle = 0;
+  longint acknowledge_cycle = 0;
+
+  always @(posedge clk_reg) request_at_edge <= reg_req;
+
+  always @(negedge clk_reg) begin
+    if (!rst_reg_n) begin
+      if (register_reset_edges < 1_000_000) register_reset_edges++;
+      if (register_reset_edges >= 3 && (reg_ack !== 1'b0 || reg_error !== 1'b0 || reg_rdata !== 32'd0))
+        fail("reg_ack, reg_error or reg_rdata not 0 during rst_reg_n");
+    end else begin
+      register_reset_edges = 0;
+      if (reg_ack === 1'b1 && ack_last !== 1'b1 && request_at_edge !== 1'b1) fail("reg_ack rose without a request");
+      if (reg_ack === 1'b0 && ack_last === 1'b1 && request_at_edge === 1'b1) fail("reg_ack fell while reg_req was high");
+      if (reg_ack === 1'b1 && ack_last === 1'b1 && (reg_rdata !== rdata_last || reg_error !== error_last))
+        fail("reg_rdata or reg_error changed while reg_ack was high");
+    end
+    ack_last = reg_ack;
+    rdata_last = reg_rdata;
+    error_last = reg_error;
+  end
+
+  task automatic register_access(input bit write, input logic [15:0] address, input logic [31:0] data,
+                                 output logic [31:0] read_data, output bit error, input bit aligned = 1'b0);
+    int waited = 0;
+    if (!aligned) @(negedge clk_reg);
+    reg_req = 1'b1;
+    reg_write = write;
+    reg_addr = address;
+    reg_wdata = data;
+    request_cycle = cycle;
+    do begin
+      @(negedge clk_reg);
+      waited++;
+    end while (reg_ack !== 1'b1 && waited < REGISTER_TIMEOUT);
+    if (reg_ack !== 1'b1) fail($sformatf("no reg_ack for the %s of 0x%04h", write ? "write" : "read", address));
+    read_data = reg_rdata;
+    error = reg_error;
+    if (write && reg_ack === 1'b1 && reg_rdata !== 32'd0) fail($sformatf("write of 0x%04h returned reg_rdata %08h", address, reg_rdata));
+    reg_req = 1'b0;
+    reg_write = 1'b0;
+    waited = 0;
+    while (reg_ack === 1'b1 && waited < 20) begin
+      @(negedge clk_reg);
+      waited++;
+    end
+    if (reg_ack === 1'b1) fail("reg_ack stayed high after reg_req fell");
+    acknowledge_cycle = cycle;
+  endtask
+
+  function automatic void apply_command(logic [31:0] command);
+    int table_number = command[18:16];
+    int index = command[9:0];
+    count[TABLE_COMMANDS]++;
+    if (!command[31]) return;
+    case (table_number)
+      PATH: begin
+        path_table[index & ~2] = {staging[1], staging[0]};
+        path_table[index | 2] = {staging[3], staging[2]};
+        path_known[index & ~2] = 1'b1;
+        path_known[index | 2] = 1'b1;
+      end
+      PROFILE: begin
+        profile_table[index] = {staging[3], staging[2], staging[1], staging[0]};
+        profile_known[index] = 1'b1;
+      end
+      STATE: begin
+        if (pending_state && index == pending_hop) begin
+          state_table[index] = pending_value;
+          last_writer[index] = cycle;
+          pending_state = 1'b0;
+        end else if (!pending_seen_by_visit || index != pending_hop) begin
+          state_table[index] = {staging[1], staging[0]};
+        end
+      end
+      SOURCE: source_table[index] = {staging[1], staging[0]};
+      default: ;
+    endcase
+  endfunction
+
+  function automatic void mirror_write(logic [15:0] address, logic [31:0] data);
+    if (address == ADDR_CONTROL) control_enable = data[0];
+    else if (address == ADDR_SEED) begin
+      seed_value = data;
+      visit_random = data == 32'd0 ? 32'd1 : data;
+    end else if (address >= ADDR_DATA0 && address <= ADDR_DATA3) staging[(address - ADDR_DATA0) / 4] = data;
+    else if (address == ADDR_COMMAND) apply_command(data);
+    else if (address >= ADDR_COUNTER && address < ADDR_COUNTER + 128) begin
+      int n = (address - ADDR_COUNTER) / 4;
+      count[n] = 0;
+      if (n == WAITED) begin
+        waited_used = 0;
+        waited_all = 0;
+      end
+      if (n == WAIT_SUM) begin
+        wait_sum_used = 0;
+        wait_sum_all = 0;
+      end
+      if (n == SERVICE_SUM) begin
+        service_sum_used = 0;
+        service_sum_all = 0;
+      end
+    end
+  endfunction
+
+  task automatic write_register(input logic [15:0] address, input logic [31:0] data, input bit expect_error = 1'b0);
+    logic [31:0] read_data;
+    bit error;
+    register_access(1'b1, address, data, read_data, error);
+    if (error !== expect_error)
+      fail($sformatf("write of %08h to 0x%04h answered reg_error %0d, expected %0d", data, address, error, expect_error));
+    if (!error) mirror_write(address, data);
+  endtask
+
+  task automatic read_register(input logic [15:0] address, output logic [31:0] data, input bit expect_error = 1'b0);
+    bit error;
+    register_access(1'b0, address, 32'd0, data, error);
+    if (error !== expect_error)
+      fail($sformatf("read of 0x%04h answered reg_error %0d, expected %0d", address, error, expect_error));
+  endtask
+
+  task automatic expect_register(input logic [15:0] address, input logic [31:0] expected, input logic [31:0] mask = 32'hFFFF_FFFF);
+    logic [31:0] data;
+    read_register(address, data);
+    if ((data & mask) !== (expected & mask))
+      fail($sformatf("read of 0x%04h gave %08h, expected %08h (mask %08h)", address, data, expected, mask));
+  endtask
+
+  function automatic logic [31:0] command_word(bit write, int table_number, int index);
+    return {write, 12'd0, 3'(table_number), 6'd0, 10'(index)};
+  endfunction
+
+  task automatic table_write(input int table_number, input int index, input logic [127:0] data);
+    write_register(ADDR_DATA0, data[31:0]);
+    write_register(ADDR_DATA1, data[63:32]);
+    if (table_number == PATH || table_number == PROFILE) begin
+      write_register(ADDR_DATA2, data[95:64]);
+      write_register(ADDR_DATA3, data[127:96]);
+    end
+    write_register(ADDR_COMMAND, command_word(1'b1, table_number, index));
+  endtask
+
+  task automatic table_read(input int table_number, input int index, output logic [127:0] data);
+    write_register(ADDR_COMMAND, command_word(1'b0, table_number, index));
+    read_register(ADDR_DATA0, data[31:0]);
+    read_register(ADDR_DATA1, data[63:32]);
+    if (table_number == PATH || table_number == PROFILE) begin
+      read_register(ADDR_DATA2, data[95:64]);
+      read_register(ADDR_DATA3, data[127:96]);
+    end else begin
+      data[127:64] = '0;
+    end
+  endtask
+
+  task automatic table_expect(input int table_number, input int index, input logic [127:0] expected,
+                              input logic [127:0] mask = '1);
+    logic [127:0] data;
+    table_read(table_number, index, data);
+    if ((data & mask) !== (expected & mask))
+      fail($sformatf("table %0d entry %0d read %032h, expected %032h (mask %032h)",
+                     table_number, index, data, expected, mask));
+  endtask
+
+  task automatic counter_read(input int n, output logic [31:0] value);
+    read_register(ADDR_COUNTER + 16'(4 * n), value);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Common steps
+  // ---------------------------------------------------------------------------
+
+  task automatic wait_cycles(input int n);
+    repeat (n) @(negedge clk_core);
+  endtask
+
+  task automatic wait_link(input int limit = 4000);
+    int waited = 0;
+    while (!(link_ups >= link_target && !engine_down) && waited < limit) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    if (!(link_ups >= link_target && !engine_down)) fail("cal_link_up did not rise after rst_n");
+  endtask
+
+  task automatic wait_status();
+    logic [31:0] status = '0;
+    int polls = 0;
+    do begin
+      read_register(ADDR_STATUS, status);
+      polls++;
+    end while (!status[0] && polls < 200);
+    if (!status[0]) fail("STATUS did not show initialization done");
+  endtask
+
+  task automatic expect_rx_credits(input int expected);
+    wait_cycles(40);
+    if (grants_since_rise != expected)
+      fail($sformatf("%0d recirculation credits granted after initialization, expected %0d", grants_since_rise, expected));
+  endtask
+
+  // first reset of a run: both resets low from time 0
+  task automatic start_engine(input int pool = CALENDAR_POOL);
+    link_pool = pool;
+    repeat (6) @(negedge clk_reg);
+    rst_reg_n = 1'b1;
+    set_engine_reset(1'b1);
+    wait_link();
+    expect_rx_credits(RECIRC_DEPTH);
+    wait_status();
+  endtask
+
+  task automatic pulse_engine_reset(input int low_cycles = 3);
+    set_engine_reset(1'b0);
+    wait_cycles(low_cycles - 1);
+    set_engine_reset(1'b1);
+  endtask
+
+  task automatic drain(input int limit = 20000);
+    int waited = 0;
+    while ((new_queue.size() > 0 || return_queue.size() > 0 || held.size() > 0 || script.size() > 0 ||
+            west_queue.size() > 0 || slot_full[0] || slot_full[1] || west_auto) && waited < limit) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    if (waited >= limit)
+      fail($sformatf("traffic did not drain: %0d new, %0d returns in the engine, %0d held, %0d scripted, %0d presented",
+                     new_queue.size(), return_queue.size(), held.size(), script.size(),
+                     int'(slot_full[0]) + int'(slot_full[1]) + west_queue.size()));
+    wait_cycles(20);
+  endtask
+
+  function automatic void push_return(logic [127:0] descriptor, bit pair_credit = 1'b0);
+    script.push_back('{valid: 1'b1, forced: 1'b0, pair_credit: pair_credit, descriptor: descriptor});
+  endfunction
+
+  function automatic void push_gap(int n = 1);
+    repeat (n) script.push_back('{valid: 1'b0, forced: 1'b0, pair_credit: 1'b0, descriptor: 128'd0});
+  endfunction
+
+  // Returns one descriptor and waits for it to leave the engine.
+  task automatic return_one(input logic [127:0] descriptor, output logic [127:0] out);
+    longint outputs_before = outputs;
+    int waited = 0;
+    push_return(descriptor);
+    while (outputs == outputs_before && waited < 200) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    if (outputs == outputs_before) fail($sformatf("no output for the return %s", describe(descriptor)));
+    out = cal_tx_desc;
+  endtask
+
+  // tables
+  function automatic logic [63:0] make_path(int length, int hop0, int hop1 = 0, int hop2 = 0, int hop3 = 0, int hop4 = 0, int hop5 = 0);
+    return {7'd0, 3'(length), 9'(hop5), 9'(hop4), 9'(hop3), 9'(hop2), 9'(hop1), 9'(hop0)};
+  endfunction
+
+  function automatic logic [127:0] make_profile(logic [15:0] rate, int delay, int limit, int loss, int jitter);
+    return {20'd0, 20'(jitter), 16'(loss), 26'(limit), 30'(delay), rate};
+  endfunction
+
+  function automatic logic [127:0] random_profile();
+    int draw = $urandom_range(0, 9);
+    logic [15:0] rate = draw < 6 ? RATE_100G : (draw < 9 ? RATE_40G : RATE_25G);
+    return make_profile(rate, $urandom_range(100, 3000), $urandom_range(2000, 20000),
+                        $urandom_range(0, 3) == 0 ? 0 : $urandom_range(0, 1000), $urandom_range(0, 1500));
+  endfunction
+
+  function automatic logic [63:0] random_path(int length);
+    int hops[6];
+    for (int k = 0; k < 6; k++) hops[k] = hop_pool[k][$urandom_range(0, hop_pool[k].size() - 1)];
+    return make_path(length, hops[0], hops[1], hops[2], hops[3], hops[4], hops[5]);
+  endfunction
+
+  function automatic int traffic_hop(int index, int j);
+    return 4 * (20 + 8 * index + j) + ((j % 2) != 0 ? 2 : 0);
+  endfunction
+
+  // Writes profiles for hops_per_index hops per path index and paths for flow_count flows.
+  task automatic setup_traffic(input int flow_count, input int hops_per_index, input bit invalid_flows);
+    int lengths[$];
+    traffic_flows.delete();
+    for (int k = 0; k < 6; k++) begin
+      hop_pool[k].delete();
+      for (int j = 0; j < hops_per_index; j++) begin
+        hop_pool[k].push_back(traffic_hop(k, j));
+        table_write(PROFILE, traffic_hop(k, j), random_profile());
+      end
+    end
+    for (int i = 0; i < flow_count; i++) lengths.push_back(i < 6 ? i + 1 : $urandom_range(1, 6));
+    for (int p = 0; p < flow_count / 2; p++) begin
+      int flow = 64 + (p / 2) * 4 + (p % 2);
+      table_write(PATH, flow, {random_path(lengths[2 * p + 1]), random_path(lengths[2 * p])});
+      traffic_flows.push_back(flow);
+      traffic_flows.push_back(flow | 2);
+    end
+    if (invalid_flows) begin
+      table_write(PATH, 8, {random_path(7), random_path(0)});
+      traffic_flows.push_back(8);
+      traffic_flows.push_back(10);
+    end
+  endtask
+
+  task automatic check_counters(input bit check_forwarded = 1'b0, input bit visits_known = 1'b1);
+    logic [31:0] value;
+    for (int n = 0; n < 32; n++) begin
+      bit exact = 1'b0;
+      case (n)
+        NEW_IN, RETURNS_IN, TX_OUT, PEER_DISCARDS, TABLE_COMMANDS, RX_CREDITS, TX_CREDITS: exact = 1'b1;
+        VISITS, IDLE_STATES, DONE_OUT, QUEUE_DROPS, LOSS_DROPS, INVALID_PATHS, 16, 17, 18, 19, 20, 21:
+          exact = visits_known;
+        FORWARDED: exact = check_forwarded;
+        default: ;
+      endcase
+      if (!exact && !(visits_known && (n == WAITED || n == WAIT_SUM || n == SERVICE_SUM))) continue;
+      counter_read(n, value);
+      if (exact) begin
+        if (value !== 32'(count[n])) fail($sformatf("COUNTER%0d is %0d, the scoreboard counted %0d", n, value, count[n]));
+      end else if (n == WAITED) begin
+        if (value !== 32'(waited_used) && value !== 32'(waited_all))
+          fail($sformatf("WAITED is %0d, expected %0d (drops excluded) or %0d", value, waited_used, waited_all));
+      end else if (n == WAIT_SUM) begin
+        if (value !== 32'(wait_sum_used) && value !== 32'(wait_sum_all))
+          fail($sformatf("WAIT_SUM is %0d, expected %0d (drops excluded) or %0d", value, wait_sum_used, wait_sum_all));
+      end else if (n == SERVICE_SUM) begin
+        if (value !== 32'(service_sum_used) && value !== 32'(service_sum_all))
+          fail($sformatf("SERVICE_SUM is %0d, expected %0d (drops excluded) or %0d", value, service_sum_used, service_sum_all));
+      end
+    end
+  endtask
+
+  // Credits register while nothing is in flight.
+  task automatic check_credits_idle();
+    logic [31:0] value;
+    read_register(ADDR_CREDITS, value);
+    if (value[7:0] != 8'(tx_credits) || value[15:8] != 8'd0 || value[23:16] != 8'd0 || value[31:24] != 8'(rx_credits))
+      fail($sformatf("CREDITS is %08h, expected %02h%02h%02h%02h", value, 8'(rx_credits), 8'd0, 8'd0, 8'(tx_credits)));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Case files
+  // ---------------------------------------------------------------------------
+
+  logic [47:0] setup_words[4096];
+  logic [127:0] input_words[4096];
+  logic [127:0] output_words[4096];
+  logic [63:0] service_words[1 + 32 * 128];
+  logic [63:0] source_words[1 + 32 * 1024];
+  int source_written[$];
+
+  task automatic load_setup(input string name);
+    int total;
+    $readmemh({"tests/cases/", name, ".setup.hex"}, setup_words);
+    total = int'(setup_words[0]);
+    if (total < 1 || total > 4095) fail($sformatf("case %s: setup count %0d", name, total));
+    source_written.delete();
+    for (int i = 1; i <= total; i++) begin
+      logic [15:0] address = setup_words[i][47:32];
+      logic [31:0] data = setup_words[i][31:0];
+      write_register(address, data);
+      if (address == ADDR_COMMAND && data[31] && data[18:16] == 3'(SOURCE)) source_written.push_back(int'(data[9:0]));
+    end
+  endtask
+
+  task automatic run_case(input string name, input bit back_to_back);
+    int total;
+    int waited = 0;
+    longint outputs_before = outputs;
+    load_setup(name);
+    $readmemh({"tests/cases/", name, ".in.hex"}, input_words);
+    $readmemh({"tests/cases/", name, ".out.hex"}, output_words);
+    total = int'(input_words[0]);
+    if (total < 1 || total > 4095 || output_words[0] != input_words[0])
+      fail($sformatf("case %s: %0d inputs against %0d outputs", name, input_words[0], output_words[0]));
+    calendar_auto = 1'b0;
+    case_outputs = 0;
+    for (int i = 1; i <= total; i++) begin
+      case_expected.push_back(output_words[i]);
+      push_return(input_words[i]);
+      if (!back_to_back) push_gap($urandom_range(1, 3));
+    end
+    while (outputs - outputs_before < total && waited < 20 * total + 2000) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    if (outputs - outputs_before != total) fail($sformatf("case %s: %0d outputs of %0d", name, outputs - outputs_before, total));
+    wait_cycles(50);
+    if (outputs - outputs_before != total) fail($sformatf("case %s: %0d outputs, more than the %0d expected", name, outputs - outputs_before, total));
+    $display("case %s: %0d descriptors compared", name, case_outputs);
+    case_expected.delete();
+  endtask
+
+  task automatic run_service_case(input string name);
+    logic [31:0] sweeps = '0;
+    logic [31:0] previous;
+    logic [127:0] data;
+    int total;
+    int polls = 0;
+    int base;
+    load_setup(name);
+    $readmemh({"tests/cases/", name, ".svc.hex"}, service_words);
+    $readmemh({"tests/cases/", name, ".src.hex"}, source_words);
+    total = int'(service_words[0]);
+    if (total < 1 || total > 32 || source_words[0] != service_words[0])
+      fail($sformatf("case %s: %0d service sweeps against %0d source sweeps", name, service_words[0], source_words[0]));
+
+    write_register(ADDR_CONTROL, 32'd1);
+    do begin
+      counter_read(SWEEPS, sweeps);
+      polls++;
+    end while (sweeps < 2 && polls < 400);
+    write_register(ADDR_CONTROL, 32'd0);
+    do begin
+      previous = sweeps;
+      #3000;
+      counter_read(SWEEPS, sweeps);
+    end while (sweeps != previous);
+    $display("case %s: generators stopped after %0d sweeps", name, sweeps);
+    if (sweeps < 2 || sweeps > total) begin
+      fail($sformatf("case %s: %0d sweeps, the case holds 1 to %0d", name, sweeps, total));
+      return;
+    end
+
+    base = 1 + (int'(sweeps) - 1) * 128;
+    for (int w = 0; w < 128; w++) begin
+      table_read(SERVICE, w, data);
+      if (data[63:0] !== service_words[base + w])
+        fail($sformatf("case %s: service word %0d after sweep %0d is %016h, expected %016h",
+                       name, w, sweeps, data[63:0], service_words[base + w]));
+    end
+    base = 1 + (int'(sweeps) - 1) * 1024;
+    foreach (source_written[i]) begin
+      table_read(SOURCE, source_written[i], data);
+      if (data[63:0] !== source_words[base + source_written[i]])
+        fail($sformatf("case %s: source word %0d after sweep %0d is %016h, expected %016h",
+                       name, source_written[i], sweeps, data[63:0], source_words[base + source_written[i]]));
+    end
+    $display("case %s: 128 service words and %0d source words compared", name, source_written.size());
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Runs
+  // ---------------------------------------------------------------------------
+
+  // Active sources on the neighbours of traffic hops, so that the lanes write the
+  // service words that traffic reads in every sweep.
+  task automatic setup_generators(input int hops);
+    for (int i = 0; i < hops; i++) begin
+      int word = 20 + 8 * (i % 6) + i / 6;
+      int lane = (i % 2) != 0 ? 3 : 1;
+      logic [27:0] sources[4];
+      for (int s = 0; s < 4; s++)
+        sources[s] = {1'($urandom), 7'($urandom_range(1, 127)), 4'($urandom_range(0, 5)), 4'($urandom_range(0, 5)),
+                      12'($urandom_range(0, 6))};
+      table_write(SOURCE, lane * 256 + 2 * word, {64'd0, RATE_40G[15:8], sources[1], sources[0]});
+      table_write(SOURCE, lane * 256 + 2 * word + 1, {64'd0, RATE_40G[7:0], sources[3], sources[2]});
+    end
+  endtask
+
+  task automatic run_workload();
+    real figure;
+    int window = 4096;
+    start_engine();
+    setup_traffic(24, 4, 1'b0);
+    setup_generators(8);
+    write_register(ADDR_CONTROL, 32'd1);
+
+    set_time(32'h0100_0000, 400);
+    return_delay_min = 2;
+    return_delay_max = 24;
+    calendar_auto = 1'b1;
+    west_rate = 100;
+    west_auto = 1'b1;
+    wait_cycles(600);
+
+    window_visits = 0;
+    window_cycles = 0;
+    measuring = 1'b1;
+    wait_cycles(window);
+    measuring = 1'b0;
+    figure = real'(window_visits) / real'(window_cycles);
+    $display("FIGURE visits_per_cycle %0.4f", figure);
+    $display("workload: %0d visits in %0d cycles", window_visits, window_cycles);
+    if (window_visits < window_cycles)
+      fail($sformatf("%0d visits in %0d cycles while a visit was always waiting", window_visits, window_cycles));
+
+    west_auto = 1'b0;
+    drain();
+    write_register(ADDR_CONTROL, 32'd0);
+    check_counters(1'b1);
+    $display("FIGURE cycles %0d", cycle);
+    $display("workload: %0d outputs, %0d new, %0d returns, %0d done, %0d queue drops, %0d lost",
+             outputs, new_outputs, return_outputs, count[DONE_OUT], count[QUEUE_DROPS], count[LOSS_DROPS]);
+  endtask
+
+  task automatic run_latency();
+    logic [127:0] out;
+    start_engine();
+    setup_traffic(8, 2, 1'b1);
+    set_time(32'h2000_0000, 16);
+    calendar_auto = 1'b0;
+    expect_latency = 8;
+
+    // idle engine
+    for (int i = 0; i < 12; i++) begin
+      int flow = traffic_flows[$urandom_range(0, traffic_flows.size() - 1)];
+      return_one(make_descriptor(system_time(), pick_length(), flow, $urandom_range(0, 5)), out);
+      wait_cycles(20);
+    end
+
+    // new descriptors waiting at the merge do not delay a return
+    west_rate = 100;
+    west_auto = 1'b1;
+    wait_cycles(50);
+    for (int i = 0; i < 12; i++) begin
+      int flow = traffic_flows[$urandom_range(0, traffic_flows.size() - 1)];
+      return_one(make_descriptor(system_time(), pick_length(), flow, $urandom_range(0, 5)), out);
+      wait_cycles($urandom_range(5, 25));
+    end
+    west_auto = 1'b0;
+    drain();
+    expect_latency = 0;
+    $display("FIGURE recirc_latency_cycles %0d", latency_max);
+    if (latency_checked < 24) fail($sformatf("only %0d latencies measured", latency_checked));
+    check_counters();
+  endtask
+
+  task automatic run_cases(input string name);
+    start_engine();
+    set_time(32'h0, 16);
+    run_case(name, name == "backtoback");
+    check_counters();
+  endtask
+
+  task automatic run_service();
+    logic [127:0] data;
+    start_engine();
+    // tables cleared by the reset, before any source is written
+    for (int w = 0; w < 128; w += 9) table_expect(SERVICE, w, 128'd0);
+    for (int i = 0; i < 1024; i += 73) table_expect(SOURCE, i, 128'd0);
+    run_service_case("service_idle");
+    pulse_engine_reset();
+    wait_link();
+    wait_status();
+    run_service_case("service");
+  endtask
+
+  // reg_error cases; each must leave every register and table as it was
+  task automatic check_register_errors();
+    logic [31:0] data;
+    logic [127:0] outputs_before;
+    logic [15:0] unmapped[10] = '{16'h0018, 16'h001C, 16'h0034, 16'h0038, 16'h0040, 16'h00FC, 16'h0180,
+                                  16'h0200, 16'h1000, 16'hFFFC};
+
+    write_register(ADDR_DATA0, 32'h1111_1111);
+    write_register(ADDR_DATA1, 32'h2222_2222);
+    write_register(ADDR_DATA2, 32'h3333_3333);
+    write_register(ADDR_DATA3, 32'h4444_4444);
+
+    // address not a multiple of 4
+    read_register(16'h0002, data, 1'b1);
+    read_register(16'h0021, data, 1'b1);
+    write_register(16'h000E, 32'h0BAD_0BAD, 1'b1);
+    write_register(16'h0022, 32'h0BAD_0BAD, 1'b1);
+    write_register(16'h0031, command_word(1'b1, PROFILE, 3), 1'b1);
+
+    // not in the map
+    foreach (unmapped[i]) begin
+      read_register(unmapped[i], data, 1'b1);
+      write_register(unmapped[i], 32'h0BAD_0BAD, 1'b1);
+    end
+
+    // read-only registers
+    write_register(ADDR_ID, 32'h0BAD_0BAD, 1'b1);
+    write_register(ADDR_STATUS, 32'h0, 1'b1);
+    write_register(ADDR_NOW, 32'h0BAD_0BAD, 1'b1);
+    write_register(ADDR_CREDITS, 32'h0, 1'b1);
+    expect_register(ADDR_ID, ID_VALUE);
+
+    // table commands naming no table, an index beyond the table, a service write
+    for (int t = 5; t < 8; t++) begin
+      write_register(ADDR_COMMAND, command_word(1'b0, t, 0), 1'b1);
+      write_register(ADDR_COMMAND, command_word(1'b1, t, 0), 1'b1);
+    end
+    write_register(ADDR_COMMAND, command_word(1'b0, PROFILE, 512), 1'b1);
+    write_register(ADDR_COMMAND, command_word(1'b1, PROFILE, 512 + traffic_hop(0, 0)), 1'b1);
+    write_register(ADDR_COMMAND, command_word(1'b0, STATE, 1023), 1'b1);
+    write_register(ADDR_COMMAND, command_word(1'b1, STATE, 512 + traffic_hop(1, 0)), 1'b1);
+    write_register(ADDR_COMMAND, command_word(1'b0, SERVICE, 128), 1'b1);
+    write_register(ADDR_COMMAND, command_word(1'b0, SERVICE, 1023), 1'b1);
+    write_register(ADDR_COMMAND, command_word(1'b1, SERVICE, 5), 1'b1);
+
+    // nothing changed
+    expect_register(ADDR_SEED, SEED_RESET);
+    expect_register(ADDR_DATA0, 32'h1111_1111);
+    expect_register(ADDR_DATA1, 32'h2222_2222);
+    expect_register(ADDR_DATA2, 32'h3333_3333);
+    expect_register(ADDR_DATA3, 32'h4444_4444);
+    table_expect(PROFILE, traffic_hop(0, 0), profile_table[traffic_hop(0, 0)]);
+    table_expect(STATE, traffic_hop(1, 0), {64'd0, state_table[traffic_hop(1, 0)]});
+  endtask
+
+  // Reads of registers that move while traffic runs.
+  task automatic check_moving_registers();
+    logic [31:0] value;
+    longint low;
+    read_register(ADDR_CREDITS, value);
+    if (value[31:24] > RECIRC_DEPTH || value[23:16] > RECIRC_DEPTH || value[7:0] > CALENDAR_POOL)
+      fail($sformatf("CREDITS %08h out of range during traffic", value));
+    low = count[VISITS];
+    counter_read(VISITS, value);
+    if (value < 32'(low) || value > 32'(count[VISITS] + 12))
+      fail($sformatf("VISITS read %0d during traffic, outside %0d to %0d", value, low, count[VISITS] + 12));
+    low = count[TX_OUT];
+    counter_read(TX_OUT, value);
+    if (value < 32'(low) || value > 32'(count[TX_OUT]))
+      fail($sformatf("TX_OUT read %0d during traffic, outside %0d to %0d", value, low, count[TX_OUT]));
+    expect_register(ADDR_CONTROL, {31'd0, control_enable});
+    expect_register(ADDR_SEED, seed_value);
+  endtask
+
+  // A state write issued among back-to-back visits to its hop.
+  task automatic state_write_in_flight();
+    int hop = 300;
+    int flow = 900;
+    logic [63:0] value;
+    logic [127:0] data;
+    table_write(PROFILE, hop, make_profile(RATE_100G, 100, LIMIT_MAX, 0, 0));
+    table_write(PATH, flow, {make_path(1, hop), make_path(1, hop)});
+    traffic_flows.delete();
+    traffic_flows.push_back(flow);
+    set_time(32'h3000_0000, 16);
+    value = {1'b1, 4'd0, 27'd1234, system_time() + 32'd150_000};
+    write_register(ADDR_DATA0, value[31:0]);
+    write_register(ADDR_DATA1, value[63:32]);
+
+    west_rate = 100;
+    west_auto = 1'b1;
+    wait_cycles(100);
+    pending_hop = hop;
+    pending_value = value;
+    pending_seen_by_visit = 1'b0;
+    pending_state = 1'b1;
+    write_register(ADDR_COMMAND, command_word(1'b1, STATE, hop));
+    if (!pending_seen_by_visit) fail("no visit after the state write saw the written state");
+    wait_cycles(100);
+    west_auto = 1'b0;
+    drain();
+    pending_seen_by_visit = 1'b0;
+    table_expect(STATE, hop, {64'd0, state_table[hop]});
+  endtask
+
+  // A state read placed in the one free slot just ahead of the first visit
+  // in 15.9 ms to a hop; the visit must start at its own arrival.
+  task automatic state_read_between_visits();
+    int hop = 304;
+    int flow = 904;
+    int invalid_flow = 8;
+    logic [127:0] out;
+    logic [63:0] old_state;
+    logic [31:0] later;
+    logic [31:0] data0;
+    logic [31:0] data1;
+    int stalls;
+    table_write(PROFILE, hop, make_profile(RATE_100G, 100, 20000, 0, 0));
+    table_write(PATH, flow, {make_path(1, hop), make_path(1, hop)});
+    set_time(32'h4000_0000, 16);
+    return_one(make_descriptor(system_time(), 1000, flow, 0), out);
+    old_state = state_table[hop];
+    wait_cycles(30);
+
+    stalls = script_stalls;
+    later = system_time() + 32'd238_500_000;
+    for (int i = 0; i < 1200; i++) push_return(make_descriptor(later + 32'(i), 64, invalid_flow, 0));
+    push_gap();
+    push_return(make_descriptor(later + 32'd1300, 700, flow, 0));
+    for (int i = 0; i < 4; i++) push_return(make_descriptor(later + 32'd1400 + 32'(i), 64, invalid_flow, 0));
+    wait_cycles(100);
+    write_register(ADDR_COMMAND, command_word(1'b0, STATE, hop));
+    if (script.size() > 0) fail("the state read was answered before its free slot came");
+    if (script_stalls != stalls) fail("returns at one a cycle ran out of recirculation credits, so the free slot moved");
+    read_register(ADDR_DATA0, data0);
+    read_register(ADDR_DATA1, data1);
+    if ({data1, data0} !== old_state)
+      fail($sformatf("state read in the slot before the visit gave %016h, expected %016h", {data1, data0}, old_state));
+    drain();
+  endtask
+
+  task automatic run_registers();
+    logic [31:0] value;
+    logic [127:0] data;
+    logic [127:0] word;
+    start_engine();
+
+    // reset values
+    expect_register(ADDR_ID, ID_VALUE);
+    expect_register(ADDR_STATUS, 32'd1, 32'd1);
+    expect_register(ADDR_CONTROL, 32'd0);
+    expect_register(ADDR_SEED, SEED_RESET);
+    check_credits_idle();
+    foreach (count[n]) if (n <= TABLE_COMMANDS && n != SCRUB_SLOTS) expect_register(ADDR_COUNTER + 16'(4 * n), 32'd0);
+
+    setup_traffic(12, 2, 1'b1);
+    check_register_errors();
+
+    // round trips while idle
+    word = {$urandom, $urandom, $urandom, $urandom};
+    table_write(PATH, 1001, word);
+    table_expect(PATH, 1003, word);
+    table_expect(PATH, 1001, word);
+    word = {$urandom, $urandom, $urandom, $urandom};
+    table_write(PROFILE, 511, word);
+    table_expect(PROFILE, 511, word);
+    word = {$urandom, $urandom, $urandom, $urandom};
+    table_write(STATE, 510, word);
+    write_register(ADDR_DATA2, 32'hFFFF_FFFF);
+    write_register(ADDR_DATA3, 32'hFFFF_FFFF);
+    write_register(ADDR_COMMAND, command_word(1'b0, STATE, 510));
+    expect_register(ADDR_DATA0, word[31:0]);
+    expect_register(ADDR_DATA1, word[63:32]);
+    expect_register(ADDR_DATA2, 32'd0);
+    expect_register(ADDR_DATA3, 32'd0);
+    word = {$urandom, $urandom, $urandom, $urandom};
+    table_write(SOURCE, 3 * 256 + 201, word);
+    table_expect(SOURCE, 3 * 256 + 201, {64'd0, word[63:0]});
+    table_expect(SERVICE, traffic_hop(2, 0) / 4, 128'd0);
+    write_register(ADDR_CONTROL, 32'hFFFF_FFFF);
+    expect_register(ADDR_CONTROL, 32'd1);
+    write_register(ADDR_CONTROL, 32'd0);
+    expect_register(ADDR_CONTROL, 32'd0);
+    write_register(ADDR_SEED, 32'h1234_5678);
+    expect_register(ADDR_SEED, 32'h1234_5678);
+    write_register(ADDR_SEED, 32'h0);
+    expect_register(ADDR_SEED, 32'h0);
+    write_register(ADDR_SEED, 32'hC0FF_EE11);
+
+    // tables and registers while traffic runs with the generators on
+    write_register(ADDR_CONTROL, 32'd1);
+    set_time(32'h0800_0000, 32);
+    start_index_random = 10;
+    calendar_auto = 1'b1;
+    west_rate = 60;
+    west_auto = 1'b1;
+    wait_cycles(200);
+    for (int round = 0; round < 3; round++) begin
+      int flow = 900 + 4 * round;
+      int hop = 400 + round;
+      int lane = round + 1;
+      int address = 20 + 2 * round;
+      word = {$urandom, $urandom, $urandom, $urandom};
+      table_write(PATH, flow, word);
+      table_expect(PATH, flow | 2, word);
+      word = {$urandom, $urandom, $urandom, $urandom};
+      table_write(PROFILE, hop, word);
+      table_expect(PROFILE, hop, word);
+      word = {64'd0, $urandom, $urandom};
+      table_write(STATE, hop + 20, word);
+      table_expect(STATE, hop + 20, word);
+      // sources with code 0 and timer 0 toggle their on bit in every sweep
+      word = {64'd0, 8'($urandom), 28'd0, 28'd0};
+      table_write(SOURCE, lane * 256 + address, word);
+      table_expect(SOURCE, lane * 256 + address, word, {64'd0, 8'hFF, 1'b0, 27'h7FF_FFFF, 1'b0, 27'h7FF_FFFF});
+      table_expect(SERVICE, traffic_hop(round, 0) / 4, 128'd0, {64'd0, 16'd0, 16'hFFFF, 16'd0, 16'hFFFF});
+      write_register(ADDR_DATA2, 32'h5A5A_0000 + round);
+      expect_register(ADDR_DATA2, 32'h5A5A_0000 + round);
+      check_moving_registers();
+      read_register(ADDR_NOW, value);
+    end
+
+    // a rate-only source word reaches the service table in the next sweep
+    table_write(SOURCE, 2 * 256 + 2 * 120, {64'd0, RATE_25G[15:8], 56'd0});
+    table_write(SOURCE, 2 * 256 + 2 * 120 + 1, {64'd0, RATE_25G[7:0], 56'd0});
+    #6000;
+    table_expect(SERVICE, 120, {64'd0, 16'd0, RATE_25G, 32'd0}, {64'd0, 16'd0, 16'hFFFF, 32'd0});
+    west_auto = 1'b0;
+    drain();
+    write_register(ADDR_CONTROL, 32'd0);
+    check_counters();
+
+    // NOW follows the last arrival by 16 ticks a cycle
+    begin
+      longint issued = last_output_cycle - 7;
+      read_register(ADDR_NOW, value);
+      if (value - last_output_arrival < 32'(16 * (request_cycle - issued - 2)) ||
+          value - last_output_arrival > 32'(16 * (acknowledge_cycle - issued + 2)))
+        fail($sformatf("NOW is %08h, last arrival %08h issued near cycle %0d, read between cycles %0d and %0d",
+                       value, last_output_arrival, issued, request_cycle, acknowledge_cycle));
+    end
+    check_credits_idle();
+
+    state_write_in_flight();
+    state_read_between_visits();
+    check_counters();
+
+    // counter clears
+    write_register(ADDR_COUNTER + 4 * TX_OUT, 32'hFFFF_FFFF);
+    expect_register(ADDR_COUNTER + 4 * TX_OUT, 32'd0);
+    write_register(ADDR_COUNTER + 4 * VISITS, 32'd0);
+    expect_register(ADDR_COUNTER + 4 * VISITS, 32'd0);
+    write_register(ADDR_COUNTER + 4 * TABLE_COMMANDS, 32'd7);
+    expect_register(ADDR_COUNTER + 4 * TABLE_COMMANDS, 32'd0);
+
+    // the seed reloads the visit generator
+    write_register(ADDR_SEED, 32'h0000_0000);
+    traffic_flows.delete();
+    traffic_flows.push_back(64);
+    traffic_flows.push_back(66);
+    west_rate = 30;
+    west_auto = 1'b1;
+    wait_cycles(300);
+    west_auto = 1'b0;
+    drain();
+    check_counters();
+  endtask
+
+  task automatic run_scrub();
+    int hop = 40;
+    int flow = 200;
+    int invalid_flow = 8;
+    logic [127:0] out;
+    logic [63:0] old_state;
+    logic [31:0] start;
+    logic [31:0] value;
+    start_engine();
+    table_write(PROFILE, hop, make_profile(RATE_100G, 500, 20000, 0, 0));
+    table_write(PATH, flow, {make_path(1, hop), make_path(1, hop)});
+    table_write(PATH, invalid_flow, {make_path(7, 1), make_path(0, 1)});
+    calendar_auto = 1'b0;
+
+    // a hop left idle while time moves on by 2^28 ticks a step
+    start = 32'h1000_0000;
+    set_time(start, 16);
+    return_one(make_descriptor(start, 64, flow, 0), out);
+    old_state = state_table[hop];
+    table_expect(STATE, hop, {64'd0, old_state});
+    for (int step = 1; step <= 4; step++) begin
+      logic [31:0] arrival = step < 4 ? start + 32'(step) * 32'h1000_0000 : start + 32'h4000_0000 + 32'h0100_0000;
+      return_one(make_descriptor(arrival, 64, invalid_flow, 0), out);
+      wait_cycles(700);
+      if (step == 3) table_expect(STATE, hop, {64'd0, old_state});
+    end
+    table_expect(STATE, hop, 128'd0);
+    state_table[hop] = '0;
+    counter_read(SCRUB_CLEARS, value);
+    if (value != 32'd1) fail($sformatf("SCRUB_CLEARS is %0d after one stale state, expected 1", value));
+    return_one(make_descriptor(start + 32'h4100_1000, 64, flow, 0), out);
+
+    // saturated pipeline: every slot used for more than 65,535 cycles
+    setup_traffic(12, 2, 1'b0);
+    set_time(32'h5000_0000, 400);
+    return_delay_min = 1;
+    return_delay_max = 16;
+    calendar_auto = 1'b1;
+    west_rate = 100;
+    west_auto = 1'b1;
+    wait_cycles(67_000);
+    west_auto = 1'b0;
+    drain();
+    counter_read(FORCED_SCRUBS, value);
+    if (value < 32'd1) fail("FORCED_SCRUBS is 0 after 67,000 saturated cycles");
+    $display("scrub: %0d forced scrubs after the saturated stretch", value);
+    check_counters();
+
+    // engine reset alone at a time base of 186 ms, then a hop that backs up
+    calendar_auto = 1'b0;
+    table_write(PROFILE, hop, make_profile(RATE_100M, 500, LIMIT_MAX, 0, 0));
+    start = 32'd2_790_000_000;
+    set_time(start, 16);
+    for (int i = 0; i < 4; i++) return_one(make_descriptor(system_time(), 64, invalid_flow, 0), out);
+    pulse_engine_reset();
+    wait_link();
+    wait_status();
+    for (int i = 0; i < 6; i++) begin
+      return_one(make_descriptor(start + 32'(1000 * i), 1500, flow, 0), out);
+      if (i > 0 && out[68:67] != 2'd0) fail("a visit to the backed-up hop did not leave forwarded");
+      wait_cycles(700);
+    end
+    table_expect(STATE, hop, {64'd0, state_table[hop]});
+    check_counters();
+  endtask
+
+  task automatic run_resets();
+    logic [31:0] read_data;
+    bit error;
+    int seen;
+    start_engine();
+    setup_traffic(12, 2, 1'b1);
+    write_register(ADDR_CONTROL, 32'd1);
+    write_register(ADDR_DATA0, 32'h0);
+    write_register(ADDR_DATA1, 32'h0);
+    set_time(32'h0200_0000, 24);
+    start_index_random = 10;
+    calendar_auto = 1'b1;
+    west_rate = 70;
+    west_auto = 1'b1;
+    wait_cycles(400);
+
+    // rst_n alone in mid-traffic, with a source command in the core half
+    fork
+      begin
+        register_access(1'b1, ADDR_COMMAND, command_word(1'b1, SOURCE, 77), read_data, error);
+        if (!error) fail("a source command cut by rst_n was answered without reg_error");
+      end
+      begin
+        wait_cycles(100);
+        calendar_auto = 1'b0;
+        set_engine_reset(1'b0);
+        for (int i = 0; i < 3000 && reg_req === 1'b1; i++) @(negedge clk_core);
+        if (reg_req === 1'b1) begin
+          fail("the source command cut by rst_n got no answer in 3 us while rst_n stayed low");
+          set_engine_reset(1'b1);
+        end
+      end
+    join
+    if (!rst_n) begin
+      wait_cycles(4);
+      read_register(ADDR_CONTROL, read_data, 1'b1);
+      expect_register(ADDR_STATUS, 32'd0, 32'd1);
+    end
+
+    // the first clk_reg cycle after rst_n, and the first after STATUS shows done
+    if (!rst_n) begin
+      @(negedge clk_reg);
+      rst_n = 1'b1;
+      register_access(1'b1, ADDR_SEED, 32'hDEAD_BEEF, read_data, error, 1'b1);
+      if (!error) fail("a SEED write in the first clk_reg cycle after rst_n was not answered with reg_error");
+    end
+    wait_link();
+    expect_rx_credits(RECIRC_DEPTH);
+    seen = 0;
+    for (int i = 0; i < 200 && seen == 0; i++) begin
+      @(negedge clk_core);
+      if (ig_ready === 1'b1) seen = 1;
+    end
+    if (seen == 0) fail("ig_ready did not rise after initialization");
+    calendar_auto = 1'b1;
+    wait_status();
+    register_access(1'b1, ADDR_DATA0, 32'hC0DE_0001, read_data, error);
+    if (error) fail("the first request after STATUS showed done was answered with reg_error");
+    else mirror_write(ADDR_DATA0, 32'hC0DE_0001);
+    expect_register(ADDR_DATA0, 32'hC0DE_0001);
+    table_write(STATE, 450, {64'd0, 1'b1, 4'd0, 27'd99, 32'h0200_0000});
+    expect_register(ADDR_SEED, SEED_RESET);
+    expect_register(ADDR_CONTROL, 32'd0);
+    wait_cycles(3000);
+    table_expect(STATE, 450, {64'd0, state_table[450]});
+
+    // rst_reg_n alone while a source read waits for a spare sweep cycle
+    write_register(ADDR_CONTROL, 32'd1);
+    table_write(SOURCE, 2 * 256 + 99, {64'd0, 8'h00, 28'd0, 28'h550_0000});
+    wait_cycles(400);
+    @(negedge clk_reg);
+    reg_req = 1'b1;
+    reg_write = 1'b0;
+    reg_addr = ADDR_COMMAND;
+    reg_write = 1'b1;
+    reg_wdata = command_word(1'b0, SOURCE, 2 * 256 + 99);
+    repeat (4) @(negedge clk_reg);
+    if (reg_ack === 1'b1) $display("resets: the source read finished before rst_reg_n");
+    rst_reg_n = 1'b0;
+    reg_req = 1'b0;
+    reg_write = 1'b0;
+    repeat (2) @(negedge clk_reg);
+
+    // a request during rst_reg_n is ignored
+    reg_req = 1'b1;
+    reg_write = 1'b1;
+    reg_addr = ADDR_SEED;
+    reg_wdata = 32'h0BAD_0BAD;
+    repeat (3) @(negedge clk_reg);
+    reg_req = 1'b0;
+    reg_write = 1'b0;
+    @(negedge clk_reg);
+    rst_reg_n = 1'b1;
+    register_access(1'b0, ADDR_SEED, 32'd0, read_data, error, 1'b1);
+    if (error || read_data !== SEED_RESET)
+      fail($sformatf("the first read after rst_reg_n gave %08h with reg_error %0d, expected its own answer %08h",
+                     read_data, error, SEED_RESET));
+    count[TABLE_COMMANDS]++;
+    expect_register(ADDR_DATA0, 32'h0550_0000, 32'hF7FF_FFFF);
+    expect_register(ADDR_DATA1, 32'h0, 32'hFF7F_FFFF);
+    check_moving_registers();
+
+    wait_cycles(500);
+    west_auto = 1'b0;
+    drain();
+    write_register(ADDR_CONTROL, 32'd0);
+    check_counters();
+  endtask
+
+  task automatic run_peer();
+    logic [31:0] value;
+    longint outputs_before;
+    int drop_returns;
+    start_engine();
+    setup_traffic(12, 2, 1'b0);
+    set_time(32'h0300_0000, 24);
+    calendar_auto = 1'b1;
+    west_rate = 80;
+    west_auto = 1'b1;
+    wait_cycles(500);
+
+    // calendar reset in mid-traffic
+    peer_request = 1'b0;
+    wait_cycles(60);
+    outputs_before = outputs;
+    script.push_back('{valid: 1'b1, forced: 1'b1, pair_credit: 1'b0,
+                       descriptor: make_descriptor(system_time(), 64, traffic_flows[0], 0)});
+    wait_cycles(60);
+    if (outputs != outputs_before) fail("descriptors left on cal_tx while cal_peer_up was low");
+    drop_returns = return_queue.size();
+    discarded += drop_returns;
+    return_queue.delete();
+
+    // rise: recirculation credits come back, transmit credits start from 0
+    peer_request = 1'b1;
+    wait_cycles(40);
+    if (grants_since_rise != RECIRC_DEPTH)
+      fail($sformatf("%0d recirculation credits granted after cal_peer_up rose, expected %0d", grants_since_rise, RECIRC_DEPTH));
+    check_credits_idle();
+
+    // The discarded visits left states and the visit generator unknown, so they
+    // are written before any credit lets traffic through.
+    for (int k = 0; k < 6; k++)
+      for (int j = 0; j < hop_pool[k].size(); j++) table_write(STATE, hop_pool[k][j], 128'd0);
+    write_register(ADDR_SEED, 32'h7777_0001);
+    if (outputs != outputs_before) fail("descriptors left on cal_tx before any transmit credit was granted");
+    tx_owed = CALENDAR_POOL;
+    wait_cycles(1500);
+    west_auto = 1'b0;
+    drain();
+    peer_cutoff = -1;
+    $display("peer: %0d discarded (%0d returns in the engine)", discarded, drop_returns);
+    count[PEER_DISCARDS] = discarded;
+    check_counters(1'b0, 1'b0);
+    check_credits_idle();
+  endtask
+
+  task automatic run_burst();
+    logic [31:0] value;
+    longint new_before;
+    int flow;
+    start_engine(3);
+    setup_traffic(8, 2, 1'b1);
+    set_time(32'h0400_0000, 16);
+    calendar_auto = 1'b0;
+    tx_refund = 1'b0;
+    west_rate = 100;
+    west_auto = 1'b1;
+
+    // three credits let exactly three new descriptors through
+    wait_cycles(300);
+    if (new_outputs != 3) fail($sformatf("%0d new descriptors left with 3 transmit credits, expected 3", new_outputs));
+
+    // returns use all twelve recirculation credits at once, each with the credit of its descriptor
+    expect_latency = 8;
+    new_before = new_outputs;
+    for (int i = 0; i < 48; i++) begin
+      flow = traffic_flows[$urandom_range(0, traffic_flows.size() - 1)];
+      push_return(make_descriptor(system_time() + 32'(i), pick_length(), flow, $urandom_range(0, 5)), 1'b1);
+    end
+    wait_cycles(200);
+    if (return_outputs != 48) fail($sformatf("%0d of 48 returns left the engine", return_outputs));
+    if (new_outputs != new_before) fail("a new descriptor was issued while the credit rule held it back");
+    counter_read(CREDIT_WAITS, value);
+    if (value == 32'd0) fail("CREDIT_WAITS is 0 while new descriptors waited for credits");
+
+    // two more credits, two more new descriptors
+    tx_owed = 2;
+    wait_cycles(100);
+    if (new_outputs != new_before + 2) fail($sformatf("%0d new descriptors after 2 more credits, expected 2", new_outputs - new_before));
+
+    // returns keep priority over a full gearbox
+    tx_refund = 1'b1;
+    tx_owed = CALENDAR_POOL;
+    wait_cycles(100);
+    for (int i = 0; i < 36; i++) begin
+      flow = traffic_flows[$urandom_range(0, traffic_flows.size() - 1)];
+      push_return(make_descriptor(system_time() + 32'(i), pick_length(), flow, $urandom_range(0, 5)));
+    end
+    wait_cycles(200);
+    expect_latency = 0;
+    west_auto = 1'b0;
+    drain();
+    check_counters();
+    check_credits_idle();
+  endtask
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    case (test_name)
+      "workload": test_number = 1;
+      "latency": test_number = 2;
+      "paths": test_number = 3;
+      "drops": test_number = 4;
+      "backtoback": test_number = 5;
+      "wrap": test_number = 6;
+      "service": test_number = 7;
+      "registers": test_number = 8;
+      "scrub": test_number = 9;
+      "resets": test_number = 10;
+      "peer": test_number = 11;
+      "burst": test_number = 12;
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+        finish_bench();
+      end
+    endcase
+    case (test_number)
+      1: run_workload();
+      2: run_latency();
+      3, 4, 5, 6: run_cases(test_name);
+      7: run_service();
+      8: run_registers();
+      9: run_scrub();
+      10: run_resets();
+      11: run_peer();
+      12: run_burst();
+      default: ;
+    endcase
+    wait_cycles(20);
+    $display("%s: %0d outputs checked in %0d clk_core cycles", test_name, outputs, cycle);
+    finish_bench();
+  end
+
+endmodule
