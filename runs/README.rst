@@ -1,0 +1,23 @@
+MARKHOR-HPE runs
+================
+
+Each run that decided something has a record here. Slack is in ps at SS for
+setup and FF for hold, area is the standard-cell area in um2, and DRC counts
+the router's markers. Figures from the flow come from a session with both
+corners loaded, where hold on the divided clocks reads too pessimistic (see
+``cts_2.rst``). A dash means the run did not get that far.
+
+============ ================= ======== ========= ======== ========= ======= ========
+run           stage reached     WNS      TNS       hold     overflow  DRC     area
+============ ================= ======== ========= ======== ========= ======= ========
+cts_stock     tree, repair cut  -587     -         -573     -         -       -
+cts_1         tree (3 starts)   -        -         -        -         -       -
+cts_2         tree, repaired    -63.9    -557      -49.6    -         -       -
+cts_3         tree, repaired    -66.9    -1,167    -38.0    -         -       -
+cts_4         tree, repaired    -27.5    -364      -38.0    -         -       -
+route_1       global route      -52.5    -1,302    -5.0     0         -       6,015
+============ ================= ======== ========= ======== ========= ======= ========
+
+The setup figure of ``cts_stock`` is from before repair. Records:
+``cts_stock.rst``, ``cts_1.rst`` to ``cts_4.rst``, ``route_1.rst`` and
+``signoff_1.rst``.
