@@ -119,7 +119,7 @@ until ``reg_ack`` is 1. It then lowers ``reg_req``, and the port lowers
 ``reg_rdata``. A request with ``reg_error`` at 1 had no effect.
 
 The port answers with ``reg_error`` when the address is not a multiple of 4,
-not in the register map, or read-only for a write; when a table command names
+not in the register map, read-only for a write, or write-only for a read; when a table command names
 no table, an index beyond the table, or a write to the service table; and
 when the request needs the engine before its initialization has finished.
 Only ID and STATUS are answered without the engine.
@@ -135,11 +135,11 @@ address   name           access meaning
 0x0008    CONTROL        RW     bit 0: generator enable; other bits read 0; reset 0
 0x000C    SEED           RW     visit generator seed; a write loads the generator (0 loads 1);
                                 reads the last value written; reset 0x5EED0001
-0x0010    NOW            R      the engine's current time
+0x0010    NOW            R      the engine's current time; reset 0
 0x0014    CREDITS        R      7:0 transmit credits held; 15:8 descriptors in flight;
                                 23:16 recirculation buffer occupancy; 31:24 recirculation
                                 credits outstanding
-0x0020    DATA0          RW     staging bits 31:0
+0x0020    DATA0          RW     staging bits 31:0; DATA0 to DATA3 reset to 0
 0x0024    DATA1          RW     staging bits 63:32
 0x0028    DATA2          RW     staging bits 95:64
 0x002C    DATA3          RW     staging bits 127:96
@@ -178,7 +178,9 @@ command can take up to one sweep (2.2 us).
 Counters
 ~~~~~~~~
 
-Every counter is 32 bits on clk_core and wraps.
+Every counter is 32 bits on clk_core, resets to 0 and wraps. The counters of
+outcomes (0 and 4 to 7, 16 to 24) count slots as they reach the east output
+stage, whether the descriptor is then sent or discarded.
 
 === ================ =======================================================================
 n   name             counts
@@ -212,7 +214,8 @@ n   name             counts
 24  SERVICE_SUM      sum of frame service times of visits not dropped on the queue limit,
                      in clk_core cycles
 25  SWEEPS           generator sweeps finished
-26  SERVICE_WRITES   service-table words written by the lanes
+26  SERVICE_WRITES   service-table words written by the lanes in sweeps (the clear after
+                     reset is not counted)
 27  SERVICE_BYPASS   service reads taken from the lanes' write registers
 28  FORWARDED        visits whose last departure came from a slot still in the pipeline
 29  IDLE_STATES      visits that found their state idle
@@ -250,7 +253,9 @@ least one edge, so ``ig_phase`` can toggle for about 7 clk_core cycles after
 66 clk_core cycles for the sequencer and 1,024 for the source clear.
 
 A command that the core half has already taken when ``rst_n`` arrives may or
-may not have taken effect, and is answered with ``reg_error``. The state,
+may not have taken effect, and is answered with ``reg_error`` while ``rst_n``
+is still low, as soon as the port sees the engine's initialization flag fall
+on clk_reg. The state,
 service and source tables are cleared anyway, and the path and profile tables
 keep whatever the command left. CONTROL, SEED, the staging registers and the
 counters return to their reset values.

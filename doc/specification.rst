@@ -439,6 +439,66 @@ merge force a scrub slot, so every state is checked within 512 x 65,536
 cycles (35.8 ms). A state is then never more than 107 ms old when it is
 compared, well inside the 143 ms for which the signed compare holds.
 
+Size
+----
+
+The plan estimated about 50,000 standard cells. The first synthesis of the
+whole RTL at the slow corner (Yosys through the project's flow, with
+``RECIRC_DEPTH`` at 12) gave 36,410 cells and 4,448 um2 of standard cells,
+besides 9,831 um2 of macros. With the depth at 16, the top of its accepted
+range, the count is 37,831 cells and 4,669 um2, so ``RECIRC_DEPTH`` is 16.
+The planned size is corrected to about 38,000 synthesized cells. Scan
+replacement, taps and timing repair bring the placed block to about 44,000
+instances. The figures come from the flow's synthesis report
+(``synth_stat.txt``) at the RTL of the trial netlist.
+
+The 6,100 registers and the 13 macros dominate the area. Each recirculation
+entry costs about 350 cells (a 128-bit register behind its own clock gate and
+the read multiplexer), so the depth moves the total by only 4%.
+
+Floorplan
+---------
+
+The core is sized from the synthesized netlist, with every flop counted at
+the area of its scan twin, so that standard cells and macros fill 53% of it,
+at 1.3:1 wide to high, snapped to a 1.08 um grid. At the trial netlist
+(5,064 um2 of cells after the scan swap and 9,831 um2 of macros) this gives a
+core of 191.16 x 147.96 um inside a 2.16 um margin, so the die is 195.48 x
+152.28 um. The core must also be wide enough for the north band (four
+256x128 macros, two register files and five 16 um channels, 134.6 um), which
+the flow checks.
+
+All memory pins are on the west edge of the macro (M4), so every memory is
+placed R0 or MY, and a facing pair (MY then R0) has both pin edges on the
+16 um channel between them, where the logic that reads them is placed.
+
+- North band, west end: the path pair, flush with the west core edge.
+- North band, middle: the four state register files stacked two high as a
+  facing pair. The service register file continues the west stack below the
+  band, with its pins on the same channel.
+- North band, east end: the profile pair, flush with the east core edge.
+- South-east corner: the four source memories as two facing pairs, back to
+  back, with one generator lane in each channel.
+- South-west corner: the 30 x 30 um keep-out for the port's process and
+  voltage monitor, a hard placement blockage with routing blockages on every
+  layer except M6 and M7, power straps included, and no pins beside it.
+
+The merge, the pipeline, the loop and the loss and jitter stage fill the
+middle of the block below the north band, the ingress gearbox the west band
+above the keep-out, and the recirculation buffer and the east output the
+band beside the east pins. Because the core came out 148 um high rather than
+the planned 157 um, the source memories stand below the profile pair, and the
+band between them is 22 um high. No register file stands there (the failing
+case of design-review row DR-08), and the band holds only standard cells of
+the east output. Pins are grouped by side: ``ig_`` west, ``cal_`` east,
+``reg_`` south, clocks, resets and scan north, each on the stretch of its
+edge that no macro or keep-out shadows.
+
+Signals route on M1 to M7. The power grid is fed at the block's M9 pins and
+has its mesh on M8 and M9 (1.6 um straps at a 21.6 um pitch), straps on M7,
+M6 and M5 (10.8, 5.4 and 5.4 um pitch) and the M1 and M2 rails. The memories'
+M4 supply bars are reached from the M5 straps that cross them.
+
 Clocks and modes
 ----------------
 
