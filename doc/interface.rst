@@ -179,8 +179,8 @@ Counters
 ~~~~~~~~
 
 Every counter is 32 bits on clk_core, resets to 0 and wraps. The counters of
-outcomes (0 and 4 to 7, 16 to 24) count slots as they reach the east output
-stage, whether the descriptor is then sent or discarded.
+visits and outcomes (0, 5 to 7 and 16 to 24) count every slot in the pipeline,
+whether its descriptor is later sent or discarded at the east output.
 
 === ================ =======================================================================
 n   name             counts
