@@ -58,7 +58,20 @@
     "data": [
       "tests/cases"
     ],
-    "plusargs": []
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=paths",
+      "+test=drops",
+      "+test=backtoback",
+      "+test=wrap",
+      "+test=service",
+      "+test=registers",
+      "+test=scrub",
+      "+test=resets",
+      "+test=peer",
+      "+test=burst"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/markhor_model.py",
