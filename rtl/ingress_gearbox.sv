@@ -1,5 +1,5 @@
 // Ingress gearbox from the west port to the merge.
-// On clk_half we write up to two descriptors into a five-entry ring, descriptor
+// On clk_half we write up to two descriptors into a six-entry ring, descriptor
 // 0 ahead of descriptor 1. On clk_core the ring's head is loaded into the
 // new_desc register whenever that register is empty or being taken. ig_ready
 // promises room for two at the next clk_half edge, counting the free entries
@@ -20,7 +20,10 @@ module ingress_gearbox (
     output logic [127:0] new_desc
 );
 
-    localparam int unsigned Entries = 5;
+    // Six entries, not five. ig_ready is decided a clk_half cycle ahead on a
+    // read count one clk_core cycle old, so after a refused edge five entries
+    // can run dry one cycle before the next pair is readable.
+    localparam int unsigned Entries = 6;
 
     logic [127:0] entry [Entries];
     logic [Entries-1:0] entry_write;
