@@ -21,7 +21,9 @@ module clock_reset (
     output logic rst_qtr,
     output logic rst_reg,
     output logic half_last,
-    output logic qtr_last
+    output logic qtr_last,
+    output logic port_open,
+    output logic port_phase
 );
 
     logic       core_reset_n;
@@ -130,6 +132,16 @@ module clock_reset (
         phase_qtr <= phase_qtr_next;
         half_last <= ~hold_next & ~phase_half_next;
         qtr_last <= ~hold_next & ~phase_half_next & ~phase_qtr_next;
+    end
+
+    // West port copies
+    // The dividers run on for a few cycles after rst_n so that the half and
+    // quarter domains see their reset, but the parser must see the engine
+    // stop at once. These low-fanout copies close the port on the edge that
+    // asserts rst_core and keep ig_phase at 0 until the dividers restart.
+    always_ff @(posedge clk_core_g) begin
+        port_open <= ~domain_reset_next;
+        port_phase <= core_reset_n & ~hold_next & ~phase_half_next;
     end
 
     // Divider flops on the trunk, not on any scan chain

@@ -10,6 +10,7 @@ module ingress_gearbox (
     input  logic         clk_core_g,
     input  logic         rst_core,
     input  logic         half_last,
+    input  logic         port_open,
     input  logic         scan_en,
     input  logic [1:0]   ig_valid,
     input  logic [255:0] ig_desc,
@@ -29,6 +30,7 @@ module ingress_gearbox (
     logic [Entries-1:0] entry_write;
     logic [Entries-1:0] entry_clock;
     logic [Entries-1:0] entry_second;
+    logic         ready_half;
     logic         take_first;
     logic         take_second;
     logic [2:0]   write_index;
@@ -57,8 +59,11 @@ module ingress_gearbox (
     endfunction
 
     // Half side: write
-    assign take_first = ig_ready & ig_valid[0];
-    assign take_second = ig_ready & ig_valid[1];
+    // port_open can fall on a clk_half edge, so the write side takes ready_half
+    // alone. The ring is reset at the next clk_half edge anyway.
+    assign ig_ready = ready_half & port_open;
+    assign take_first = ready_half & ig_valid[0];
+    assign take_second = ready_half & ig_valid[1];
     assign second_index = ring_step(write_index, {1'b0, take_first});
     assign write_index_next = ring_step(write_index, {1'b0, take_first} + {1'b0, take_second});
     assign write_count_next = write_count + {2'b00, take_first} + {2'b00, take_second};
@@ -96,11 +101,11 @@ module ingress_gearbox (
         if (rst_half) begin
             write_index <= '0;
             write_count <= '0;
-            ig_ready <= 1'b0;
+            ready_half <= 1'b0;
         end else begin
             write_index <= write_index_next;
             write_count <= write_count_next;
-            ig_ready <= init_view && occupancy_next <= 3'(Entries - 2);
+            ready_half <= init_view && occupancy_next <= 3'(Entries - 2);
         end
     end
 

@@ -51,6 +51,7 @@ module markhor_hpe #(
   logic rst_reg;
   logic half_last;
   logic qtr_last;
+  logic port_open;
 
   clock_reset u_clock_reset (
     .clk_core   (clk_core),
@@ -68,11 +69,10 @@ module markhor_hpe #(
     .rst_qtr    (rst_qtr),
     .rst_reg    (rst_reg),
     .half_last  (half_last),
-    .qtr_last   (qtr_last)
+    .qtr_last   (qtr_last),
+    .port_open  (port_open),
+    .port_phase (ig_phase)
   );
-
-  // half_last is a clk_core register and is exactly the phase the parser needs
-  assign ig_phase = half_last;
 
   // west port
   logic         init_done;
@@ -86,6 +86,7 @@ module markhor_hpe #(
     .clk_core_g (clk_core_g),
     .rst_core   (rst_core),
     .half_last  (half_last),
+    .port_open  (port_open),
     .scan_en    (scan_en),
     .ig_valid   (ig_valid),
     .ig_desc    (ig_desc),
