@@ -148,8 +148,16 @@ module register_port (
                     end
                 end
 
+                // rst_n may cut a command that the core half holds. We answer
+                // it with reg_error as soon as initialization done is seen to
+                // fall, because the core half will never acknowledge it.
                 RegForward: begin
-                    if (ack_seen) begin
+                    if (!init_seen) begin
+                        core_req <= 1'b0;
+                        reg_ack <= 1'b1;
+                        reg_error <= 1'b1;
+                        reg_state <= RegAnswer;
+                    end else if (ack_seen) begin
                         core_req <= 1'b0;
                         reg_ack <= 1'b1;
                         reg_rdata <= core_rdata;
