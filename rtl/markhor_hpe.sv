@@ -1,6 +1,6 @@
 // MARKHOR-HPE hop engine, top level
 module markhor_hpe #(
-  parameter int RECIRC_DEPTH = 12
+  parameter int RECIRC_DEPTH = 16
 ) (
   input  logic         clk_core,
   input  logic         clk_reg,

@@ -1,6 +1,6 @@
 // Recirculation buffer: a ring of descriptor registers, each written through its own clock gate.
 module recirc_buffer #(
-  parameter int DEPTH = 12
+  parameter int DEPTH = 16
 ) (
   input  logic         clk_core_g,
   input  logic         rst_core,

@@ -3,7 +3,7 @@
 // a new descriptor when the transmit credits exceed the descriptors in flight, or else a scrub.
 // A return found in the input register with the buffer empty goes straight to the slot.
 module recirc_merge #(
-  parameter int RECIRC_DEPTH = 12
+  parameter int RECIRC_DEPTH = 16
 ) (
   input  logic         clk_core_g,
   input  logic         rst_core,
@@ -40,6 +40,11 @@ module recirc_merge #(
   output logic [31:0]  credit_status,
   output logic [31:0]  stat_event
 );
+
+  // The buffer pointers and the credit counters are sized for 16 entries at most.
+  if (RECIRC_DEPTH < 8 || RECIRC_DEPTH > 16) begin : g_depth_check
+    $error("RECIRC_DEPTH must lie within 8 to 16");
+  end
 
   always_ff @(posedge clk_core_g) begin
     if (rst_core) begin
