@@ -244,12 +244,12 @@ reset            during                                        after
 low
 ================ ============================================= ====================================
 
-``rst_n`` takes up to 5 clk_core cycles to act at the ports: two synchronizer
-stages, the domain reset register, and on the west side the next clk_half
-edge. A descriptor taken in those cycles is lost with the rest. The dividers
-keep running until the half and quarter domains have seen their reset on at
-least one edge, so ``ig_phase`` can toggle for about 7 clk_core cycles after
-``rst_n`` falls. From the rise of ``rst_n`` to ``cal_link_up`` takes about
+``rst_n`` acts at every port in the same clk_core cycle, about 3 cycles after
+it falls: two synchronizer stages and the domain reset register. A descriptor
+taken before that is lost with the rest. From that cycle ``ig_ready`` and
+``ig_phase`` are 0, although the dividers keep running for a few more cycles
+so that the half and quarter domains see their reset on one of their own
+edges. From the rise of ``rst_n`` to ``cal_link_up`` takes about
 66 clk_core cycles for the sequencer and 1,024 for the source clear.
 
 A command that the core half has already taken when ``rst_n`` arrives may or
