@@ -6,11 +6,12 @@ set block [ord::get_db_block]
 
 # A buffer named name, driven from net, takes over the load pin. insert_buffer
 # stops here with EST-0104 once parasitics are estimated, so the buffer is
-# built in the database.
+# built in the database. Its output net must not share its name, which a
+# Verilog netlist cannot hold.
 proc add_buffer {master name net load x y} {
   set block [ord::get_db_block]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_clock]
   $output setSigType CLOCK
   $load disconnect
   [$buffer findITerm A] connect $net
