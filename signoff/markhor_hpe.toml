@@ -1,6 +1,8 @@
 # MARKHOR-HPE hop engine, flat on ASAP7
 include = "signoff/markhor_hpe.limits.toml"
 design = "design.json"
+# A flat run of 40,000 cells with two modes takes hours, and the stock time-outs are set for small blocks.
+patience = 4
 
 # The build folder, for example -D work=build/be-a for a scratch run
 [vars]
@@ -112,8 +114,70 @@ what = "unread_input"
 names = ["cal_rx_desc[67]", "cal_rx_desc[68]", "ig_desc[67]", "ig_desc[68]", "ig_desc[195]", "ig_desc[196]"]
 reason = "cause bits 68:67 of each input descriptor are ignored on input"
 
+# The Liberty energies of the memories are placeholders, so each memory is
+# counted at the specification's full-rate budget instead (an estimate).
 [power]
-workload = "workload"
+workload = "test=workload"
 macro_mw.fakeram_256x128 = 3.0
 macro_mw.fakeram_256x64 = 2.0
 macro_mw.fakeregfile_128x64 = 2.0
+# The top feeds the block on its M9 strap pins. Three points on each strap,
+# about 50 um apart, stand for the top's connections to it.
+sources.VDD = [
+  ["M9", 182.36, 26.8],
+  ["M9", 182.36, 76.1],
+  ["M9", 182.36, 125.5],
+  ["M9", 160.76, 26.8],
+  ["M9", 160.76, 76.1],
+  ["M9", 160.76, 125.5],
+  ["M9", 139.16, 26.8],
+  ["M9", 139.16, 76.1],
+  ["M9", 139.16, 125.5],
+  ["M9", 117.56, 26.8],
+  ["M9", 117.56, 76.1],
+  ["M9", 117.56, 125.5],
+  ["M9", 95.96, 26.8],
+  ["M9", 95.96, 76.1],
+  ["M9", 95.96, 125.5],
+  ["M9", 74.36, 26.8],
+  ["M9", 74.36, 76.1],
+  ["M9", 74.36, 125.5],
+  ["M9", 52.76, 26.8],
+  ["M9", 52.76, 76.1],
+  ["M9", 52.76, 125.5],
+  ["M9", 31.16, 52.7],
+  ["M9", 31.16, 91.6],
+  ["M9", 31.16, 130.6],
+  ["M9", 9.56, 52.7],
+  ["M9", 9.56, 91.6],
+  ["M9", 9.56, 130.6],
+]
+sources.VSS = [
+  ["M9", 180.36, 26.8],
+  ["M9", 180.36, 76.1],
+  ["M9", 180.36, 125.5],
+  ["M9", 158.76, 26.8],
+  ["M9", 158.76, 76.1],
+  ["M9", 158.76, 125.5],
+  ["M9", 137.16, 26.8],
+  ["M9", 137.16, 76.1],
+  ["M9", 137.16, 125.5],
+  ["M9", 115.56, 26.8],
+  ["M9", 115.56, 76.1],
+  ["M9", 115.56, 125.5],
+  ["M9", 93.96, 26.8],
+  ["M9", 93.96, 76.1],
+  ["M9", 93.96, 125.5],
+  ["M9", 72.36, 26.8],
+  ["M9", 72.36, 76.1],
+  ["M9", 72.36, 125.5],
+  ["M9", 50.76, 26.8],
+  ["M9", 50.76, 76.1],
+  ["M9", 50.76, 125.5],
+  ["M9", 29.16, 52.7],
+  ["M9", 29.16, 91.6],
+  ["M9", 29.16, 130.6],
+  ["M9", 7.56, 52.7],
+  ["M9", 7.56, 91.6],
+  ["M9", 7.56, 130.6],
+]
