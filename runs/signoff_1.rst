@@ -11,6 +11,10 @@ The project's own checks ran on the same database.
 Results
 -------
 
+The verdict was ``SIGNOFF FAIL`` after 15 minutes on eight cores::
+
+    SIGNOFF FAIL markhor_hpe (not signed off): 17 passed; failed: bench, coverage, mutants, gatesim, rtl, power, ir, slack, clocks, electrical, goals
+
 =============== ======== ===========================================================
 check            result   figure or cause
 =============== ======== ===========================================================
@@ -27,11 +31,20 @@ equiv            pass     compared with scan_en and test_mode at 0
 crossings        pass
 routing          pass     no router marker, open or short
 macros           pass
+drc              pass     64 of 320 windows; stock-block rules not judged
+constrained      pass
+exceptions       pass
+sdc              pass
 electrical       fail     58 pins over the slew limit at SS; clk_scan has no port buffer
 slack            fail     func setup -24.6 ps at SS; func hold -2.4 ps at SS;
                           shift hold -102 ps at SS
-power, ir        error    the workload run fails on the final netlist
+clocks           fail     clk_core drives the divider flops with no tree between,
+                          73 ps of clock slew there at TT (60)
+rtl              fail     the database predates four RTL commits
+gatesim          fail     both netlists predate those commits
 bench            fail     every run stops at cycle 1,216 on the RTL
+mutants, goals   error    no passing workload run
+power, ir        error    the workload run fails on the final netlist
 coverage         error    the workload run fails
 =============== ======== ===========================================================
 
@@ -80,8 +93,18 @@ The functional hold at FF is met in sign-off, while the flow's session with
 both corners loaded read -13 ps on the same database, as ``cts_2.rst``
 explains.
 
-The bench, power, IR and coverage items wait for the testbench, whose runs
-all stop at cycle 1,216 on the RTL. The memory powers in ``[power]`` are the
+The clocks item is ours too. With the core mux as its only sink, the tree
+builder left the clk_core port net unbuffered, so the divider flops hang on
+100 um of port wire. ``clock.tcl`` now puts a BUFx12 trunk buffer at the
+clock centre for the core mux and the dividers, and one on clk_scan for the
+four muxes, which also answers the port buffer item (``cts_5.rst``).
+
+The rtl and gatesim items compare a netlist synthesized at the start of the
+day with RTL that has changed since (the ingress ring of six entries,
+``RECIRC_DEPTH`` of 16 and the reset changes at the west and register
+ports). The next rebuild takes them in. The bench, power, IR, mutants,
+goals and coverage items wait for the testbench, whose runs all stop at cycle
+1,216 on the current RTL. The memory powers in ``[power]`` are the
 specification's budgets (3 mW per 256x128, 2 mW per 256x64 and 128x64), as
 estimates, because the Liberty energies are placeholders. No IR figure exists
 yet.
