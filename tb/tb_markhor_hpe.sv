@@ -3,7 +3,7 @@
 
 module tb_markhor_hpe;
 
-  localparam int RECIRC_DEPTH = 12;
+  localparam int RECIRC_DEPTH = 16;
   localparam int CALENDAR_POOL = 64;
   localparam int REGISTER_TIMEOUT = 400;
   localparam int MAX_ERRORS = 20;
