@@ -4,19 +4,21 @@ source /opt/signoff/sdc.tcl
 
 set block [ord::get_db_block]
 
-# A buffer named name, driven from net, takes over the load pin. insert_buffer
+# A buffer named name, driven from net, takes over the load pins. insert_buffer
 # stops here with EST-0104 once parasitics are estimated, so the buffer is
 # built in the database. Its output net must not share its name, which a
 # Verilog netlist cannot hold.
-proc add_buffer {master name net load x y} {
+proc add_buffer {master name net loads x y} {
   set block [ord::get_db_block]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   set output [odb::dbNet_create $block ${name}_clock]
   $output setSigType CLOCK
-  $load disconnect
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $output
-  $load connect $output
+  foreach load $loads {
+    $load disconnect
+    $load connect $output
+  }
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   return $buffer
@@ -66,13 +68,25 @@ proc leaf_nets {root} {
   return $leaves
 }
 
-# divider flops on the trunk tap
-# The trunk is the tree of the clk_core port, which ends at the core mux.
-set trunk [[[$block findInst u_clock_reset.u_core_mux.u_ao22] findITerm A1] getNet]
+# trunk tap
+# The tree builder leaves the clk_core port net unbuffered when the core mux is
+# its only sink, which gave the divider flops 73 ps of clock slew at TT. A
+# BUFx12 at the clock centre drives the core mux and the divider flops. The
+# scan clock gets one too, since the flow does not buffer a port under case
+# analysis.
+set core_mux [$block findInst u_clock_reset.u_core_mux.u_ao22]
+lassign [$core_mux getLocation] x y
+set loads [list [$core_mux findITerm A1]]
 foreach name $::markhor_divider_flops {
-  [[$block findInst $name] findITerm CLK] connect $trunk
+  lappend loads [[$block findInst $name] findITerm CLK]
 }
-puts "markhor dividers on [$trunk getName]"
+add_buffer BUFx12_ASAP7_75t_L markhor_trunk [[$core_mux findITerm A1] getNet] $loads $x $y
+set scan_loads {}
+foreach mux {core half qtr reg} {
+  lappend scan_loads [[$block findInst u_clock_reset.u_${mux}_mux.u_ao22] findITerm B1]
+}
+add_buffer BUFx12_ASAP7_75t_L markhor_scan_trunk [[lindex $scan_loads 0] getNet] $scan_loads $x $y
+puts "markhor trunk: core mux and [llength $::markhor_divider_flops] dividers on markhor_trunk"
 
 # memory clock pins
 # Each memory clock pin gets a buffer of its own on the parent of the nearest
@@ -94,7 +108,7 @@ foreach entry $::markhor_memory_clocks {
       set parent $leaf_parent
     }
   }
-  add_buffer BUFx4_ASAP7_75t_L markhor_memory_clock_$memory_buffers $parent $iterm $pin_x $pin_y
+  add_buffer BUFx4_ASAP7_75t_L markhor_memory_clock_$memory_buffers $parent [list $iterm] $pin_x $pin_y
   puts [format "markhor memory clock: %s/%s on %s, leaf %.1f um away" $inst_name $pin_name \
     [$parent getName] [microns [expr {max($best, 0)}]]]
   incr memory_buffers
@@ -127,7 +141,7 @@ for {set round 0} {$round < 16} {incr round} {
     lassign [split [dict get $mux_inputs $clock] /] mux pin
     set load [[$block findInst $mux] findITerm $pin]
     lassign [[$load getInst] getLocation] x y
-    add_buffer BUFx2_ASAP7_75t_L markhor_root_delay_$step [$load getNet] $load $x $y
+    add_buffer BUFx2_ASAP7_75t_L markhor_root_delay_$step [$load getNet] [list $load] $x $y
     incr step
     incr added
   }

@@ -77,9 +77,22 @@ proc latency {pin clock} {
   return $found
 }
 
-# Clock gates and the dividers sit ahead of the trees and are no sinks.
+# Clock gates and the dividers sit ahead of the trees and are no sinks. A
+# divider is a register in the fan-in of a generated clock's source pin.
+set dividers {}
+foreach clock [all_clocks] {
+  if {![get_property $clock is_generated]} continue
+  foreach source [get_property $clock sources] {
+    foreach cell [get_fanin -to $source -flat -only_cells] {
+      lappend dividers [get_full_name $cell]
+    }
+  }
+}
+
 proc is_sink {pin} {
-  set cell [get_name [get_lib_cells -of_objects [get_cells -of_objects $pin]]]
+  set instance [get_cells -of_objects $pin]
+  if {[lsearch -exact $::dividers [get_full_name $instance]] >= 0} { return 0 }
+  set cell [get_name [get_lib_cells -of_objects $instance]]
   if {[string match ICG* $cell]} { return 0 }
   foreach net [get_nets -quiet -of_objects $pin] {
     if {[llength [get_ports -quiet -of_objects $net]]} { return 0 }
