@@ -86,7 +86,7 @@ ci:
 	test $$failed -eq 0
 
 ci-signoff:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench --out build/signoff-ci
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff-ci
 
 ci-model:
 	python3 -m pytest -q model
