@@ -15,7 +15,7 @@ cts_1         tree (3 starts)   -        -         -        -         -       -
 cts_2         tree, repaired    -63.9    -557      -49.6    -         -       -
 cts_3         tree, repaired    -66.9    -1,167    -38.0    -         -       -
 cts_4         tree, repaired    -27.5    -364      -38.0    -         -       -
-cts_5         tree, repaired    -29.4    -411      -9.0 FF  -         -       -
+cts_5         tree, repaired    -29.4    -411      -97.9    -         -       -
 route_1       global route      -52.5    -1,302    -5.0     0         -       6,015
 route_1       GDS               -79.4    -1,420    -13.0    0         0       6,015
 signoff_1     sign-off          -24.6    -452      -2.4     -         0       6,015

@@ -36,8 +36,9 @@ clk_core/clk_half crossing skew  69.8      71.4      34.5      35.9
 clk_core/clk_qtr crossing skew   148.5     150.2     83.5      84.9
 =============================== ========= ========= ========= =========
 
-After repair the flow read setup -29.4 ps and TNS -411 ps (both corners).
-Timed alone at FF, hold is -9.0 ps (-11.2 ps in ``cts_2.rst``), again at a
+After repair the flow read setup -29.4 ps, TNS -411 ps and hold -97.9 ps
+(both corners). The hold figure was not traced before this record was
+written. Timed alone at FF, hold is -9.0 ps (-11.2 ps in ``cts_2.rst``), again at a
 source memory. clk_half now also misses its 420 ps limit by 4.6 ps at SS, so
 the insertion work of ``cts_4.rst`` (memory taps, the builder's balance and
 split buffers) is the next step for the tree.
