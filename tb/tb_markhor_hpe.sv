@@ -1512,6 +1512,48 @@ module tb_markhor_hpe;
     drain();
   endtask
 
+  // State reads of a hop with no visit in flight, then with one visit 1 to 4 slots
+  // ahead, so that the read takes the state that the visit writes.
+  task automatic state_read_near_visits();
+    int hop = 312;
+    int flow = 912;
+    int invalid_flow = 8;
+    logic [31:0] start;
+    logic [31:0] data0;
+    logic [31:0] data1;
+    int stalls;
+    table_write(PROFILE, hop, make_profile(RATE_100G, 100, LIMIT_MAX, 0, 0));
+    table_write(PATH, flow, {make_path(1, hop), make_path(1, hop)});
+    set_time(32'h5000_0000, 16);
+
+    // nothing in flight
+    write_register(ADDR_COMMAND, command_word(1'b0, STATE, hop));
+    read_register(ADDR_DATA0, data0);
+    read_register(ADDR_DATA1, data1);
+    if ({data1, data0} !== state_table[hop])
+      fail($sformatf("state read of an idle hop gave %016h, expected %016h", {data1, data0}, state_table[hop]));
+
+    for (int distance = 1; distance <= 4; distance++) begin
+      stalls = script_stalls;
+      start = system_time() + 32'd1000;
+      for (int i = 0; i < 1200; i++) push_return(make_descriptor(start + 32'(i), 64, invalid_flow, 0));
+      push_return(make_descriptor(start + 32'd1300, 200 * distance, flow, 0));
+      for (int i = 1; i < distance; i++) push_return(make_descriptor(start + 32'd1300 + 32'(i), 64, invalid_flow, 0));
+      push_gap();
+      for (int i = 0; i < 4; i++) push_return(make_descriptor(start + 32'd1400 + 32'(i), 64, invalid_flow, 0));
+      wait_cycles(100);
+      write_register(ADDR_COMMAND, command_word(1'b0, STATE, hop));
+      if (script.size() > 0) fail($sformatf("state read at distance %0d was answered before its free slot came", distance));
+      if (script_stalls != stalls) fail("returns at one a cycle ran out of recirculation credits, so the free slot moved");
+      read_register(ADDR_DATA0, data0);
+      read_register(ADDR_DATA1, data1);
+      if ({data1, data0} !== state_table[hop])
+        fail($sformatf("state read %0d slots behind a visit gave %016h, expected %016h",
+                       distance, {data1, data0}, state_table[hop]));
+      drain();
+    end
+  endtask
+
   task automatic run_registers();
     logic [31:0] value;
     logic [127:0] data;
@@ -1548,6 +1590,9 @@ module tb_markhor_hpe;
     expect_register(ADDR_DATA3, 32'd0);
     word = {$urandom, $urandom, $urandom, $urandom};
     table_write(SOURCE, 3 * 256 + 201, word);
+    write_register(ADDR_DATA0, ~word[31:0]);
+    write_register(ADDR_DATA1, ~word[63:32]);
+    table_expect(SOURCE, 3 * 256 + 201, {64'd0, word[63:0]});
     table_expect(SOURCE, 3 * 256 + 201, {64'd0, word[63:0]});
     table_expect(SERVICE, traffic_hop(2, 0) / 4, 128'd0);
     write_register(ADDR_CONTROL, 32'hFFFF_FFFF);
@@ -1616,6 +1661,7 @@ module tb_markhor_hpe;
 
     state_write_in_flight();
     state_read_between_visits();
+    state_read_near_visits();
     check_counters();
 
     // counter clears
