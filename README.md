@@ -29,7 +29,7 @@ cause.
 |---|---|---|---|
 | visits per clk_core cycle, workload run | at least 1.0 | 1.0 | bench `test=workload` on the RTL (`5c08d00`) |
 | recirculation input to calendar output | at most 10 cycles | 8 | bench `test=latency` (`5c08d00`) |
-| setup slack at SS, placed, OCV and uncertainty in | within 5% of the period (-53 ps on clk_core) | -0.4 ps | `place_1` (`1543ebf`) |
+| setup slack at SS, placed, OCV and uncertainty in | within 5% of the period (-53 ps on clk_core) | -0.4 ps; -36.9 ps on the current RTL | `place_1` (`1543ebf`); `place_2`, the CI placement of `5c08d00` |
 | setup slack, functional mode, SS, routed | not negative | -24.6 ps (43 endpoints) | `signoff_1` (`1543ebf`) |
 | hold slack, functional mode, SS / FF | not negative | -2.4 ps / met | `signoff_1` |
 | hold slack, shift mode, SS / FF | not negative | -102 ps / -67 ps | `signoff_1` |
