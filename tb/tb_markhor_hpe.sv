@@ -74,6 +74,9 @@ module tb_markhor_hpe;
 
   localparam logic [25:0] LIMIT_MAX = 26'h3FF_FFFF;
 
+  localparam int SCAN_LINK_MIN = 322;
+  localparam int SCAN_LINK_MAX = 340;
+
   // ports
   logic clk_core = 1'b0;
   logic clk_reg = 1'b0;
@@ -153,6 +156,19 @@ module tb_markhor_hpe;
   end
 
   always @(posedge clk_core) cycle++;
+
+  // clk_scan toggles only in the test-mode phase of the resets run
+  bit scan_clocked = 1'b0;
+
+  initial begin
+    forever begin
+      wait (scan_clocked);
+      while (scan_clocked) begin
+        #5 clk_scan = 1'b1;
+        #5 clk_scan = 1'b0;
+      end
+    end
+  end
 
   // errors and the end of a run
   int errors = 0;
@@ -804,11 +820,13 @@ module tb_markhor_hpe;
   endfunction
 
   always @(negedge clk_core) begin
-    track_reset();
-    track_peer();
-    drive_west();
-    drive_east();
-    if (measuring) window_cycles++;
+    if (!scan_clocked) begin
+      track_reset();
+      track_peer();
+      drive_west();
+      drive_east();
+      if (measuring) window_cycles++;
+    end
     if (trace && measuring && cal_tx_valid !== 1'b1)
       $display("trace cycle %0d: no output; ig_ready %0d phase %0d slots %0d%0d held %0d rx %0d tx %0d new %0d returns %0d",
                cycle, ig_ready, ig_phase, slot_full[1], slot_full[0], held.size(), rx_credits, tx_credits,
@@ -1751,6 +1769,76 @@ module tb_markhor_hpe;
     check_counters();
   endtask
 
+  // In test mode every root follows clk_scan, so the engine runs as in func mode at the
+  // scan period, with clk_half and clk_qtr equal to clk_scan. clk_core keeps running to
+  // show that no root still follows it. The clk_core monitors are off for the phase.
+  task automatic test_mode_phase();
+    int edges = 0;
+    int offered = 0;
+    int outputs_seen = 0;
+
+    // enter test mode under rst_n
+    @(negedge clk_core);
+    scan_clocked = 1'b1;
+    rst_n = 1'b0;
+    link_target = link_ups + 1;
+    flush_engine();
+    ig_valid = '0;
+    cal_rx_valid = 1'b0;
+    cal_tx_credit = 1'b0;
+    wait_cycles(16);
+    test_mode = 1'b1;
+    repeat (6) @(negedge clk_scan);
+    rst_n = 1'b1;
+
+    // initialization counted in clk_scan cycles
+    while (cal_link_up !== 1'b1 && edges < 1000) begin
+      @(negedge clk_scan);
+      edges++;
+    end
+    $display("resets: cal_link_up rose %0d clk_scan cycles after rst_n in test mode", edges);
+    if (edges < SCAN_LINK_MIN || edges > SCAN_LINK_MAX)
+      fail($sformatf("cal_link_up rose %0d clk_scan cycles after rst_n in test mode, expected %0d to %0d",
+                     edges, SCAN_LINK_MIN, SCAN_LINK_MAX));
+
+    // west pairs at every clk_scan edge with ig_ready, each of an invalid flow
+    for (int i = 0; i < 40; i++) begin
+      if (ig_ready === 1'b1 && offered < 16) begin
+        ig_valid = 2'b11;
+        ig_desc = {make_descriptor(32'(i), 64, 8, 0), make_descriptor(32'(i), 64, 10, 0)};
+        offered += 2;
+      end else begin
+        ig_valid = '0;
+      end
+      cal_tx_credit = 1'b1;
+      @(negedge clk_scan);
+      if (cal_tx_valid === 1'b1) outputs_seen++;
+    end
+    ig_valid = '0;
+    cal_tx_credit = 1'b0;
+    repeat (40) begin
+      @(negedge clk_scan);
+      if (cal_tx_valid === 1'b1) outputs_seen++;
+    end
+    if (offered == 0) fail("ig_ready did not rise after initialization in test mode");
+    if (outputs_seen != offered)
+      fail($sformatf("%0d descriptors taken at the west port in test mode, %0d left at the east port",
+                     offered, outputs_seen));
+
+    // back to func mode, again under rst_n
+    rst_n = 1'b0;
+    repeat (4) @(negedge clk_scan);
+    @(negedge clk_core);
+    scan_clocked = 1'b0;
+    wait (clk_scan == 1'b0);
+    test_mode = 1'b0;
+    wait_cycles(8);
+    set_engine_reset(1'b1);
+    wait_link();
+    expect_rx_credits(RECIRC_DEPTH);
+    wait_status();
+  endtask
+
   task automatic run_resets();
     logic [31:0] read_data;
     bit error;
@@ -1858,6 +1946,8 @@ module tb_markhor_hpe;
     drain();
     write_register(ADDR_CONTROL, 32'd0);
     check_counters();
+
+    test_mode_phase();
   endtask
 
   task automatic run_peer();
