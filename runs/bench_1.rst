@@ -55,6 +55,13 @@ other seven            pass                             pass
 With all runs passing, coverage reached the 90% bars with five points not
 reached (the pointer wrap of the recirculation buffer, two idle branches of
 the register port's clk_reg half and one default case). The mutants check
-caught 24 of 30 in the draw over all modules (85% needed) and passed the
-draw in control logic. The survivors are listed in ``signoff/pending`` until
-better tests catch them.
+first caught 24 of 30 in the draw over all modules (85% needed) and passed
+the draw in control logic (19 of 20). Three survivors got better tests in the
+registers and resets runs: a lane-3 source word read twice after the staging
+registers change (a stuck write enable), state reads with a visit to the hop
+one to four slots ahead and with none in flight, and a phase in test mode with
+clk_scan as every root (a stuck clock-mux select). The draw then caught 27 of
+30. The three left are the reset value of the service-table write enable,
+whose stray write during reset the clear overwrites before any port can read
+it, and two recirculation buffer entries (12 and 13) that returns never reach,
+since they have the highest priority and pass an empty buffer.

@@ -42,6 +42,7 @@ cause.
 | control outputs known after reset | none unknown | pass on the RTL and the synthesized netlist | `make xcheck` |
 | scan chains shift end to end | eight chains | pass, 768 to 775 flops, 3 lockup latches | `make scan-shift` on `route_1` |
 | line and branch coverage of the RTL | 90% | pass (5 points not reached) | `signoff --only coverage` (`5c08d00`) |
+| mutants caught, all modules / control logic | 26 of 30 / 14 of 20 | 27 of 30 / 19 of 20 | `signoff --only mutants` (`765a2b5`) |
 
 Figures from the memories' power are estimates, since their Liberty energies
 are placeholders. The sign-off counts each memory at the specification's
@@ -56,7 +57,9 @@ sign-off and the judge of every check it makes.
 
 | command | what it does |
 |---|---|
-| `make synth`, `make floorplan`, `make place` | the flow into `build/markhor_hpe/`, eight threads |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | the flow into `build/markhor_hpe/`, eight threads |
+| `make signoff` | the flow to GDS, then the whole `signoff run` and the project's checks (not yet run end to end from a clean checkout) |
+| `make clock-report` | insertion delay and skew per clock and at crossing flops, every corner |
 | `make check-flow`, `make check-floorplan` | the flow's own reports and the floorplan and scan targets on the placed design |
 | `make early` | `signoff run --early` on the placed database |
 | `make xcheck`, `make scan-shift`, `make vt-share` | the project's four-state reset run, scan shift run and SLVT count |
