@@ -400,12 +400,25 @@ read_sdc $::env(MARKHOR_SDC)
 # As in placement, scan_en stays free so that the shift paths get hold repair.
 unset_case_analysis [get_ports scan_en]
 
+# useful skew on the state loop (flow/useful_skew.tcl)
+estimate_parasitics -placement
+source $::env(FLOW_DIR)/useful_skew.tcl
+if {[markhor_useful_skew]} {
+  detailed_placement
+}
+
 # repair
 # The HB delay cells are freed for hold repair, which otherwise strings BUFx2
 # cells in front of every memory input for their 50 ps of hold.
 estimate_parasitics -placement
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_*}]
 repair_timing_helper
+# Hold repair hangs the weak HB1xp67 on nets with several loads, and two of
+# them left 10 pins at up to 0.334 ns of slew at SS on route_3 (limit 0.32).
+# With the HB cells barred again, repair_design buffers such nets.
+set_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_*}]
+estimate_parasitics -placement
+repair_design_helper
 detailed_placement
 check_placement -verbose
 

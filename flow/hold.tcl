@@ -30,6 +30,10 @@ report_checks -path_delay min -group_path_count 3 -format end
 # The HB delay cells serve hold here as in the tree step.
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+# as in the tree step: no HB1xp67 left driving a slow net
+set_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_*}]
+estimate_parasitics -placement
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -1,0 +1,90 @@
+# Useful skew on clk_core, sourced by clock.tcl once the tree is balanced and
+# the SDC read again, ahead of timing repair.
+#
+# The state loop's C4 forwarding compare (departure_c6 to base_start_c5) is a
+# carry chain of about 0.9 ns at SS. On route_3 it missed setup by 20.4 ps at
+# 18 endpoints, with its capture registers clocked 48 ps before the launching
+# ones, while the paths out of those capture registers had 45 ps or more to
+# spare; the change on the routed database can swap cells only. Here a
+# clk_core register that misses setup at the slow corner gets its clock later
+# by a BUFx2 (about 22 ps at SS), one buffer for the chosen registers of each
+# leaf net, when
+#   - the worst path out of the register keeps at least
+#     markhor_skew_out_margin ps after the delay, and
+#   - the register then still reaches no later than the latest clk_core
+#     register, so that neither insertion nor skew grows.
+# Hold repair follows in the tree step, and at the fast corner in shift mode
+# in flow/hold.tcl.
+
+set markhor_skew_delay 25.0
+set markhor_skew_out_margin 15.0
+set markhor_skew_limit 96
+
+proc markhor_useful_skew {} {
+  global markhor_skew_delay markhor_skew_out_margin markhor_skew_limit
+  set block [ord::get_db_block]
+
+  # slow-corner latency of each clk_core register clock pin, in ps
+  set arrival {}
+  set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+  if {![dict exists $latencies clk_core]} {
+    error "useful skew: no clk_core register latencies"
+  }
+  dict for {pin corners} [dict get $latencies clk_core] {
+    if {![dict exists $corners slow]} continue
+    dict set arrival [sta::get_full_name $pin] [sta::time_sta_ui [dict get $corners slow]]
+  }
+  if {![dict size $arrival]} {
+    error "useful skew: no slow-corner clk_core latencies"
+  }
+  set latest [tcl::mathfunc::max {*}[dict values $arrival]]
+
+  # Path ends do not outlive the next path search, so their figures are read
+  # first.
+  set misses {}
+  foreach end [find_timing_paths -path_delay max -scenes slow -group_path_count 2000 \
+                 -endpoint_path_count 1 -slack_max 0] {
+    if {[get_full_name [get_property $end endpoint_clock]] ne "clk_core"} continue
+    set name [get_full_name [get_cells -of_objects [get_property $end endpoint]]]
+    if {![dict exists $arrival "$name/CLK"] || [dict exists $misses $name]} continue
+    dict set misses $name [get_property $end slack]
+  }
+  set chosen {}
+  dict for {name slack} $misses {
+    set time [dict get $arrival "$name/CLK"]
+    if {$time + $markhor_skew_delay > $latest} continue
+    set out [find_timing_paths -path_delay max -scenes slow -from [get_cells $name] \
+      -group_path_count 1 -endpoint_path_count 1]
+    set out_slack [expr {[llength $out] ? [get_property [lindex $out 0] slack] : 1e6}]
+    if {$out_slack - $markhor_skew_delay < $markhor_skew_out_margin} continue
+    dict set chosen $name [list $slack $out_slack $time]
+    if {[dict size $chosen] >= $markhor_skew_limit} break
+  }
+
+  # one BUFx2 for the chosen registers of each leaf net
+  set leaves {}
+  dict for {name figures} $chosen {
+    set inst [sta::sta_to_db_inst [get_cells $name]]
+    set iterm [$inst findITerm CLK]
+    dict lappend leaves [$iterm getNet] $iterm
+    lassign $figures slack out_slack time
+    puts [format "markhor useful skew: %s setup %.1f ps, out %.1f ps, clock %.1f ps of %.1f" \
+      $name $slack $out_slack $time $latest]
+  }
+  set step 0
+  dict for {net iterms} $leaves {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $iterms {
+      lassign [[$iterm getInst] getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set count [llength $iterms]
+    add_buffer BUFx2_ASAP7_75t_L markhor_useful_skew_$step $net $iterms \
+      [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    incr step
+  }
+  puts "markhor useful skew: [dict size $misses] registers missing setup at SS, [dict size $chosen] delayed by $step buffers"
+  return $step
+}
