@@ -200,6 +200,47 @@ foreach root_name {clk_core_g clk_half clk_qtr} {
   dict set gate_feeds $root_name $feeds
   puts "markhor gate feed: [llength $feeds] feeds on $root_name, $removed tree buffers and $padding padding buffers removed"
 }
+# leaf buffers at their sinks
+# In the small gated trees the builder leaves a branch-point buffer where the
+# H-tree put it, not where its registers are: on the placed route_3 tree the
+# leaf of u_loss_jitter.outcome_clk sat 32.7 um from the centroid of its 15
+# registers, and its far pins had 62.4 ps of clock slew at TT (limit 60). A
+# tree buffer whose loads are all registers (dummy loads aside) moves to its
+# registers' centroid when it is more than 5 um from it; the next detailed
+# placement legalises it.
+set leaf_moves 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]] || ![is_clock_buffer $inst]} continue
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL"} continue
+  set count 0
+  set sum_x 0
+  set sum_y 0
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set load [$iterm getInst]
+    if {[is_dummy_load $load]} continue
+    if {![regexp {^(DFF|SDF|DLL)} [[$load getMaster] getName]]} {
+      set leaf 0
+      break
+    }
+    lassign [$load getLocation] x y
+    incr count
+    incr sum_x $x
+    incr sum_y $y
+  }
+  if {!$leaf || !$count} continue
+  set centre_x [expr {$sum_x / $count}]
+  set centre_y [expr {$sum_y / $count}]
+  lassign [$inst getLocation] x y
+  if {abs($x - $centre_x) + abs($y - $centre_y) <= [dbu 5.0]} continue
+  $inst setLocation $centre_x $centre_y
+  $inst setPlacementStatus PLACED
+  incr leaf_moves
+}
+puts "markhor leaf buffers: $leaf_moves moved to their registers' centroid"
+
 estimate_parasitics -placement
 set_propagated_clock [all_clocks]
 sta::worst_slack_cmd max

@@ -189,6 +189,10 @@ lappend chains $current
 # stitch
 # Where a chain passes from one tree to the next, a DLLx1 lockup latch on the
 # launching clock holds the data for half a cycle.
+set scan_en_net [[$block findBTerm scan_en] getNet]
+if {$scan_en_net eq "NULL"} {
+  error "scan_en has no net to gate scan_out with"
+}
 set report [open $::env(REPORTS_DIR)/markhor_scan_chains.rpt w]
 set lockups 0
 for {set k 0} {$k < [llength $chains]} {incr k} {
@@ -245,6 +249,18 @@ for {set k 0} {$k < [llength $chains]} {incr k} {
       }
     }
   }
+  # In functional mode scan_out would carry whatever the chain's last register
+  # holds, and on route_3 four chains ended on data registers without a reset,
+  # so scan_out was unknown after reset. An AND2 with scan_en holds it at 0
+  # outside shift, which is also what the RTL's tie gives.
+  set gate [odb::dbInst_create $block [$db findMaster AND2x2_ASAP7_75t_R] "scan_out_gate_$k"]
+  lassign [$last getLocation] x y
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  [$gate findITerm A] connect $net
+  [$gate findITerm B] connect $scan_en_net
+  set net [odb::dbNet_create $block "scan_out_gated_$k"]
+  [$gate findITerm Y] connect $net
   $scan_out connect $net
   puts $report "chain $k length [llength $chain] trees [llength $trees_seen] ([join $trees_seen {, }]) first [[lindex $chain 0 1] getName] last [$last getName]"
 }

@@ -69,8 +69,27 @@ def output_net(inst):
     return None
 
 
+def is_scan_out_gate(iterm):
+    """The A input of the AND2 that holds a chain's scan_out at 0 outside shift."""
+    inst = iterm.getInst()
+    return inst.getName().startswith("scan_out_gate_") and iterm.getMTerm().getName() == "A"
+
+
+def from_port(net, port):
+    """True where the net is driven from the named input port, through buffers only."""
+    while net is not None:
+        if any(bterm.getName() == port for bterm in net.getBTerms()):
+            return True
+        driver = next((iterm.getInst() for iterm in net.getITerms() if iterm.isOutputSignal()), None)
+        if driver is None or not driver.getMaster().getName().startswith("BUF"):
+            return False
+        net = next((iterm.getNet() for iterm in driver.getITerms() if iterm.isInputSignal()), None)
+    return False
+
+
 def sinks_through_repeaters(net):
-    """Input pins and ports that a net reaches, walking through buffers and inverters."""
+    """Input pins and ports that a net reaches, walking through buffers and inverters, and
+    through the scan_out gates' data input."""
     found = []
     pending = [net]
     seen = set()
@@ -86,7 +105,7 @@ def sinks_through_repeaters(net):
             if not iterm.isInputSignal():
                 continue
             inst = iterm.getInst()
-            if REPEATER.match(inst.getMaster().getName()):
+            if REPEATER.match(inst.getMaster().getName()) or is_scan_out_gate(iterm):
                 pending.append(output_net(inst))
             else:
                 found.append(("pin", iterm.getMTerm().getName(), inst))
@@ -292,8 +311,12 @@ def check_chains(report, block, scan_report):
                 break
             kind, pin, inst = sinks[0]
             if kind == "port":
+                gate = block.findInst(f"scan_out_gate_{k}")
                 if pin != f"scan_out[{k}]":
                     problems.append(f"chain {k} ends on {pin}")
+                elif gate is None or not gate.getMaster().getName().startswith("AND2") \
+                        or not from_port(gate.findITerm("B").getNet(), "scan_en"):
+                    problems.append(f"scan_out[{k}] is not gated with scan_en by scan_out_gate_{k}")
                 elif previous is not None and previous.getName().endswith(".u_first"):
                     problems.append(f"chain {k} ends on the synchronizer stage {previous.getName()}")
                 break

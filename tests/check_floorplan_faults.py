@@ -38,6 +38,14 @@ def pin_into_keepout(block):
     return "FAIL keep-out pins", "reg_req moved to the south edge beside the keep-out"
 
 
+def ungate_scan_out(block):
+    gate = block.findInst("scan_out_gate_3")
+    enable = gate.findITerm("B")
+    enable.disconnect()
+    enable.connect(gate.findITerm("A").getNet())
+    return "FAIL scan chains", "scan_out_gate_3 takes the chain's data on both inputs, not scan_en"
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--odb", required=True)
@@ -48,7 +56,7 @@ def main():
     os.makedirs(args.work, exist_ok=True)
 
     caught = 0
-    faults = [turn_memory, pin_into_keepout]
+    faults = [turn_memory, pin_into_keepout, ungate_scan_out]
     for fault in faults:
         db = odb.dbDatabase.create()
         odb.read_db(db, args.odb)
