@@ -14,11 +14,12 @@
 #   - the register then still reaches no later than the latest clk_core
 #     register, so that neither insertion nor skew grows.
 # Hold repair follows in the tree step, and at the fast corner in shift mode
-# in flow/hold.tcl.
+# in flow/hold.tcl. ORFS sources the hooks inside a procedure, so the settings
+# are global variables.
 
-set markhor_skew_delay 25.0
-set markhor_skew_out_margin 15.0
-set markhor_skew_limit 96
+set ::markhor_skew_delay 25.0
+set ::markhor_skew_out_margin 15.0
+set ::markhor_skew_limit 96
 
 proc markhor_useful_skew {} {
   global markhor_skew_delay markhor_skew_out_margin markhor_skew_limit
