@@ -19,7 +19,8 @@ pulse. ``rst_reg_n`` resets the register port alone.
 For scan, hold ``test_mode`` at 1 in every test mode and ``scan_en`` at 1 to
 shift. All four functional clock roots then follow ``clk_scan``. The eight
 chains run from ``scan_in[i]`` to ``scan_out[i]``, and every flop of the
-block except the two divider flops is on them.
+block except the two divider flops is on them. ``scan_out`` is 0 while
+``scan_en`` is 0.
 
 Timing at the ports
 -------------------

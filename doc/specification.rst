@@ -555,7 +555,9 @@ Scan is full scan in eight chains, ``scan_in[i]`` to ``scan_out[i]``. A chain
 stays within one clock tree or has a lockup latch where it leaves one. No chain
 ends on a synchronizer's first stage. The divider flops, which are clocked
 ahead of the scan clock mux, are left off the chains. Clock gates pass the
-clock while ``scan_en`` is 1.
+clock while ``scan_en`` is 1. Each ``scan_out[i]`` is the last register of its
+chain ANDed with ``scan_en``, so it is 0 outside shift, as the RTL's tie
+gives, and never unknown after reset.
 
 RTL freeze
 ----------
