@@ -100,17 +100,18 @@ layer than the database. It also fails when the SS clock-to-output of a
 when the database places a pin on another side than the interface.
 ``make views-faults`` shows the check failing on broken copies of the views.
 
-Note that the models carry no arcs for ``ig_valid``, ``ig_desc`` and
-``ig_ready``. These are timed on clk_half, which the block makes itself, and
+Note that the models carry no arcs for ``ig_valid`` and ``ig_desc`` (on
+``route_3`` none for ``ig_ready`` either). These are timed on clk_half, which the block makes itself, and
 ``write_timing_model`` relates arcs only to clocks on ports, so the top must
 time the west side from the budgets above. The check lists every port without
 arcs. The M9 pins lie under the M9 obstruction, so the top joins the supply on
 those shapes only. The models also list VDD and VSS as inputs with no
 capacitance.
 
-On the ``route_3`` database, with its own SPEF, the views passed their check
-and gave a ``cal_`` clock-to-output at the smallest load of 427 to 631 ps at
-SS and 245 to 356 ps at FF. On the ``route_1`` database they gave 408 to 600
+On the ``route_4`` database, with its own SPEF, the views passed their check
+and gave a ``cal_`` clock-to-output at the smallest load of 408 to 619 ps at
+SS and 235 to 342 ps at FF (427 to 631 and 245 to 356 ps on ``route_3``). On
+the ``route_1`` database they gave 408 to 600
 and 240 to 344 ps, with the clk_core tree from 15 to 422 ps at SS (16 to
 267 ps at FF) and the clk_reg tree from 86 to 102 ps (55 to 62 ps); the
 clk_core minimum there is that of the two divider flops, which are clocked

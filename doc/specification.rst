@@ -563,7 +563,7 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit ``5c08d00``, the last change to ``rtl/`` and
-``macros/``. The routed runs ``route_2`` and ``route_3`` and their sign-off
-runs are built from it. From here on a change to the RTL needs a reason from a
+``macros/``. The routed runs ``route_2``, ``route_3`` and ``route_4`` and
+their sign-off runs are built from it. From here on a change to the RTL needs a reason from a
 report, a review or a failing test, and the run record of the run that
 follows the change names that reason.

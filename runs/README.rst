@@ -29,6 +29,9 @@ signoff_2     sign-off          -11.0    -68       -0.2     -         0       -
 route_3       global route      -60.8    -586      -        0         -       -
 route_3       routed, changed   -20.4    -269      -        0         0       -
 signoff_3     sign-off          -20.4    -269      +4.2     -         0       6,304
+route_4       global route      -44.3    -1,808    -         0         -       -
+route_4       routed, changed   -38.6    -486      -         0         0       -
+signoff_4     sign-off          -38.6    -486      -1.75    -         0       6,344
 ============ ================= ======== ========= ======== ========= ======= ========
 
 ``place_1`` placed the RTL at ``1543ebf``; ``place_2`` is the placement that
@@ -44,7 +47,12 @@ figures are the slow corner's after the change on the routed database.
 (``build/be-e``) that of ``b6b3ed2``; ``signoff_2`` and ``signoff_3`` are their
 whole sign-off runs, recorded in ``route_2.rst`` and ``route_3.rst``. Their
 shift-mode hold is -18.6 and -13.1 ps at FF, the misses of ports into gated
-registers. ``signoff.csv`` holds the figures of ``signoff_3``.
+registers.
+
+``route_4`` is the first build of ``make signoff`` from a clean checkout
+(commit ``c443e8d``, in one go, 171 minutes), and ``signoff_4`` its whole
+sign-off; both are recorded in ``route_4.rst``, and ``signoff.csv`` holds the
+figures of ``signoff_4``. ``cts_7.rst`` holds the tree trials that led to it.
 
 Records: ``place_1.rst``, ``bench_1.rst``, ``cts_stock.rst``, ``cts_1.rst`` to
-``cts_6.rst``, ``route_1.rst`` to ``route_3.rst`` and ``signoff_1.rst``.
+``cts_7.rst``, ``route_1.rst`` to ``route_4.rst`` and ``signoff_1.rst``.

@@ -99,14 +99,6 @@ from = ["u_register_port.core_rdata", "u_register_port.core_error"]
 to = ["u_register_port.reg_rdata", "u_register_port.reg_error"]
 reason = "held by the core half until the request drops, and taken on the synchronized acknowledge"
 
-# scan outputs in functional mode
-[[crossing]]
-scheme = "other"
-from = ["*"]
-to = ["scan_out"]
-modes = ["func"]
-reason = "scan_out carries no data while scan_en is 0, and a chain may end on a register of any clock"
-
 # resets
 [[crossing]]
 scheme = "reset"
