@@ -57,25 +57,38 @@ $(WORK)/lib/icg.stamp:
 floorplan place: $(RESULTS)/flow.stamp
 	$(ORFS) $@
 
-# The tree step repairs with the functional SDC at both corners.
-# flow/hold.tcl then repairs hold in shift mode at the fast corner alone and
-# writes 4_cts.odb, which global routing reads.
+# The tree step repairs setup with the functional SDC at both corners.
+# flow/hold.tcl then repairs hold in functional mode at both corners and in
+# shift mode at the fast corner alone, and writes 4_cts.odb, which global
+# routing reads.
+HOLD_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/hold.tcl
 cts: $(RESULTS)/4_cts.odb
-$(RESULTS)/4_cts.odb: $(RESULTS)/flow.stamp constraints/markhor_hpe_shift.sdc
+$(RESULTS)/4_cts.odb: $(RESULTS)/flow.stamp constraints/markhor_hpe_func.sdc constraints/markhor_hpe_shift.sdc
 	$(ORFS) $(abspath $(RESULTS))/4_1_cts.odb
+	cp constraints/markhor_hpe_func.sdc $(RESULTS)/markhor_func.sdc
 	cp constraints/markhor_hpe_shift.sdc $(RESULTS)/markhor_shift.sdc
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/hold.tcl CORNERS=fast RUN_LOG_NAME_STEM=4_2_hold_shift \
-		MARKHOR_MODE=shift MARKHOR_HOLD_IN=4_1_cts.odb MARKHOR_HOLD_OUT=4_cts.odb
-	test $@ -nt $(RESULTS)/4_1_cts.odb
+	$(HOLD_RUN) 'CORNERS=slow fast' MARKHOR_MODE=func RUN_LOG_NAME_STEM=4_2_hold_func \
+		MARKHOR_HOLD_IN=4_1_cts.odb MARKHOR_HOLD_OUT=4_2_hold_func.odb
+	$(HOLD_RUN) CORNERS=fast MARKHOR_MODE=shift RUN_LOG_NAME_STEM=4_2_hold_shift \
+		MARKHOR_HOLD_IN=4_2_hold_func.odb MARKHOR_HOLD_OUT=4_cts.odb
+	test $(RESULTS)/4_2_hold_func.odb -nt $(RESULTS)/4_1_cts.odb
+	test $@ -nt $(RESULTS)/4_2_hold_func.odb
 
-# Global routing repairs at both corners. Detailed routing and the change on
-# the routed database (flow/eco.tcl and flow/eco_apply.tcl) run with the slow
-# corner alone, since the change repairs setup only. 5_2_route_drt.odb keeps
-# the router's result, and 5_2_route.odb becomes the changed copy.
+# Global routing repairs setup at both corners (flow/grt_setup_only.tcl).
+# Detailed routing and the threshold-voltage change on the routed database
+# (flow/eco.tcl and flow/eco_apply.tcl) run with the slow corner alone; then
+# flow/eco_fix.tcl adds hold buffers at the fast corner alone and routes them.
+# 5_2_route_drt.odb keeps the router's result, and 5_2_route.odb becomes the
+# changed copy.
 route: $(RESULTS)/5_eco.stamp
 	$(ORFS) route CORNERS=slow
 
-$(RESULTS)/5_eco.stamp: $(RESULTS)/4_cts.odb flow/eco.tcl flow/eco_hold.tcl flow/eco_apply.tcl
+# global routing alone, to judge a change before detailed routing
+.PHONY: grt
+grt: $(RESULTS)/4_cts.odb
+	$(ORFS) $(abspath $(RESULTS))/5_1_grt.odb
+
+$(RESULTS)/5_eco.stamp: $(RESULTS)/4_cts.odb flow/eco.tcl flow/eco_hold.tcl flow/eco_apply.tcl flow/eco_fix.tcl
 	$(ORFS) $(abspath $(RESULTS))/5_1_grt.odb
 	$(ORFS) $(abspath $(RESULTS))/5_2_route.odb CORNERS=slow
 	if [ ! -f $@ ] || [ $(RESULTS)/5_2_route.odb -nt $@ ]; then \
@@ -85,11 +98,14 @@ $(RESULTS)/5_eco.stamp: $(RESULTS)/4_cts.odb flow/eco.tcl flow/eco_hold.tcl flow
 	cp constraints/markhor_hpe_shift.sdc $(RESULTS)/markhor_shift.sdc
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl CORNERS=fast MARKHOR_MODE=func RUN_LOG_NAME_STEM=5_2_eco_hold_func
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl CORNERS=fast MARKHOR_MODE=shift RUN_LOG_NAME_STEM=5_2_eco_hold_shift
-	test -f $(RESULTS)/5_eco_hold_func.txt -a -f $(RESULTS)/5_eco_hold_shift.txt
+	test -f $(RESULTS)/5_eco_hold_func.txt -a -f $(RESULTS)/5_eco_hold_shift.txt -a -f $(RESULTS)/5_eco_hold_ends_func.txt
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl CORNERS=slow RUN_LOG_NAME_STEM=5_2_eco
 	test -f $(RESULTS)/5_eco_swaps.txt
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_apply.tcl RUN_LOG_NAME_STEM=5_2_eco_apply
-	test $(RESULTS)/5_2_route.odb -nt $(RESULTS)/5_eco_swaps.txt
+	test $(RESULTS)/5_2_route.odb -nt $(RESULTS)/5_eco_swaps.txt -a -f $(RESULTS)/5_eco_hold_room.txt
+	rm -f $(RESULTS)/5_eco_fix.txt
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_fix.tcl CORNERS=fast RUN_LOG_NAME_STEM=5_2_eco_fix
+	test -f $(RESULTS)/5_eco_fix.txt -a $(RESULTS)/5_2_route.odb -nt $(RESULTS)/5_eco_fix.txt
 	touch $@
 
 final: route

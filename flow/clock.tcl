@@ -449,15 +449,18 @@ if {[markhor_useful_skew]} {
 }
 
 # repair
-# The HB delay cells are freed for hold repair, which otherwise strings BUFx2
-# cells in front of every memory input for their 50 ps of hold.
+# A net with many loads left 27 pins at FF up to 0.329 ns of slew on route_4
+# (a BUFx10 placement buffer driving 94 loads of the register port's request
+# address). A fanout limit makes repair_design split such nets ahead of the
+# setup repair; it is a flow setting, not a constraint of the sign-off.
+set ::markhor_max_fanout 32
+set_max_fanout $::markhor_max_fanout [current_design]
 estimate_parasitics -placement
-unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_*}]
-repair_timing_helper
-# Hold repair hangs the weak HB1xp67 on nets with several loads, and two of
-# them left 10 pins at up to 0.334 ns of slew at SS on route_3 (limit 0.32).
-# With the HB cells barred again, repair_design buffers such nets.
-set_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_*}]
+repair_design_helper
+# Setup only here. Hold follows in flow/hold.tcl, in sessions of their own,
+# so that the tree step's database shows setup before any hold buffer.
+estimate_parasitics -placement
+repair_timing_helper -setup
 estimate_parasitics -placement
 repair_design_helper
 detailed_placement

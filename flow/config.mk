@@ -75,6 +75,9 @@ export HOLD_SLACK_MARGIN = 10
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 
+# global routing: setup repair only (flow/grt_setup_only.tcl)
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_setup_only.tcl
+
 # final report
 # The platform gives M8 and M9 no resistance, which stops the drop analysis.
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_rc.tcl
@@ -91,3 +94,11 @@ export SKIP_REPORT_METRICS ?= 0
 export MARKHOR_ECO_SETUP_MARGIN = 10
 export MARKHOR_ECO_HOLD_MARGIN = 5
 export MARKHOR_ECO_HOLD_SETUP_SLACK = 60
+# hold cells on the routed database (flow/eco_fix.tcl), at endpoints with
+# this much setup slack at SS
+export MARKHOR_ECO_FIX_HOLD_MARGIN = 4
+export MARKHOR_ECO_FIX_SETUP_ROOM = 40
+# clock delays on the routed database (flow/eco.tcl, flow/eco_fix.tcl)
+export MARKHOR_ECO_SKEW_MARGIN = 5
+export MARKHOR_ECO_SKEW_OUT_MARGIN = 20
+export MARKHOR_ECO_SKEW_HOLD_MARGIN = 8

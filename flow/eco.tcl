@@ -87,9 +87,15 @@ markhor_report before
 
 global_route -start_incremental
 set before [markhor_snapshot]
+# Hold cells stay as they are. The swap takes an HB4xp67 for a BUFx4 of
+# another threshold voltage as a cell of the same footprint (route_5).
+set hold_cells [get_cells -quiet -filter "ref_name =~ HB*"]
+if {[llength $hold_cells]} { set_dont_touch $hold_cells }
 repair_timing -setup -setup_margin $::env(MARKHOR_ECO_SETUP_MARGIN) -sequence vt_swap -match_cell_footprint \
   -skip_pin_swap -skip_gate_cloning -skip_size_down -skip_buffering -skip_buffer_removal -skip_last_gasp \
   -repair_tns 100 -verbose
+if {[llength $hold_cells]} { unset_dont_touch $hold_cells }
+puts "markhor eco: [llength $hold_cells] hold cells held"
 
 # hold
 # Cells on the fast corner's hold misses (flow/eco_hold.tcl) go to RVT where
@@ -126,4 +132,121 @@ foreach swap $swaps {
   puts $file $swap
 }
 close $file
+
+# setup slack at SS, after the swaps, of the endpoints that miss hold at FF,
+# for flow/eco_fix.tcl; an endpoint without a setup check here (a scan input,
+# with scan_en at 0) reads none
+set room [open $::env(RESULTS_DIR)/5_eco_hold_room.txt w]
+set pins {}
+foreach mode {func shift} {
+  set file [open $::env(RESULTS_DIR)/5_eco_hold_ends_$mode.txt]
+  foreach name [split [string trim [read $file]] \n] {
+    if {$name ne ""} { dict set pins $name 1 }
+  }
+  close $file
+}
+foreach name [dict keys $pins] {
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL" || $pin eq ""} {
+    # an output port
+    puts $room [list $name port]
+    continue
+  }
+  set slack [get_property $pin slack_max]
+  if {$slack eq "INF" || abs($slack) > 1e20} { set slack none }
+  puts $room [list $name $slack]
+}
+puts "markhor eco: setup slack at SS of [dict size $pins] hold endpoints written"
+
+# clock delays
+# The misses left after the swaps are on clk_core registers clocked up to
+# 60 ps before the ones that launch into them, while the paths out of them
+# have hundreds of ps to spare (route_5 at global route: offset_c6 650 ps,
+# base_start_c5 574 ps). Such a register gets its clock later by one or two
+# BUFx2 (about 25 ps each at SS, 12 at FF), placed and routed by
+# flow/eco_fix.tcl, when the worst path out of it keeps
+# MARKHOR_ECO_SKEW_OUT_MARGIN ps and its data input keeps
+# MARKHOR_ECO_SKEW_HOLD_MARGIN ps of hold slack at FF in both modes. A scan
+# input that then misses hold gets its delay cells in flow/eco_fix.tcl, which
+# is free to add them since scan inputs have no setup check at speed.
+set hold_room {}
+foreach mode {func shift} {
+  set file [open $::env(RESULTS_DIR)/5_eco_hold_regs_$mode.txt]
+  foreach line [split [string trim [read $file]] \n] {
+    lassign $line name data scan
+    if {[dict exists $hold_room $name]} {
+      lassign [dict get $hold_room $name] old_data old_scan
+      set data [expr {min($data, $old_data)}]
+      set scan [expr {min($scan, $old_scan)}]
+    }
+    dict set hold_room $name [list $data $scan]
+  }
+  close $file
+}
+set step_slow 25.0
+set step_fast 12.0
+# Path ends do not outlive the next timing query, so their figures are read
+# first.
+set misses {}
+foreach path_end [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 \
+                    -slack_max $::env(MARKHOR_ECO_SKEW_MARGIN)] {
+  if {[get_full_name [get_property $path_end endpoint_clock]] ne "clk_core"} continue
+  set pin [$path_end pin]
+  # flip-flops only: a port, a memory or a clock gate keeps its clock
+  if {[string first / [get_full_name $pin]] < 0} continue
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  if {![regexp {^(SDFH|DFFH)} [[$inst getMaster] getName]]} continue
+  set name [get_full_name [$pin instance]]
+  if {[dict exists $misses $name]} continue
+  dict set misses $name [list [get_property $path_end slack] [$inst getName]]
+}
+set delays {}
+set delayed {}
+set skipped {}
+dict for {name figures} $misses {
+  lassign $figures slack db_name
+  set inst [$block findInst $db_name]
+  set clock_pin [$inst findITerm CLK]
+  set count [expr {int(ceil(($::env(MARKHOR_ECO_SKEW_MARGIN) - $slack) / $step_slow))}]
+  set out 1e30
+  foreach output [get_pins -of_objects [sta::find_instance $name] -filter "direction == output"] {
+    set out [expr {min($out, [get_property $output slack_max])}]
+  }
+  lassign [expr {[dict exists $hold_room $name] ? [dict get $hold_room $name] : {1e30 1e30}}] hold scan
+  set reason ""
+  if {![dict exists $hold_room $name]} {
+    set reason "no hold figure at FF"
+  } elseif {$count > 2} {
+    set reason "needs $count buffers"
+  } elseif {$out - $count * $step_slow < $::env(MARKHOR_ECO_SKEW_OUT_MARGIN)} {
+    set reason [format "%.1f ps out" $out]
+  } elseif {$hold - $count * $step_fast < $::env(MARKHOR_ECO_SKEW_HOLD_MARGIN)} {
+    set reason [format "%.1f ps of hold at FF" $hold]
+  } elseif {$scan - $count * $step_fast < -2 * $step_fast} {
+    set reason [format "%.1f ps of scan-input hold at FF" $scan]
+  }
+  if {$reason ne ""} {
+    dict set skipped $name $reason
+    puts [format "markhor eco skew: %s setup %.1f ps left, %s" $name $slack $reason]
+    continue
+  }
+  dict set delays $db_name [list $count [[$clock_pin getNet] getName]]
+  lappend delayed $name
+  puts [format "markhor eco skew: %s setup %.1f ps, out %.1f ps, hold at FF %.1f ps, %d buffers" \
+    $name $slack $out $hold $count]
+}
+set file [open $::env(RESULTS_DIR)/5_eco_skew.txt w]
+dict for {name figures} $delays {
+  puts $file [list $name {*}$figures]
+}
+close $file
+
+# the delayed registers' scan inputs, which flow/eco_fix.tcl may slow
+foreach name $delayed {
+  set slack [get_property [sta::find_pin $name/SI] slack_max]
+  if {$slack eq "INF" || abs($slack) > 1e20} { set slack none }
+  puts $room [list $name/SI $slack]
+}
+close $room
+puts "markhor eco skew: [dict size $delays] registers to delay, [dict size $skipped] left"
 file delete $spef

@@ -8,9 +8,13 @@
 # spare; the change on the routed database can swap cells only. Here a
 # clk_core register that misses setup at the slow corner gets its clock later
 # by a BUFx2 (about 22 ps at SS), one buffer for the chosen registers of each
-# leaf net, when
-#   - the worst path out of the register keeps at least
-#     markhor_skew_out_margin ps after the delay, and
+# leaf net. A register is a candidate when its setup slack at SS on placement
+# estimates is under markhor_skew_setup_margin: the state loop came out 40 to
+# 60 ps worse after routing than on these estimates (route_4), and there the
+# tree step's search, which took only misses, found none of its registers.
+# A candidate is chosen when
+#   - the worst path out of the register, over every path group, keeps at
+#     least markhor_skew_out_margin ps after the delay, and
 #   - the register then still reaches no later than the latest clk_core
 #     register, so that neither insertion nor skew grows.
 # Hold repair follows in the tree step, and at the fast corner in shift mode
@@ -20,9 +24,10 @@
 set ::markhor_skew_delay 25.0
 set ::markhor_skew_out_margin 15.0
 set ::markhor_skew_limit 96
+set ::markhor_skew_setup_margin 30.0
 
 proc markhor_useful_skew {} {
-  global markhor_skew_delay markhor_skew_out_margin markhor_skew_limit
+  global markhor_skew_delay markhor_skew_out_margin markhor_skew_limit markhor_skew_setup_margin
   set block [ord::get_db_block]
 
   # slow-corner latency of each clk_core register clock pin, in ps
@@ -44,7 +49,7 @@ proc markhor_useful_skew {} {
   # first.
   set misses {}
   foreach end [find_timing_paths -path_delay max -scenes slow -group_path_count 2000 \
-                 -endpoint_path_count 1 -slack_max 0] {
+                 -endpoint_path_count 1 -slack_max $markhor_skew_setup_margin] {
     if {[get_full_name [get_property $end endpoint_clock]] ne "clk_core"} continue
     set name [get_full_name [get_cells -of_objects [get_property $end endpoint]]]
     if {![dict exists $arrival "$name/CLK"] || [dict exists $misses $name]} continue
@@ -54,9 +59,12 @@ proc markhor_useful_skew {} {
   dict for {name slack} $misses {
     set time [dict get $arrival "$name/CLK"]
     if {$time + $markhor_skew_delay > $latest} continue
-    set out [find_timing_paths -path_delay max -scenes slow -from [get_cells $name] \
-      -group_path_count 1 -endpoint_path_count 1]
-    set out_slack [expr {[llength $out] ? [get_property [lindex $out 0] slack] : 1e6}]
+    # one path for each path group: the worst of them counts
+    set out_slack 1e6
+    foreach out [find_timing_paths -path_delay max -scenes slow -from [get_cells $name] \
+                   -group_path_count 1 -endpoint_path_count 1] {
+      set out_slack [expr {min($out_slack, [get_property $out slack])}]
+    }
     if {$out_slack - $markhor_skew_delay < $markhor_skew_out_margin} continue
     dict set chosen $name [list $slack $out_slack $time]
     if {[dict size $chosen] >= $markhor_skew_limit} break
@@ -86,6 +94,6 @@ proc markhor_useful_skew {} {
       [expr {$sum_x / $count}] [expr {$sum_y / $count}]
     incr step
   }
-  puts "markhor useful skew: [dict size $misses] registers missing setup at SS, [dict size $chosen] delayed by $step buffers"
+  puts "markhor useful skew: [dict size $misses] registers under $markhor_skew_setup_margin ps of setup slack at SS, [dict size $chosen] delayed by $step buffers"
   return $step
 }
