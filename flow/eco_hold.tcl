@@ -26,7 +26,9 @@ foreach path_end [find_timing_paths -path_delay min -group_path_count 2000 -endp
   puts $ends [get_full_name [$path_end pin]]
   foreach pin [[$path_end path] pins] {
     if {[get_property $pin direction] ne "output"} continue
+    # an output port has no cell
     set inst [sta::sta_to_db_inst [$pin instance]]
+    if {$inst eq "NULL"} continue
     set cell [[$inst getMaster] getName]
     if {![regexp {^(INV|BUF|HB|AND|OR|NAND|NOR|XOR|XNOR|AO|OA|AOI|OAI|MAJ|A2O|O2A)\S*_ASAP7_75t_(L|SL)$} $cell]} continue
     # the clock network keeps its LVT cells
