@@ -76,8 +76,7 @@ $(RESULTS)/4_cts.odb: $(RESULTS)/flow.stamp constraints/markhor_hpe_func.sdc con
 
 # Global routing repairs setup at both corners (flow/grt_setup_only.tcl).
 # Detailed routing and the threshold-voltage change on the routed database
-# (flow/eco.tcl and flow/eco_apply.tcl) run with the slow corner alone; then
-# flow/eco_fix.tcl adds hold buffers at the fast corner alone and routes them.
+# (flow/eco.tcl and flow/eco_apply.tcl) run with the slow corner alone.
 # 5_2_route_drt.odb keeps the router's result, and 5_2_route.odb becomes the
 # changed copy.
 route: $(RESULTS)/5_eco.stamp
@@ -103,10 +102,17 @@ $(RESULTS)/5_eco.stamp: $(RESULTS)/4_cts.odb flow/eco.tcl flow/eco_hold.tcl flow
 	test -f $(RESULTS)/5_eco_swaps.txt
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_apply.tcl RUN_LOG_NAME_STEM=5_2_eco_apply
 	test $(RESULTS)/5_2_route.odb -nt $(RESULTS)/5_eco_swaps.txt -a -f $(RESULTS)/5_eco_hold_room.txt
+	touch $@
+
+# Clock delays and hold cells on the routed database (flow/eco_fix.tcl), on
+# top of the swaps. It is not part of make route: on route_5 its detailed
+# routing reported 673,427 markers a third of the way through its first pass
+# and was stopped (runs/route_5.rst).
+.PHONY: eco-fix
+eco-fix: $(RESULTS)/5_eco.stamp
 	rm -f $(RESULTS)/5_eco_fix.txt
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_fix.tcl CORNERS=fast RUN_LOG_NAME_STEM=5_2_eco_fix
 	test -f $(RESULTS)/5_eco_fix.txt -a $(RESULTS)/5_2_route.odb -nt $(RESULTS)/5_eco_fix.txt
-	touch $@
 
 final: route
 	$(ORFS) finish

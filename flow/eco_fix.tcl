@@ -1,8 +1,9 @@
 # Clock delays and hold buffers on the routed database, at the fast corner
 #
-# Make runs this after flow/eco_apply.tcl with CORNERS=fast, on 5_2_route.odb
-# and the functional SDC with scan_en free, so that the scan inputs are timed
-# against the functional trees as the sign-off's functional mode times them.
+# make eco-fix runs this after flow/eco_apply.tcl with CORNERS=fast, on
+# 5_2_route.odb and the functional SDC with scan_en free, so that the scan
+# inputs are timed against the functional trees as the sign-off's functional
+# mode times them.
 # route_4 missed hold at FF by 1.75 ps at 13 scan inputs that had +10 ps on
 # placement estimates, and threshold-voltage swaps found only 2 cells to slow.
 # Global routing repairs setup alone (flow/grt_setup_only.tcl), so what
@@ -23,6 +24,8 @@
 #     global and detailed routers route them.
 # The database is written as 5_2_route.odb, with the cells added listed in
 # 5_eco_fix.txt. An endpoint left under the margin is listed in the log.
+# On route_5 the detailed routing here reported 673,427 markers a third of the
+# way through its first pass and was stopped, so make route leaves this out.
 source $::env(FLOW_DIR)/eco_load.tcl
 markhor_eco_load 5_2_route.odb $::env(RESULTS_DIR)/markhor_func.sdc fast
 unset_case_analysis [get_ports scan_en]
