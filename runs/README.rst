@@ -32,6 +32,10 @@ signoff_3     sign-off          -20.4    -269      +4.2     -         0       6,
 route_4       global route      -44.3    -1,808    -         0         -       -
 route_4       routed, changed   -38.6    -486      -         0         0       -
 signoff_4     sign-off          -38.6    -486      -1.75    -         0       6,344
+route_5       tree, hold        -13.6    -118      +10.0    -         -       -
+route_5       global route      -36.7    -1,154    -        0         -       -
+route_5       routed, changed   -30.1    -346      -7.0     0         0       -
+signoff_5     sign-off          -30.1    -346      -7.0     -         0       6,479
 ============ ================= ======== ========= ======== ========= ======= ========
 
 ``place_1`` placed the RTL at ``1543ebf``; ``place_2`` is the placement that
@@ -53,6 +57,10 @@ registers.
 (commit ``c443e8d``, in one go, 171 minutes), and ``signoff_4`` its whole
 sign-off; both are recorded in ``route_4.rst``, and ``signoff.csv`` holds the
 figures of ``signoff_4``. ``cts_7.rst`` holds the tree trials that led to it.
+``route_5`` (``route_5.rst``) runs the flow of ``f02bf39`` and ``e52fbd8``
+from the same placement, with hold repaired outside the sessions that mix
+corners; its figures are timed with one corner loaded, and ``signoff_5`` is
+its whole sign-off, whose figures ``signoff.csv`` now holds.
 
 Records: ``place_1.rst``, ``bench_1.rst``, ``cts_stock.rst``, ``cts_1.rst`` to
-``cts_7.rst``, ``route_1.rst`` to ``route_4.rst`` and ``signoff_1.rst``.
+``cts_7.rst``, ``route_1.rst`` to ``route_5.rst`` and ``signoff_1.rst``.

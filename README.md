@@ -17,15 +17,18 @@ out). `runs/placed.png` shows the placement of run `place_1` by unit.
 
 **Status: not signed off.** The RTL is frozen at commit `5c08d00` (see the
 specification, section RTL freeze). `make signoff` has been run end to end
-from a clean checkout of commit `c443e8d` (run `route_4`, 171 minutes), and
-the whole sign-off judged that database in both modes at SS, TT and FF
-(`signoff_4`, see `runs/route_4.rst`). What is left is functional setup at
-SS (-38.6 ps at 22 endpoints of the state loop's C4 compare, whose capturing
-registers are clocked 59 ps before the launching one), hold at FF (-1.75 ps
-at 13 scan inputs), slew at FF (27 pins up to 0.329 ns against 0.32), and,
-in the project's clock report, the clk_core insertion delay (369.8 ps, limit
-350) and the clk_core/clk_qtr crossing skew (96.3 ps, limit 80). Every open
-item stands in `signoff/pending` with its figure and cause.
+from a clean checkout of commit `c443e8d` (run `route_4`, 171 minutes). The
+newest database, `route_5`, comes from the same placement through the flow of
+`e52fbd8` run stage by stage, and the whole sign-off judged it in both modes
+at SS, TT and FF (`signoff_5`, see `runs/route_5.rst`). What is left is
+functional setup at SS (-30.1 ps at 24 endpoints of the state loop's C4
+compare, whose capturing registers are clocked up to 60 ps before the
+launching ones), hold at FF (-7.0 ps at one scan input), and, in the
+project's clock report, the clk_core insertion delay (363.6 ps, limit 350)
+and the clk_core/clk_qtr crossing skew (97.3 ps, limit 80). The clock delays and hold cells that would close the two
+timing misses are chosen on the routed database, but their incremental
+routing (`make eco-fix`) failed on `route_5`. Every open item stands in
+`signoff/pending` with its figure and cause.
 
 The block is flat, so its flat timing is its sign-off timing; the sign-off
 times the whole layout in every mode and corner.
@@ -37,20 +40,20 @@ times the whole layout in every mode and corner.
 | visits per clk_core cycle, workload run | at least 1.0 | 1.0 | `signoff_4` (`c443e8d`) |
 | recirculation input to calendar output | at most 10 cycles | 8 | `signoff_4` |
 | setup slack at SS, placed, OCV and uncertainty in | within 5% of the period (-53 ps on clk_core) | -0.4 ps; -36.9 ps on the frozen RTL | `place_1` (`1543ebf`); `place_2`, the CI placement of `5c08d00` |
-| setup slack, functional mode, SS / TT / FF, routed | not negative | -38.6 ps (22 endpoints) / +97.2 / +105.8 ps | `signoff_4` |
-| hold slack, functional mode, SS / TT / FF | not negative | +0.6 / +6.2 / -1.75 ps (13 endpoints) | `signoff_4` |
-| hold slack, shift mode, SS / TT / FF | not negative | +4.9 / +4.5 / -1.75 ps (13 endpoints) | `signoff_4` |
-| slew | 0.32 ns | 27 pins over at FF, up to 0.329 ns; none at SS or TT | `signoff_4` |
+| setup slack, functional mode, SS / TT / FF, routed | not negative | -30.1 ps (24 endpoints) / +89.7 / +103.1 ps | `signoff_5` (`e52fbd8`) |
+| hold slack, functional mode, SS / TT / FF | not negative | +8.5 / +2.2 / -7.0 ps (1 endpoint) | `signoff_5` |
+| hold slack, shift mode, SS / TT / FF | not negative | +1.9 / +2.2 / -7.0 ps (1 endpoint) | `signoff_5` |
+| slew | 0.32 ns | none over; worst 0.274 ns at SS, 0.194 ns at FF | `signoff_5` |
 | clock slew at TT | 60 ps | 36.9 ps | `signoff_4` |
-| insertion delay clk_core / clk_half / clk_qtr at SS | 350 / 420 / 420 ps | 369.8 / 399.9 / 417.1 ps | `route_4`, `scripts/clock_report.py` |
-| skew within a domain, and at crossing flops, at SS | 80 ps | clk_core 75.1, clk_half 17.3, clk_qtr 33.0 ps; crossings to clk_half 71.4 and to clk_qtr 96.3 ps | `route_4`, `scripts/clock_report.py` |
-| static IR drop per rail | 3% | 1.75% (12.2 mV), each memory at its budget | `signoff_4`, `scripts/macro_power.py` |
-| power on the workload run | none | 40.5 mW at TT, 31.7 mW of it the memories (estimates) | `signoff_4` |
-| SLVT share of cells | at most 25% | 10.5% | `route_4`, `scripts/vt_share.py` |
+| insertion delay clk_core / clk_half / clk_qtr at SS | 350 / 420 / 420 ps | 363.6 / 398.6 / 410.5 ps | `route_5`, `scripts/clock_report.py` |
+| skew within a domain, and at crossing flops, at SS | 80 ps | clk_core 78.2, clk_half 19.2, clk_qtr 30.4 ps; crossings to clk_half 75.2 and to clk_qtr 97.3 ps | `route_5`, `scripts/clock_report.py` |
+| static IR drop per rail | 3% | 1.75% (12.2 mV), each memory at its budget | `signoff_5`, `scripts/macro_power.py` |
+| power on the workload run | none | 40.5 mW at TT, 31.7 mW of it the memories (estimates) | `signoff_5` |
+| SLVT share of cells | at most 25% | 10.9% | `route_5`, `scripts/vt_share.py` |
 | utilization at the floorplan | 53% | 53.0% | `place_1` |
-| DRC, LVS, routing | clean | pass | `signoff_4` |
-| control outputs known after reset | none unknown | pass on the RTL, the synthesized netlist and the final netlist | `make xcheck`, `route_4` |
-| scan chains shift end to end | eight chains | pass, 850 to 851 flops, 3 lockup latches | `route_4`, `scripts/scan_shift.py` |
+| DRC, LVS, routing | clean | pass | `signoff_5` |
+| control outputs known after reset | none unknown | pass on the RTL, the synthesized netlist and the final netlist | `make xcheck`, `route_5` |
+| scan chains shift end to end | eight chains | pass, 850 to 851 flops, 3 lockup latches | `route_5`, `scripts/scan_shift.py` |
 | line and branch coverage of the RTL | 90% | 99.7% / 98.4% | `signoff_4` |
 | mutants caught, all modules / control logic | 26 of 30 / 14 of 20 | 90% / 95% | `signoff_4` |
 
@@ -69,6 +72,8 @@ sign-off and the judge of every check it makes.
 | command | what it does |
 |---|---|
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | the flow into `build/markhor_hpe/`, eight threads |
+| `make grt` | global routing alone, to judge a change before detailed routing |
+| `make eco-fix` | clock delays and hold cells on the routed database, routed incrementally; left out of `make route` because its detailed routing failed on `route_5` |
 | `make signoff` | the flow to GDS, then the whole `signoff run` and the project's checks; 171 minutes on eight threads from a clean checkout (`route_4`) |
 | `make clock-report` | insertion delay and skew per clock and at crossing flops, every corner |
 | `make check-flow`, `make check-floorplan` | the flow's own reports and the floorplan and scan targets on the placed design |
