@@ -4,7 +4,8 @@ Hold repair one corner at a time, and clock delays after routing
 ``route_5`` takes the placement of a clean checkout of ``551f3ca`` (whose
 synthesis, floorplan and placement inputs are those of ``route_4``) through
 the flow of ``f02bf39``, stage by stage with eight threads in
-``/var/cache``. The RTL is the frozen ``5c08d00``.
+``/var/cache``; the change on the routed database ran with the fix of
+``e52fbd8``. The RTL is the frozen ``5c08d00``.
 
 ``route_4`` missed setup at SS by 38.6 ps on the state loop. Its worst path
 before the change on the routed database ran through four hold cells that
@@ -14,7 +15,7 @@ divided clock gets the slow corner's latency up to its divider at the fast
 corner too. The same session read ``ig_ready`` at -115.8 ps of hold, which the
 sign-off reads at +7.1 ps. So in this flow the tree step and global routing
 repair setup alone, hold is repaired after the tree in sessions of its own,
-and what routing takes is mended on the routed database.
+and the misses left after routing were to be mended on the routed database.
 
 Tree step and hold
 ------------------
@@ -25,16 +26,17 @@ registers and delayed 5 (``out_desc_c7``); the rest were clocked too late
 already or had no room on the paths out at that point. A fanout limit of 32
 made repair_design add 639 buffers on 372 nets ahead of the setup repair.
 
-Figures from sessions with one corner loaded, placement estimates (ps):
+Figures from sessions with one corner loaded, on placement estimates, and on
+global routing's parasitics for the last row (ps):
 
-=========================================== ============ ============ ===========
-database                                     setup SS     hold SS      hold FF
-=========================================== ============ ============ ===========
-tree step, setup repaired                    -13.6 / -113  -41.1 [1]_
-hold at SS alone, then at FF alone (trial)   -105.8 / -4,686
-hold in both corners, then shift at FF       -13.6 / -118  +11.4       +10.0
-global route, setup repaired                 -36.7 / -1,154 +3.7
-=========================================== ============ ============ ===========
+=========================================== ================ =========== ========
+database                                    setup SS         hold SS     hold FF
+=========================================== ================ =========== ========
+tree step, setup repaired                   -13.6 / -113     -41.1 [1]_
+hold at SS alone, then at FF alone (trial)  -105.8 / -4,686
+hold in both corners, then shift at FF      -13.6 / -118     +11.4       +10.0
+global route, setup repaired                -36.7 / -1,154   +3.7
+=========================================== ================ =========== ========
 
 .. [1] with ``scan_en`` free, so the scan inputs count; most of the 915
    endpoints were scan inputs.
@@ -112,16 +114,15 @@ Sign-off
 ``signoff run`` on the final database (``make signoff`` in the work copy,
 ``build/signoff-full``), one corner at a time:
 
-=================== =================================== ======================
-check               signoff_5                           signoff_4
-=================== =================================== ======================
-setup, func, SS     -30.1 ps, 24 endpoints, 345.8 in    -38.6 ps, 22, 485.6
-                    all (departure_c6 to base_start_c5)
-setup, TT / FF      +89.7 / +103.1 ps                   +97.2 / +105.8
-hold, func          +8.5 SS, +2.2 TT, -7.0 FF (1)        +0.6, +6.2, -1.75 (13)
-hold, shift         +1.9 SS, +2.2 TT, -7.0 FF (1)        +4.9, +4.5, -1.75 (13)
-slew                none over (0.274 ns SS, 0.194 FF)    27 pins at FF
-=================== =================================== ======================
+=================== ===================================== ========================
+check               signoff_5                             signoff_4
+=================== ===================================== ========================
+setup, func, SS     -30.1 ps, 24 endpoints, 345.8 in all  -38.6 ps, 22, 485.6
+setup, TT / FF      +89.7 / +103.1 ps                     +97.2 / +105.8
+hold, func          +8.5 SS, +2.2 TT, -7.0 FF (1)         +0.6, +6.2, -1.75 (13)
+hold, shift         +1.9 SS, +2.2 TT, -7.0 FF (1)         +4.9, +4.5, -1.75 (13)
+slew                none over (0.274 ns SS, 0.194 FF)     27 pins at FF
+=================== ===================================== ========================
 
 The run inside ``make signoff``, with the pending list of ``signoff_4``,
 read::
