@@ -178,3 +178,12 @@ Project checks
 Not run on this database: ``make views`` (the hand-off views and their
 figures in the integration notes are still those of ``route_4``) and the
 layout picture (``runs/routed.png`` is ``route_4``'s).
+
+With the slew row removed from the pending list, the same database was judged
+again from the project root with ``--record`` (``signoff run
+signoff/markhor_hpe.toml -D work=... -j 6 --record``, 51 minutes beside the
+project checks), which wrote ``runs/signoff.csv``::
+
+    SIGNOFF OPEN markhor_hpe (not signed off): 27 passed; open: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+That run also compared the project with the locked limits (``lock``, pass).
