@@ -2,8 +2,8 @@
 kind = "block"
 kit = "asap7"
 
-# planned size is about 50,000 cells; this is a ceiling at twice that
-cells = 100000
+# the specification's planned size is about 38,000 synthesized cells; this is a ceiling at twice that
+cells = 76000
 
 [limits]
 ir_drop_pct = 3
@@ -74,3 +74,8 @@ min = 1.0
 [[goal]]
 figure = "bench_recirc_latency_cycles"
 max = 10
+
+# outline at RTL freeze: 197.64 x 154.44 um, 1.3:1 at 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 30524
