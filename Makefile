@@ -210,28 +210,55 @@ clock-report: final
 clock-report-faults: final
 	python3 tests/clock_report_faults.py --odb $(FINAL) --spef $(RESULTS)/6_final.spef --work $(WORK)/faults/clock
 
-# hand-off views of the routed design: LEF abstract, Liberty at SS and FF, pin list
-# Each corner is written in an OpenROAD session of its own, one after the
-# other. The SDC copy leaves out set_driving_cell, which write_timing_model
-# would add to every arc. SPEF= (empty) extracts the parasitics instead.
+# hand-off views of the routed design
+# Each corner is written in an OpenROAD session of its own with 4 threads, one
+# after the other, and the sessions log into the views' work folder, so the
+# run's build is only read. SPEF= (empty) extracts the parasitics in each
+# session instead of copying the flow's. The typical session reads copies of
+# the TT sequential libraries without the ICG condition, which the recipe makes
+# in the work folder. VIEWS_RUN names the run of the database for the
+# manifest, for example VIEWS_RUN=route_6.
 SPEF ?= $(FINAL:.odb=.spef)
 VIEWS ?= $(WORK)/views
-VIEWS_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/write_views.tcl VIEWS_ODB=$(abspath $(FINAL)) \
-	VIEWS_SPEF=$(if $(SPEF),$(abspath $(SPEF))) VIEWS_SDC=$(abspath $(VIEWS))/markhor_hpe_views.sdc \
-	VIEWS_DIR=$(abspath $(VIEWS)) VIEWS_INTERFACE=$(CURDIR)/doc/interface.rst
-VIEWS_CHECK = --views $(VIEWS) --odb $(FINAL) --netlist $(FINAL:.odb=.v)
+VIEWS_WORK = $(abspath $(VIEWS))/work
+VIEWS_SESSION = $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/write_views.tcl NUM_CORES=4 \
+	LOG_DIR=$(VIEWS_WORK) OBJECTS_DIR=$(VIEWS_WORK) REPORTS_DIR=$(VIEWS_WORK) RESULTS_DIR=$(VIEWS_WORK) \
+	VIEWS_ODB=$(abspath $(FINAL)) VIEWS_DIR=$(abspath $(VIEWS)) VIEWS_WORK=$(VIEWS_WORK) \
+	VIEWS_LIB_DIR=$(VIEWS_WORK)/lib VIEWS_SDC=$(VIEWS_WORK)/markhor_hpe_views.sdc \
+	VIEWS_INTERFACE=$(CURDIR)/doc/interface.rst
+VIEWS_CHECK = --views $(VIEWS) --odb $(FINAL) --libraries $(VIEWS_WORK)/libraries_slow.txt --run $(VIEWS_RUN)
 .PHONY: views views-faults
 
 views:
+	@test -n "$(VIEWS_RUN)" || { echo "views: name the run of the database, for example VIEWS_RUN=route_6"; exit 1; }
 	rm -rf $(VIEWS)
-	mkdir -p $(VIEWS)
-	grep -v '^ *set_driving_cell' constraints/markhor_hpe_func.sdc > $(VIEWS)/markhor_hpe_views.sdc
-	$(VIEWS_RUN) VIEWS_CORNER=slow RUN_LOG_NAME_STEM=views_slow
-	$(VIEWS_RUN) VIEWS_CORNER=fast RUN_LOG_NAME_STEM=views_fast
-	python3 scripts/check_views.py $(VIEWS_CHECK)
+	mkdir -p $(VIEWS_WORK)/lib
+	cp $(FINAL:.odb=.gds) $(VIEWS)/markhor_hpe.gds
+	cp constraints/markhor_hpe_func.sdc constraints/markhor_hpe_shift.sdc $(VIEWS)
+	grep -v '^ *set_driving_cell' constraints/markhor_hpe_func.sdc > $(VIEWS_WORK)/markhor_hpe_views.sdc
+	$(if $(SPEF),for corner in slow typical fast; do cp $(SPEF) $(VIEWS)/markhor_hpe_$$corner.spef || exit 1; done)
+	for lib in $(ASAP7_LIB)/asap7sc7p5t_SEQ_*VT_TT_nldm_220123.lib; do \
+		sed '/when : "(ENA) + (!ENA \* SE)";/d' $$lib > $(VIEWS_WORK)/lib/$$(basename $$lib); \
+		test $$(grep -c 'when : "(ENA) + (!ENA \* SE)";' $(VIEWS_WORK)/lib/$$(basename $$lib)) -eq 0 || exit 1; \
+		test $$(grep -c 'when : "(ENA) + (!ENA \* SE)";' $$lib) -gt 0 || exit 1; \
+	done
+	$(VIEWS_SESSION) VIEWS_CORNER=slow RUN_LOG_NAME_STEM=views_slow
+	$(VIEWS_SESSION) VIEWS_CORNER=typical RUN_LOG_NAME_STEM=views_typical
+	$(VIEWS_SESSION) VIEWS_CORNER=fast RUN_LOG_NAME_STEM=views_fast
+	python3 scripts/list_views.py --views $(VIEWS) --run $(VIEWS_RUN) --odb $(FINAL) --spef '$(SPEF)'
+	python3 scripts/check_views.py $(VIEWS_CHECK) --work $(VIEWS_WORK)/check
 
 views-faults: views
-	python3 tests/check_views_faults.py $(VIEWS_CHECK) --work $(WORK)/faults/views
+	python3 tests/check_views_faults.py $(VIEWS_CHECK) --work $(VIEWS_WORK)/faults
+
+# layout and clock tree pictures of the routed design
+.PHONY: pictures pictures-faults
+pictures: final
+	python3 scripts/routed_picture.py --odb $(FINAL) --out $(WORK)/pictures/routed.png --work $(WORK)/pictures/layout
+	python3 scripts/clock_picture.py --odb $(FINAL) --out $(WORK)/pictures/clock.png --work $(WORK)/pictures/clock
+
+pictures-faults: final
+	python3 tests/pictures_faults.py --odb $(FINAL) --work $(WORK)/faults/pictures
 
 # whole sign-off
 # Every level is built to GDS from the sources, then the sign-off command and

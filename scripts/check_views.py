@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
-"""Check the hand-off views of markhor_hpe against the routed database and its netlist."""
+"""Check the hand-off views of markhor_hpe against the routed database they were written from."""
 
 import argparse
 import csv
+import filecmp
 import os
 import re
 import subprocess
@@ -10,16 +11,19 @@ import sys
 import tempfile
 
 ROOT = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
-CELL = "markhor_hpe"
-VIEWS = {
-    "abstract": f"{CELL}.lef",
-    "slow": f"{CELL}_slow.lib",
-    "fast": f"{CELL}_fast.lib",
-    "pins": f"{CELL}_pins.csv",
-}
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from list_views import CELL, CORNERS, MANIFEST, MANIFEST_COLUMNS, sha256, views  # noqa: E402
+
 ROUTING_LAYERS = [f"M{n}" for n in range(1, 8)]
 SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
 PIN_COLUMNS = ["port", "direction", "side", "layer", "x_um", "y_um", "clock"]
+ORDER_COLUMNS = ["order", "port", "direction", "layer", "y_um"]
+NEIGHBOURS = {"west": "ig_", "east": "cal_"}
+MODES = ("func", "shift")
+# masters that the netlist without physical cells leaves out, with those that have no signal pins
+PHYSICAL_TYPES = ("COVER", "COVER_BUMP", "RING", "PAD_SPACER", "CORE_FEEDTHROUGH", "CORE_SPACER",
+                  "CORE_ANTENNACELL", "CORE_WELLTAP", "ENDCAP")
+STA_TIMEOUT = 600
 
 DUMP_TCL = r"""
 read_db {%(odb)s}
@@ -35,7 +39,41 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
+set masters {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  dict set masters [$master getName] $master
+  puts "INST [$master getName] [$inst getName]"
+}
+dict for {name master} $masters {
+  set signal 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} { set signal 1 }
+  }
+  puts "MASTER $name [$master getType] $signal"
+}
+foreach net [$block getNets] {
+  puts "NET [expr {[$net getWire] ne "NULL"}] [$net isSpecial] [$net getName]"
+}
 puts DONE
+"""
+
+SDC_TCL = r"""
+set list [open {%(libraries)s}]
+foreach lib [split [string trim [read $list]] \n] {
+  read_liberty $lib
+}
+close $list
+read_verilog {%(netlist)s}
+link_design %(cell)s
+puts "SDC BEGIN"
+if {[catch {read_sdc {%(sdc)s}} message]} {
+  puts "SDC ERROR $message"
+}
+foreach clock [all_clocks] {
+  puts "CLOCK [get_name $clock]"
+}
+puts "SDC END"
 """
 
 
@@ -57,75 +95,69 @@ def bits(name, high, low):
     return [f"{name}[{index}]" for index in range(high, low + step, step)]
 
 
-# inputs
-
-def read_netlist(path):
-    """{port bit: direction} of the top module of a Verilog netlist."""
-    ports = {}
-    declaration = re.compile(r"^\s*(input|output|inout)\s*(?:\[(\d+):(\d+)\])?\s*([\w\s,]+);")
-    with open(path) as netlist:
-        inside = False
-        for line in netlist:
-            if re.match(rf"\s*module\s+{CELL}\b", line):
-                inside = True
-            elif inside and re.match(r"\s*(endmodule|wire|[A-Za-z]\w*\s+\w+\s*\()", line) and ports:
-                break
-            elif inside:
-                match = declaration.match(line)
-                if match:
-                    direction, high, low, names = match.groups()
-                    for name in (n.strip() for n in names.split(",")):
-                        for bit in bits(name, high and int(high), low and int(low)):
-                            ports[bit] = direction
-    if not ports:
-        raise CheckError(f"no ports of module {CELL} in {path}")
-    return ports
+def plain(name):
+    """A name without Verilog or SPEF escapes."""
+    return re.sub(r"\\(.)", r"\1", name.strip())
 
 
-def read_interface(path):
-    """{port name: (side, clock)} from the port table of the interface document."""
-    ports = {}
-    row = re.compile(r"^``(\w+)(?:\[\d+:\d+\])?``\s+(?:in|out)\s+(\w+)\s+(\S+)")
-    with open(path) as document:
-        for line in document:
-            match = row.match(line)
-            if match:
-                ports[match.group(1)] = (match.group(2), match.group(3).strip("()"))
-    if not ports:
-        raise CheckError(f"no port table in {path}")
-    return ports
+def listing(names, shown=5):
+    names = sorted(names)
+    more = f" and {len(names) - shown} more" if len(names) > shown else ""
+    return ", ".join(names[:shown]) + more
 
+
+# database
 
 def read_database(odb, work):
     script = os.path.join(work, "views_database.tcl")
     with open(script, "w") as tcl:
         tcl.write(DUMP_TCL % {"odb": os.path.abspath(odb)})
     try:
-        result = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", script],
-                                capture_output=True, text=True)
+        result = subprocess.run(["openroad", "-no_init", "-no_splash", "-threads", "4", "-exit", script],
+                                capture_output=True, text=True, timeout=STA_TIMEOUT)
     except FileNotFoundError:
         raise CheckError("openroad is not on the PATH, so the database can't be read")
+    except subprocess.TimeoutExpired:
+        raise CheckError(f"openroad did not read {odb} within {STA_TIMEOUT} s")
     lines = result.stdout.splitlines()
     if result.returncode != 0 or "DONE" not in lines:
         tail = "\n".join((result.stdout + result.stderr).strip().splitlines()[-8:])
         raise CheckError(f"openroad could not read {odb} (exit {result.returncode}):\n{tail}")
-    terms = {}
-    outline = None
+    database = {"outline": None, "terms": {}, "instances": {}, "masters": {}, "wired": set(), "nets": set()}
     for line in lines:
-        fields = line.split()
+        fields = line.split(maxsplit=3)
         if not fields:
             continue
         if fields[0] == "DIE":
-            outline = tuple(int(value) for value in fields[1:5])
-            dbu = int(fields[5])
+            values = line.split()
+            database["outline"] = tuple(int(value) for value in values[1:5])
+            database["dbu"] = int(values[5])
         elif fields[0] == "TERM":
-            terms[fields[1]] = {"direction": fields[2].lower(), "use": fields[3], "boxes": []}
+            database["terms"][fields[1]] = {"direction": fields[2].lower(), "use": fields[3], "boxes": []}
         elif fields[0] == "BOX":
-            terms[fields[1]]["boxes"].append((fields[2], tuple(int(value) for value in fields[3:7])))
-    if outline is None or not terms:
-        raise CheckError(f"no die or pins in {odb}")
-    return outline, dbu, terms
+            values = line.split()
+            database["terms"][values[1]]["boxes"].append((values[2], tuple(int(value) for value in values[3:7])))
+        elif fields[0] == "INST":
+            database["instances"][plain(line.split(maxsplit=2)[2])] = fields[1]
+        elif fields[0] == "MASTER":
+            database["masters"][fields[1]] = (fields[2], fields[3] == "1")
+        elif fields[0] == "NET":
+            wired, special, name = line.split(maxsplit=3)[1:]
+            if special == "0":
+                database["nets"].add(plain(name))
+                if wired == "1":
+                    database["wired"].add(plain(name))
+    if database["outline"] is None or not database["terms"] or not database["instances"]:
+        raise CheckError(f"no die, pins or instances in {odb}")
+    return database
 
+
+def physical_only(master):
+    kind, signal = master
+    return not signal or any(kind.startswith(prefix) for prefix in PHYSICAL_TYPES)
+
+
+# abstract
 
 def read_lef(path, dbu):
     with open(path) as lef:
@@ -180,6 +212,65 @@ def read_lef(path, dbu):
     return macro
 
 
+def check_ports(view, names, ports, failures):
+    missing = sorted(set(ports) - set(names))
+    extra = sorted(set(names) - set(ports) - set(SUPPLIES))
+    if missing:
+        failures.append(f"{view}: missing database ports {listing(missing)}")
+    if extra:
+        failures.append(f"{view}: pins that the database lacks {listing(extra)}")
+
+
+def check_abstract(path, database, ports, failures):
+    outline, dbu, terms = database["outline"], database["dbu"], database["terms"]
+    macro = read_lef(path, dbu)
+    width = (outline[2] - outline[0]) / dbu
+    height = (outline[3] - outline[1]) / dbu
+    if abs(macro["size"][0] - width) > 1.0 / dbu or abs(macro["size"][1] - height) > 1.0 / dbu:
+        failures.append(f"abstract: SIZE {macro['size'][0]} BY {macro['size'][1]}, the die is {width} by {height}")
+    check_ports("abstract", macro["pins"], ports, failures)
+
+    size = (0, 0, round(macro["size"][0] * dbu), round(macro["size"][1] * dbu))
+    for name, pin in sorted(macro["pins"].items()):
+        term = terms.get(name)
+        if term is None:
+            continue
+        if not pin["rects"] or not term["boxes"]:
+            failures.append(f"abstract: {name} has {len(pin['rects'])} shapes, the database {len(term['boxes'])}")
+            continue
+        if name in ports and pin["direction"] != ports[name]:
+            failures.append(f"abstract: {name} has DIRECTION {pin['direction']}, the database {ports[name]}")
+        database_boxes = sorted((layer, tuple(value - outline[index % 2] for index, value in enumerate(box)))
+                                for layer, box in term["boxes"])
+        abstract = sorted(pin["rects"])
+        if name in SUPPLIES:
+            if pin["use"] != SUPPLIES[name]:
+                failures.append(f"abstract: {name} has USE {pin['use']}, not {SUPPLIES[name]}")
+            if abstract != database_boxes:
+                failures.append(f"abstract: {name} has {len(abstract)} shapes on "
+                                f"{sorted({layer for layer, _ in abstract})}, the database "
+                                f"{len(database_boxes)} on {sorted({layer for layer, _ in database_boxes})}")
+            continue
+        layer, rect = abstract[0]
+        want_layer, want_box = database_boxes[0]
+        side = side_of(rect, size)
+        want_side = side_of(want_box, size)
+        if layer != want_layer or side != want_side:
+            failures.append(f"abstract: {name} is on the {side} side on {layer}, "
+                            f"in the database on the {want_side} side on {want_layer}")
+        elif abstract != database_boxes:
+            failures.append(f"abstract: {name} is at {rect[0] / dbu:.3f} {rect[1] / dbu:.3f}, "
+                            f"in the database at {want_box[0] / dbu:.3f} {want_box[1] / dbu:.3f}")
+    for name in SUPPLIES:
+        if name not in macro["pins"]:
+            failures.append(f"abstract: no supply pin {name}")
+    for layer in ROUTING_LAYERS:
+        if not macro["obstructions"].get(layer):
+            failures.append(f"abstract: no obstruction on {layer}")
+
+
+# Liberty
+
 def liberty_groups(text):
     """Nested groups of a Liberty file as (name, arguments, attributes, subgroups)."""
     text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S).replace("\\\n", " ")
@@ -219,11 +310,11 @@ def liberty_groups(text):
 
 
 def read_liberty(path):
-    """{pin: {"direction": str, "arcs": [timing groups]}} of the block's cell."""
+    """The library's attributes and {pin: {"direction", "clock", "arcs"}} of the block's cell."""
     with open(path) as liberty:
         groups = liberty_groups(liberty.read())
-    cells = [sub for library in groups if library[0] == "library"
-             for sub in library[3] if sub[0] == "cell" and sub[1] == [CELL]]
+    libraries = [group for group in groups if group[0] == "library"]
+    cells = [sub for library in libraries for sub in library[3] if sub[0] == "cell" and sub[1] == [CELL]]
     if not cells:
         raise CheckError(f"no cell {CELL} in {path}")
     pins = {}
@@ -234,8 +325,9 @@ def read_liberty(path):
             stack.extend(subgroups)
         elif name == "pin":
             arcs = [(sub[2], {table[0]: table for table in sub[3]}) for sub in subgroups if sub[0] == "timing"]
-            pins[arguments[0]] = {"direction": attributes.get("direction"), "arcs": arcs}
-    return pins
+            pins[arguments[0]] = {"direction": attributes.get("direction"),
+                                  "clock": attributes.get("clock") == "true", "arcs": arcs}
+    return libraries[0][2], pins
 
 
 def clock_to_output(pin, clock="clk_core"):
@@ -263,99 +355,67 @@ def interpolate(loads, delays, load):
     return delays[index - 1] + (delays[index] - delays[index - 1]) * (load - low) / (high - low)
 
 
-# checks
-
-def listing(names, shown=5):
-    more = f" and {len(names) - shown} more" if len(names) > shown else ""
-    return ", ".join(names[:shown]) + more
-
-
-def check_ports(view, names, netlist, failures):
-    missing = sorted(set(netlist) - set(names))
-    extra = sorted(set(names) - set(netlist) - set(SUPPLIES))
-    if missing:
-        failures.append(f"{view}: missing netlist ports {listing(missing)}")
-    if extra:
-        failures.append(f"{view}: pins that the netlist lacks {listing(extra)}")
+def sdc_port_clocks(path):
+    with open(path) as sdc:
+        text = sdc.read()
+    return set(re.findall(r"^\s*create_clock\b[^\n]*\[get_ports\s+\{?(\w+)\}?\]", text, flags=re.M))
 
 
-def check_abstract(macro, outline, dbu, terms, netlist, failures):
-    width = (outline[2] - outline[0]) / dbu
-    height = (outline[3] - outline[1]) / dbu
-    if abs(macro["size"][0] - width) > 1.0 / dbu or abs(macro["size"][1] - height) > 1.0 / dbu:
-        failures.append(f"abstract: SIZE {macro['size'][0]} BY {macro['size'][1]}, the die is {width} by {height}")
-    check_ports("abstract", macro["pins"], netlist, failures)
-
-    size = (0, 0, round(macro["size"][0] * dbu), round(macro["size"][1] * dbu))
-    for name, pin in sorted(macro["pins"].items()):
-        term = terms.get(name)
-        if term is None:
-            continue
-        if not pin["rects"] or not term["boxes"]:
-            failures.append(f"abstract: {name} has {len(pin['rects'])} shapes, the database {len(term['boxes'])}")
-            continue
-        if name in netlist and pin["direction"] != netlist[name]:
-            failures.append(f"abstract: {name} has DIRECTION {pin['direction']}, the netlist {netlist[name]}")
-        database = sorted((layer, tuple(value - outline[index % 2] for index, value in enumerate(box)))
-                          for layer, box in term["boxes"])
-        abstract = sorted(pin["rects"])
-        if name in SUPPLIES:
-            if pin["use"] != SUPPLIES[name]:
-                failures.append(f"abstract: {name} has USE {pin['use']}, not {SUPPLIES[name]}")
-            if abstract != database:
-                failures.append(f"abstract: {name} has {len(abstract)} shapes on "
-                                f"{sorted({layer for layer, _ in abstract})}, the database "
-                                f"{len(database)} on {sorted({layer for layer, _ in database})}")
-            continue
-        layer, rect = abstract[0]
-        want_layer, want_box = database[0]
-        side = side_of(rect, size)
-        want_side = side_of(want_box, size)
-        if layer != want_layer or side != want_side:
-            failures.append(f"abstract: {name} is on the {side} side on {layer}, "
-                            f"in the database on the {want_side} side on {want_layer}")
-        elif abstract != database:
-            failures.append(f"abstract: {name} is at {rect[0] / dbu:.3f} {rect[1] / dbu:.3f}, "
-                            f"in the database at {want_box[0] / dbu:.3f} {want_box[1] / dbu:.3f}")
-    for name in SUPPLIES:
-        if name not in macro["pins"]:
-            failures.append(f"abstract: no supply pin {name}")
-    for layer in ROUTING_LAYERS:
-        if not macro["obstructions"].get(layer):
-            failures.append(f"abstract: no obstruction on {layer}")
-
-
-def check_liberty(corner, pins, netlist, failures):
-    check_ports(f"{corner} view", pins, netlist, failures)
-    for name, direction in sorted(netlist.items()):
+def check_liberty(corner, pins, ports, clocks, failures):
+    view = f"{corner} model"
+    check_ports(view, pins, ports, failures)
+    for name, direction in sorted(ports.items()):
         if name in pins and pins[name]["direction"] != direction:
-            failures.append(f"{corner} view: {name} is an {pins[name]['direction']}, in the netlist an {direction}")
+            failures.append(f"{view}: {name} is an {pins[name]['direction']}, in the database an {direction}")
+    marked = {name for name, pin in pins.items() if pin["clock"]}
+    if marked != clocks:
+        failures.append(f"{view}: clock pins {listing(marked) or 'none'}, the functional SDC's port clocks "
+                        f"are {listing(clocks)}")
+    related = {attributes.get("related_pin") for pin in pins.values() for attributes, _ in pin["arcs"]
+               if attributes.get("timing_type", "").startswith(("rising_edge", "falling_edge", "setup", "hold"))}
+    strangers = related - clocks
+    if strangers:
+        failures.append(f"{view}: arcs related to {listing(strangers)}, which are no clocks of the functional SDC")
 
 
-def check_corners(slow, fast, netlist, failures):
-    outputs = sorted(name for name, direction in netlist.items() if direction == "output" and name.startswith("cal_"))
+def check_corners(models, ports, failures):
+    """The cal_ clock-to-output must fall from SS through TT to FF at every load of its table."""
+    for corner, (library, _) in models.items():
+        if "nom_voltage" not in library:
+            failures.append(f"{corner} model: no nom_voltage")
+            return None
+    names = list(models)
+    for slower, faster in zip(names, names[1:]):
+        low, high = float(models[slower][0]["nom_voltage"]), float(models[faster][0]["nom_voltage"])
+        if low >= high:
+            failures.append(f"{slower} model at {low} V is not below the {faster} model at {high} V")
+
+    outputs = sorted(name for name, direction in ports.items() if direction == "output" and name.startswith("cal_"))
     if not outputs:
-        failures.append("no cal_ outputs in the netlist")
+        failures.append("no cal_ outputs in the database")
         return None
-    spans = {"slow": [], "fast": []}
+    spans = {corner: [] for corner in models}
     for name in outputs:
         tables = {corner: clock_to_output(pins[name]) if name in pins else None
-                  for corner, pins in (("slow", slow), ("fast", fast))}
+                  for corner, (_, pins) in models.items()}
         absent = [corner for corner, found in tables.items() if not found]
         if absent:
-            failures.append(f"{name}: no clock-to-output arc from clk_core in the {' and '.join(absent)} view")
+            failures.append(f"{name}: no clock-to-output arc from clk_core in the {' and '.join(absent)} model")
             continue
         tables_read = all(loads and len(loads) == len(delays) for corner in tables.values()
                           for loads, delays in corner.values())
-        if not tables_read or set(tables["slow"]) != set(tables["fast"]):
-            failures.append(f"{name}: the clock-to-output tables of the two views can't be compared")
+        if not tables_read or len({frozenset(table) for table in tables.values()}) != 1:
+            failures.append(f"{name}: the clock-to-output tables of the models can't be compared")
             continue
-        for kind, (loads, delays) in tables["slow"].items():
-            fast_loads, fast_delays = tables["fast"][kind]
-            for load, delay in zip(loads, delays):
-                other = interpolate(fast_loads, fast_delays, load)
-                if delay <= other:
-                    failures.append(f"{name}: slow clock-to-output {delay:.1f} ps is not larger than fast "
+        for slower, faster in zip(names, names[1:]):
+            for kind, (loads, delays) in tables[slower].items():
+                fast_loads, fast_delays = tables[faster][kind]
+                worse = [(load, delay, interpolate(fast_loads, fast_delays, load))
+                         for load, delay in zip(loads, delays)
+                         if delay <= interpolate(fast_loads, fast_delays, load)]
+                if worse:
+                    load, delay, other = worse[0]
+                    failures.append(f"{name}: {slower} clock-to-output {delay:.1f} ps is not larger than {faster} "
                                     f"{other:.1f} ps at {load:g} fF ({kind})")
                     break
         for corner in spans:
@@ -363,7 +423,238 @@ def check_corners(slow, fast, netlist, failures):
     return {corner: (min(values), max(values)) for corner, values in spans.items() if values}
 
 
-def check_pins(path, outline, dbu, terms, netlist, interface, failures):
+def untimed(pins, ports):
+    groups = {}
+    for name in ports:
+        if name in pins and not pins[name]["arcs"]:
+            groups.setdefault(re.sub(r"\[\d+\]$", "", name), []).append(name)
+    return [f"{base} ({len(names)} bits)" if len(names) > 1 else names[0] for base, names in sorted(groups.items())]
+
+
+# netlists
+
+def read_netlist(path):
+    """Ports with directions, nets and {instance: cell} of the block's module."""
+    ports = {}
+    nets = set()
+    instances = {}
+    declaration = re.compile(r"^\s*(input|output|inout|wire)\s+(?:\[(\d+):(\d+)\]\s*)?(.+?)\s*;\s*$")
+    instance = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(")
+    keywords = {"module", "input", "output", "inout", "wire", "assign", "endmodule", "supply0", "supply1"}
+    inside = False
+    with open(path) as netlist:
+        for line in netlist:
+            if not inside:
+                inside = re.match(rf"\s*module\s+{CELL}\b", line) is not None
+                continue
+            if re.match(r"\s*endmodule\b", line):
+                break
+            match = declaration.match(line)
+            if match:
+                kind, high, low, names = match.groups()
+                for name in (plain(name) for name in re.split(r",\s*", names)):
+                    for bit in bits(name, high and int(high), low and int(low)):
+                        nets.add(bit)
+                        if kind != "wire":
+                            ports[bit] = kind
+                continue
+            match = instance.match(line)
+            if match and match.group(1) not in keywords:
+                instances[plain(match.group(2))] = match.group(1)
+    if not ports:
+        raise CheckError(f"no ports of module {CELL} in {path}")
+    return ports, nets, instances
+
+
+def check_netlist(view, path, database, physical, failures):
+    ports, nets, instances = read_netlist(path)
+    want_ports = {name: term["direction"] for name, term in database["terms"].items()
+                  if physical or term["use"] not in ("POWER", "GROUND")}
+    if ports != want_ports:
+        missing = set(want_ports) - set(ports)
+        extra = set(ports) - set(want_ports)
+        turned = {name for name in set(ports) & set(want_ports) if ports[name] != want_ports[name]}
+        for words, names in (("missing database ports", missing), ("ports that the database lacks", extra),
+                             ("ports in another direction than the database", turned)):
+            if names:
+                failures.append(f"{view}: {words} {listing(names)}")
+    want = {name: master for name, master in database["instances"].items()
+            if physical or not physical_only(database["masters"][master])}
+    if len(instances) != len(want):
+        failures.append(f"{view}: {len(instances)} instances, the database {len(want)}")
+    missing = set(want) - set(instances)
+    extra = set(instances) - set(want)
+    recelled = {name for name in set(want) & set(instances) if want[name] != instances[name]}
+    for words, names in (("instances missing", missing), ("instances that the database lacks", extra),
+                         ("instances of another cell than in the database", recelled)):
+        if names:
+            failures.append(f"{view}: {words}: {listing(names)}")
+    return nets, len(instances)
+
+
+# parasitics
+
+def read_spef(path):
+    design = None
+    names = {}
+    ports = set()
+    nets = []
+    section = None
+    with open(path) as spef:
+        for line in spef:
+            if not line.startswith("*"):
+                if section == "ports" and line.strip():
+                    port = line.split()[0]
+                    ports.add(plain(names.get(port, port)))
+                continue
+            if line.startswith("*D_NET"):
+                fields = line.split()
+                nets.append(plain(names.get(fields[1], fields[1])))
+                section = None
+            elif line.startswith(("*CONN", "*CAP", "*RES", "*END")):
+                section = None
+            elif line.startswith("*DESIGN "):
+                design = line.split(maxsplit=1)[1].strip().strip('"')
+            elif line.startswith("*NAME_MAP"):
+                section = "names"
+            elif line.startswith("*PORTS"):
+                section = "ports"
+            elif section == "names" and line[1:2].isdigit():
+                key, name = line.split(maxsplit=1)
+                names[key] = name
+            elif section == "ports":
+                port = line.split()[0]
+                ports.add(plain(names.get(port, port)))
+            else:
+                section = None
+    return design, ports, nets
+
+
+def check_spef(view, path, netlist_nets, ports, database, failures):
+    design, spef_ports, nets = read_spef(path)
+    if design != CELL:
+        failures.append(f"{view}: *DESIGN is {design}, not {CELL}")
+    if spef_ports != set(ports):
+        failures.append(f"{view}: *PORTS differ from the database ports "
+                        f"({listing(set(ports) ^ spef_ports)})")
+    names = set(nets)
+    if len(names) != len(nets):
+        failures.append(f"{view}: {len(nets) - len(names)} nets have more than one *D_NET")
+    wired = database["wired"]
+    if len(nets) != len(wired):
+        failures.append(f"{view}: {len(nets)} *D_NET, the database has {len(wired)} routed signal nets")
+    strangers = names - netlist_nets
+    if strangers:
+        failures.append(f"{view}: *D_NET names that the netlist lacks: {listing(strangers)}")
+    bare = wired - names
+    if bare:
+        failures.append(f"{view}: routed nets without a *D_NET: {listing(bare)}")
+    return len(nets)
+
+
+# layout
+
+def check_gds(path, database, failures):
+    try:
+        import klayout.db
+    except ImportError as error:
+        raise CheckError(f"the klayout module can't be imported ({error}), so the GDS can't be read")
+    layout = klayout.db.Layout()
+    try:
+        layout.read(path)
+    except RuntimeError as error:
+        raise CheckError(f"klayout can't read {path}: {str(error).splitlines()[0]}")
+    tops = [cell.name for cell in layout.top_cells()]
+    if tops != [CELL]:
+        failures.append(f"GDS: top cells {listing(tops) or 'none'}, expected {CELL} alone")
+    cell = layout.cell(CELL)
+    if cell is None:
+        return None
+    box = cell.dbbox()
+    outline, dbu = database["outline"], database["dbu"]
+    die = [value / dbu for value in outline]
+    found = [box.left, box.bottom, box.right, box.top]
+    if any(abs(a - b) > 1.0 / dbu for a, b in zip(found, die)):
+        failures.append(f"GDS: {CELL} spans {' '.join(f'{value:.3f}' for value in found)} um, "
+                        f"the die {' '.join(f'{value:.3f}' for value in die)} um")
+    return box
+
+
+# constraints
+
+def sta_session(script):
+    try:
+        return subprocess.Popen(["sta", "-no_splash", "-exit", script], stdout=subprocess.PIPE,
+                                stderr=subprocess.STDOUT, text=True)
+    except FileNotFoundError:
+        raise CheckError("sta is not on the PATH, so the SDC views can't be read")
+
+
+def check_sdc(paths, libraries, netlist, work, failures):
+    if not os.path.isfile(libraries):
+        raise CheckError(f"no library list {libraries}, which the slow session writes")
+    sessions = {}
+    for mode in MODES:
+        source = os.path.join(ROOT, "constraints", f"{CELL}_{mode}.sdc")
+        if not filecmp.cmp(paths[mode], source, shallow=False):
+            failures.append(f"{mode} SDC: the view differs from constraints/{CELL}_{mode}.sdc")
+        script = os.path.join(work, f"views_sdc_{mode}.tcl")
+        with open(script, "w") as tcl:
+            tcl.write(SDC_TCL % {"libraries": os.path.abspath(libraries), "netlist": os.path.abspath(netlist),
+                                 "cell": CELL, "sdc": os.path.abspath(paths[mode])})
+        sessions[mode] = sta_session(script)
+    clocks = {}
+    for mode, session in sessions.items():
+        try:
+            output, _ = session.communicate(timeout=STA_TIMEOUT)
+        except subprocess.TimeoutExpired:
+            session.kill()
+            failures.append(f"{mode} SDC: sta did not finish within {STA_TIMEOUT} s")
+            continue
+        lines = output.splitlines()
+        if session.returncode != 0 or "SDC END" not in lines or "SDC BEGIN" not in lines:
+            tail = "; ".join(lines[-4:])
+            failures.append(f"{mode} SDC: sta stopped (exit {session.returncode}): {tail}")
+            continue
+        after = lines[lines.index("SDC BEGIN") + 1:lines.index("SDC END")]
+        complaints = [line for line in after if re.match(r"(Warning|Error|SDC ERROR)", line)]
+        if complaints:
+            failures.append(f"{mode} SDC: sta says {'; '.join(complaints[:3])}")
+        clocks[mode] = sorted(line.split()[1] for line in after if line.startswith("CLOCK "))
+        with open(paths[mode]) as sdc:
+            named = sorted(set(re.findall(r"^\s*create_(?:generated_)?clock\b[^\n]*-name\s+(\w+)", sdc.read(),
+                                          flags=re.M)))
+        if clocks[mode] != named:
+            failures.append(f"{mode} SDC: sta has clocks {', '.join(clocks[mode]) or 'none'}, "
+                            f"the file creates {', '.join(named)}")
+    return clocks
+
+
+# pins
+
+def pin_centre(term, outline, dbu):
+    layer, box = term["boxes"][0]
+    x = ((box[0] + box[2]) / 2 - outline[0]) / dbu
+    y = ((box[1] + box[3]) / 2 - outline[1]) / dbu
+    return layer, side_of(box, outline), x, y
+
+
+def read_interface(path):
+    """{port name: (side, clock)} from the port table of the interface document."""
+    ports = {}
+    row = re.compile(r"^``(\w+)(?:\[\d+:\d+\])?``\s+(?:in|out)\s+(\w+)\s+(\S+)")
+    with open(path) as document:
+        for line in document:
+            match = row.match(line)
+            if match:
+                ports[match.group(1)] = (match.group(2), match.group(3).strip("()"))
+    if not ports:
+        raise CheckError(f"no port table in {path}")
+    return ports
+
+
+def check_pins(path, database, ports, interface, failures):
+    outline, dbu, terms = database["outline"], database["dbu"], database["terms"]
     with open(path, newline="") as table:
         reader = csv.DictReader(table)
         rows = list(reader)
@@ -374,27 +665,24 @@ def check_pins(path, outline, dbu, terms, netlist, interface, failures):
     repeated = sorted({name for name in names if names.count(name) > 1})
     if repeated:
         failures.append(f"pin list: {', '.join(repeated[:5])} listed more than once")
-    check_ports("pin list", names, netlist, failures)
+    check_ports("pin list", names, ports, failures)
     for row in rows:
         name = row["port"]
         term = terms.get(name)
         if term is None or not term["boxes"]:
             continue
-        layer, box = term["boxes"][0]
-        side = side_of(box, outline)
+        layer, side, x, y = pin_centre(term, outline, dbu)
         if row["layer"] != layer or row["side"] != side:
             failures.append(f"pin list: {name} is on the {row['side']} side on {row['layer']}, "
                             f"in the database on the {side} side on {layer}")
-        x = ((box[0] + box[2]) / 2 - outline[0]) / dbu
-        y = ((box[1] + box[3]) / 2 - outline[1]) / dbu
         try:
             moved = abs(float(row["x_um"]) - x) > 0.001 or abs(float(row["y_um"]) - y) > 0.001
         except ValueError:
             moved = True
         if moved:
             failures.append(f"pin list: {name} at {row['x_um']} {row['y_um']}, in the database at {x:.3f} {y:.3f}")
-        if name in netlist and row["direction"] != netlist[name]:
-            failures.append(f"pin list: {name} is an {row['direction']}, in the netlist an {netlist[name]}")
+        if name in ports and row["direction"] != ports[name]:
+            failures.append(f"pin list: {name} is an {row['direction']}, in the database an {ports[name]}")
         base = re.sub(r"\[\d+\]$", "", name)
         if base not in interface:
             failures.append(f"pin list: {name} is not in the port table of the interface document")
@@ -406,62 +694,194 @@ def check_pins(path, outline, dbu, terms, netlist, interface, failures):
             failures.append(f"database: {name} is on the {side} side, the interface puts it on the {want_side}")
 
 
-def untimed(pins, netlist):
-    groups = {}
-    for name in netlist:
-        if name in pins and not pins[name]["arcs"]:
-            groups.setdefault(re.sub(r"\[\d+\]$", "", name), []).append(name)
-    return [f"{base} ({len(names)} bits)" if len(names) > 1 else names[0] for base, names in sorted(groups.items())]
+def check_order(side, path, database, ports, failures):
+    """A neighbour's pin order: every pin of its prefix, on its edge, sorted the way the header says."""
+    view = f"{side} order"
+    prefix = NEIGHBOURS[side]
+    outline, dbu, terms = database["outline"], database["dbu"], database["terms"]
+    with open(path, newline="") as table:
+        header = table.readline()
+        reader = csv.DictReader(table)
+        rows = list(reader)
+    if not header.startswith("#"):
+        failures.append(f"{view}: no comment line that names the order")
+        return 0
+    if "south to north" in header:
+        ascending = True
+    elif "north to south" in header:
+        ascending = False
+    else:
+        failures.append(f"{view}: the comment line names neither south to north nor north to south")
+        return 0
+    if reader.fieldnames != ORDER_COLUMNS:
+        failures.append(f"{view}: columns {reader.fieldnames}, expected {ORDER_COLUMNS}")
+        return 0
+    names = [row["port"] for row in rows]
+    want = {name for name in ports if name.startswith(prefix)}
+    repeated = sorted({name for name in names if names.count(name) > 1})
+    if repeated:
+        failures.append(f"{view}: {listing(repeated)} listed more than once")
+    if set(names) != want:
+        if want - set(names):
+            failures.append(f"{view}: {prefix} pins missing: {listing(want - set(names))}")
+        if set(names) - want:
+            failures.append(f"{view}: pins that are no {prefix} ports of the database: {listing(set(names) - want)}")
+    if [row["order"] for row in rows] != [str(index) for index in range(1, len(rows) + 1)]:
+        failures.append(f"{view}: the order column does not count 1 to {len(rows)}")
+    previous = None
+    for row in rows:
+        name = row["port"]
+        term = terms.get(name)
+        if term is None or not term["boxes"]:
+            continue
+        layer, placed, _, y = pin_centre(term, outline, dbu)
+        if placed != side:
+            failures.append(f"{view}: {name} is on the {placed} side in the database")
+        if row["layer"] != layer or row["direction"] != term["direction"]:
+            failures.append(f"{view}: {name} is an {row['direction']} on {row['layer']}, "
+                            f"in the database an {term['direction']} on {layer}")
+        try:
+            listed = float(row["y_um"])
+        except ValueError:
+            failures.append(f"{view}: {name} has y_um {row['y_um']}")
+            continue
+        if abs(listed - y) > 0.001:
+            failures.append(f"{view}: {name} at y {row['y_um']}, in the database at {y:.3f}")
+        if previous is not None and (listed < previous[1] if ascending else listed > previous[1]):
+            failures.append(f"{view}: {name} at y {listed:.3f} follows {previous[0]} at y {previous[1]:.3f}, "
+                            f"out of {'south to north' if ascending else 'north to south'} order")
+        previous = (name, listed)
+    return len(rows)
+
+
+# manifest
+
+def check_manifest(folder, expected, run, failures):
+    with open(os.path.join(folder, MANIFEST), newline="") as table:
+        reader = csv.DictReader(table)
+        rows = list(reader)
+    if reader.fieldnames != MANIFEST_COLUMNS:
+        failures.append(f"manifest: columns {reader.fieldnames}, expected {MANIFEST_COLUMNS}")
+        return
+    listed = [row["file"] for row in rows]
+    if sorted(listed) != sorted(expected):
+        failures.append(f"manifest: lists {listing(set(listed) ^ set(expected))} against the views "
+                        f"{'(or twice)' if len(listed) != len(set(listed)) else ''}".rstrip())
+    runs = {row["run"] for row in rows}
+    if runs != {run}:
+        failures.append(f"manifest: run {listing(runs)}, make named {run}")
+    for row in rows:
+        path = os.path.join(folder, row["file"])
+        if not os.path.isfile(path):
+            continue
+        if row["bytes"] != str(os.path.getsize(path)):
+            failures.append(f"manifest: {row['file']} has {row['bytes']} bytes listed, {os.path.getsize(path)} on disk")
+        elif row["sha256"] != sha256(path):
+            failures.append(f"manifest: the SHA-256 of {row['file']} differs from the file")
+
+
+# run
+
+def guarded(failures, check, *arguments):
+    """Run one view's check, so that a view that can't be read does not hide the others."""
+    try:
+        return check(*arguments)
+    except (CheckError, OSError, ValueError, IndexError, KeyError) as error:
+        failures.append(str(error) or type(error).__name__)
+        return None
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--views", required=True, help="folder that make views wrote")
     parser.add_argument("--odb", required=True, help="routed database the views were written from")
-    parser.add_argument("--netlist", required=True, help="its Verilog netlist")
+    parser.add_argument("--libraries", required=True, help="list of the SS libraries, for reading the SDC views")
+    parser.add_argument("--run", required=True, help="the run that the manifest must name")
     parser.add_argument("--interface", default=os.path.join(ROOT, "doc", "interface.rst"))
-    parser.add_argument("--work", help="folder for the database dump script")
+    parser.add_argument("--work", help="folder for the scripts of the check")
     args = parser.parse_args()
 
     failures = []
     notes = []
-    spans = None
+    figures = []
+    expected = list(views(args.odb, ""))
+    paths = {name: os.path.join(args.views, name) for name in expected + [MANIFEST]}
     try:
-        paths = {view: os.path.join(args.views, name) for view, name in VIEWS.items()}
-        for path in list(paths.values()) + [args.odb, args.netlist, args.interface]:
+        for path in list(paths.values()) + [args.odb, args.interface]:
             if not os.path.isfile(path):
                 raise CheckError(f"no file {path}")
         empty = [path for path in paths.values() if os.path.getsize(path) == 0]
         if empty:
             raise CheckError(f"empty view {', '.join(empty)}")
+        strangers = sorted(name for name in os.listdir(args.views)
+                           if os.path.isfile(os.path.join(args.views, name)) and name not in paths)
+        if strangers:
+            failures.append(f"files in {args.views} that are no views: {listing(strangers)}")
 
         work = args.work or tempfile.mkdtemp(prefix="check_views_")
         os.makedirs(work, exist_ok=True)
-        netlist = read_netlist(args.netlist)
-        interface = read_interface(args.interface)
-        outline, dbu, terms = read_database(args.odb, work)
-        signals = {name for name, term in terms.items() if term["use"] not in ("POWER", "GROUND")}
-        if signals != set(netlist):
-            raise CheckError(f"the database and the netlist disagree on {len(signals ^ set(netlist))} ports, "
-                             f"so they are not of one design")
+        database = read_database(args.odb, work)
+        terms = database["terms"]
+        ports = {name: term["direction"] for name, term in terms.items() if term["use"] not in ("POWER", "GROUND")}
+        physical = sum(physical_only(database["masters"][master]) for master in database["instances"].values())
+        figures.append(f"database: {len(ports)} signal ports, {len(database['instances'])} instances "
+                       f"({physical} fill, tap and decap), {len(database['wired'])} routed signal nets")
 
-        check_abstract(read_lef(paths["abstract"], dbu), outline, dbu, terms, netlist, failures)
-        slow = read_liberty(paths["slow"])
-        fast = read_liberty(paths["fast"])
-        check_liberty("slow", slow, netlist, failures)
-        check_liberty("fast", fast, netlist, failures)
-        spans = check_corners(slow, fast, netlist, failures)
-        check_pins(paths["pins"], outline, dbu, terms, netlist, interface, failures)
-        quiet = untimed(slow, netlist)
-        if quiet:
-            notes.append(f"no timing arcs in the slow view on {', '.join(quiet)}")
+        sdc_paths = {mode: paths[f"{CELL}_{mode}.sdc"] for mode in MODES}
+        clocks = guarded(failures, check_sdc, sdc_paths, args.libraries, paths[f"{CELL}.v"], work, failures)
+
+        guarded(failures, check_manifest, args.views, expected, args.run, failures)
+        box = guarded(failures, check_gds, paths[f"{CELL}.gds"], database, failures)
+        if box is not None:
+            figures.append(f"GDS: {CELL} {box.width():.3f} by {box.height():.3f} um")
+        guarded(failures, check_abstract, paths[f"{CELL}.lef"], database, ports, failures)
+
+        logical = guarded(failures, check_netlist, "netlist", paths[f"{CELL}.v"], database, False, failures)
+        full = guarded(failures, check_netlist, "physical netlist", paths[f"{CELL}_physical.v"], database, True,
+                       failures)
+        if logical and full:
+            figures.append(f"netlists: {logical[1]} instances without physical cells, {full[1]} with them")
+        if logical:
+            for corner in CORNERS:
+                count = guarded(failures, check_spef, f"{corner} SPEF", paths[f"{CELL}_{corner}.spef"], logical[0],
+                                ports, database, failures)
+                if count is not None:
+                    figures.append(f"{corner} SPEF: {count} *D_NET")
+        else:
+            failures.append("SPEF: not checked, because the netlist could not be read")
+
+        port_clocks = guarded(failures, sdc_port_clocks, sdc_paths["func"])
+        models = {}
+        for corner in CORNERS:
+            model = guarded(failures, read_liberty, paths[f"{CELL}_{corner}.lib"])
+            if model is not None:
+                models[corner] = model
+                if port_clocks is not None:
+                    check_liberty(corner, model[1], ports, port_clocks, failures)
+        if len(models) == len(CORNERS):
+            spans = check_corners(models, ports, failures)
+            if spans:
+                figures.append("cal_ clock-to-output at the smallest load: " + ", ".join(
+                    f"{CORNERS[corner]} {low:.1f} to {high:.1f} ps" for corner, (low, high) in spans.items()))
+            quiet = untimed(models["slow"][1], ports)
+            if quiet:
+                notes.append(f"no timing arcs in the slow model on {', '.join(quiet)}")
+        if clocks:
+            figures.append("SDC clocks: " + "; ".join(f"{mode} {', '.join(names)}" for mode, names in clocks.items()))
+
+        interface = guarded(failures, read_interface, args.interface)
+        if interface is not None:
+            guarded(failures, check_pins, paths[f"{CELL}_pins.csv"], database, ports, interface, failures)
+        for side in NEIGHBOURS:
+            count = guarded(failures, check_order, side, paths[f"{CELL}_{side}_pins.csv"], database, ports, failures)
+            if count:
+                figures.append(f"{side} order: {count} {NEIGHBOURS[side]} pins")
     except (CheckError, OSError, ValueError, IndexError, KeyError) as error:
         failures.append(str(error) or type(error).__name__)
 
     print(f"views in {args.views} against {args.odb}")
-    if spans:
-        print(f"  cal_ clock-to-output at the smallest load: slow {spans['slow'][0]:.1f} to {spans['slow'][1]:.1f} ps, "
-              f"fast {spans['fast'][0]:.1f} to {spans['fast'][1]:.1f} ps")
+    for figure in figures:
+        print(f"  {figure}")
     for note in notes:
         print(f"note: {note}")
     for failure in failures:

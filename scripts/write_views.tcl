@@ -1,13 +1,26 @@
 # Hand-off views of a routed markhor_hpe database, one corner a session
 
 # libraries
-# Only the corner's own libraries are read. With both corners loaded, the fast
-# view gets the slow clock-to-output, which hides hold misses at the top.
+# Only the corner's own libraries are read. With several corners loaded, the
+# fast view gets the slow clock-to-output, which hides hold misses at the top.
+# The typical corner reads the run's copies of the sequential views without
+# the ICG condition, as the flow does at SS and FF. The memories have one
+# Liberty view, which serves every corner.
 set corner $::env(VIEWS_CORNER)
 switch -- $corner {
   slow { set libs $::env(SLOW_LIB_FILES) }
   fast { set libs $::env(FAST_LIB_FILES) }
-  default { error "VIEWS_CORNER is $corner, not slow or fast" }
+  typical {
+    set libs {}
+    foreach lib $::env(TC_NLDM_LIB_FILES) {
+      if {[string match *_SEQ_* [file tail $lib]]} {
+        set lib $::env(VIEWS_LIB_DIR)/[file tail $lib]
+      }
+      lappend libs $lib
+    }
+    lappend libs {*}$::env(ADDITIONAL_LIBS)
+  }
+  default { error "VIEWS_CORNER is $corner, not slow, typical or fast" }
 }
 foreach lib $libs {
   read_liberty $lib
@@ -16,18 +29,19 @@ foreach lib $libs {
 # design
 read_db $::env(VIEWS_ODB)
 set block [ord::get_db_block]
+set out $::env(VIEWS_DIR)
 
 # parasitics
-# Without a SPEF, the slow session extracts and the fast one reads its file.
-set out $::env(VIEWS_DIR)
-set spef $::env(VIEWS_SPEF)
-if {$spef eq ""} {
-  set spef $out/markhor_hpe_extracted.spef
-  if {![file exists $spef]} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $spef
-  }
+# make copies the flow's SPEF to each corner's name. Without it, every session
+# extracts its own. The kit's rules hold one process corner, so the three
+# extractions give the same parasitics. Extraction leaves a .totCap file in
+# the working folder, hence the cd.
+set spef $out/markhor_hpe_$corner.spef
+if {![file exists $spef]} {
+  cd $::env(VIEWS_WORK)
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
 }
 read_spef $spef
 
@@ -73,6 +87,17 @@ if {$corner ne "slow"} {
 # abstract
 write_abstract_lef -bloat_occupied_layers $out/markhor_hpe.lef
 
+# netlists
+# The physical netlist keeps the fill, tap and decap cells and the supplies.
+source $::env(SCRIPTS_DIR)/util.tcl
+write_verilog -remove_cells [find_physical_only_masters] $out/markhor_hpe.v
+write_verilog -include_pwr_gnd $out/markhor_hpe_physical.v
+
+# library list for the check
+set list [open $::env(VIEWS_WORK)/libraries_slow.txt w]
+puts $list [join $libs \n]
+close $list
+
 # clock domains
 set domains {}
 set interface [open $::env(VIEWS_INTERFACE)]
@@ -83,11 +108,10 @@ foreach line [split [read $interface] \n] {
 }
 close $interface
 
-# pin list
+# placed pins
 set die [$block getDieArea]
 set dbu [$block getDbUnitsPerMicron]
-set order {north 0 west 1 east 2 south 3}
-set rows {}
+set pins {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} continue
   set name [$bterm getName]
@@ -96,22 +120,54 @@ foreach bterm [$block getBTerms] {
     error "$name is missing from the port table of $::env(VIEWS_INTERFACE)"
   }
   set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
-  set x [expr {([$box xMin] + [$box xMax]) / 2.0 - [$die xMin]}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2.0 - [$die yMin]}]
   set gaps [list \
     west [expr {[$box xMin] - [$die xMin]}] east [expr {[$die xMax] - [$box xMax]}] \
     south [expr {[$box yMin] - [$die yMin]}] north [expr {[$die yMax] - [$box yMax]}]]
-  set side [lindex [lsort -stride 2 -index 1 -integer $gaps] 0]
-  set along [expr {$side in {west east} ? $y : $x}]
-  set row [format "%s,%s,%s,%s,%.3f,%.3f,%s" $name [string tolower [$bterm getIoType]] $side \
-    [[$box getTechLayer] getName] [expr {$x / $dbu}] [expr {$y / $dbu}] [dict get $domains $base]]
-  lappend rows [list [dict get $order $side] $along $row]
+  dict set pins $name [dict create \
+    direction [string tolower [$bterm getIoType]] \
+    side [lindex [lsort -stride 2 -index 1 -integer $gaps] 0] \
+    layer [[$box getTechLayer] getName] \
+    x [expr {(([$box xMin] + [$box xMax]) / 2.0 - [$die xMin]) / $dbu}] \
+    y [expr {(([$box yMin] + [$box yMax]) / 2.0 - [$die yMin]) / $dbu}] \
+    clock [dict get $domains $base]]
 }
 
-set pins [open $out/markhor_hpe_pins.csv w]
-puts $pins "port,direction,side,layer,x_um,y_um,clock"
-foreach row [lsort -index 0 -integer [lsort -index 1 -real $rows]] {
-  puts $pins [lindex $row 2]
+# pin list
+set order {north 0 west 1 east 2 south 3}
+set rows {}
+dict for {name pin} $pins {
+  dict with pin {
+    set along [expr {$side in {west east} ? $y : $x}]
+    lappend rows [list [dict get $order $side] $along \
+      [format "%s,%s,%s,%s,%.3f,%.3f,%s" $name $direction $side $layer $x $y $clock]]
+  }
 }
-close $pins
+set table [open $out/markhor_hpe_pins.csv w]
+puts $table "port,direction,side,layer,x_um,y_um,clock"
+foreach row [lsort -index 0 -integer [lsort -index 1 -real $rows]] {
+  puts $table [lindex $row 2]
+}
+close $table
 puts "markhor views: [llength $rows] signal pins"
+
+# neighbour pin orders
+# Both neighbours abut a vertical edge, so each file runs from south to north.
+foreach {prefix side neighbour} {ig_ west "packet parser" cal_ east "calendar block"} {
+  set rows {}
+  dict for {name pin} $pins {
+    if {[string match $prefix* $name]} {
+      lappend rows [list $name [dict get $pin y] [dict get $pin direction] [dict get $pin layer]]
+    }
+  }
+  set table [open $out/markhor_hpe_${side}_pins.csv w]
+  puts $table "# markhor_hpe $side edge, facing the $neighbour: the $prefix pins from south to north,\
+    y_um is the pin centre above the lower-left corner of the die"
+  puts $table "order,port,direction,layer,y_um"
+  set index 0
+  foreach row [lsort -real -index 1 [lsort -dictionary -index 0 $rows]] {
+    lassign $row name y direction layer
+    puts $table [format "%d,%s,%s,%s,%.3f" [incr index] $name $direction $layer $y]
+  }
+  close $table
+  puts "markhor views: $index $prefix pins on the $side edge"
+}
