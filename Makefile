@@ -57,16 +57,25 @@ $(WORK)/lib/icg.stamp:
 floorplan place: $(RESULTS)/flow.stamp
 	$(ORFS) $@
 
-# The tree step repairs setup with the functional SDC at both corners.
-# flow/hold.tcl then repairs hold in functional mode at both corners and in
-# shift mode at the fast corner alone, and writes 4_cts.odb, which global
-# routing reads.
+# The tree step builds and balances the trees and repairs setup with the slow
+# corner alone: with both corners loaded, a divided clock's latency at SS is
+# taken with the fast corner's delay up to its divider, which read the divided
+# clocks 56 ps early on route_5 and left them that late after routing.
+# flow/hold.tcl then lists the hold misses at each corner alone, repairs those
+# in functional mode at both corners, and repairs shift mode at the fast
+# corner alone. It writes 4_cts.odb, which global routing reads.
 HOLD_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/hold.tcl
 cts: $(RESULTS)/4_cts.odb
 $(RESULTS)/4_cts.odb: $(RESULTS)/flow.stamp constraints/markhor_hpe_func.sdc constraints/markhor_hpe_shift.sdc
-	$(ORFS) $(abspath $(RESULTS))/4_1_cts.odb
+	$(ORFS) $(abspath $(RESULTS))/4_1_cts.odb CORNERS=slow
 	cp constraints/markhor_hpe_func.sdc $(RESULTS)/markhor_func.sdc
 	cp constraints/markhor_hpe_shift.sdc $(RESULTS)/markhor_shift.sdc
+	rm -f $(RESULTS)/4_2_hold_ends_*.txt
+	$(HOLD_RUN) CORNERS=slow MARKHOR_MODE=func MARKHOR_HOLD_PROBE=1 RUN_LOG_NAME_STEM=4_2_hold_probe_slow \
+		MARKHOR_HOLD_IN=4_1_cts.odb
+	$(HOLD_RUN) CORNERS=fast MARKHOR_MODE=func MARKHOR_HOLD_PROBE=1 RUN_LOG_NAME_STEM=4_2_hold_probe_fast \
+		MARKHOR_HOLD_IN=4_1_cts.odb
+	test -f $(RESULTS)/4_2_hold_ends_slow.txt -a -f $(RESULTS)/4_2_hold_ends_fast.txt
 	$(HOLD_RUN) 'CORNERS=slow fast' MARKHOR_MODE=func RUN_LOG_NAME_STEM=4_2_hold_func \
 		MARKHOR_HOLD_IN=4_1_cts.odb MARKHOR_HOLD_OUT=4_2_hold_func.odb
 	$(HOLD_RUN) CORNERS=fast MARKHOR_MODE=shift RUN_LOG_NAME_STEM=4_2_hold_shift \
@@ -75,7 +84,10 @@ $(RESULTS)/4_cts.odb: $(RESULTS)/flow.stamp constraints/markhor_hpe_func.sdc con
 	test $@ -nt $(RESULTS)/4_2_hold_func.odb
 
 # Global routing repairs setup at both corners (flow/grt_setup_only.tcl).
-# Detailed routing and the threshold-voltage change on the routed database
+# flow/grt_eco.tcl then clocks later the clk_core registers that still miss
+# setup at SS and repairs hold, on global routing's parasitics, and writes
+# 5_1_grt.odb again; 5_1_grt_base.odb keeps the router's own result. Detailed
+# routing and the threshold-voltage change on the routed database
 # (flow/eco.tcl and flow/eco_apply.tcl) run with the slow corner alone.
 # 5_2_route_drt.odb keeps the router's result, and 5_2_route.odb becomes the
 # changed copy.
@@ -84,11 +96,31 @@ route: $(RESULTS)/5_eco.stamp
 
 # global routing alone, to judge a change before detailed routing
 .PHONY: grt
-grt: $(RESULTS)/4_cts.odb
-	$(ORFS) $(abspath $(RESULTS))/5_1_grt.odb
+grt: $(RESULTS)/5_1_grt_eco.stamp
 
-$(RESULTS)/5_eco.stamp: $(RESULTS)/4_cts.odb flow/eco.tcl flow/eco_hold.tcl flow/eco_apply.tcl flow/eco_fix.tcl
+GRT_ECO = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/grt_eco.tcl
+$(RESULTS)/5_1_grt_eco.stamp: $(RESULTS)/4_cts.odb flow/grt_eco.tcl
 	$(ORFS) $(abspath $(RESULTS))/5_1_grt.odb
+	if [ ! -f $@ ] || [ $(RESULTS)/5_1_grt.odb -nt $@ ]; then \
+		cp $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt_base.odb; fi
+	rm -f $(RESULTS)/5_1_hold_ends_*.txt
+	$(GRT_ECO) 'CORNERS=slow fast' MARKHOR_GRT_STEP=skew RUN_LOG_NAME_STEM=5_1_grt_eco_skew \
+		MARKHOR_GRT_IN=5_1_grt_base.odb MARKHOR_GRT_OUT=5_1_grt_skew.odb
+	$(GRT_ECO) CORNERS=slow MARKHOR_GRT_STEP=probe RUN_LOG_NAME_STEM=5_1_grt_eco_probe_slow \
+		MARKHOR_GRT_IN=5_1_grt_skew.odb
+	$(GRT_ECO) CORNERS=fast MARKHOR_GRT_STEP=probe RUN_LOG_NAME_STEM=5_1_grt_eco_probe_fast \
+		MARKHOR_GRT_IN=5_1_grt_skew.odb
+	test -f $(RESULTS)/5_1_hold_ends_slow.txt -a -f $(RESULTS)/5_1_hold_ends_fast.txt
+	$(GRT_ECO) 'CORNERS=slow fast' MARKHOR_GRT_STEP=hold RUN_LOG_NAME_STEM=5_1_grt_eco_hold \
+		MARKHOR_GRT_IN=5_1_grt_skew.odb MARKHOR_GRT_OUT=5_1_grt_hold.odb
+	$(GRT_ECO) CORNERS=fast MARKHOR_GRT_STEP=shift RUN_LOG_NAME_STEM=5_1_grt_eco_shift \
+		MARKHOR_GRT_IN=5_1_grt_hold.odb MARKHOR_GRT_OUT=5_1_grt.odb
+	test $(RESULTS)/5_1_grt_skew.odb -nt $(RESULTS)/5_1_grt_base.odb
+	test $(RESULTS)/5_1_grt_hold.odb -nt $(RESULTS)/5_1_grt_skew.odb
+	test $(RESULTS)/5_1_grt.odb -nt $(RESULTS)/5_1_grt_hold.odb
+	touch $@
+
+$(RESULTS)/5_eco.stamp: $(RESULTS)/5_1_grt_eco.stamp flow/eco.tcl flow/eco_hold.tcl flow/eco_apply.tcl
 	$(ORFS) $(abspath $(RESULTS))/5_2_route.odb CORNERS=slow
 	if [ ! -f $@ ] || [ $(RESULTS)/5_2_route.odb -nt $@ ]; then \
 		cp $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_drt.odb; fi
@@ -101,18 +133,8 @@ $(RESULTS)/5_eco.stamp: $(RESULTS)/4_cts.odb flow/eco.tcl flow/eco_hold.tcl flow
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl CORNERS=slow RUN_LOG_NAME_STEM=5_2_eco
 	test -f $(RESULTS)/5_eco_swaps.txt
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_apply.tcl RUN_LOG_NAME_STEM=5_2_eco_apply
-	test $(RESULTS)/5_2_route.odb -nt $(RESULTS)/5_eco_swaps.txt -a -f $(RESULTS)/5_eco_hold_room.txt
+	test $(RESULTS)/5_2_route.odb -nt $(RESULTS)/5_eco_swaps.txt
 	touch $@
-
-# Clock delays and hold cells on the routed database (flow/eco_fix.tcl), on
-# top of the swaps. It is not part of make route: on route_5 its detailed
-# routing reported 673,427 markers a third of the way through its first pass
-# and was stopped (runs/route_5.rst).
-.PHONY: eco-fix
-eco-fix: $(RESULTS)/5_eco.stamp
-	rm -f $(RESULTS)/5_eco_fix.txt
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_fix.tcl CORNERS=fast RUN_LOG_NAME_STEM=5_2_eco_fix
-	test -f $(RESULTS)/5_eco_fix.txt -a $(RESULTS)/5_2_route.odb -nt $(RESULTS)/5_eco_fix.txt
 
 final: route
 	$(ORFS) finish

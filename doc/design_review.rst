@@ -39,12 +39,14 @@ DR-07  With the dividers reset by ``rst_n``, the      serious  A sequencer on cl
        divided clocks stop during reset and their              first and releases the three domain resets      reset simulation
        synchronous resets never act.                           together later.
 DR-08  The north band and the south-east macros       serious  The state register files stand in the north    floorplan run and
-       leave a 31 um middle band where both stand,             band between the path and profile pairs, and    ``check_floorplan.py``
-       less than a register file is high.                      the source memories move clear of the north
-                                                               macros' columns.
+       leave a 31 um middle band where both stand,             band between the path and profile pairs. The    ``check_floorplan.py``
+       less than a register file is high.                      source memories stand along the south edge,
+                                                               two of them under the profile pair with a
+                                                               24 um band between, which holds no register
+                                                               file.
 DR-09  A scan mux, the divider, a buffer and the      moderate Dividers clocked from the trunk ahead of the    clock tree run with the
        domain mux ahead of a divided tree take most            core mux, generated clocks on the domain mux    insertion and skew report
-       of the 420 ps insertion budget.                         outputs, LVT clock cells, central clock point.
+       of the 420 ps insertion budget.                         outputs, SLVT clock cells, central clock point.
 DR-10  Writing the state straight from the loop adds  moderate The state is written in C7 from the departure  placed timing at SS;
        the macros' setup and fan-out to the                    register, and forwarding covers distances one  ``backtoback``
        one-cycle loop.                                         to four.

@@ -487,8 +487,9 @@ The merge, the pipeline, the loop and the loss and jitter stage fill the
 middle of the block below the north band, the ingress gearbox the west band
 above the keep-out, and the recirculation buffer and the east output the
 band beside the east pins. Because the core came out 148 um high rather than
-the planned 157 um, the source memories stand below the profile pair, and the
-band between them is 22 um high. No register file stands there (the failing
+the planned 157 um on the trial netlist (150.1 um on the frozen one), the
+source memories stand below the profile pair, and the band between them is
+22 um high (24.1 um on the frozen netlist). No register file stands there (the failing
 case of design-review row DR-08), and the band holds only standard cells of
 the east output. Pins are grouped by side: ``ig_`` west, ``cal_`` east,
 ``reg_`` south, clocks, resets and scan north, each on the stretch of its

@@ -4,26 +4,6 @@ source /opt/signoff/sdc.tcl
 
 set block [ord::get_db_block]
 
-# A buffer named name, driven from net, takes over the load pins. insert_buffer
-# stops here with EST-0104 once parasitics are estimated, so the buffer is
-# built in the database. Its output net must not share its name, which a
-# Verilog netlist cannot hold.
-proc add_buffer {master name net loads x y} {
-  set block [ord::get_db_block]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set output [odb::dbNet_create $block ${name}_clock]
-  $output setSigType CLOCK
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $output
-  foreach load $loads {
-    $load disconnect
-    $load connect $output
-  }
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  return $buffer
-}
-
 proc is_clock_buffer {inst} {
   return [regexp {^(BUF|CKINV)} [[$inst getMaster] getName]]
 }
@@ -147,12 +127,12 @@ set loads [list [$core_mux findITerm A1]]
 foreach name $::markhor_divider_flops {
   lappend loads [[$block findInst $name] findITerm CLK]
 }
-add_buffer BUFx12_ASAP7_75t_L markhor_trunk [[$core_mux findITerm A1] getNet] $loads $x $y
+add_buffer BUFx12_ASAP7_75t_SL markhor_trunk [[$core_mux findITerm A1] getNet] $loads $x $y
 set scan_loads {}
 foreach mux {core half qtr reg} {
   lappend scan_loads [[$block findInst u_clock_reset.u_${mux}_mux.u_ao22] findITerm B1]
 }
-add_buffer BUFx12_ASAP7_75t_L markhor_scan_trunk [[lindex $scan_loads 0] getNet] $scan_loads $x $y
+add_buffer BUFx12_ASAP7_75t_SL markhor_scan_trunk [[lindex $scan_loads 0] getNet] $scan_loads $x $y
 puts "markhor trunk: core mux and [llength $::markhor_divider_flops] dividers on markhor_trunk"
 
 # clock gate feed
@@ -186,7 +166,7 @@ foreach root_name {clk_core_g clk_half clk_qtr} {
     set sum_y [expr {$sum_y + $y}]
   }
   set count [llength $gates]
-  set feeds [list [add_buffer BUFx16f_ASAP7_75t_L markhor_gate_feed_$root_name $root $gates \
+  set feeds [list [add_buffer BUFx16f_ASAP7_75t_SL markhor_gate_feed_$root_name $root $gates \
     [expr {$sum_x / $count}] [expr {$sum_y / $count}]]]
   set removed [remove_dead_buffers $root]
   set padding 0
@@ -241,21 +221,87 @@ foreach inst [$block getInsts] {
 }
 puts "markhor leaf buffers: $leaf_moves moved to their registers' centroid"
 
-estimate_parasitics -placement
-set_propagated_clock [all_clocks]
-sta::worst_slack_cmd max
+# state loop leaves
+# The state loop (departure_c6 to base_start_c5 and back) is 56 registers in
+# a patch of about 40 x 23 um, which the builder spread over 27 leaf nets of
+# two subtrees. On route_5 the capturing registers were clocked up to 60 ps
+# before the launching ones. They get leaf buffers of their own, of at most
+# 20 registers each. The capturing registers hang from the parent net that
+# already clocks most of the loop, and the launching ones from the net one
+# level above it, so that departure_c6 is clocked one tree level (about
+# 30 ps) before base_start_c5 on purpose: the loop lost 40 ps from the tree
+# step to global routing on route_6, and the paths out of base_start_c5 have
+# hundreds of ps to spare. This takes nothing from the insertion delay.
+proc loop_registers {patterns} {
+  set found {}
+  foreach pattern $patterns {
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[string match $pattern [string map {\\ {}} [$inst getName]]] &&
+          [$inst findITerm CLK] ne "NULL"} {
+        lappend found $inst
+      }
+    }
+  }
+  if {![llength $found]} { error "no state loop registers match $patterns" }
+  return [lsort -command {apply {{a b} {
+    expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}
+  }}} $found]
+}
+proc loop_leaves {registers driver_net prefix} {
+  set group_count [expr {int(ceil([llength $registers] / 20.0))}]
+  set group_size [expr {int(ceil([llength $registers] / double($group_count)))}]
+  for {set group 0} {$group < $group_count} {incr group} {
+    set members [lrange $registers [expr {$group * $group_size}] [expr {($group + 1) * $group_size - 1}]]
+    set sum_x 0
+    set sum_y 0
+    foreach inst $members {
+      lassign [$inst getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    add_buffer [lindex $::env(CTS_BUF_LIST) 0] ${prefix}_$group $driver_net \
+      [lmap inst $members {$inst findITerm CLK}] \
+      [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+  }
+  return $group_count
+}
+set loop_launch [loop_registers $::env(MARKHOR_LOOP_LAUNCH)]
+set loop_capture [loop_registers $::env(MARKHOR_LOOP_CAPTURE)]
+set parents {}
+foreach inst [concat $loop_launch $loop_capture] {
+  set leaf [net_driver [[$inst findITerm CLK] getNet]]
+  dict incr parents [[[$leaf getInst] findITerm A] getNet]
+}
+set loop_parent ""
+dict for {net count} $parents {
+  if {$loop_parent eq "" || $count > [dict get $parents $loop_parent]} { set loop_parent $net }
+}
+set loop_grandparent [[[[net_driver $loop_parent] getInst] findITerm A] getNet]
+set capture_leaves [loop_leaves $loop_capture $loop_parent markhor_loop_capture]
+set launch_leaves [loop_leaves $loop_launch $loop_grandparent markhor_loop_launch]
+set removed [remove_dead_buffers [$block findNet clk_core_g]]
+puts "markhor state loop: [llength $loop_capture] capturing registers on $capture_leaves leaf buffers from [$loop_parent getName], [llength $loop_launch] launching ones on $launch_leaves from [$loop_grandparent getName] ([dict size $parents] parents before), $removed tree buffers removed"
 
 # branch balance
 # Every gated branch and the ungated register tree of a domain should reach
-# their registers at about the same mean time. BUFx2 (22 ps with one load at
-# SS) go ahead of each branch that is early by more than 15 ps on the latest.
-set arrivals {}
-dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
-  dict for {pin corners} $pins {
-    if {[dict exists $corners slow]} {
-      dict set arrivals [sta::get_full_name $pin] [sta::time_sta_ui [dict get $corners slow]]
+# their registers at about the same mean time. A BUFx2 goes ahead of each
+# branch that is early by more than 15 ps on the latest, one at a time with
+# the arrivals estimated again, since a chain in front of a branch head is
+# slower than its buffers alone: on route_5 the three BUFx2 of the ungated
+# clk_qtr branch took 94.6 ps where 66 were counted, and set its crossing skew.
+proc register_arrivals {} {
+  estimate_parasitics -placement
+  set_propagated_clock [all_clocks]
+  sta::worst_slack_cmd max
+  set arrivals {}
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    dict for {pin corners} $pins {
+      if {[dict exists $corners slow]} {
+        dict set arrivals [sta::get_full_name $pin] [sta::time_sta_ui [dict get $corners slow]]
+      }
     }
   }
+  return $arrivals
 }
 proc mean_of {names arrivals} {
   set sum 0.0
@@ -267,108 +313,61 @@ proc mean_of {names arrivals} {
   }
   return [expr {$count ? $sum / $count : 0.0}]
 }
-set delay_step 0
+
+# each branch as its head pin on the root or feed net, with its registers
+set branch_heads {}
 dict for {root_name feeds} $gate_feeds {
   set root [$block findNet $root_name]
-  set branches {}
   foreach entry [tree_nets $root] {
     set inst [[lindex $entry 1] getInst]
     if {[[$inst findITerm A] getNet] eq $root && [lsearch -exact $feeds $inst] < 0} {
-      dict set branches [$inst findITerm A] [mean_of [tree_registers [lindex $entry 0]] $arrivals]
+      dict lappend branch_heads $root_name [list [$inst findITerm A] [tree_registers [lindex $entry 0]]]
     }
   }
   foreach feed $feeds {
     foreach iterm [[[$feed findITerm Y] getNet] getITerms] {
       if {![$iterm isInputSignal]} continue
       set gclk [[[$iterm getInst] findITerm GCLK] getNet]
-      dict set branches $iterm [mean_of [tree_registers $gclk] $arrivals]
+      dict lappend branch_heads $root_name [list $iterm [tree_registers $gclk]]
     }
-  }
-  set latest [tcl::mathfunc::max {*}[dict values $branches]]
-  dict for {iterm mean} $branches {
-    set count [expr {int(round(($latest - $mean) / 22.0))}]
-    if {$latest - $mean < 15.0} { set count 0 }
-    lassign [[$iterm getInst] getLocation] x y
-    for {set i 0} {$i < $count} {incr i} {
-      add_buffer BUFx2_ASAP7_75t_L markhor_branch_delay_$delay_step [$iterm getNet] [list $iterm] $x $y
-      incr delay_step
-    }
-    puts [format "markhor branch: %s %.1f ps, %d buffers" [iterm_name $iterm] $mean $count]
   }
 }
+set delay_step 0
+for {set round 0} {$round < 8} {incr round} {
+  set arrivals [register_arrivals]
+  set added 0
+  dict for {root_name heads} $branch_heads {
+    set means [lmap head $heads {mean_of [lindex $head 1] $arrivals}]
+    set latest [tcl::mathfunc::max {*}$means]
+    set moved {}
+    foreach head $heads mean $means {
+      lassign $head iterm registers
+      if {$latest - $mean >= 15.0} {
+        lassign [[$iterm getInst] getLocation] x y
+        set buffer [add_buffer BUFx2_ASAP7_75t_L markhor_branch_delay_$delay_step [$iterm getNet] [list $iterm] $x $y]
+        set iterm [$buffer findITerm A]
+        incr delay_step
+        incr added
+      }
+      lappend moved [list $iterm $registers]
+      puts [format "markhor branch round %d: %s %.1f ps of %.1f" $round [iterm_name $iterm] $mean $latest]
+    }
+    dict set branch_heads $root_name $moved
+  }
+  if {!$added} break
+}
+puts "markhor branch: $delay_step delay buffers"
 detailed_placement
-
-# memory clock pins
-# Each memory clock pin is fed by a short chain of BUFx12 from the tree net
-# whose arrival, plus the chain, comes closest to the mean arrival of the
-# clock's registers. The first buffer sits at the tap, so that the tree net
-# carries no extra wire, and the others are spread up to the memory. A BUFx4
-# at the pin on the parent of the nearest leaf had left up to 130 um of wire
-# on a level-5 net and the memories 50 to 80 ps behind their flops.
-estimate_parasitics -placement
-set_propagated_clock [all_clocks]
-sta::worst_slack_cmd max
-set memory_hop 50.0
-set memory_stage 38.0
-set chains {}
-foreach entry $::markhor_memory_clocks {
-  lassign $entry inst_name pin_name net_name
-  set iterm [[$block findInst $inst_name] findITerm $pin_name]
-  set pin_box [$iterm getBBox]
-  set pin_x [microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
-  set pin_y [microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
-  set root [$block findNet $net_name]
-  set clock [lindex [dict keys [::clock_arrival::at_vertex \
-    [lindex [[sta::find_pin [iterm_name [net_driver $root]]] vertices] 0] rise]] 0]
-  set target [mean_clock_arrival $clock slow]
-  set best {}
-  foreach candidate [tree_nets $root] {
-    lassign $candidate net driver
-    # Taps on the mux output slowed the whole domain (clk_qtr mux 58 ps at
-    # 14 fF), and taps on a gate feed slow every gated branch.
-    if {[string match markhor_gate_feed_* [[$driver getInst] getName]]} continue
-    lassign [[$driver getInst] getLocation] x y
-    set x [microns $x]
-    set y [microns $y]
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    set stages [expr {$distance < 20.0 ? 1 : 1 + int(ceil($distance / $memory_hop))}]
-    set estimate [expr {[pin_arrival [iterm_name $driver] $clock] + $stages * $memory_stage}]
-    set score [expr {abs($estimate - $target)}]
-    if {![llength $best] || $score < [lindex $best 0] - 1.0 ||
-        ($score < [lindex $best 0] + 1.0 && $distance < [lindex $best 3])} {
-      set best [list $score $net $estimate $distance $stages $x $y]
-    }
-  }
-  lassign $best score net estimate distance stages x y
-  lappend chains [list $iterm $net $stages $x $y $pin_x $pin_y]
-  puts [format "markhor memory clock: %s/%s on %s, %.1f um, %d buffers, %.1f ps for %.1f" \
-    $inst_name $pin_name [$net getName] $distance $stages $estimate $target]
-}
-set memory_buffers 0
-foreach chain $chains {
-  lassign $chain iterm net stages x0 y0 x1 y1
-  set distance [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-  for {set k 1} {$k <= $stages} {incr k} {
-    # The first buffer sits at the tap, then along x and along y to the pin.
-    set along [expr {$stages == 1 ? $distance : $distance * ($k - 1) / ($stages - 1)}]
-    set step_x [expr {min($along, abs($x1 - $x0))}]
-    set x [expr {$x0 + ($x1 > $x0 ? $step_x : -$step_x)}]
-    set step_y [expr {$along - $step_x}]
-    set y [expr {$y0 + ($y1 > $y0 ? $step_y : -$step_y)}]
-    set name markhor_memory_clock_${memory_buffers}_$k
-    set buffer [add_buffer BUFx12_ASAP7_75t_L $name $net [list $iterm] [dbu $x] [dbu $y]]
-    set net [[$buffer findITerm Y] getNet]
-  }
-  incr memory_buffers
-}
-detailed_placement
-estimate_parasitics -placement
 
 # root delay
 # The divided clocks pass the divider flop ahead of their mux, so the core
-# clock is late by about one clock-to-output less a tree level. Buffers go on
+# clock is early by about one clock-to-output less a tree level. Buffers go on
 # the functional input of the earlier mux until the mean slow-corner arrivals
-# of the three related clocks lie within half a buffer of each other.
+# of the three related clocks lie within one buffer of each other. Every
+# buffer on the core mux adds to the core insertion, which has less room
+# (350 ps) than the crossing skew (80 ps) has; balanced to half a buffer, the
+# core came out at 352.8 ps on placement estimates.
+estimate_parasitics -placement
 set_propagated_clock [all_clocks]
 report_clock_latency -clocks {clk_core clk_half clk_qtr}
 set mux_inputs [dict create \
@@ -385,7 +384,7 @@ for {set round 0} {$round < 16} {incr round} {
   puts "markhor root delay round $round: [dict map {clock mean} $means {format %.1f $mean}]"
   set added 0
   dict for {clock mean} $means {
-    if {$latest - $mean < 12.0} continue
+    if {$latest - $mean < 25.0} continue
     lassign [split [dict get $mux_inputs $clock] /] mux pin
     set load [[$block findInst $mux] findITerm $pin]
     lassign [[$load getInst] getLocation] x y
@@ -397,6 +396,106 @@ for {set round 0} {$round < 16} {incr round} {
   estimate_parasitics -placement
 }
 puts "markhor root delay: $step buffers"
+detailed_placement
+estimate_parasitics -placement
+
+# memory clock pins
+# Each memory clock pin is fed by a short chain of BUFx12 from the tree net
+# whose arrival, plus the chain, comes closest to the mean arrival of the
+# clock's registers. The first buffer sits at the tap, so that the tree net
+# carries no extra wire, and the others are spread up to the memory. A BUFx4
+# at the pin on the parent of the nearest leaf had left up to 130 um of wire
+# on a level-5 net and the memories 50 to 80 ps behind their flops. The taps
+# are chosen once the roots are balanced, and a memory that lands more than
+# 15 ps off its target is tapped again with that error taken off the target:
+# the far source memories came out 65 to 95 ps late on the first estimate.
+set ::markhor_memory_hop 50.0
+set ::markhor_memory_stage 32.0
+proc memory_tap {iterm root clock target} {
+  set pin_box [$iterm getBBox]
+  set pin_x [microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+  set pin_y [microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+  set best {}
+  # The mux output is a tap too, since the far source memories found no tree
+  # net early enough once the delay chains were barred. Its first chain buffer
+  # sits at the mux: a tap wire there had slowed the whole domain (clk_qtr mux
+  # 58 ps at 14 fF).
+  foreach candidate [concat [list [list $root [net_driver $root]]] [tree_nets $root]] {
+    lassign $candidate net driver
+    # A tap on a gate feed slows every gated branch.
+    if {[string match markhor_gate_feed_* [[$driver getInst] getName]]} continue
+    # Memory chains and balancing delays are no taps.
+    if {[regexp {^markhor_(memory_clock|branch_delay|root_delay)_} [[$driver getInst] getName]]} continue
+    lassign [[$driver getInst] getLocation] x y
+    set x [microns $x]
+    set y [microns $y]
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    set stages [expr {$distance < 20.0 ? 1 : 1 + int(ceil($distance / $::markhor_memory_hop))}]
+    set estimate [expr {[pin_arrival [iterm_name $driver] $clock] + $stages * $::markhor_memory_stage}]
+    set score [expr {abs($estimate - $target)}]
+    if {![llength $best] || $score < [lindex $best 0] - 1.0 ||
+        ($score < [lindex $best 0] + 1.0 && $distance < [lindex $best 3])} {
+      set best [list $score $net $estimate $distance $stages $x $y $pin_x $pin_y]
+    }
+  }
+  return [lrange $best 1 end]
+}
+proc memory_chain {iterm tap index} {
+  lassign $tap net estimate distance stages x0 y0 x1 y1
+  set buffers {}
+  for {set k 1} {$k <= $stages} {incr k} {
+    # The first buffer sits at the tap, then along x and along y to the pin.
+    set along [expr {$stages == 1 ? $distance : $distance * ($k - 1) / ($stages - 1)}]
+    set step_x [expr {min($along, abs($x1 - $x0))}]
+    set x [expr {$x0 + ($x1 > $x0 ? $step_x : -$step_x)}]
+    set step_y [expr {$along - $step_x}]
+    set y [expr {$y0 + ($y1 > $y0 ? $step_y : -$step_y)}]
+    set buffer [add_buffer BUFx12_ASAP7_75t_SL markhor_memory_clock_${index}_$k $net [list $iterm] [dbu $x] [dbu $y]]
+    lappend buffers $buffer
+    set net [[$buffer findITerm Y] getNet]
+  }
+  return $buffers
+}
+estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+sta::worst_slack_cmd max
+set chains {}
+set index 0
+foreach entry $::markhor_memory_clocks {
+  lassign $entry inst_name pin_name net_name
+  set iterm [[$block findInst $inst_name] findITerm $pin_name]
+  set root [$block findNet $net_name]
+  set clock [lindex [dict keys [::clock_arrival::at_vertex \
+    [lindex [[sta::find_pin [iterm_name [net_driver $root]]] vertices] 0] rise]] 0]
+  set target [mean_clock_arrival $clock slow]
+  set tap [memory_tap $iterm $root $clock $target]
+  lassign $tap net estimate distance stages
+  puts [format "markhor memory clock: %s/%s on %s, %.1f um, %d buffers, %.1f ps for %.1f" \
+    $inst_name $pin_name [$net getName] $distance $stages $estimate $target]
+  lappend chains [list $iterm $root $clock $target $estimate [memory_chain $iterm $tap $index]]
+  incr index
+}
+detailed_placement
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set retapped 0
+foreach chain $chains {
+  lassign $chain iterm root clock target estimate buffers
+  set arrival [pin_arrival [iterm_name $iterm] $clock]
+  if {abs($arrival - $target) <= 15.0} continue
+  set tap [memory_tap $iterm $root $clock [expr {$target - ($arrival - $estimate)}]]
+  foreach buffer $buffers {
+    set output [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+  }
+  memory_chain $iterm $tap $index
+  incr index
+  incr retapped
+  puts [format "markhor memory clock: %s at %.1f ps for %.1f, tapped again on %s with %d buffers" \
+    [iterm_name $iterm] $arrival $target [[lindex $tap 0] getName] [lindex $tap 3]]
+}
+puts "markhor memory clock: $retapped tapped again"
 detailed_placement
 estimate_parasitics -placement
 

@@ -58,7 +58,10 @@ foreach inst [$block getInsts] {
 # give them its whole insertion delay (eleven buffers on the first tree), so
 # their clock pins are taken off here and put on the trunk tap in clock.tcl.
 # Each divider and the cells up to its mux are upsized, because an x1 flop and
-# an x1 inverter with a stray wire gave 300 ps ahead of the divided tree.
+# an x1 inverter with a stray wire gave 300 ps ahead of the divided tree. The
+# whole clock path is SLVT, which is about 16% faster than LVT at SS: the
+# insertion of every domain counts against the clock report's limits, and the
+# core clock is balanced to the divided clocks behind these cells.
 set ::markhor_divider_flops {}
 set db [ord::get_db]
 foreach inst [$block getInsts] {
@@ -68,7 +71,7 @@ foreach inst [$block getInsts] {
   if {$net eq "NULL" || ![llength [$net getBTerms]]} continue
   lappend ::markhor_divider_flops [$inst getName]
   $clock disconnect
-  $inst swapMaster [$db findMaster DFFHQNx3_ASAP7_75t_L]
+  $inst swapMaster [$db findMaster DFFHQNx3_ASAP7_75t_SL]
   set net [[$inst findITerm QN] getNet]
   while {$net ne "NULL"} {
     set next NULL
@@ -77,7 +80,7 @@ foreach inst [$block getInsts] {
       set cell [$iterm getInst]
       if {[lsearch -exact $centre_cells $cell] >= 0} continue
       if {![regexp {^(INV|BUF)x\d+\w*_ASAP7_75t_\w+$} [[$cell getMaster] getName] -> kind]} continue
-      $cell swapMaster [$db findMaster ${kind}x4_ASAP7_75t_L]
+      $cell swapMaster [$db findMaster ${kind}x4_ASAP7_75t_SL]
       lappend centre_cells $cell
       foreach output [$cell getITerms] {
         if {[$output isOutputSignal]} { set next [$output getNet] }
@@ -87,6 +90,18 @@ foreach inst [$block getInsts] {
   }
 }
 puts "markhor dividers: [join $::markhor_divider_flops {, }]"
+
+# clock muxes and gates in SLVT
+set swapped 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match u_clock_reset.u_*_mux.* [$inst getName]] && ![string match ICG* $master]} continue
+  if {![regsub {_ASAP7_75t_[A-Z]+$} $master _ASAP7_75t_SL fast]} continue
+  if {$fast eq $master} continue
+  $inst swapMaster [$db findMaster $fast]
+  incr swapped
+}
+puts "markhor clock cells: $swapped muxes and gates swapped to SLVT"
 foreach inst $centre_cells {
   $inst setLocation [dbu $centre_x] [dbu $centre_y]
   $inst setPlacementStatus PLACED
@@ -188,6 +203,16 @@ puts "markhor test_mode buffer: [llength $loads] loads"
 
 detailed_placement
 puts "markhor clock centre: [llength $centre_cells] cells moved"
+
+# The tree builder moves a clock's root driver towards its sinks. On route_5
+# it took the clk_half mux 42 um west, the clk_qtr mux 30 um south and the
+# core mux 28 um north of the dividers, so the divided clocks crossed the
+# block twice. The muxes are held where they were legalised.
+foreach inst $centre_cells {
+  if {[string match u_clock_reset.u_*_mux.* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
 
 # memory clock pins
 # The tree builder puts every memory on a macro tree of its own, which clocks

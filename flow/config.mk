@@ -64,7 +64,10 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 
 # clock tree
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_centre.tcl
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
+# registers of the state loop, on leaf buffers of their own (flow/clock.tcl)
+export MARKHOR_LOOP_LAUNCH = u_hop_pipeline.departure_c6*
+export MARKHOR_LOOP_CAPTURE = u_hop_pipeline.base_start_c5*
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/clock.tcl
 export HOLD_SLACK_MARGIN = 10
@@ -75,8 +78,12 @@ export HOLD_SLACK_MARGIN = 10
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 
-# global routing: setup repair only (flow/grt_setup_only.tcl)
+# global routing: setup repair only (flow/grt_setup_only.tcl), then clock
+# delays where setup at SS is under the margin and hold (flow/grt_eco.tcl)
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_setup_only.tcl
+export MARKHOR_GRT_SKEW_MARGIN = 10
+export MARKHOR_GRT_SKEW_OUT_MARGIN = 20
+export MARKHOR_GRT_SKEW_LATEST = 330
 
 # final report
 # The platform gives M8 and M9 no resistance, which stops the drop analysis.
@@ -94,11 +101,3 @@ export SKIP_REPORT_METRICS ?= 0
 export MARKHOR_ECO_SETUP_MARGIN = 10
 export MARKHOR_ECO_HOLD_MARGIN = 5
 export MARKHOR_ECO_HOLD_SETUP_SLACK = 60
-# hold cells on the routed database (flow/eco_fix.tcl), at endpoints with
-# this much setup slack at SS
-export MARKHOR_ECO_FIX_HOLD_MARGIN = 4
-export MARKHOR_ECO_FIX_SETUP_ROOM = 40
-# clock delays on the routed database (flow/eco.tcl, flow/eco_fix.tcl)
-export MARKHOR_ECO_SKEW_MARGIN = 5
-export MARKHOR_ECO_SKEW_OUT_MARGIN = 20
-export MARKHOR_ECO_SKEW_HOLD_MARGIN = 8

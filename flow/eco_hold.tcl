@@ -5,9 +5,7 @@
 # hold slack is under the margin it lists the cells on the worst hold path
 # that could take a slower threshold voltage (a logic cell or buffer that is
 # not RVT already). flow/eco.tcl then swaps those of them whose setup slack at
-# the slow corner can pay for it, and writes the endpoints' setup slack at SS
-# for flow/eco_fix.tcl. The hold slack of every register is written too, for
-# the clock delays that flow/eco.tcl chooses. Nothing is changed here.
+# the slow corner can pay for it. Nothing is changed here.
 source $::env(FLOW_DIR)/eco_load.tcl
 markhor_eco_load 5_2_route_drt.odb $::env(RESULTS_DIR)/markhor_$::env(MARKHOR_MODE).sdc fast
 
@@ -48,21 +46,4 @@ dict for {name cell} $candidates {
 close $out
 puts "markhor eco hold $::env(MARKHOR_MODE): $endpoints endpoints under the margin, [dict size $candidates] candidate cells"
 
-# hold slack of each register's data and scan inputs, for the clock delays of
-# flow/eco.tcl
-set out [open $::env(RESULTS_DIR)/5_eco_hold_regs_$::env(MARKHOR_MODE).txt w]
-set registers 0
-foreach cell [all_registers -edge_triggered] {
-  set slacks {D 1e30 SI 1e30}
-  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
-    set port [lindex [split [get_full_name $pin] /] end]
-    if {$port ni {D SI}} continue
-    set pin_slack [get_property $pin slack_min]
-    if {$pin_slack ne "INF" && $pin_slack < [dict get $slacks $port]} { dict set slacks $port $pin_slack }
-  }
-  puts $out [list [get_full_name $cell] [dict get $slacks D] [dict get $slacks SI]]
-  incr registers
-}
-close $out
-puts "markhor eco hold $::env(MARKHOR_MODE): hold slack of $registers registers written"
 file delete $::markhor_spef

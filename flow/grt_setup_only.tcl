@@ -6,9 +6,9 @@
 # sign-off, one corner at a time, does not see: route_4 put 12 hold buffers
 # (hold17369 to hold17380) on the way into base_start_c5, where the real hold
 # slack at FF was 111 ps and setup at SS missed by 38.6 ps. The helper is
-# redefined here to pass -setup. Hold was repaired one corner at a time after
-# the tree (flow/hold.tcl); what routing takes from it is repaired on the
-# routed database (flow/eco_fix.tcl).
+# redefined here to pass -setup. Hold is repaired after the tree
+# (flow/hold.tcl) and again on global routing's parasitics (flow/grt_eco.tcl),
+# at the endpoints that a single-corner probe lists.
 if {[info procs ::markhor_repair_timing_both] eq ""} {
   rename ::repair_timing_helper ::markhor_repair_timing_both
 }

@@ -54,3 +54,23 @@ proc master_size {inst} {
   set master [$inst getMaster]
   return [list [microns [$master getWidth]] [microns [$master getHeight]]]
 }
+
+# A buffer named name, driven from net, takes over the load pins. insert_buffer
+# stops here with EST-0104 once parasitics are estimated, so the buffer is
+# built in the database. Its output net must not share its name, which a
+# Verilog netlist cannot hold.
+proc add_buffer {master name net loads x y} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set output [odb::dbNet_create $block ${name}_clock]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  foreach load $loads {
+    $load disconnect
+    $load connect $output
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}

@@ -24,7 +24,7 @@
 set ::markhor_skew_delay 25.0
 set ::markhor_skew_out_margin 15.0
 set ::markhor_skew_limit 96
-set ::markhor_skew_setup_margin 30.0
+set ::markhor_skew_setup_margin 50.0
 
 proc markhor_useful_skew {} {
   global markhor_skew_delay markhor_skew_out_margin markhor_skew_limit markhor_skew_setup_margin

@@ -1,0 +1,197 @@
+# Clock delays and hold repair on global routing's parasitics
+#
+# Make runs this after global routing, once for each MARKHOR_GRT_STEP:
+#   skew    CORNERS="slow fast"  clk_core registers that miss setup at SS get
+#                                their clock later by one or two BUFx2
+#   probe   CORNERS=slow, fast   the hold misses that each corner alone sees
+#   hold    CORNERS="slow fast"  functional hold at those endpoints only
+#   shift   CORNERS=fast         hold in scan shift
+# Each step reads MARKHOR_GRT_IN and writes MARKHOR_GRT_OUT. New cells are
+# placed by the detailed placer and their nets routed by the incremental
+# global router, so that detailed routing takes them with everything else.
+#
+# On route_5 these changes were made on the routed database instead, and its
+# detailed routing reported 673,427 markers a third of the way through its
+# first pass. The router of this build, started on a routed database in a
+# session of its own, routes every net from its guide again from the first
+# iteration with the old wires still in place; it has no way to resume from
+# the markers of an earlier run. The routed database now takes threshold-
+# voltage swaps only (flow/eco.tcl).
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(FLOW_DIR)/setup.tcl
+source /opt/signoff/sdc.tcl
+set step $::env(MARKHOR_GRT_STEP)
+set mode [expr {$step eq "shift" ? "shift" : "func"}]
+
+# Port budgets count from the tree's mean arrival.
+set ::clock_tree_built 1
+load_design $::env(MARKHOR_GRT_IN) markhor_$mode.sdc
+set_propagated_clock [all_clocks]
+if {$mode eq "func"} {
+  unset_case_analysis [get_ports scan_en]
+}
+if {![grt::have_routes]} { error "global route eco: $::env(MARKHOR_GRT_IN) holds no global routes" }
+estimate_parasitics -global_routing
+set block [ord::get_db_block]
+
+proc markhor_grt_summary {label} {
+  puts "markhor global route eco $::env(MARKHOR_GRT_STEP) $::env(CORNERS) $label"
+  report_worst_slack -max -digits 1
+  report_tns -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -min -digits 1
+}
+
+proc markhor_grt_write {} {
+  orfs_write_db $::env(RESULTS_DIR)/$::env(MARKHOR_GRT_OUT)
+}
+
+# single-corner hold probe
+if {$step eq "probe"} {
+  set ends {}
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+                      -slack_max $::env(HOLD_SLACK_MARGIN)] {
+    lappend ends [list [get_full_name [$path_end pin]] [format %.1f [get_property $path_end slack]]]
+  }
+  set file [open $::env(RESULTS_DIR)/5_1_hold_ends_$::env(CORNERS).txt w]
+  puts $file [join $ends \n]
+  close $file
+  puts "markhor global route eco probe $::env(CORNERS): [llength $ends] endpoints under $::env(HOLD_SLACK_MARGIN) ps"
+  exit
+}
+
+markhor_grt_summary before
+global_route -start_incremental
+
+if {$step eq "skew"} {
+  # slow-corner latency of every clk_core register
+  set arrival {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk_core] {
+    if {[dict exists $corners slow]} {
+      dict set arrival [sta::get_full_name $pin] [sta::time_sta_ui [dict get $corners slow]]
+    }
+  }
+  # A delayed register may end up later than the latest one, up to the cap
+  # (the core insertion limit less a margin for routing).
+  set latest [tcl::mathfunc::max {*}[dict values $arrival]]
+  set cap [expr {max($latest, $::env(MARKHOR_GRT_SKEW_LATEST))}]
+
+  # Path ends do not outlive the next timing query, so their figures are read
+  # first.
+  set misses {}
+  foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_count 5000 \
+                      -endpoint_path_count 1 -slack_max $::env(MARKHOR_GRT_SKEW_MARGIN)] {
+    if {[get_full_name [get_property $path_end endpoint_clock]] ne "clk_core"} continue
+    set pin [$path_end pin]
+    if {[string first / [get_full_name $pin]] < 0} continue
+    set name [get_full_name [$pin instance]]
+    if {![dict exists $arrival $name/CLK] || [dict exists $misses $name]} continue
+    dict set misses $name [get_property $path_end slack]
+  }
+
+  # BUFx2 with one load, about 25 ps at SS and 12 ps at FF
+  set step_slow 25.0
+  set step_fast 12.0
+  set groups {}
+  set left 0
+  dict for {name slack} $misses {
+    set count [expr {max(1, int(ceil(($::env(MARKHOR_GRT_SKEW_MARGIN) - $slack) / $step_slow)))}]
+    set time [dict get $arrival $name/CLK]
+    set count [expr {min($count, 2, int(floor(($cap - $time) / $step_slow)))}]
+    set out 1e30
+    # exact lookups, since the names hold brackets
+    foreach output [get_pins -of_objects [sta::find_instance $name] -filter "direction == output"] {
+      set out [expr {min($out, [get_property $output slack_max])}]
+    }
+    set hold [get_property [sta::find_pin $name/D] slack_min]
+    if {$hold eq "INF"} { set hold 1e30 }
+    set reason ""
+    if {$count < 1} {
+      set reason [format "clocked at %.1f ps, cap %.1f" $time $cap]
+    } elseif {$out - $count * $step_slow < $::env(MARKHOR_GRT_SKEW_OUT_MARGIN)} {
+      set reason [format "%.1f ps out" $out]
+    } elseif {$hold - $count * $step_fast < $::env(HOLD_SLACK_MARGIN)} {
+      set reason [format "%.1f ps of hold" $hold]
+    }
+    if {$reason ne ""} {
+      puts [format "markhor global route skew: %s setup %.1f ps left, %s" $name $slack $reason]
+      incr left
+      continue
+    }
+    set iterm [[sta::sta_to_db_inst [sta::find_instance $name]] findITerm CLK]
+    dict lappend groups [list [[$iterm getNet] getName] $count] $iterm
+    puts [format "markhor global route skew: %s setup %.1f ps, out %.1f ps, hold %.1f ps, clock %.1f ps, %d buffers" \
+      $name $slack $out $hold $time $count]
+  }
+
+  # a chain of BUFx2 at the centroid of the chosen registers of each leaf net
+  set buffers 0
+  dict for {group iterms} $groups {
+    lassign $group net_name count
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $iterms {
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set x [expr {$sum_x / [llength $iterms]}]
+    set y [expr {$sum_y / [llength $iterms]}]
+    set net [$block findNet $net_name]
+    for {set i 0} {$i < $count} {incr i} {
+      set buffer [add_buffer BUFx2_ASAP7_75t_L markhor_grt_skew_$buffers $net $iterms $x $y]
+      set net [[$buffer findITerm Y] getNet]
+      incr buffers
+    }
+  }
+  puts "markhor global route skew: [dict size $misses] registers under $::env(MARKHOR_GRT_SKEW_MARGIN) ps, $buffers buffers on [dict size $groups] groups, $left left"
+}
+
+if {$step eq "hold" || $step eq "shift"} {
+  # In functional mode with both corners loaded, the endpoints that no
+  # single-corner probe lists are cut from hold analysis (see flow/hold.tcl).
+  if {$step eq "hold"} {
+    set listed {}
+    foreach corner {slow fast} {
+      set file [open $::env(RESULTS_DIR)/5_1_hold_ends_$corner.txt]
+      foreach line [split [string trim [read $file]] \n] {
+        if {$line ne ""} { dict set listed [lindex $line 0] 1 }
+      }
+      close $file
+    }
+    set cut {}
+    foreach pin [sta::endpoints] {
+      if {![dict exists $listed [get_full_name $pin]]} { lappend cut $pin }
+    }
+    set_false_path -hold -to $cut
+    puts "markhor global route eco: [dict size $listed] endpoints listed by the probes, [llength $cut] cut from hold analysis"
+  }
+  set before [llength [get_cells -quiet hold*]]
+  set_dont_use $::env(DONT_USE_CELLS)
+  unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_*}]
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+  set_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_*}]
+  estimate_parasitics -global_routing
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+  puts "markhor global route eco: [expr {[llength [get_cells -quiet hold*]] - $before}] hold cells added"
+}
+
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_grt_eco_$step.rpt
+estimate_parasitics -global_routing
+markhor_grt_summary after
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end
+
+# hold cells in the database
+set hold_count 0
+set hold_area 0.0
+foreach inst [$block getInsts] {
+  if {![string match hold* [$inst getName]]} continue
+  incr hold_count
+  set master [$inst getMaster]
+  set hold_area [expr {$hold_area + [$master getWidth] * [$master getHeight] / 1e6}]
+}
+puts [format "markhor hold cells: %d, %.1f um2" $hold_count $hold_area]
+markhor_grt_write

@@ -72,15 +72,15 @@ sign-off and the judge of every check it makes.
 | command | what it does |
 |---|---|
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | the flow into `build/markhor_hpe/`, eight threads |
-| `make grt` | global routing alone, to judge a change before detailed routing |
-| `make eco-fix` | clock delays and hold cells on the routed database, routed incrementally; left out of `make route` because its detailed routing failed on `route_5` |
+| `make grt` | global routing, then clock delays and hold repair on its parasitics, to judge a change before detailed routing |
 | `make signoff` | the flow to GDS, then the whole `signoff run` and the project's checks; 171 minutes on eight threads from a clean checkout (`route_4`) |
 | `make clock-report` | insertion delay and skew per clock and at crossing flops, every corner |
 | `make check-flow`, `make check-floorplan` | the flow's own reports and the floorplan and scan targets on the placed design |
 | `make early` | `signoff run --early` on the placed database |
 | `make xcheck`, `make scan-shift`, `make vt-share` | the project's four-state reset run, scan shift run and SLVT count |
 | `make macro-power` | each memory's power against its budget and the IR drop, from the sign-off run |
-| `make views` | the abstract LEF, Liberty models at SS and FF and the pin list of the final database, with their check |
+| `make views VIEWS_RUN=NAME` | every hand-off view of the final database (GDS, LEF abstract, Liberty at SS, TT and FF, netlists with and without physical cells, SPEF per corner, both SDCs, pin lists and the neighbours' pin orders) with its check and a manifest; `make views-faults` shows the check failing on broken views |
+| `make pictures` | the layout picture by unit and the clock tree picture of the final database |
 | `make ci` | what CI runs (`.ci/run` calls it) |
 
 The test command is `make ci`. It runs the sign-off checks `lock`, `design`,
