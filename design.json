@@ -61,8 +61,7 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=paths",
-      "+test=drops",
+      "+test=paths,drops",
       "+test=backtoback",
       "+test=wrap",
       "+test=service",
@@ -70,7 +69,8 @@
       "+test=scrub",
       "+test=resets",
       "+test=peer",
-      "+test=burst"
+      "+test=burst",
+      "+test=recirc"
     ]
   },
   "spec": "doc/specification.rst",

@@ -105,8 +105,11 @@ engine grants ``RECIRC_DEPTH`` less the recirculation buffer's occupancy, and
 counts transmit credits from 0 again.
 
 Latency. A return sampled on ``cal_rx_valid`` at a clk_core edge is driven on
-``cal_tx_valid`` after the eighth edge that follows, when no other return is
-ahead of it.
+``cal_tx_valid`` after the eighth edge that follows, when the recirculation
+buffer is empty. Each return waiting in the buffer ahead of it adds one cycle.
+Because returns take every slot they find, the buffer only fills when a forced
+scrub takes the slot of a return (see Requests that meet), and it empties in
+the first cycle without a return.
 
 South: register port
 --------------------
@@ -137,8 +140,8 @@ address   name           access meaning
                                 reads the last value written; reset 0x5EED0001
 0x0010    NOW            R      the engine's current time; reset 0
 0x0014    CREDITS        R      7:0 transmit credits held; 15:8 descriptors in flight;
-                                23:16 recirculation buffer occupancy; 31:24 recirculation
-                                credits outstanding
+                                23:16 returns in the recirculation buffer and the east
+                                input register; 31:24 recirculation credits outstanding
 0x0020    DATA0          RW     staging bits 31:0; DATA0 to DATA3 reset to 0
 0x0024    DATA1          RW     staging bits 63:32
 0x0028    DATA2          RW     staging bits 95:64
@@ -157,23 +160,25 @@ are ignored. A write copies the staging registers into the table, and a read
 copies the table into them. The acknowledge comes when the write has taken
 effect or the read data is in the staging registers.
 
-===== ========= ========== ========== =========================================================
-table name      index      data       notes
-===== ========= ========== ========== =========================================================
-0     path      flow       DATA0..3   the whole word that holds flows f and f XOR 2; index
-                                      bit 1 is ignored
-1     profile   hop 0..511 DATA0..3
-2     state     hop 0..511 DATA0..1   written as given, valid bit included
-3     service   word 0..127 DATA0..1  read only
-4     source    lane x 256 DATA0..1   index bits 9:8 are the lane, 7:0 the address
+===== ========= =========== ========== =========================================================
+table name      index       data       notes
+===== ========= =========== ========== =========================================================
+0     path      flow        DATA0..3   the whole word that holds flows f and f XOR 2; index
+                                       bit 1 is ignored
+1     profile   hop 0..511  DATA0..3
+2     state     hop 0..511  DATA0..1   written as given, valid bit included
+3     service   word 0..127 DATA0..1   read only
+4     source    lane x 256  DATA0..1   index bits 9:8 are the lane, 7:0 the address
                 + address
-===== ========= ========== ========== =========================================================
+===== ========= =========== ========== =========================================================
 
 A read of a 64-bit table clears DATA2 and DATA3. Path, profile and state
 commands take one pipeline slot and are ordered with the visits. Service
-reads take a slot too. Source commands are carried out by the generator in a
-spare cycle of the sweep, or at once while the lanes are stopped, so a source
-command can take up to one sweep (2.2 us).
+reads take a slot too. A command gets its slot only in a cycle that no return
+takes, so while the calendar returns a descriptor in every cycle the command,
+and with it ``reg_ack``, waits. Source commands are carried out by the
+generator in a spare cycle of the sweep, or at once while the lanes are
+stopped, so a source command can take up to one sweep (2.2 us).
 
 Counters
 ~~~~~~~~
@@ -201,7 +206,8 @@ n   name             counts
 12  TABLE_COMMANDS   table commands carried out
 13  INGRESS_WAITS    cycles in which a new descriptor waited at the merge
 14  CREDIT_WAITS     cycles in which the credit rule held a new descriptor back
-15  RECIRC_FULL      cycles with the recirculation buffer full
+15  RECIRC_FULL      cycles in which the recirculation buffer and the east input register
+                     hold ``RECIRC_DEPTH`` returns together
 16  HOP0_VISITS      visits at hop index 0
 17  HOP1_VISITS      visits at hop index 1
 18  HOP2_VISITS      visits at hop index 2
@@ -265,6 +271,37 @@ out, and its answer is discarded. The manager must read back what it needs to
 know. The core half keeps the staging registers and counters across
 ``rst_reg_n``.
 
+The testbench applies the resets in the runs below, each named by its
+``+test`` argument (``paths,drops`` runs the two case files one after the
+other, with an engine reset between them).
+
+========================================================== ====================
+case                                                       testbench run
+========================================================== ====================
+both resets low from power-up, ``rst_reg_n`` released      every run
+first
+``rst_n`` alone with the engine idle                       service, paths,drops
+``rst_n`` alone in mid-traffic, with a source command in   resets
+the core half
+``rst_n`` alone in a stream of returns                     scrub
+``rst_n`` in test mode, with clk_scan at every root        resets
+``rst_reg_n`` alone in mid-traffic, with a source read in  resets
+the core half
+a request in the first clk_reg cycle after ``rst_n`` rises resets
+the first request after STATUS shows initialization done   resets
+west pairs presented through ``rst_n``, taken at the       resets
+first clk_half edge with ``ig_ready``
+a return at the first recirculation credit after ``rst_n`` scrub
+transmit credits from the first cycle of ``cal_link_up``   every run
+a request in the first clk_reg cycle after ``rst_reg_n``   resets
+rises
+``cal_peer_up`` low in mid-traffic, then its rise          peer
+========================================================== ====================
+
+Three cases are not covered by any run: ``rst_n`` and ``rst_reg_n`` together
+in mid-traffic, ``rst_n`` while ``cal_peer_up`` is low, and ``rst_reg_n``
+while a table command waits for its slot.
+
 Requests that meet
 ------------------
 
@@ -279,10 +316,23 @@ table command and a visit to the same entry  ordered by slot: visits issued befo
                                              visits come before is free
 state write and visits one to four slots     the visits after the write see the written state,
 ahead or behind                              under the idle test, exactly as if in memory
+return, table command, new descriptor and    one slot a cycle, given in this order: a forced
+scrub in one cycle                           scrub, the oldest return, a table command, a new
+                                             descriptor that the credit rule allows, a scrub; a
+                                             waiting command or new descriptor waits as long as a
+                                             return arrives in every cycle
+forced scrub and a return                    the scrub takes the slot and the return waits in the
+                                             recirculation buffer; each later return passes
+                                             through the buffer one cycle late, until a cycle
+                                             without a return empties it
+generators and pipeline slots                the lanes take no slot; they meet the pipeline only
+                                             at the service table (next row) and at the source
+                                             memories (source write and the sweep)
 service read on the edge of its lane write   the new word, always
 scrub and a visit to the same hop            ordered by slot; a state old enough to clear is idle
                                              for any visit that meets input rule 1, so the visit's
                                              result is the same either way
+scrub and a state command to the same hop    ordered by slot, as for a visit
 source write and the sweep                   carried out between two sweep accesses, so the next
                                              update of those sources starts from the written word
 staging registers                            one request at a time; a read command overwrites them

@@ -419,8 +419,12 @@ the calendar has granted exceed the number of descriptors between the east
 input and the east output (in the recirculation buffer and in C1 to C8). Every
 descriptor in flight can then always leave, so the east loop cannot deadlock.
 
-The recirculation buffer has ``RECIRC_DEPTH`` entries. Its depth sets how long
-a burst of returns it absorbs, not the visit rate.
+The recirculation buffer has ``RECIRC_DEPTH`` entries, and the engine grants
+the calendar one recirculation credit for each. A return waits there only when
+a forced scrub takes its slot, or behind returns already waiting. Each forced
+scrub adds at most one waiting return and each cycle without a new return
+takes one out, so the buffer seldom holds more than one entry. Its depth sets
+the credits the calendar may hold, not the visit rate.
 
 Scrub
 ~~~~~

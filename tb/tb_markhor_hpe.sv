@@ -1,4 +1,4 @@
-// Self-checking top-level testbench of the hop engine, one scenario per +test=NAME.
+// Self-checking top-level testbench of the hop engine, one scenario or a comma-separated chain per +test=NAME.
 `timescale 1ns/1ps
 
 module tb_markhor_hpe;
@@ -442,6 +442,7 @@ module tb_markhor_hpe;
   int expect_latency = 0;
   int latency_max = 0;
   int latency_last = 0;
+  int latency_seen[32];
   int latency_checked = 0;
   longint outputs = 0;
   longint new_outputs = 0;
@@ -576,6 +577,7 @@ module tb_markhor_hpe;
       return_outputs++;
       latency = int'(cycle - source.cycle);
       latency_last = latency;
+      if (latency >= 0 && latency < 32) latency_seen[latency]++;
       if (latency > latency_max) latency_max = latency;
       if (expect_latency > 0) begin
         latency_checked++;
@@ -1049,12 +1051,17 @@ module tb_markhor_hpe;
       fail($sformatf("%0d recirculation credits granted after initialization, expected %0d", grants_since_rise, expected));
   endtask
 
-  // first reset of a run: both resets low from time 0
+  // First reset of a run: both resets low from time 0. A later scenario of a
+  // chained run starts from an rst_n pulse alone.
   task automatic start_engine(input int pool = CALENDAR_POOL);
     link_pool = pool;
-    repeat (6) @(negedge clk_reg);
-    rst_reg_n = 1'b1;
-    set_engine_reset(1'b1);
+    if (link_ups > 0) begin
+      pulse_engine_reset();
+    end else begin
+      repeat (6) @(negedge clk_reg);
+      rst_reg_n = 1'b1;
+      set_engine_reset(1'b1);
+    end
     wait_link();
     expect_rx_credits(RECIRC_DEPTH);
     wait_status();
@@ -1764,9 +1771,30 @@ module tb_markhor_hpe;
     start = 32'd2_790_000_000;
     set_time(start, 16);
     for (int i = 0; i < 4; i++) return_one(make_descriptor(system_time(), 64, invalid_flow, 0), out);
+
+    // The reset cuts a stream of returns in which every sixth visits the hop, so the
+    // last state word read before it is valid and lies 2^30 to 2^31 ticks behind the
+    // time 0 that the engine restarts from. A scrub slot left over from the reset
+    // would clear and count it. The visits are six slots apart because the register file
+    // gives all ones for a read on the edge that writes the same word.
+    for (int i = 0; i < 60; i++)
+      push_return(make_descriptor(system_time() + 32'(16 * i), 64, i % 6 == 0 ? flow : invalid_flow, 0));
+    wait_cycles(40);
     pulse_engine_reset();
+    wait_cycles(8);
+    script.delete();
+
+    // a return at the first recirculation credit after initialization
+    expect_latency = 8;
+    latency_checked = 0;
+    push_return(make_descriptor(start, 64, flow, 0));
     wait_link();
+    wait_cycles(40);
+    if (latency_checked != 1) fail("the return at the first credit after rst_n did not leave");
+    expect_latency = 0;
     wait_status();
+    counter_read(SCRUB_CLEARS, value);
+    if (value != 32'd0) fail($sformatf("SCRUB_CLEARS is %0d after rst_n, expected 0", value));
     for (int i = 0; i < 6; i++) begin
       return_one(make_descriptor(start + 32'(1000 * i), 1500, flow, 0), out);
       if (i > 0 && out[68:67] != 2'd0) fail("a visit to the backed-up hop did not leave forwarded");
@@ -2055,38 +2083,186 @@ module tb_markhor_hpe;
     check_credits_idle();
   endtask
 
+  // Recirculation stream
+  // A return in every cycle leaves no slot for a scrub, so 65,535 cycles into the
+  // stream the merge forces one and the return of that cycle waits in the buffer.
+  // While the stream goes on, each return is then written to the next entry of the
+  // ring and read one cycle later, so every entry carries some 300 descriptors.
+  // The last 4,200 returns have invalid paths and a time that steps by 2^19 to 2^21
+  // ticks, once round the 2^32 wrap, so that every time bit of every entry takes
+  // both values and shows unchanged at the output.
+  localparam int STREAM_VISITS = 66_000;
+  localparam int STREAM_WRAPPED = 4_200;
+
+  int stream_valid[$];
+  int stream_invalid[$];
+  logic [31:0] stream_time = '0;
+
+  function automatic logic [127:0] stream_descriptor(bit wrapped);
+    int flow;
+    int length;
+    if (wrapped) begin
+      stream_time += 32'($urandom_range(32'h0008_0000, 32'h001F_FFFF));
+      flow = stream_invalid[$urandom_range(0, stream_invalid.size() - 1)];
+      length = $urandom_range(0, 16383);
+    end else begin
+      stream_time += 32'($urandom_range(1, 31));
+      if ($urandom_range(0, 4) == 0) flow = stream_invalid[$urandom_range(0, stream_invalid.size() - 1)];
+      else flow = stream_valid[$urandom_range(0, stream_valid.size() - 1)];
+      length = pick_length();
+    end
+    return {stream_time, 14'(length), 10'(flow), 3'($urandom_range(0, 7)), 2'($urandom), 3'($urandom),
+            32'($urandom), 32'($urandom)};
+  endfunction
+
+  task automatic feed_stream();
+    int sent = 0;
+    while (sent < STREAM_VISITS + STREAM_WRAPPED) begin
+      while (script.size() < 32 && sent < STREAM_VISITS + STREAM_WRAPPED) begin
+        push_return(stream_descriptor(sent >= STREAM_VISITS));
+        sent++;
+      end
+      @(negedge clk_core);
+    end
+  endtask
+
+  task automatic wait_returns(input longint target);
+    while (count[RETURNS_IN] < target) @(negedge clk_core);
+  endtask
+
+  task automatic run_recirc();
+    // flows whose bits take both values, valid and invalid, each written with its
+    // partner that differs in bit 1
+    int valid_flows[4] = '{10'h0F1, 10'h30C, 10'h155, 10'h2A8};
+    int invalid_flows[4] = '{10'h3C0, 10'h03D, 10'h264, 10'h199};
+    int hop;
+    int stalls;
+    logic [31:0] value;
+    logic [31:0] data0;
+    logic [31:0] data1;
+    start_engine();
+    setup_traffic(0, 2, 1'b1);
+    stream_valid.delete();
+    stream_invalid.delete();
+    foreach (valid_flows[i]) begin
+      table_write(PATH, valid_flows[i], {random_path($urandom_range(1, 6)), random_path($urandom_range(1, 6))});
+      stream_valid.push_back(valid_flows[i] & ~2);
+      stream_valid.push_back(valid_flows[i] | 2);
+    end
+    foreach (invalid_flows[i]) begin
+      table_write(PATH, invalid_flows[i], {random_path(7), random_path(0)});
+      stream_invalid.push_back(invalid_flows[i] & ~2);
+      stream_invalid.push_back(invalid_flows[i] | 2);
+    end
+    stream_invalid.push_back(8);
+    stream_invalid.push_back(10);
+    setup_generators(8);
+    write_register(ADDR_CONTROL, 32'd1);
+    hop = hop_pool[0][0];
+
+    calendar_auto = 1'b0;
+    stream_time = 32'h7FFF_8000;
+    for (int n = 0; n < 32; n++) latency_seen[n] = 0;
+    stalls = script_stalls;
+    fork
+      feed_stream();
+      begin
+        // the input register alone holds a return
+        wait_returns(30_000);
+        read_register(ADDR_CREDITS, value);
+        if (value[23:16] != 8'd1) fail($sformatf("CREDITS shows an occupancy of %0d before the forced scrub, expected 1", value[23:16]));
+        counter_read(FORCED_SCRUBS, value);
+        if (value != 32'd0) fail($sformatf("FORCED_SCRUBS is %0d after 30,000 cycles of returns, expected 0", value));
+
+        // one return in the buffer and one in the input register
+        wait_returns(65_800);
+        counter_read(FORCED_SCRUBS, value);
+        if (value != 32'd1) fail($sformatf("FORCED_SCRUBS is %0d after 65,800 cycles of returns, expected 1", value));
+        read_register(ADDR_CREDITS, value);
+        if (value[23:16] != 8'd2) fail($sformatf("CREDITS shows an occupancy of %0d after the forced scrub, expected 2", value[23:16]));
+
+        // A table command waits for the first slot that no return takes.
+        wait_returns(STREAM_VISITS);
+        write_register(ADDR_COMMAND, command_word(1'b0, STATE, hop));
+        if (count[RETURNS_IN] != STREAM_VISITS + STREAM_WRAPPED || script.size() > 0)
+          fail($sformatf("a state read was carried out after %0d of %0d returns", count[RETURNS_IN], STREAM_VISITS + STREAM_WRAPPED));
+      end
+    join
+    if (script_stalls != stalls) fail("returns at one a cycle ran out of recirculation credits");
+    read_register(ADDR_DATA0, data0);
+    read_register(ADDR_DATA1, data1);
+    if ({data1, data0} !== state_table[hop])
+      fail($sformatf("state of hop %0d read after the stream is %016h, expected %016h", hop, {data1, data0}, state_table[hop]));
+    drain();
+    write_register(ADDR_CONTROL, 32'd0);
+
+    // every return after the forced scrub passed through the buffer, one cycle late
+    $display("recirc: %0d returns left after 8 cycles and %0d after 9 (through the buffer)", latency_seen[8], latency_seen[9]);
+    for (int n = 0; n < 32; n++)
+      if (n != 8 && n != 9 && latency_seen[n] != 0) fail($sformatf("%0d returns left after %0d cycles", latency_seen[n], n));
+    if (latency_seen[9] < STREAM_WRAPPED) fail($sformatf("only %0d returns passed through the buffer", latency_seen[9]));
+    counter_read(FORCED_SCRUBS, value);
+    if (value != 32'd1) fail($sformatf("FORCED_SCRUBS is %0d after the stream, expected 1", value));
+    counter_read(RECIRC_FULL, value);
+    if (value != 32'd0) fail($sformatf("RECIRC_FULL is %0d, expected 0", value));
+    check_counters();
+    check_credits_idle();
+  endtask
+
+  function automatic int scenario_number(string name);
+    case (name)
+      "workload": return 1;
+      "latency": return 2;
+      "paths": return 3;
+      "drops": return 4;
+      "backtoback": return 5;
+      "wrap": return 6;
+      "service": return 7;
+      "registers": return 8;
+      "scrub": return 9;
+      "resets": return 10;
+      "peer": return 11;
+      "burst": return 12;
+      "recirc": return 13;
+      default: return 0;
+    endcase
+  endfunction
+
   initial begin
+    string scenarios[$];
+    int first = 0;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-    case (test_name)
-      "workload": test_number = 1;
-      "latency": test_number = 2;
-      "paths": test_number = 3;
-      "drops": test_number = 4;
-      "backtoback": test_number = 5;
-      "wrap": test_number = 6;
-      "service": test_number = 7;
-      "registers": test_number = 8;
-      "scrub": test_number = 9;
-      "resets": test_number = 10;
-      "peer": test_number = 11;
-      "burst": test_number = 12;
-      default: begin
-        fail($sformatf("unknown test %s", test_name));
+
+    // A run may chain scenarios, as in +test=paths,drops.
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name[i] == ",") begin
+        scenarios.push_back(test_name.substr(first, i - 1));
+        first = i + 1;
+      end
+    end
+    foreach (scenarios[s]) begin
+      if (scenario_number(scenarios[s]) == 0) begin
+        fail($sformatf("unknown test %s", scenarios[s]));
         finish_bench();
       end
-    endcase
-    case (test_number)
-      1: run_workload();
-      2: run_latency();
-      3, 4, 5, 6: run_cases(test_name);
-      7: run_service();
-      8: run_registers();
-      9: run_scrub();
-      10: run_resets();
-      11: run_peer();
-      12: run_burst();
-      default: ;
-    endcase
+    end
+
+    foreach (scenarios[s]) begin
+      test_number = scenario_number(scenarios[s]);
+      case (test_number)
+        1: run_workload();
+        2: run_latency();
+        3, 4, 5, 6: run_cases(scenarios[s]);
+        7: run_service();
+        8: run_registers();
+        9: run_scrub();
+        10: run_resets();
+        11: run_peer();
+        12: run_burst();
+        13: run_recirc();
+        default: ;
+      endcase
+    end
     wait_cycles(20);
     $display("%s: %0d outputs checked in %0d clk_core cycles", test_name, outputs, cycle);
     finish_bench();
