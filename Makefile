@@ -83,7 +83,10 @@ $(RESULTS)/4_cts.odb: $(RESULTS)/flow.stamp constraints/markhor_hpe_func.sdc con
 	test $(RESULTS)/4_2_hold_func.odb -nt $(RESULTS)/4_1_cts.odb
 	test $@ -nt $(RESULTS)/4_2_hold_func.odb
 
-# Global routing repairs setup at both corners (flow/grt_setup_only.tcl).
+# Global routing repairs setup with the slow corner alone
+# (flow/grt_setup_only.tcl): with both corners loaded, the clk_qtr paths from
+# the source memories read up to 87.5 ps of setup miss that neither corner
+# alone shows.
 # flow/grt_eco.tcl then clocks later the clk_core registers that still miss
 # setup at SS and repairs hold, on global routing's parasitics, and writes
 # 5_1_grt.odb again; 5_1_grt_base.odb keeps the router's own result. Detailed
@@ -100,7 +103,7 @@ grt: $(RESULTS)/5_1_grt_eco.stamp
 
 GRT_ECO = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/grt_eco.tcl
 $(RESULTS)/5_1_grt_eco.stamp: $(RESULTS)/4_cts.odb flow/grt_eco.tcl
-	$(ORFS) $(abspath $(RESULTS))/5_1_grt.odb
+	$(ORFS) $(abspath $(RESULTS))/5_1_grt.odb CORNERS=slow
 	if [ ! -f $@ ] || [ $(RESULTS)/5_1_grt.odb -nt $@ ]; then \
 		cp $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt_base.odb; fi
 	rm -f $(RESULTS)/5_1_hold_ends_*.txt
@@ -288,7 +291,7 @@ pictures-faults: final
 # failed, and the target fails if any did.
 SIGNOFF_OUT ?= build/signoff-full
 SIGNOFF_STEPS := clock-report xcheck xcheck-netlist xcheck-final scan-shift-final vt-share-final \
-	macro-power macro-power-faults
+	macro-power macro-power-faults pictures
 
 signoff: final $(WORK)/lib/macros.stamp
 	@failed=0; \

@@ -7,21 +7,21 @@
 # ones, while the paths out of those capture registers had 45 ps or more to
 # spare; the change on the routed database can swap cells only. Here a
 # clk_core register that misses setup at the slow corner gets its clock later
-# by a BUFx2 (about 22 ps at SS), one buffer for the chosen registers of each
-# leaf net. A register is a candidate when its setup slack at SS on placement
-# estimates is under markhor_skew_setup_margin: the state loop came out 40 to
-# 60 ps worse after routing than on these estimates (route_4), and there the
-# tree step's search, which took only misses, found none of its registers.
+# by a BUFx2 (22 ps with one load at SS, up to 45 ps with a leaf's worth of
+# registers), one buffer for the chosen registers of each leaf net. A
+# register is a candidate when its setup slack at SS on placement estimates is
+# under markhor_skew_setup_margin: the state loop came out 40 to 60 ps worse
+# after routing than on these estimates (route_4), and there the tree step's
+# search, which took only misses, found none of its registers.
 # A candidate is chosen when
 #   - the worst path out of the register, over every path group, keeps at
 #     least markhor_skew_out_margin ps after the delay, and
 #   - the register then still reaches no later than the latest clk_core
 #     register, so that neither insertion nor skew grows.
-# Hold repair follows in the tree step, and at the fast corner in shift mode
-# in flow/hold.tcl. ORFS sources the hooks inside a procedure, so the settings
-# are global variables.
+# Hold repair follows in flow/hold.tcl. ORFS sources the hooks inside a
+# procedure, so the settings are global variables.
 
-set ::markhor_skew_delay 25.0
+set ::markhor_skew_delay 45.0
 set ::markhor_skew_out_margin 15.0
 set ::markhor_skew_limit 96
 set ::markhor_skew_setup_margin 50.0
