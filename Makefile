@@ -106,8 +106,11 @@ $(RESULTS)/5_1_grt_eco.stamp: $(RESULTS)/4_cts.odb flow/grt_eco.tcl
 	$(ORFS) $(abspath $(RESULTS))/5_1_grt.odb CORNERS=slow
 	if [ ! -f $@ ] || [ $(RESULTS)/5_1_grt.odb -nt $@ ]; then \
 		cp $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt_base.odb; fi
-	rm -f $(RESULTS)/5_1_hold_ends_*.txt
-	$(GRT_ECO) 'CORNERS=slow fast' MARKHOR_GRT_STEP=skew RUN_LOG_NAME_STEM=5_1_grt_eco_skew \
+	rm -f $(RESULTS)/5_1_hold_ends_*.txt $(RESULTS)/5_1_hold_room.txt
+	$(GRT_ECO) CORNERS=fast MARKHOR_GRT_STEP=room RUN_LOG_NAME_STEM=5_1_grt_eco_room \
+		MARKHOR_GRT_IN=5_1_grt_base.odb
+	test -f $(RESULTS)/5_1_hold_room.txt
+	$(GRT_ECO) CORNERS=slow MARKHOR_GRT_STEP=skew RUN_LOG_NAME_STEM=5_1_grt_eco_skew \
 		MARKHOR_GRT_IN=5_1_grt_base.odb MARKHOR_GRT_OUT=5_1_grt_skew.odb
 	$(GRT_ECO) CORNERS=slow MARKHOR_GRT_STEP=probe RUN_LOG_NAME_STEM=5_1_grt_eco_probe_slow \
 		MARKHOR_GRT_IN=5_1_grt_skew.odb
@@ -241,8 +244,9 @@ clock-report-faults: final
 # run's build is only read. SPEF= (empty) extracts the parasitics in each
 # session instead of copying the flow's. The typical session reads copies of
 # the TT sequential libraries without the ICG condition, which the recipe makes
-# in the work folder. VIEWS_RUN names the run of the database for the
-# manifest, for example VIEWS_RUN=route_6.
+# in the work folder. Two more slow sessions read each mode's SDC as the flow
+# does and write it back with the port budgets resolved (VIEWS_MODE). VIEWS_RUN
+# names the run of the database for the manifest, for example VIEWS_RUN=route_6.
 SPEF ?= $(FINAL:.odb=.spef)
 VIEWS ?= $(WORK)/views
 VIEWS_WORK = $(abspath $(VIEWS))/work
@@ -250,7 +254,7 @@ VIEWS_SESSION = $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/write_views.tcl NUM_COR
 	LOG_DIR=$(VIEWS_WORK) OBJECTS_DIR=$(VIEWS_WORK) REPORTS_DIR=$(VIEWS_WORK) RESULTS_DIR=$(VIEWS_WORK) \
 	VIEWS_ODB=$(abspath $(FINAL)) VIEWS_DIR=$(abspath $(VIEWS)) VIEWS_WORK=$(VIEWS_WORK) \
 	VIEWS_LIB_DIR=$(VIEWS_WORK)/lib VIEWS_SDC=$(VIEWS_WORK)/markhor_hpe_views.sdc \
-	VIEWS_INTERFACE=$(CURDIR)/doc/interface.rst
+	VIEWS_INTERFACE=$(CURDIR)/doc/interface.rst VIEWS_CONSTRAINTS=$(CURDIR)/constraints
 VIEWS_CHECK = --views $(VIEWS) --odb $(FINAL) --libraries $(VIEWS_WORK)/libraries_slow.txt --run $(VIEWS_RUN)
 .PHONY: views views-faults
 
@@ -259,7 +263,6 @@ views:
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS_WORK)/lib
 	cp $(FINAL:.odb=.gds) $(VIEWS)/markhor_hpe.gds
-	cp constraints/markhor_hpe_func.sdc constraints/markhor_hpe_shift.sdc $(VIEWS)
 	grep -v '^ *set_driving_cell' constraints/markhor_hpe_func.sdc > $(VIEWS_WORK)/markhor_hpe_views.sdc
 	$(if $(SPEF),for corner in slow typical fast; do cp $(SPEF) $(VIEWS)/markhor_hpe_$$corner.spef || exit 1; done)
 	for lib in $(ASAP7_LIB)/asap7sc7p5t_SEQ_*VT_TT_nldm_220123.lib; do \
@@ -268,6 +271,8 @@ views:
 		test $$(grep -c 'when : "(ENA) + (!ENA \* SE)";' $$lib) -gt 0 || exit 1; \
 	done
 	$(VIEWS_SESSION) VIEWS_CORNER=slow RUN_LOG_NAME_STEM=views_slow
+	$(VIEWS_SESSION) VIEWS_CORNER=slow VIEWS_MODE=func RUN_LOG_NAME_STEM=views_func
+	$(VIEWS_SESSION) VIEWS_CORNER=slow VIEWS_MODE=shift RUN_LOG_NAME_STEM=views_shift
 	$(VIEWS_SESSION) VIEWS_CORNER=typical RUN_LOG_NAME_STEM=views_typical
 	$(VIEWS_SESSION) VIEWS_CORNER=fast RUN_LOG_NAME_STEM=views_fast
 	python3 scripts/list_views.py --views $(VIEWS) --run $(VIEWS_RUN) --odb $(FINAL) --spef '$(SPEF)'

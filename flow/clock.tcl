@@ -8,15 +8,6 @@ proc is_clock_buffer {inst} {
   return [regexp {^(BUF|CKINV)} [[$inst getMaster] getName]]
 }
 
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
 # Nets below a root net that a tree buffer drives, through tree buffers only,
 # each as {net driver}
 proc tree_nets {root} {

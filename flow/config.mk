@@ -84,6 +84,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_setup_only.tcl
 export MARKHOR_GRT_SKEW_MARGIN = 10
 export MARKHOR_GRT_SKEW_OUT_MARGIN = 20
 export MARKHOR_GRT_SKEW_LATEST = 330
+export MARKHOR_GRT_LAUNCH_IN_MARGIN = 60
 
 # final report
 # The platform gives M8 and M9 no resistance, which stops the drop analysis.

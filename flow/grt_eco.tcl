@@ -1,8 +1,10 @@
 # Clock delays and hold repair on global routing's parasitics
 #
 # Make runs this after global routing, once for each MARKHOR_GRT_STEP:
-#   skew    CORNERS="slow fast"  clk_core registers that miss setup at SS get
-#                                their clock later by one or two BUFx2
+#   room    CORNERS=fast         hold slack into and out of every register
+#   skew    CORNERS=slow         clk_core registers that miss setup at SS get
+#                                their clock later by one or two BUFx2, or
+#                                the registers that launch into them earlier
 #   probe   CORNERS=slow, fast   the hold misses that each corner alone sees
 #   hold    CORNERS="slow fast"  functional hold at those endpoints only
 #   shift   CORNERS=fast         hold in scan shift
@@ -46,6 +48,27 @@ proc markhor_grt_write {} {
   orfs_write_db $::env(RESULTS_DIR)/$::env(MARKHOR_GRT_OUT)
 }
 
+# hold room at FF alone, for the skew step, which runs at SS alone: with both
+# corners loaded, the hold of paths into the divided clocks reads up to
+# 100 ps short, which barred registers that have room
+if {$step eq "room"} {
+  set file [open $::env(RESULTS_DIR)/5_1_hold_room.txt w]
+  foreach cell [all_registers -edge_triggered] {
+    set data 1e30
+    set out 1e30
+    foreach pin [get_pins -of_objects $cell] {
+      set value [get_property $pin slack_min]
+      if {$value eq "INF"} continue
+      set port [lindex [split [get_full_name $pin] /] end]
+      if {$port eq "D"} { set data [expr {min($data, $value)}] }
+      if {[get_property $pin direction] eq "output"} { set out [expr {min($out, $value)}] }
+    }
+    puts $file [list [get_full_name $cell] $data $out]
+  }
+  close $file
+  exit
+}
+
 # single-corner hold probe
 if {$step eq "probe"} {
   set ends {}
@@ -64,6 +87,13 @@ markhor_grt_summary before
 global_route -start_incremental
 
 if {$step eq "skew"} {
+  set room {}
+  set file [open $::env(RESULTS_DIR)/5_1_hold_room.txt]
+  foreach line [split [string trim [read $file]] \n] {
+    dict set room [lindex $line 0] [lrange $line 1 2]
+  }
+  close $file
+
   # slow-corner latency of every clk_core register
   set arrival {}
   dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk_core] {
@@ -103,8 +133,8 @@ if {$step eq "skew"} {
     foreach output [get_pins -of_objects [sta::find_instance $name] -filter "direction == output"] {
       set out [expr {min($out, [get_property $output slack_max])}]
     }
-    set hold [get_property [sta::find_pin $name/D] slack_min]
-    if {$hold eq "INF"} { set hold 1e30 }
+    if {![dict exists $room $name]} { error "global route eco: no hold figure for $name" }
+    set hold [lindex [dict get $room $name] 0]
     set reason ""
     if {$count < 1} {
       set reason [format "clocked at %.1f ps, cap %.1f" $time $cap]
@@ -145,6 +175,62 @@ if {$step eq "skew"} {
     }
   }
   puts "markhor global route skew: [dict size $misses] registers under $::env(MARKHOR_GRT_SKEW_MARGIN) ps, $buffers buffers on [dict size $groups] groups, $left left"
+  detailed_placement
+  global_route -end_incremental
+  global_route -start_incremental
+  estimate_parasitics -global_routing
+
+  # launching registers one tree level earlier
+  # A miss that the cap leaves is mended from its launching side. Every
+  # clk_core register that launches a path under the margin (up to 16 paths
+  # an endpoint) moves from its leaf net to the net that drives the leaf
+  # buffer, about one tree level (30 ps) earlier, when its own data input
+  # keeps MARKHOR_GRT_LAUNCH_IN_MARGIN ps of setup slack and the paths out of
+  # it keep the hold margin plus 15 ps at FF. No cell is added and no
+  # insertion delay grows. The search runs again on the moved registers'
+  # new routes, three rounds at most. On route_6 the paths from the register
+  # port's request registers into base_start_c5 missed by 28 ps, launched
+  # 26 ps before their capture behind three branch delays.
+  set moved {}
+  for {set round 0} {$round < 3} {incr round} {
+    set starts {}
+    foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_count 20000 \
+                        -endpoint_path_count 16 -unique_paths_to_endpoint \
+                        -slack_max $::env(MARKHOR_GRT_SKEW_MARGIN)] {
+      if {[get_full_name [get_property $path_end endpoint_clock]] ne "clk_core"} continue
+      set start [get_cells -quiet -of_objects [get_property $path_end startpoint]]
+      if {[llength $start]} { lappend starts [get_full_name $start] }
+    }
+    set round_moves {}
+    foreach start [lsort -unique $starts] {
+      if {[dict exists $moved $start] || ![dict exists $arrival $start/CLK]} continue
+      set inst [sta::sta_to_db_inst [sta::find_instance $start]]
+      set iterm [$inst findITerm CLK]
+      set leaf [net_driver [$iterm getNet]]
+      if {$leaf eq "NULL" || ![regexp {^(clkbuf_|markhor_loop_)} [[$leaf getInst] getName]] ||
+          ![string match BUF* [[[$leaf getInst] getMaster] getName]]} continue
+      set data [get_property [sta::find_pin $start/D] slack_max]
+      if {$data eq "INF"} { set data 1e30 }
+      if {![dict exists $room $start]} { error "global route eco: no hold figure for $start" }
+      set hold [lindex [dict get $room $start] 1]
+      if {$data < $::env(MARKHOR_GRT_LAUNCH_IN_MARGIN) || $hold < $::env(HOLD_SLACK_MARGIN) + 15.0} continue
+      dict set round_moves $start [list $iterm [[[$leaf getInst] findITerm A] getNet] $data $hold]
+    }
+    if {![dict size $round_moves]} break
+    dict for {start figures} $round_moves {
+      lassign $figures iterm parent data hold
+      $iterm disconnect
+      $iterm connect $parent
+      dict set moved $start $parent
+      puts [format "markhor global route launch: round %d, %s onto %s, setup in %.1f ps, hold out %.1f ps" \
+        $round $start [$parent getName] $data $hold]
+    }
+    global_route -end_incremental
+    global_route -start_incremental
+    estimate_parasitics -global_routing
+    report_worst_slack -max -digits 1
+  }
+  puts "markhor global route launch: [dict size $moved] registers clocked one level earlier"
 }
 
 if {$step eq "hold" || $step eq "shift"} {

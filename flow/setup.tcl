@@ -74,3 +74,12 @@ proc add_buffer {master name net loads x y} {
   $buffer setPlacementStatus PLACED
   return $buffer
 }
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}

@@ -57,6 +57,14 @@ proc markhor_useful_skew {} {
   }
   set chosen {}
   dict for {name slack} $misses {
+    # The state loop's skew is set on purpose in clock.tcl. Delaying a
+    # launching departure_c6 register here (r6g) cost the loop 20 ps after
+    # global routing, where the loop loses 40 ps against these estimates.
+    set in_loop 0
+    foreach pattern [concat $::env(MARKHOR_LOOP_LAUNCH) $::env(MARKHOR_LOOP_CAPTURE)] {
+      if {[string match $pattern $name]} { set in_loop 1 }
+    }
+    if {$in_loop} continue
     set time [dict get $arrival "$name/CLK"]
     if {$time + $markhor_skew_delay > $latest} continue
     # one path for each path group: the worst of them counts
