@@ -5,38 +5,43 @@ Each run that decided something has a record here. Slack is in ps at SS for
 setup and FF for hold, area is the standard-cell area in um2, and DRC counts
 the router's markers. Figures from the flow come from a session with both
 corners loaded, where hold on the divided clocks reads too pessimistic (see
-``cts_2.rst``). A dash means the run did not get that far.
+``cts_2.rst``). Hold cells are counted by name (``hold*``) in the database.
+A dash means the run did not get that far or the figure was not taken.
 
-============ ================= ======== ========= ======== ========= ======= ========
-run           stage reached     WNS      TNS       hold     overflow  DRC     area
-============ ================= ======== ========= ======== ========= ======= ========
-place_1       placement         -0.4     -0.5      -6.3     -         -       5,435
-place_2       placement         -36.9    -522      -         -         -       -
-cts_stock     tree, repair cut  -587     -         -573     -         -       -
-cts_1         tree (3 starts)   -        -         -        -         -       -
-cts_2         tree, repaired    -63.9    -557      -49.6    -         -       -
-cts_3         tree, repaired    -66.9    -1,167    -38.0    -         -       -
-cts_4         tree, repaired    -27.5    -364      -38.0    -         -       -
-cts_5         tree, repaired    -29.4    -411      -97.9    -         -       -
-route_1       global route      -52.5    -1,302    -5.0     0         -       6,015
-route_1       GDS               -79.4    -1,420    -13.0    0         0       6,015
-signoff_1     sign-off          -24.6    -452      -2.4     -         0       6,015
-cts_6 be-c    tree, one corner  -31.2    -510      +5.1     -         -       -
-cts_6 be-e    tree, one corner  -47.4    -1,024    +8.0     -         -       -
-route_2       global route      -46.1    -516      -        0         -       -
-route_2       routed, changed   -11.0    -68       -        0         0       -
-signoff_2     sign-off          -11.0    -68       -0.2     -         0       -
-route_3       global route      -60.8    -586      -        0         -       -
-route_3       routed, changed   -20.4    -269      -        0         0       -
-signoff_3     sign-off          -20.4    -269      +4.2     -         0       6,304
-route_4       global route      -44.3    -1,808    -         0         -       -
-route_4       routed, changed   -38.6    -486      -         0         0       -
-signoff_4     sign-off          -38.6    -486      -1.75    -         0       6,344
-route_5       tree, hold        -13.6    -118      +10.0    -         -       -
-route_5       global route      -36.7    -1,154    -        0         -       -
-route_5       routed, changed   -30.1    -346      -7.0     0         0       -
-signoff_5     sign-off          -30.1    -346      -7.0     -         0       6,479
-============ ================= ======== ========= ======== ========= ======= ========
+============ ================= ======== ========= ======== ========= ======= ======== ==========
+run          stage reached     WNS      TNS       hold     overflow  DRC     area     hold cells
+============ ================= ======== ========= ======== ========= ======= ======== ==========
+place_1      placement         -0.4     -0.5      -6.3     -         -       5,435    -
+place_2      placement         -36.9    -522      -        -         -       -        -
+cts_stock    tree, repair cut  -587     -         -573     -         -       -        -
+cts_1        tree (3 starts)   -        -         -        -         -       -        -
+cts_2        tree, repaired    -63.9    -557      -49.6    -         -       -        -
+cts_3        tree, repaired    -66.9    -1,167    -38.0    -         -       -        -
+cts_4        tree, repaired    -27.5    -364      -38.0    -         -       -        -
+cts_5        tree, repaired    -29.4    -411      -97.9    -         -       -        -
+route_1      global route      -52.5    -1,302    -5.0     0         -       6,015    -
+route_1      GDS               -79.4    -1,420    -13.0    0         0       6,015    -
+signoff_1    sign-off          -24.6    -452      -2.4     -         0       6,015    -
+cts_6 be-c   tree, one corner  -31.2    -510      +5.1     -         -       -        -
+cts_6 be-e   tree, one corner  -47.4    -1,024    +8.0     -         -       -        -
+route_2      global route      -46.1    -516      -        0         -       -        -
+route_2      routed, changed   -11.0    -68       -        0         0       -        -
+signoff_2    sign-off          -11.0    -68       -0.2     -         0       -        -
+route_3      global route      -60.8    -586      -        0         -       -        -
+route_3      routed, changed   -20.4    -269      -        0         0       -        -
+signoff_3    sign-off          -20.4    -269      +4.2     -         0       6,304    -
+route_4      global route      -44.3    -1,808    -        0         -       -        -
+route_4      routed, changed   -38.6    -486      -        0         0       -        -
+signoff_4    sign-off          -38.6    -486      -1.75    -         0       6,344    -
+route_5      tree, hold        -13.6    -118      +10.0    -         -       -        3,698
+route_5      global route      -36.7    -1,154    -        0         -       -        -
+route_5      routed, changed   -30.1    -346      -7.0     0         0       -        3,698
+signoff_5    sign-off          -30.1    -346      -7.0     -         0       6,479    3,698
+route_6      global route      -26.3    -100      -        0         -       -        4,894
+r6g          tree, hold        -13.5    -29       -        -         -       -        3,911
+r6g          global route      -31.1    -679      -        0         -       -        4,164
+r6h          global route      -19.3    -237      -        0         -       -        -
+============ ================= ======== ========= ======== ========= ======= ======== ==========
 
 ``place_1`` placed the RTL at ``1543ebf``; ``place_2`` is the placement that
 CI made of the RTL at ``5c08d00`` (``RECIRC_DEPTH`` 16, six gearbox entries),
@@ -62,5 +67,17 @@ from the same placement, with hold repaired outside the sessions that mix
 corners; its figures are timed with one corner loaded, and ``signoff_5`` is
 its whole sign-off, whose figures ``signoff.csv`` now holds.
 
-Records: ``place_1.rst``, ``bench_1.rst``, ``cts_stock.rst``, ``cts_1.rst`` to
-``cts_7.rst``, ``route_1.rst`` to ``route_5.rst`` and ``signoff_1.rst``.
+``route_6`` (``route_6.rst``) starts again from the same placement with the
+clock path in SLVT. Its tree was still balanced with both corners loaded, so
+its global-route row is read with both corners. The trials ``r6b`` to ``r6g``
+change the tree step one cause at a time and are judged with the clock
+report on the tree step's database (table in ``route_6.rst``); ``r6g``
+balances with the slow corner alone, and ``r6h`` is the global-route step of
+``3eca577`` on the global route of ``r6g``, timed with the slow corner alone.
+The ``r6g`` global-route row is before any change at global route, and its
+hold cells are those after its own hold steps.
+
+Records: ``place_1.rst``, ``bench_1.rst``, ``bench_2.rst``, ``cts_stock.rst``,
+``cts_1.rst`` to ``cts_7.rst``, ``route_1.rst`` to ``route_6.rst``,
+``signoff_1.rst``, ``clocks_1.rst`` (clock insertion breakdown of ``route_5``)
+and ``drc_1.rst`` (via rules over the whole GDS of ``route_5``).

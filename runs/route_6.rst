@@ -1,0 +1,183 @@
+Clock path in SLVT, trees balanced at one corner, changes at global route
+=========================================================================
+
+``route_6`` takes the placement of ``route_5`` (the clean-checkout placement
+of ``551f3ca``, RTL ``5c08d00``) through the tree step again, with eight
+threads for routing and four for the tree trials, each in a build folder of
+its own in ``/var/cache``. The breakdown of the ``route_5`` clock network
+(``clocks_1.rst``) had shown three causes behind the clock report's misses:
+the cells of the clock path, the tree step's balancing with both corners
+loaded, and clock muxes that the tree builder had moved away from the clock
+centre. The trials below take them one at a time, judged with
+``scripts/clock_report.py`` on the tree step's database (placement estimates,
+SS alone) before any routing.
+
+Tree trials
+-----------
+
+Every trial keeps the changes of the one above it.
+
+========= ========================================================================
+trial     change in the tree step
+========= ========================================================================
+r6        SLVT clock path (tree buffers, trunk, gate feeds, memory taps, muxes,
+          clock gates, dividers and their inverters), the state loop on leaf
+          buffers of its own, useful-skew window of 50 ps
+r6b       the four clock muxes held (FIRM) at the clock centre
+r6c       branch delays added one buffer at a time with the arrivals estimated
+          again, and no memory tap on a branch's delay chain
+r6d       the whole tree step with the slow corner alone
+r6e       root delay balanced to within one buffer (25 ps) instead of half a
+          buffer, memory taps chosen after the root delay and tapped again when
+          15 ps off target
+r6f       the mux output allowed as a memory tap
+r6g       the loop's launching registers (``departure_c6``) one tree level above
+          its capturing ones (``base_start_c5``)
+========= ========================================================================
+
+Clock report on the tree step's database (ps; limits 350 for clk_core, 420
+for the divided clocks and 80 for skew and crossing skew). The ``route_5`` row
+is the same report on its own tree step's database:
+
+========= ============= ============= ============= ============= ========== =========
+trial     clk_core      clk_half      clk_qtr       crossing      crossing   setup SS
+          ins. / skew   ins. / skew   ins. / skew   clk_half      clk_qtr    WNS / TNS
+========= ============= ============= ============= ============= ========== =========
+route_5   361.8 / 50.6  404.9 / 20.6  416.5 / 25.1  68.8          83.2
+r6        314.6 / 50.1  336.2 / 6.0   370.1 / 41.3  52.3          89.3
+r6b       321.0 / 48.2  342.8 / 5.7   363.9 / 36.9  46.0          78.6
+r6c       312.0 / 36.5  342.8 / 6.0   402.2 / 75.6  52.0          109.4
+r6d       352.8 / 36.4  343.1 / 6.1   402.3 / 75.6  11.2          74.8       -7.2 / -10
+r6e       335.4 / 43.1  343.1 / 6.1   401.3 / 75.6  30.4          86.9       -12.6 / -113
+r6f       335.9 / 43.1  343.2 / 6.1   363.1 / 60.7  30.1          56.7       -12.6 / -113
+r6g       343.5 / 51.1  343.2 / 6.1   363.1 / 60.7  30.1          56.7       -13.5 / -29
+========= ============= ============= ============= ============= ========== =========
+
+The setup column is the tree step's own last report with the slow corner
+alone (from ``r6d`` on); the trials before it ran the tree step with both
+corners, whose figures are not comparable.
+
+The SLVT clock path of ``r6`` took 47 ps off the clk_core insertion and 69 and
+46 ps off the divided clocks.
+The tree builder moves a clock's root driver towards its sinks: on the
+placed database it took the half mux from the centre to 42 um west, the
+quarter mux 30 um south and the core mux 28 um north, so each divided clock
+crossed the block twice (measured before and after ``clock_tree_synthesis``
+on the same database). Held at the centre they give 6 and 11 ps less
+crossing skew.
+
+``r6c`` shows what balancing with both corners does. There the divided
+clocks read about 56 ps early, so the one-buffer-at-a-time balance, which
+trusts its reading more, put even more delay on the ungated clk_qtr branch.
+With the slow corner alone (``r6d``) the reading is right, the crossings drop
+to 11.2 and 74.8 ps, and setup at SS improves to -7.2 ps, but the root delay
+then pads clk_core up to the divided clocks and its insertion reaches
+352.8 ps. Balancing to one buffer instead of half a buffer (``r6e``) takes
+17 ps off it for 19 ps more crossing skew on clk_half. The rest of the
+clk_qtr crossing is the far source memories: no tree net of clk_qtr was
+early enough once the delay chains were barred as taps, and they landed 65 to
+95 ps late. With the mux output as a tap (``r6f``) they land on time, and
+every figure passes, clk_core with 14.1 ps to spare.
+
+``r6g`` clocks the loop's launching registers one level early on purpose,
+since the loop lost 40 ps between the tree step and global routing on
+``route_6``. Its TNS at the tree step falls from -113 to -29 ps. Its useful
+skew step then delayed 24 registers by 4 buffers, counted at 25 ps each; with
+a leaf's worth of registers a BUFx2 takes up to 45 ps, and clk_core rose to
+343.5 ps. ``flow/useful_skew.tcl`` now counts 45 ps.
+
+Hold repair
+-----------
+
+``flow/hold.tcl`` now applies the flow's dont-use list before it frees
+HB1xp67, and the functional session with both corners repairs only the
+endpoints that a session with one corner lists under the 10 ps margin;
+every other endpoint is cut from its hold analysis. On ``route_5`` that
+session had started from 4,177 endpoints, down to -153 ps at the clk_qtr
+memories' ``ce_in``, and its table shows 2,562 buffers in one pass, although
+its closing ``RSZ-0032`` line counted only the last pass (12). Together with
+the shift session, that was the 3,698 hold cells of ``route_5``, 3,675 of
+them HB4xp67.
+
+======================================= ============ ============ ===========
+``route_6`` (r6)                        listed at    listed at    hold cells
+                                        SS alone     FF alone     after step
+======================================= ============ ============ ===========
+tree step, functional, scan_en free     513          3,550        3,891
+tree step, shift at FF                  -            -            4,431
+global route, functional                31           402          4,858
+global route, shift at FF               -            -            4,894
+======================================= ============ ============ ===========
+
+The hold cells take 285.7 um2, 4.4% of the cell area. Of the 3,550 endpoints
+that FF alone lists after the tree, 2,943 are scan inputs, whose paths from
+the previous flop of the chain have no logic, so the count is set by the
+scan order against the clock tree more than by the logic. With the tree
+balanced at SS alone (``r6g``) the tree step's sessions added 3,911 cells
+(228.1 um2).
+
+Global route
+------------
+
+Global routing took 19 minutes with no overflow (M2 28.5%, M3 28.2%, M6
+25.7% of their tracks). ``flow/grt_eco.tcl`` then read setup at SS
+at -33.8 ps (TNS -820) on the loop's ``base_start_c5`` and on
+``u_loss_jitter.offset_c6``, with both corners loaded. Its first clock-delay
+pass added only 29 buffers, since it kept every delayed register at or
+before the latest clk_core register (320.5 ps), which left the loop alone;
+it was stopped. With a cap of 330 ps (the 350 ps insertion limit less a
+20 ps margin) it delayed 89 of the 114 registers under 10 ps of slack with
+38 buffers and left 25, and setup at SS read -26.3 ps (TNS -100). The hold steps then
+added 427 and 38 cells.
+
+Global route of the r6g tree
+----------------------------
+
+``r6g`` went on through the hold sessions and global routing with the slow
+corner alone (``c6900b4``). With both corners loaded, the global-route
+session had read -87.5 ps of setup at the clk_qtr registers that capture the
+source memories (``u_generator.src_rdata``), a miss that neither corner
+shows alone. The hold sessions added 3,911 cells after the tree and 253 at
+global route (4,164, 243.1 um2).
+
+At global route with the slow corner alone, 44 endpoints missed setup:
+
+================================================== ========= ==========
+launch to capture                                  endpoints worst (ps)
+================================================== ========= ==========
+``u_register_port.request_data`` to ``base_start_c5`` 28      -28.4
+``u_loss_jitter.jitter_high_c5`` to ``offset_c6``  7         -31.1
+``u_loss_jitter.offset_c6`` to ``out_desc_c7``     2
+others                                             7
+================================================== ========= ==========
+
+The state loop itself no longer missed: its launching registers now sit one
+level above its capturing ones. The worst path came from the register port's
+request registers, through the state command's table select and the loop's
+forwarding select, into ``base_start_c5``. It is launched at 346.9 ps behind
+three branch delays of the request gate and captured at 373.1 ps, so it has
+26 ps of skew for it and still misses. The capturing registers could not be
+clocked later, since they stand at 328 to 330 ps and the latest clk_core
+register at 344 ps.
+
+``flow/grt_eco.tcl`` therefore also moves launching registers one tree level
+earlier. Run again on the same global route (trial ``r6h``), once for each
+version of the step:
+
+======================================================== ======== ======== =========
+global route step                                        WNS (ps) TNS (ps) endpoints
+======================================================== ======== ======== =========
+as routed                                                -31.1    -679     44
+capture delays, launch moves with two corners loaded     -27.1             35
+capture delays, launch moves, hold room at FF alone      -21.2    -317     31
+the same, three rounds of launch moves                   -19.3    -237     26
+======================================================== ======== ======== =========
+
+With both corners loaded the hold of paths out of ``request_data[31]`` read
+-32.7 ps (into the divided clocks), where FF alone reads +28.2 ps, which had
+kept that register in place. The hold room is now read at FF alone before
+the step, and the step runs at SS alone. After three rounds 72 registers
+were moved. What is left is the state loop again, from
+``departure_c6[5]``, which the tree step's useful skew had delayed by a
+BUFx2 (out slack 40.6 ps on placement estimates), so that it could not be
+moved; the tree step now leaves the loop's registers alone.
