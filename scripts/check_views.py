@@ -3,7 +3,7 @@
 
 import argparse
 import csv
-import filecmp
+import math
 import os
 import re
 import subprocess
@@ -20,6 +20,20 @@ PIN_COLUMNS = ["port", "direction", "side", "layer", "x_um", "y_um", "clock"]
 ORDER_COLUMNS = ["order", "port", "direction", "layer", "y_um"]
 NEIGHBOURS = {"west": "ig_", "east": "cal_"}
 MODES = ("func", "shift")
+CLOCKS = {"func": ["clk_core", "clk_half", "clk_qtr", "clk_reg"], "shift": ["clk_core", "clk_scan"]}
+SLACK_TOLERANCE = 0.5  # ps
+SDC_COMMANDS = {
+    "current_design", "set_units", "create_clock", "create_generated_clock", "set_clock_uncertainty",
+    "set_propagated_clock", "set_clock_latency", "set_clock_transition", "set_clock_groups", "set_clock_sense",
+    "set_sense", "set_input_delay", "set_output_delay", "set_max_delay", "set_min_delay", "set_false_path",
+    "set_multicycle_path", "set_case_analysis", "set_timing_derate", "set_driving_cell", "set_drive",
+    "set_input_transition", "set_load", "set_max_fanout", "set_max_transition", "set_max_capacitance",
+    "set_disable_timing", "set_logic_zero", "set_logic_one", "set_ideal_network", "group_path",
+    "set_operating_conditions", "set_wire_load_model", "set_wire_load_mode", "set_min_pulse_width",
+    "set_data_check", "set_clock_gating_check", "set_max_time_borrow", "set_max_area",
+}
+OBJECT_COMMANDS = {"get_ports", "get_pins", "get_clocks", "get_cells", "get_nets", "get_lib_cells", "get_lib_pins",
+                   "get_libs", "all_inputs", "all_outputs", "all_clocks", "all_registers", "list"}
 # masters that the netlist without physical cells leaves out, with those that have no signal pins
 PHYSICAL_TYPES = ("COVER", "COVER_BUMP", "RING", "PAD_SPACER", "CORE_FEEDTHROUGH", "CORE_SPACER",
                   "CORE_ANTENNACELL", "CORE_WELLTAP", "ENDCAP")
@@ -58,14 +72,17 @@ foreach net [$block getNets] {
 puts DONE
 """
 
+# the hand-off SDC as the chip top reads it
 SDC_TCL = r"""
 set list [open {%(libraries)s}]
 foreach lib [split [string trim [read $list]] \n] {
   read_liberty $lib
 }
 close $list
+puts "NETLIST BEGIN"
 read_verilog {%(netlist)s}
 link_design %(cell)s
+read_spef {%(spef)s}
 puts "SDC BEGIN"
 if {[catch {read_sdc {%(sdc)s}} message]} {
   puts "SDC ERROR $message"
@@ -73,6 +90,25 @@ if {[catch {read_sdc {%(sdc)s}} message]} {
 foreach clock [all_clocks] {
   puts "CLOCK [get_name $clock]"
 }
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+puts "SDC END"
+"""
+
+# the committed SDC as the flow reads it after the tree
+REFERENCE_TCL = r"""
+set list [open {%(libraries)s}]
+foreach lib [split [string trim [read $list]] \n] {
+  read_liberty $lib
+}
+close $list
+read_db {%(odb)s}
+read_spef {%(spef)s}
+set ::clock_tree_built 1
+read_sdc {%(sdc)s}
+set_propagated_clock [all_clocks]
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
 puts "SDC END"
 """
 
@@ -582,52 +618,178 @@ def check_gds(path, database, failures):
 
 # constraints
 
-def sta_session(script):
+def session(tool, script):
+    command = [tool, "-no_splash", "-threads", "4", "-exit", script]
+    if tool == "openroad":
+        command.insert(1, "-no_init")
     try:
-        return subprocess.Popen(["sta", "-no_splash", "-exit", script], stdout=subprocess.PIPE,
-                                stderr=subprocess.STDOUT, text=True)
+        return subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
     except FileNotFoundError:
-        raise CheckError("sta is not on the PATH, so the SDC views can't be read")
+        raise CheckError(f"{tool} is not on the PATH, so the SDC views can't be timed")
 
 
-def check_sdc(paths, libraries, netlist, work, failures):
+def sdc_commands(text):
+    """(line number, command) of an SDC file, with continued lines joined and comments left out."""
+    commands = []
+    pending = None
+    for number, line in enumerate(text.splitlines(), 1):
+        if pending is None:
+            if not line.strip() or line.lstrip().startswith("#"):
+                continue
+            pending = (number, "")
+        first, body = pending
+        if line.endswith("\\"):
+            pending = (first, body + line[:-1] + " ")
+        else:
+            commands.append((first, body + line))
+            pending = None
+    if pending is not None:
+        commands.append(pending)
+    return commands
+
+
+def unbraced(command):
+    """The command with the contents of every brace group taken out, which Tcl does not substitute."""
+    previous = None
+    while previous != command:
+        previous, command = command, re.sub(r"\{[^{}]*\}", "{}", command)
+    return command
+
+
+def check_literal(text):
+    """Commands that a chip top can't run from the file alone: sourced scripts, procedures, variables."""
+    found = []
+    for number, command in sdc_commands(text):
+        bare = unbraced(command)
+        for part in bare.split(";"):
+            words = part.split()
+            if not words:
+                continue
+            if words[0] == "source":
+                found.append(f"line {number} sources {words[1] if len(words) > 1 else 'a script'}")
+            elif words[0] not in SDC_COMMANDS:
+                found.append(f"line {number} runs {words[0]}, which is no SDC command")
+        for word in re.findall(r"\[\s*([^\s\[\]]+)", bare):
+            if word not in OBJECT_COMMANDS:
+                found.append(f"line {number} calls {word}")
+        if "$" in bare:
+            found.append(f"line {number} substitutes a Tcl variable")
+    return found
+
+
+def case_values(text):
+    """{(port or pin, value)} of the set_case_analysis commands of an SDC file."""
+    found = set()
+    for _, command in sdc_commands(text):
+        match = re.match(r"\s*set_case_analysis\s+(\S+)\s+\[get_(?:ports|pins)\s+\{?([^\]{}]*)\}?\s*\]", command)
+        if match:
+            found.update((name, match.group(1)) for name in match.group(2).split())
+    return found
+
+
+def slacks(lines):
+    """{"setup": ps, "hold": ps} from report_worst_slack."""
+    found = {}
+    for line in lines:
+        match = re.match(r"worst slack (max|min) (\S+)$", line)
+        if match:
+            found["setup" if match.group(1) == "max" else "hold"] = float(match.group(2))
+    return found
+
+
+def finish(name, process, failures):
+    """The output lines of a session, or None when it failed or timed out."""
+    try:
+        output, _ = process.communicate(timeout=STA_TIMEOUT)
+    except subprocess.TimeoutExpired:
+        process.kill()
+        process.communicate()
+        failures.append(f"{name}: did not finish within {STA_TIMEOUT} s")
+        return None
+    lines = output.splitlines()
+    if process.returncode != 0 or "SDC END" not in lines:
+        failures.append(f"{name}: stopped (exit {process.returncode}): {'; '.join(lines[-4:])}")
+        return None
+    return lines
+
+
+def check_sdc(paths, libraries, netlist, spef, odb, work, failures):
+    """Each hand-off SDC must stand alone and time the block as the committed SDC does in the flow."""
     if not os.path.isfile(libraries):
         raise CheckError(f"no library list {libraries}, which the slow session writes")
-    sessions = {}
+    values = {"libraries": os.path.abspath(libraries), "netlist": os.path.abspath(netlist),
+              "spef": os.path.abspath(spef), "odb": os.path.abspath(odb), "cell": CELL}
+    committed = {mode: os.path.join(ROOT, "constraints", f"{CELL}_{mode}.sdc") for mode in MODES}
     for mode in MODES:
-        source = os.path.join(ROOT, "constraints", f"{CELL}_{mode}.sdc")
-        if not filecmp.cmp(paths[mode], source, shallow=False):
-            failures.append(f"{mode} SDC: the view differs from constraints/{CELL}_{mode}.sdc")
-        script = os.path.join(work, f"views_sdc_{mode}.tcl")
-        with open(script, "w") as tcl:
-            tcl.write(SDC_TCL % {"libraries": os.path.abspath(libraries), "netlist": os.path.abspath(netlist),
-                                 "cell": CELL, "sdc": os.path.abspath(paths[mode])})
-        sessions[mode] = sta_session(script)
+        if not os.path.isfile(committed[mode]):
+            raise CheckError(f"no committed SDC {committed[mode]}")
+
+    # literal commands
+    for mode in MODES:
+        with open(paths[mode]) as sdc:
+            text = sdc.read()
+        with open(committed[mode]) as sdc:
+            cases = case_values(sdc.read())
+        found = check_literal(text)
+        if found:
+            more = f" and {len(found) - 3} more" if len(found) > 3 else ""
+            failures.append(f"{mode} SDC: {'; '.join(found[:3])}{more}")
+        written = case_values(text)
+        for name, value in sorted(cases - written):
+            failures.append(f"{mode} SDC: no set_case_analysis {value} on {name}, which "
+                            f"constraints/{CELL}_{mode}.sdc sets")
+        for name, value in sorted(written - cases):
+            failures.append(f"{mode} SDC: set_case_analysis {value} on {name}, which "
+                            f"constraints/{CELL}_{mode}.sdc does not set")
+
+    # sessions
+    sessions = {}
+    try:
+        for mode in MODES:
+            for kind, tool, template, sdc in (("view", "sta", SDC_TCL, paths[mode]),
+                                              ("committed", "openroad", REFERENCE_TCL, committed[mode])):
+                script = os.path.join(work, f"views_sdc_{mode}_{kind}.tcl")
+                with open(script, "w") as tcl:
+                    tcl.write(template % dict(values, sdc=os.path.abspath(sdc)))
+                sessions[mode, kind] = session(tool, script)
+    except (CheckError, OSError):
+        for process in sessions.values():
+            process.kill()
+            process.communicate()
+        raise
+
+    # clocks and slack
     clocks = {}
-    for mode, session in sessions.items():
-        try:
-            output, _ = session.communicate(timeout=STA_TIMEOUT)
-        except subprocess.TimeoutExpired:
-            session.kill()
-            failures.append(f"{mode} SDC: sta did not finish within {STA_TIMEOUT} s")
+    figures = []
+    for mode in MODES:
+        view = finish(f"{mode} SDC: sta", sessions[mode, "view"], failures)
+        reference = finish(f"{mode} SDC: openroad on constraints/{CELL}_{mode}.sdc", sessions[mode, "committed"],
+                           failures)
+        if view is None:
             continue
-        lines = output.splitlines()
-        if session.returncode != 0 or "SDC END" not in lines or "SDC BEGIN" not in lines:
-            tail = "; ".join(lines[-4:])
-            failures.append(f"{mode} SDC: sta stopped (exit {session.returncode}): {tail}")
-            continue
-        after = lines[lines.index("SDC BEGIN") + 1:lines.index("SDC END")]
-        complaints = [line for line in after if re.match(r"(Warning|Error|SDC ERROR)", line)]
+        after = view[view.index("NETLIST BEGIN") + 1:view.index("SDC END")]
+        complaints = [line for line in after if re.match(r"\[?(warning|error)|SDC ERROR", line, re.I)]
         if complaints:
             failures.append(f"{mode} SDC: sta says {'; '.join(complaints[:3])}")
         clocks[mode] = sorted(line.split()[1] for line in after if line.startswith("CLOCK "))
-        with open(paths[mode]) as sdc:
-            named = sorted(set(re.findall(r"^\s*create_(?:generated_)?clock\b[^\n]*-name\s+(\w+)", sdc.read(),
-                                          flags=re.M)))
-        if clocks[mode] != named:
+        if clocks[mode] != sorted(CLOCKS[mode]):
             failures.append(f"{mode} SDC: sta has clocks {', '.join(clocks[mode]) or 'none'}, "
-                            f"the file creates {', '.join(named)}")
-    return clocks
+                            f"the mode needs {', '.join(sorted(CLOCKS[mode]))}")
+        if reference is None:
+            continue
+        handed, flow = slacks(after), slacks(reference)
+        for check in ("setup", "hold"):
+            if check not in handed or check not in flow:
+                failures.append(f"{mode} SDC: no worst {check} slack in the "
+                                f"{'sta' if check not in handed else 'openroad'} output")
+                continue
+            figures.append(f"{mode} SDC at SS: worst {check} {handed[check]:.3f} ps, "
+                           f"committed SDC in the flow {flow[check]:.3f} ps")
+            apart = abs(handed[check] - flow[check])
+            if not math.isfinite(apart) or apart > SLACK_TOLERANCE:
+                failures.append(f"{mode} SDC: worst {check} slack {handed[check]:.3f} ps at SS, the committed SDC "
+                                f"gives {flow[check]:.3f} ps (more than {SLACK_TOLERANCE} ps apart)")
+    return clocks, figures
 
 
 # pins
@@ -642,7 +804,7 @@ def pin_centre(term, outline, dbu):
 def read_interface(path):
     """{port name: (side, clock)} from the port table of the interface document."""
     ports = {}
-    row = re.compile(r"^``(\w+)(?:\[\d+:\d+\])?``\s+(?:in|out)\s+(\w+)\s+(\S+)")
+    row = re.compile(r"^``(\w+)(?:\[\d+:\d+\])?``\s+(?:in|out)\s+(north|south|east|west)\s+(\S+)")
     with open(path) as document:
         for line in document:
             match = row.match(line)
@@ -828,7 +990,9 @@ def main():
                        f"({physical} fill, tap and decap), {len(database['wired'])} routed signal nets")
 
         sdc_paths = {mode: paths[f"{CELL}_{mode}.sdc"] for mode in MODES}
-        clocks = guarded(failures, check_sdc, sdc_paths, args.libraries, paths[f"{CELL}.v"], work, failures)
+        timed = guarded(failures, check_sdc, sdc_paths, args.libraries, paths[f"{CELL}.v"],
+                        paths[f"{CELL}_slow.spef"], args.odb, work, failures)
+        clocks, sdc_figures = timed if timed else ({}, [])
 
         guarded(failures, check_manifest, args.views, expected, args.run, failures)
         box = guarded(failures, check_gds, paths[f"{CELL}.gds"], database, failures)
@@ -868,6 +1032,7 @@ def main():
                 notes.append(f"no timing arcs in the slow model on {', '.join(quiet)}")
         if clocks:
             figures.append("SDC clocks: " + "; ".join(f"{mode} {', '.join(names)}" for mode, names in clocks.items()))
+        figures.extend(sdc_figures)
 
         interface = guarded(failures, read_interface, args.interface)
         if interface is not None:

@@ -27,8 +27,11 @@ def views(odb, spef):
             found[f"{CELL}_{corner}.spef"] = f"copy of {os.path.basename(spef)} for {name}, as the kit's RCX rules hold one corner"
         else:
             found[f"{CELL}_{corner}.spef"] = f"extract_parasitics on {database} with the kit's RCX rules, for {name}"
+    # The committed SDCs are not handed off, since they set the port budgets
+    # through the sign-off's procedures, which the chip top does not have.
     for mode in ("func", "shift"):
-        found[f"{CELL}_{mode}.sdc"] = f"copy of constraints/{CELL}_{mode}.sdc"
+        found[f"{CELL}_{mode}.sdc"] = (f"write_sdc on {database} at SS of constraints/{CELL}_{mode}.sdc "
+                                       "with the port budgets resolved, in place of the committed file")
     found[f"{CELL}_pins.csv"] = f"placed pins of {database}, every side"
     found[f"{CELL}_west_pins.csv"] = f"placed ig_ pins of {database}, south to north"
     found[f"{CELL}_east_pins.csv"] = f"placed cal_ pins of {database}, south to north"

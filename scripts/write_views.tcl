@@ -68,6 +68,24 @@ if {[llength $missing]} {
     ([join [lrange $missing 0 4] {, }]): the SPEF does not match the database, so give SPEF= to extract"
 }
 
+# hand-off constraints
+# A mode session reads the committed SDC as the flow does after the tree, so
+# that the port budgets take their reference pins from the routed clock tree
+# at SS, and writes it back as plain commands for the chip top.
+if {[info exists ::env(VIEWS_MODE)]} {
+  if {$corner ne "slow"} {
+    error "a mode session reads the slow corner, not $corner"
+  }
+  set mode $::env(VIEWS_MODE)
+  set ::clock_tree_built 1
+  read_sdc $::env(VIEWS_CONSTRAINTS)/markhor_hpe_$mode.sdc
+  set_propagated_clock [all_clocks]
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  write_sdc -no_timestamp -digits 4 $out/markhor_hpe_$mode.sdc
+  exit
+}
+
 # constraints
 # The run-time copy of the functional SDC has no set_driving_cell, because
 # write_timing_model would add the clock port's driver to every arc.
@@ -99,10 +117,12 @@ puts $list [join $libs \n]
 close $list
 
 # clock domains
+# A port row names its side. Other tables of the document also begin with a
+# port name, so the side keeps them out.
 set domains {}
 set interface [open $::env(VIEWS_INTERFACE)]
 foreach line [split [read $interface] \n] {
-  if {[regexp {^``(\w+)(?:\[\d+:\d+\])?``\s+(?:in|out)\s+\w+\s+(\S+)} $line -> name clock]} {
+  if {[regexp {^``(\w+)(?:\[\d+:\d+\])?``\s+(?:in|out)\s+(?:north|south|east|west)\s+(\S+)} $line -> name clock]} {
     dict set domains $name [string trim $clock ()]
   }
 }

@@ -24,6 +24,7 @@ PHYSICAL = "markhor_hpe_physical.v"
 TYPICAL_SPEF = "markhor_hpe_typical.spef"
 FAST_SPEF = "markhor_hpe_fast.spef"
 FUNC_SDC = "markhor_hpe_func.sdc"
+SHIFT_SDC = "markhor_hpe_shift.sdc"
 PINS = "markhor_hpe_pins.csv"
 WEST = "markhor_hpe_west_pins.csv"
 EAST = "markhor_hpe_east_pins.csv"
@@ -130,6 +131,17 @@ def stray_file(folder):
         stray.write("# run-time copy\n")
 
 
+def helper_sourced(text):
+    with open(os.path.join(ROOT, "constraints", FUNC_SDC)) as committed:
+        line = re.search(r"^source .*$", committed.read(), flags=re.M).group(0)
+    return f"{line}\n{text}"
+
+
+def budget_procedure(text):
+    return re.sub(r"-clock \[get_clocks \{clk_core\}\] (-min -add_delay) -reference_pin \[get_pins \{[^}]*\}\]",
+                  r"{*}[at_mean_arrival clk_core] \1", text, count=1)
+
+
 def in_folder(name, change):
     return lambda folder: edit(os.path.join(folder, name), change)
 
@@ -154,8 +166,16 @@ CASES = [
     ("net lost", in_folder(FAST_SPEF, drop_net), "fast SPEF: 48205 *D_NET"),
     ("net renamed", in_folder(TYPICAL_SPEF, once(r"^\*1 _00000_$", "*1 _00000_old", re.M)),
      "typical SPEF: *D_NET names that the netlist lacks: _00000_old"),
-    ("port misspelt", in_folder(FUNC_SDC, once(r"\[get_ports clk_reg\]", "[get_ports clk_regs]")),
+    ("port misspelt", in_folder(FUNC_SDC, once(r"\[get_ports \{clk_reg\}\]", "[get_ports {clk_regs}]")),
      "func SDC: sta says"),
+    ("helper sourced", in_folder(FUNC_SDC, helper_sourced), "func SDC: line 1 sources"),
+    ("budget procedure", in_folder(FUNC_SDC, budget_procedure), "calls at_mean_arrival"),
+    ("late derate raised",
+     in_folder(FUNC_SDC, once(r"^set_timing_derate -late 1\.0500$", "set_timing_derate -late 1.0600", re.M)),
+     "func SDC: worst setup slack"),
+    ("case analysis dropped",
+     in_folder(SHIFT_SDC, once(r"^set_case_analysis 1 \[get_ports \{scan_en\}\]\n", "", re.M)),
+     "shift SDC: no set_case_analysis 1 on scan_en"),
     ("west order unsorted", in_folder(WEST, swap_rows), "out of south to north order"),
     ("east order short", in_folder(EAST, drop_row("cal_peer_up")), "east order: cal_ pins missing: cal_peer_up"),
     ("order unnamed", in_folder(EAST, once(r"from south to north", "along the edge")),
