@@ -181,3 +181,35 @@ were moved. What is left is the state loop again, from
 ``departure_c6[5]``, which the tree step's useful skew had delayed by a
 BUFx2 (out slack 40.6 ps on placement estimates), so that it could not be
 moved; the tree step now leaves the loop's registers alone.
+
+The flow at its last commit
+---------------------------
+
+``r7`` runs the tree step, hold and global route of ``3eca577`` with the
+tree step's useful skew leaving the loop alone, from the same placement. On
+the tree step's database the clock report passes (clk_core 336.7 / 44.4 ps,
+clk_half 343.2, clk_qtr 363.1 / 60.7, crossings 30.1 and 56.7 ps, placement
+estimates), and setup at SS reads -13.5 ps (TNS -29). With 45 ps counted for
+each BUFx2, the useful-skew step found no register it could delay without
+passing the latest clk_core register. The hold sessions listed 221 endpoints
+at SS and 3,551 at FF and left 3,910 hold cells; global route added 319
+(4,229 cells, 246.9 um2).
+
+At global route the ``service_c5`` registers, which the tree step of ``r6g``
+had clocked later, missed by up to 55.6 ps (TNS -1,700). The changes at
+global route took that to -29.2 ps (TNS -602): 5 capture delays and 63
+launch moves. The 330 ps cap on a delayed register (the 350 ps insertion
+limit less a 20 ps margin) blocked most capture delays. With the cap at
+345 ps (``r8``, the same global route) 40 capture delays went in and setup
+read -19.7 ps (TNS -274). Clock headroom is therefore what the state and
+service paths lack. Those paths lose about 40 ps between placement
+estimates and global routing, and the clock tree, balanced to the divided
+clocks, leaves clk_core only 13 ps under its limit.
+
+Detailed routing
+----------------
+
+``route_6`` (the ``r6`` tree, global route with the first clock-delay step)
+was routed with eight threads alongside the ``r6g`` detailed route with six.
+The ``r6g`` route was stopped in its second iteration (18,016 markers) to
+give ``route_6`` the cores back.

@@ -10,28 +10,35 @@ generator lanes on the quarter clock sweep 2,048 on-off cross-traffic sources
 and write each hop's service time. The block is flat on ASAP7, with 13 SRAM
 macros, divided clocks of 2:1 and 4:1, and functional and scan shift modes.
 
-![routed design](runs/routed.png)
+![layout by unit](runs/routed.png)
 
-The picture is the routed GDS of run `route_4` (M2 to M7, supply straps left
-out). `runs/placed.png` shows the placement of run `place_1` by unit.
+![clock trees](runs/clock.png)
+
+The pictures are drawn by `make pictures` from the final database of run
+`route_5`: the standard cells coloured by unit, the 13 memories and the
+south-west keep-out, and the clock trees from each driver to its loads.
 
 **Status: not signed off.** The RTL is frozen at commit `5c08d00` (see the
-specification, section RTL freeze). `make signoff` has been run end to end
-from a clean checkout of commit `c443e8d` (run `route_4`, 171 minutes). The
-newest database, `route_5`, comes from the same placement through the flow of
-`e52fbd8` run stage by stage, and the whole sign-off judged it in both modes
-at SS, TT and FF (`signoff_5`, see `runs/route_5.rst`). What is left is
-functional setup at SS (-30.1 ps at 24 endpoints of the state loop's C4
-compare, whose capturing registers are clocked up to 60 ps before the
-launching ones), hold at FF (-7.0 ps at one scan input), and, in the
-project's clock report, the clk_core insertion delay (363.6 ps, limit 350)
-and the clk_core/clk_qtr crossing skew (97.3 ps, limit 80). The clock delays and hold cells that would close the two
-timing misses are chosen on the routed database, but their incremental
-routing (`make eco-fix`) failed on `route_5`. Every open item stands in
-`signoff/pending` with its figure and cause.
+specification, section RTL freeze). The last whole sign-off is `signoff_5`
+(`runs/route_5.rst`): functional setup at SS misses by 30.1 ps on the state
+loop, one scan input misses hold at FF by 7.0 ps, and the project's clock
+report fails on the clk_core insertion (363.6 ps, limit 350) and the
+clk_core/clk_qtr crossing skew (97.3 ps, limit 80).
 
-The block is flat, so its flat timing is its sign-off timing; the sign-off
-times the whole layout in every mode and corner.
+Since then the flow has changed at the tree step and at global route
+(`runs/route_6.rst`). The clock path is SLVT, the clock muxes stay at the
+clock centre, and the trees are balanced with the slow corner alone. Memory
+taps are placed after the roots and tapped again when off target. On the
+tree step's database the clock report now passes on placement estimates
+(clk_core 336.7 ps, crossings 30.1 and 56.7 ps, run `r7`). Hold is repaired
+only where a single-corner session sees a miss, with the flow's dont-use
+list. Clock delays and hold repair now run at global route, ahead of the one
+detailed route, because a second detailed route on a routed database could
+not be made incremental with this router. At global route the flow leaves
+setup at SS at -29.2 ps (`r7`), so closure still needs clock headroom or a
+change to the state and service paths (see `signoff/pending`). No run of
+this flow has been routed and signed off yet, and `make signoff` from a clean
+checkout has not been run on it.
 
 ## Targets
 
@@ -45,8 +52,8 @@ times the whole layout in every mode and corner.
 | hold slack, shift mode, SS / TT / FF | not negative | +1.9 / +2.2 / -7.0 ps (1 endpoint) | `signoff_5` |
 | slew | 0.32 ns | none over; worst 0.274 ns at SS, 0.194 ns at FF | `signoff_5` |
 | clock slew at TT | 60 ps | 36.9 ps | `signoff_4` |
-| insertion delay clk_core / clk_half / clk_qtr at SS | 350 / 420 / 420 ps | 363.6 / 398.6 / 410.5 ps | `route_5`, `scripts/clock_report.py` |
-| skew within a domain, and at crossing flops, at SS | 80 ps | clk_core 78.2, clk_half 19.2, clk_qtr 30.4 ps; crossings to clk_half 75.2 and to clk_qtr 97.3 ps | `route_5`, `scripts/clock_report.py` |
+| insertion delay clk_core / clk_half / clk_qtr at SS | 350 / 420 / 420 ps | 363.6 / 398.6 / 410.5 ps routed; 336.7 / 343.2 / 363.1 ps on placement estimates | `route_5`; `r7` (`3eca577`), `scripts/clock_report.py` |
+| skew within a domain, and at crossing flops, at SS | 80 ps | routed: clk_core 78.2, clk_half 19.2, clk_qtr 30.4 ps, crossings 75.2 and 97.3 ps; placement estimates: 44.4, 6.1, 60.7 ps, crossings 30.1 and 56.7 ps | `route_5`; `r7` |
 | static IR drop per rail | 3% | 1.75% (12.2 mV), each memory at its budget | `signoff_5`, `scripts/macro_power.py` |
 | power on the workload run | none | 40.5 mW at TT, 31.7 mW of it the memories (estimates) | `signoff_5` |
 | SLVT share of cells | at most 25% | 10.9% | `route_5`, `scripts/vt_share.py` |
@@ -54,8 +61,8 @@ times the whole layout in every mode and corner.
 | DRC, LVS, routing | clean | pass | `signoff_5` |
 | control outputs known after reset | none unknown | pass on the RTL, the synthesized netlist and the final netlist | `make xcheck`, `route_5` |
 | scan chains shift end to end | eight chains | pass, 850 to 851 flops, 3 lockup latches | `route_5`, `scripts/scan_shift.py` |
-| line and branch coverage of the RTL | 90% | 99.7% / 98.4% | `signoff_4` |
-| mutants caught, all modules / control logic | 26 of 30 / 14 of 20 | 90% / 95% | `signoff_4` |
+| line and branch coverage of the RTL | 90% | 99.7% / 99.0% | `bench_2` (`727e6a0`) |
+| mutants caught, all modules / control logic | at least 85% / 70% | 93.3% / 100% (28 of 30, 20 of 20) | `bench_2` (`727e6a0`) |
 
 Figures from the memories' power are estimates, since their Liberty energies
 are placeholders. The sign-off reads copies of the memories' views without
@@ -75,6 +82,8 @@ sign-off and the judge of every check it makes.
 | `make grt` | global routing, then clock delays and hold repair on its parasitics, to judge a change before detailed routing |
 | `make signoff` | the flow to GDS, then the whole `signoff run` and the project's checks; 171 minutes on eight threads from a clean checkout (`route_4`) |
 | `make clock-report` | insertion delay and skew per clock and at crossing flops, every corner |
+| `python3 scripts/clock_breakdown.py --odb DB --spef SPEF --work DIR` | insertion delay stage by stage per clock, and the flops that set each crossing skew |
+| `python3 scripts/via_drc.py --gds GDS --work DIR` | the flow deck's via and upper-metal rules over the whole GDS (the sign-off samples windows) |
 | `make check-flow`, `make check-floorplan` | the flow's own reports and the floorplan and scan targets on the placed design |
 | `make early` | `signoff run --early` on the placed database |
 | `make xcheck`, `make scan-shift`, `make vt-share` | the project's four-state reset run, scan shift run and SLVT count |
