@@ -213,3 +213,37 @@ Detailed routing
 was routed with eight threads alongside the ``r6g`` detailed route with six.
 The ``r6g`` route was stopped in its second iteration (18,016 markers) to
 give ``route_6`` the cores back.
+The router started from 17,843 markers and reached 0 in six iterations
+(2,294, 1,915, 110, 2, 0) in 2 h 47 min and 21.1 GB, most of it sharing the
+machine. Extracted and timed at SS, the routed database read -27.3 ps of
+setup (TNS -292.7, ``5_2_eco.log``), 25 ps better than at global route with
+both corners. The threshold-voltage change then made 63 swaps, 3 of them to
+RVT on hold paths, and read +5.4 ps and no TNS. At FF the routed database
+read -1.5 ps of hold at one endpoint, with 42 under the 5 ps margin.
+
+Clock report on the final database, extracted (ps):
+
+=================== ============= ============= =============
+corner              clk_core      clk_half      clk_qtr
+                    ins. / skew   ins. / skew   ins. / skew
+=================== ============= ============= =============
+SS                  336.4 / 90.6  326.6 / 9.7   366.5 / 48.0
+FF                  204.3 / 51.7  198.1 / 11.3  214.9 / 23.4
+=================== ============= ============= =============
+
+The crossings read 53.0 ps (clk_half) and 97.6 ps (clk_qtr) at SS and 31.5
+and 51.1 ps at FF. The SLVT clock path takes the clk_core insertion from
+363.6 ps (``route_5``) to 336.4 ps, inside its limit. The skew and the
+clk_qtr crossing still fail, for causes that the later trials remove on the
+tree step's database: the earliest clk_core sinks are the memories on the
+old taps (``u_profile_ram1`` at 245.8 ps, ``u_path_ram1`` at 251.2 ps, the
+latest sink being ``base_start_c5`` at 336.4 ps), and the latest clk_qtr sinks
+are the ungated registers behind the branch delays that the two-corner
+balance added (``u_generator.svc_wen`` at 366.5 ps, against
+``u_register_port.g_staging[3]`` at 269.4 ps on clk_core). The breakdown is
+from ``scripts/clock_breakdown.py`` on the final database.
+
+The project's other checks on the final database: the SLVT share is 12.0%
+(5,830 of 48,533 cells), the eight scan chains shift end to end (850 to
+851 flops, 3 lockup latches), and every control output is known after reset
+on the final netlist.

@@ -15,7 +15,7 @@ macros, divided clocks of 2:1 and 4:1, and functional and scan shift modes.
 ![clock trees](runs/clock.png)
 
 The pictures are drawn by `make pictures` from the final database of run
-`route_5`: the standard cells coloured by unit, the 13 memories and the
+`route_6`: the standard cells coloured by unit, the 13 memories and the
 south-west keep-out, and the clock trees from each driver to its loads.
 
 **Status: not signed off.** The RTL is frozen at commit `5c08d00` (see the
