@@ -154,9 +154,21 @@ if {$step eq "skew"} {
       $name $slack $out $hold $time $count]
   }
 
-  # a chain of BUFx2 at the centroid of the chosen registers of each leaf net
-  set buffers 0
+  # a chain of BUFx2 at the centroid of each run of at most four chosen
+  # registers of a leaf net, sorted along x: on route_6 one BUFx2 drove 13
+  # registers across 24 um and gave them 63.1 ps of clock slew at TT (limit 60)
+  set chunks {}
   dict for {group iterms} $groups {
+    set iterms [lsort -command {apply {{a b} {
+      expr {[lindex [[$a getInst] getLocation] 0] - [lindex [[$b getInst] getLocation] 0]}
+    }}} $iterms]
+    for {set first 0} {$first < [llength $iterms]} {incr first 4} {
+      lappend chunks [list $group [lrange $iterms $first [expr {$first + 3}]]]
+    }
+  }
+  set buffers 0
+  foreach chunk $chunks {
+    lassign $chunk group iterms
     lassign $group net_name count
     set sum_x 0
     set sum_y 0
@@ -174,7 +186,7 @@ if {$step eq "skew"} {
       incr buffers
     }
   }
-  puts "markhor global route skew: [dict size $misses] registers under $::env(MARKHOR_GRT_SKEW_MARGIN) ps, $buffers buffers on [dict size $groups] groups, $left left"
+  puts "markhor global route skew: [dict size $misses] registers under $::env(MARKHOR_GRT_SKEW_MARGIN) ps, $buffers buffers on [llength $chunks] groups, $left left"
   detailed_placement
   global_route -end_incremental
   global_route -start_incremental
