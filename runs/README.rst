@@ -38,6 +38,8 @@ route_5      global route      -36.7    -1,154    -        0         -       -  
 route_5      routed, changed   -30.1    -346      -7.0     0         0       -        3,698
 signoff_5    sign-off          -30.1    -346      -7.0     -         0       6,479    3,698
 route_6      global route      -26.3    -100      -        0         -       -        4,894
+route_6      routed, changed   +5.4     0         -1.5     0         0       -        4,873
+signoff_6    sign-off          +5.4     0         -1.45    -         0       6,387    4,873
 r6g          tree, hold        -13.5    -29       -        -         -       -        3,911
 r6g          global route      -31.1    -679      -        0         -       -        4,164
 r6h          global route      -19.3    -237      -        0         -       -        -
@@ -69,7 +71,9 @@ its whole sign-off, whose figures ``signoff.csv`` now holds.
 
 ``route_6`` (``route_6.rst``) starts again from the same placement with the
 clock path in SLVT. Its tree was still balanced with both corners loaded, so
-its global-route row is read with both corners. The trials ``r6b`` to ``r6g``
+its global-route row is read with both corners; its routed rows are timed
+one corner at a time, and ``signoff_6``, whose figures ``signoff.csv`` now
+holds, is its whole sign-off. The trials ``r6b`` to ``r6g``
 change the tree step one cause at a time and are judged with the clock
 report on the tree step's database (table in ``route_6.rst``); ``r6g``
 balances with the slow corner alone, and ``r6h`` is the global-route step of

@@ -247,3 +247,41 @@ The project's other checks on the final database: the SLVT share is 12.0%
 (5,830 of 48,533 cells), the eight scan chains shift end to end (850 to
 851 flops, 3 lockup latches), and every control output is known after reset
 on the final netlist.
+
+Sign-off
+--------
+
+``signoff run`` on the final database of ``route_6`` from the project root at
+``3eca577`` with ``--record`` (``signoff_6``, 17 minutes with ten jobs; the
+figures are now in ``signoff.csv``)::
+
+    SIGNOFF FAIL markhor_hpe (not signed off): 25 passed; failed: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    fail slew/func/SS: 4 pins over; worst input370/A 0.3679 ns (at most 0.32), hold17241/Y 0.3597 ns (at most 0.32)
+    fail hold/func/FF: -0.001453 ns (at least 0), u_recirc_merge.rx_desc_c0[59]$_DFF_P_/QN to u_recirc_merge.u_buffer.g_entry[11].value[59]$_DFF_P_/D; 1 of 14849 endpoints miss
+    fail slew/func/TT: 63.126 ps (at most 60), u_hop_pipeline.base_start_c5[0]$_DFF_P_/CLK; 13 of 6812 pins over
+    fail pending/setup/func/SS: nothing fails under the pending row markhor_hpe:slack:setup/func/SS: remove the row
+
+=================== ===================================== ===================================
+check               signoff_6                             signoff_5
+=================== ===================================== ===================================
+setup, func, SS     +5.4 ps                               -30.1 ps, 24 endpoints
+setup, TT / FF      +88.1 / +100.7 ps                     +89.7 / +103.1 ps
+hold, func          +21.1 SS, +12.4 TT, -1.45 FF (1)      +8.5, +2.2, -7.0 (1)
+hold, shift         +21.1 SS, +12.4 TT, -1.45 FF (1)      +1.9, +2.2, -7.0 (1)
+slew                4 pins at SS, worst 0.368 ns          none over
+clock slew, TT      63.1 ps, 13 pins                      within 60 ps
+power, IR           41.4 mW, 1.83%                        40.5 mW, 1.75%
+cell area           6,387 um2                             6,479 um2
+=================== ===================================== ===================================
+
+The four slew pins are the two ends of the nets around ``hold17241``, an
+HB1xp67 that the tree step's hold repair put halfway along the 122 um from
+port ``cal_rx_desc[20]`` to its input buffer, ahead of ``rx_desc_c0[20]``. The
+clock slew is that of the 13 ``base_start_c5`` registers on the one BUFx2
+(``markhor_grt_skew_3``) of the first clock-delay step at global route, which
+now gives each run of four registers its own buffer. The hold miss is on
+the east input registers, which stand about 60 um from their pins.
+
+The pending list was then rewritten for these misses, and a run of
+``--only slack,clocks,electrical`` read the slack and electrical checks as
+OPEN.

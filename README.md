@@ -19,48 +19,49 @@ The pictures are drawn by `make pictures` from the final database of run
 south-west keep-out, and the clock trees from each driver to its loads.
 
 **Status: not signed off.** The RTL is frozen at commit `5c08d00` (see the
-specification, section RTL freeze). The last whole sign-off is `signoff_5`
-(`runs/route_5.rst`): functional setup at SS misses by 30.1 ps on the state
-loop, one scan input misses hold at FF by 7.0 ps, and the project's clock
-report fails on the clk_core insertion (363.6 ps, limit 350) and the
-clk_core/clk_qtr crossing skew (97.3 ps, limit 80).
+specification, section RTL freeze). The last whole sign-off, `signoff_6` of
+run `route_6`, meets setup in every mode and corner (+5.4 ps at SS) and
+passes DRC, LVS, routing, power, IR, the bench, coverage and mutants. It
+fails on one hold endpoint at FF (-1.45 ps), four slew pins at SS behind a
+hold cell on a port net, and clock slew at TT (63.1 ps against 60) behind
+one clock-delay buffer. The project's clock report of `route_6` meets the
+insertion limits (clk_core 336.4 ps) but not the clk_core skew (90.6 ps) or
+the clk_core/clk_qtr crossing skew (97.6 ps), both limited to 80 ps. Every
+miss stands in `signoff/pending` with its figure and cause.
 
-Since then the flow has changed at the tree step and at global route
-(`runs/route_6.rst`). The clock path is SLVT, the clock muxes stay at the
-clock centre, and the trees are balanced with the slow corner alone. Memory
-taps are placed after the roots and tapped again when off target. On the
-tree step's database the clock report now passes on placement estimates
-(clk_core 336.7 ps, crossings 30.1 and 56.7 ps, run `r7`). Hold is repaired
-only where a single-corner session sees a miss, with the flow's dont-use
-list. Clock delays and hold repair now run at global route, ahead of the one
-detailed route, because a second detailed route on a routed database could
-not be made incremental with this router. At global route the flow leaves
-setup at SS at -29.2 ps (`r7`), so closure still needs clock headroom or a
-change to the state and service paths (see `signoff/pending`). No run of
-this flow has been routed and signed off yet, and `make signoff` from a clean
-checkout has not been run on it.
+`route_6` was built stage by stage. Its tree is the first of the trials in
+`runs/route_6.rst`. The flow at the head of main changes the tree step
+further (muxes held at the clock centre, balance at the slow corner alone,
+memory taps checked, the state loop's launch one tree level early) and the
+change at global route (capture delays in runs of four, launch moves, hold
+room read at FF alone). On the tree step's database the clock report passes
+on placement estimates (run `r7`), and at global route setup at SS reads
+-29.2 ps before detailed routing (`r7`; `route_6` read -27.3 ps routed
+before its threshold-voltage swaps took it to +5.4 ps). That flow has not
+been routed yet, and `make signoff` from a clean checkout has not been run
+on it.
 
 ## Targets
 
 | target | limit | measured | run (commit) |
 |---|---|---|---|
-| visits per clk_core cycle, workload run | at least 1.0 | 1.0 | `signoff_4` (`c443e8d`) |
-| recirculation input to calendar output | at most 10 cycles | 8 | `signoff_4` |
+| visits per clk_core cycle, workload run | at least 1.0 | 1.0 | `signoff_6` |
+| recirculation input to calendar output | at most 10 cycles | 8 | `signoff_6` |
 | setup slack at SS, placed, OCV and uncertainty in | within 5% of the period (-53 ps on clk_core) | -0.4 ps; -36.9 ps on the frozen RTL | `place_1` (`1543ebf`); `place_2`, the CI placement of `5c08d00` |
-| setup slack, functional mode, SS / TT / FF, routed | not negative | -30.1 ps (24 endpoints) / +89.7 / +103.1 ps | `signoff_5` (`e52fbd8`) |
-| hold slack, functional mode, SS / TT / FF | not negative | +8.5 / +2.2 / -7.0 ps (1 endpoint) | `signoff_5` |
-| hold slack, shift mode, SS / TT / FF | not negative | +1.9 / +2.2 / -7.0 ps (1 endpoint) | `signoff_5` |
-| slew | 0.32 ns | none over; worst 0.274 ns at SS, 0.194 ns at FF | `signoff_5` |
-| clock slew at TT | 60 ps | 36.9 ps | `signoff_4` |
-| insertion delay clk_core / clk_half / clk_qtr at SS | 350 / 420 / 420 ps | 363.6 / 398.6 / 410.5 ps routed; 336.7 / 343.2 / 363.1 ps on placement estimates | `route_5`; `r7` (`3eca577`), `scripts/clock_report.py` |
-| skew within a domain, and at crossing flops, at SS | 80 ps | routed: clk_core 78.2, clk_half 19.2, clk_qtr 30.4 ps, crossings 75.2 and 97.3 ps; placement estimates: 44.4, 6.1, 60.7 ps, crossings 30.1 and 56.7 ps | `route_5`; `r7` |
-| static IR drop per rail | 3% | 1.75% (12.2 mV), each memory at its budget | `signoff_5`, `scripts/macro_power.py` |
-| power on the workload run | none | 40.5 mW at TT, 31.7 mW of it the memories (estimates) | `signoff_5` |
-| SLVT share of cells | at most 25% | 10.9% | `route_5`, `scripts/vt_share.py` |
+| setup slack, functional mode, SS / TT / FF, routed | not negative | +5.4 / +88.1 / +100.7 ps | `signoff_6` (`3eca577`) |
+| hold slack, functional mode, SS / TT / FF | not negative | +21.1 / +12.4 / -1.45 ps (1 endpoint) | `signoff_6` |
+| hold slack, shift mode, SS / TT / FF | not negative | +21.1 / +12.4 / -1.45 ps (1 endpoint) | `signoff_6` |
+| slew | 0.32 ns | 4 pins over at SS, worst 0.368 ns (a hold cell on a port net); 0.239 ns at TT, 0.214 ns at FF | `signoff_6` |
+| clock slew at TT | 60 ps | 63.1 ps at 13 pins behind one clock-delay BUFx2 | `signoff_6` |
+| insertion delay clk_core / clk_half / clk_qtr at SS | 350 / 420 / 420 ps | 336.4 / 326.6 / 366.5 ps routed; 336.7 / 343.2 / 363.1 ps on placement estimates of the last flow | `route_6`; `r7` (`3eca577`), `scripts/clock_report.py` |
+| skew within a domain, and at crossing flops, at SS | 80 ps | routed: clk_core 90.6, clk_half 9.7, clk_qtr 48.0 ps, crossings 53.0 and 97.6 ps; placement estimates of the last flow: 44.4, 6.1, 60.7 ps, crossings 30.1 and 56.7 ps | `route_6`; `r7` |
+| static IR drop per rail | 3% | 1.83% (12.8 mV), each memory at its budget | `signoff_6` |
+| power on the workload run | none | 41.4 mW at TT, 31.7 mW of it the memories (estimates) | `signoff_6` |
+| SLVT share of cells | at most 25% | 12.0% | `route_6`, `scripts/vt_share.py` |
 | utilization at the floorplan | 53% | 53.0% | `place_1` |
-| DRC, LVS, routing | clean | pass | `signoff_5` |
-| control outputs known after reset | none unknown | pass on the RTL, the synthesized netlist and the final netlist | `make xcheck`, `route_5` |
-| scan chains shift end to end | eight chains | pass, 850 to 851 flops, 3 lockup latches | `route_5`, `scripts/scan_shift.py` |
+| DRC, LVS, routing | clean | pass; via rules over the whole GDS pass (`runs/drc_1.rst`, `route_5`) | `signoff_6` |
+| control outputs known after reset | none unknown | pass on the RTL, the synthesized netlist and the final netlist | `make xcheck`, `route_6` |
+| scan chains shift end to end | eight chains | pass, 850 to 851 flops, 3 lockup latches | `route_6`, `scripts/scan_shift.py` |
 | line and branch coverage of the RTL | 90% | 99.7% / 99.0% | `bench_2` (`727e6a0`) |
 | mutants caught, all modules / control logic | at least 85% / 70% | 93.3% / 100% (28 of 30, 20 of 20) | `bench_2` (`727e6a0`) |
 
