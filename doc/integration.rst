@@ -8,13 +8,24 @@ resets and scan enter on the north edge. Port behaviour is given in
 *MARKHOR-HPE interface* and the function in *MARKHOR-HPE hop engine
 specification*.
 
-Every figure here comes from ``route_5``, the latest complete routed database,
-unless another run is named. Its sign-off (``signoff_5``) is not clean.
-Setup misses by 30.1 ps at SS (24 endpoints, the worst on the state loop),
-one scan input misses hold by 7.0 ps at FF in both modes, and the project's
-clock report fails on two limits (see Clocks). The misses are on internal
-paths.
-``route_6`` has reached global routing only.
+These notes describe ``route_6``, the best routed database so far, and every
+figure comes from it unless another run is named. The hand-off views were
+built from the same database (``make views VIEWS_RUN=route_6``, manifest in
+the run record *Hand-off views of route_6*). The block is not signed off. Its
+sign-off (``signoff_6``) meets setup in every mode and corner (+5.4 ps at SS),
+and these misses are still open:
+
+- hold at FF, -1.45 ps at one endpoint in both modes, from
+  ``u_recirc_merge.rx_desc_c0[59]`` into the recirculation buffer
+- slew at SS, 4 pins over the 0.32 ns limit (worst 0.368 ns) behind a hold
+  cell on the input path of ``cal_rx_desc[20]``
+- clock slew at TT, 63.1 ps against 60 ps at the 13 ``base_start_c5`` clock
+  pins behind one clock-delay buffer
+- the project's clock report at SS, with clk_core skew at 90.6 ps and the
+  clk_core/clk_qtr crossing skew at 97.6 ps against 80 ps (see Clocks)
+
+The slew miss lies inside the block between the port and its first register.
+The others are on internal paths.
 
 Outline and pins
 ----------------
@@ -45,9 +56,9 @@ The south-west corner of the core is kept free for the port's process and
 voltage monitor. The keep-out runs from (2.16, 2.16) to (32.16, 32.16) um and
 holds no cells, and the rows, taps and fill stop at its east edge. Routing
 blockages on M1 to M5, M8 and M9 reach from the die corner to its north-east
-corner, so only M6 and M7 may cross it. We read the routed DEF of ``route_5``
+corner, so only M6 and M7 may cross it. We read the routed DEF of ``route_6``
 with a one-off script (not kept) and found only M6 and M7 supply straps inside
-the keep-out, and no signal wire. Pins keep 2 um clear of it, so the west pins
+the keep-out, no signal wire and no cell. Pins keep 2 um clear of it, so the west pins
 start above y 34.16 um and the south pins right of x 34.16 um.
 
 Note that the abstract obstructs every layer over the whole outline, the
@@ -62,34 +73,46 @@ to it) and ``clk_scan`` (100 MHz, shift mode only) into the north edge. The
 block divides clk_core by 2 and 4 into clk_half and clk_qtr behind its own
 clock muxes, so neither leaves the block. The parser learns the clk_half
 phase from ``ig_phase``. The divider flops sit on the clk_core trunk ahead of
-the core mux, so the divided clocks reach their registers about 67 ps after
+the core mux, so the divided clocks reach their registers about 42 ps after
 clk_core does at SS.
 
 Insertion delay from the block's clock pin to the clock pins of its registers
 and memories, read from the clock report and the clock breakdown of
-``route_5`` with the derates unset (ps):
+``route_6`` with the derates unset (ps):
 
-=========== ====== ============================== ==============================
-clock       sinks  SS, earliest to latest (skew)  FF, earliest to latest (skew)
-=========== ====== ============================== ==============================
-clk_core    5,716  285.4 (e) to 363.6 (78.2 (e))  164.6 (e) to 219.5 (54.9 (e))
-clk_half    764    379.4 to 398.6 (19.2)          206.2 to 223.2 (16.9)
-clk_qtr     294    380.1 to 410.5 (30.4)          210.0 to 229.2 (e) (19.2 (e))
-clk_reg     49     138.6 to 140.1 (1.5)           86.1 to 87.5 (1.4)
-clk_scan    6,823  283.1 to 371.8 (88.7)          165.9 (e) to 220.8 (54.9 (e))
-=========== ====== ============================== ==============================
+=========== ====== ============================== ================================
+clock       sinks  SS, earliest to latest (skew)  FF, insertion (skew)
+=========== ====== ============================== ================================
+clk_core    5,716  245.8 (e) to 336.4 (90.6 (e))  204.3 (51.7), both (e)
+clk_half    764    316.9 to 326.6 (9.7)           198.1 (11.3)
+clk_qtr     294    318.5 to 366.5 (48.0)          214.9 (23.4), both (e)
+clk_reg     49     111.1 to 112.5 (1.4)           ``route_5``: 86.1 to 87.5 (1.4)
+clk_scan    6,823  ``route_5``: 283.1 to 371.8    ``route_5``: 165.9 (e) to 220.8
+                   (88.7)                         (54.9 (e))
+=========== ====== ============================== ================================
 
-A figure marked (e) is an estimate. It is set by a memory clock pin
-(``u_profile_ram1`` for the earliest clk_core and clk_scan sinks,
-``u_source_ram3`` for the latest clk_qtr sink at FF), whose load comes from a
-memory model that exists at the typical corner only. clk_scan is the shift
-mode's clock, which reaches every register through the four clock muxes.
+A figure marked (e) is an estimate. It is, or may be, set by a memory clock
+pin, whose load comes from a memory model that exists at the typical corner
+only. At SS the earliest clk_core sink is ``u_profile_ram1``. The clock
+breakdown of ``route_6`` was not run at FF, so the FF column holds the clock
+report's insertion and skew. The report names no sink, so the FF figures of
+the two clocks with memories (clk_core and clk_qtr) are taken as estimates.
+The clock report covers neither clk_reg nor clk_scan, and the figures that
+were not read on ``route_6`` are those of ``route_5``. There the clk_scan
+estimates were set by ``u_profile_ram1``. clk_scan is the shift mode's clock,
+which reaches every register through the four clock muxes.
 
 The clock report limits clk_core to 350 ps of insertion, the divided clocks to
-420 ps, and every skew and clk_core crossing skew to 80 ps. ``route_5`` fails
-two of them at SS: clk_core insertion (363.6 ps) and the clk_core/clk_qtr
-crossing skew (97.3 ps). The run record *Clock insertion breakdown of the
-route_5 database* explains both. At FF every figure is inside its limit.
+420 ps, and every skew and clk_core crossing skew to 80 ps. ``route_6`` meets
+every insertion limit (clk_core 336.4 ps, down from 363.6 ps on ``route_5``)
+and fails two limits at SS: the clk_core skew (90.6 ps) and the
+clk_core/clk_qtr crossing skew (97.6 ps). The clk_core/clk_half crossing
+reads 53.0 ps. The run record *Clock path in SLVT, trees balanced at one
+corner, changes at global route*, section Detailed routing, explains both
+misses. The earliest clk_core sinks are memories on the old taps, and the
+latest clk_qtr sinks are ungated registers behind branch delays that the
+two-corner balance added. At FF every figure is inside its limit, with
+crossings of 31.5 and 51.1 ps.
 
 Latency seen by the top
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -98,29 +121,29 @@ For clock balancing at the top, each clock pin of the block is a sink whose
 registers take the clock at the mean arrival below. Every port budget is
 counted from that arrival (see Port timing). The mean is taken over the
 clock's registers, midway between early and late arrival, and leaves the
-memories out. The sign-off of ``route_5`` measured (ps):
+memories out. The sign-off of ``route_6`` measured (ps):
 
 =================== ====== ====== ====== ==================================================
 clock               SS     TT     FF     reference register at SS
 =================== ====== ====== ====== ==================================================
-clk_core            317.5  232.9  185.0  ``u_hop_pipeline.slot_c5[73]``
-clk_half            384.1  274.4  214.0  ``u_ingress_gearbox.g_entry[1].word[22]``
-clk_qtr             383.7  274.3  213.1  (no port)
-clk_reg             136.9  104.0  85.6   ``u_register_port.reg_rdata[24]``
-clk_scan, shift     327.4  238.5  188.2  ``u_hop_pipeline.slot_c1[48]``
+clk_core            272.5  207.5  172.3  ``u_hop_pipeline.slot_c6[41]``
+clk_half            314.9  233.4  190.0  ``u_ingress_gearbox.g_entry[2].word[107]``
+clk_qtr             323.5  240.0  194.7  (no port)
+clk_reg             109.6  84.9   71.4   ``u_register_port.reg_rdata[21]``
+clk_scan, shift     272.0  205.3  168.7  ``u_hop_pipeline.arrival_not_c5[4]``
 =================== ====== ====== ====== ==================================================
 
 clk_half is measured from the ``clk_core`` pin, since it has no pin of its
-own. Its reference comes 66.6 ps after clk_core's at SS and 29.0 ps after it
-at FF.
+own. Its reference comes 42.4 ps after clk_core's at SS and 17.7 ps after it
+at FF. On ``route_5`` the gaps were 66.6 and 29.0 ps.
 
-These figures will change with the next routed run. The flow now builds the
-whole clock path in SLVT and balances the trees with the slow corner alone.
-The tree-step trials of ``route_6`` (run record *Clock path in SLVT, trees
-balanced at one corner, changes at global route*) are placement estimates at
-SS, not routed figures. The last of them, ``r6g``, gave clk_core 343.5 ps,
-clk_half 343.2 ps and clk_qtr 363.1 ps of insertion, so the divided clocks
-should come much closer to clk_core than on ``route_5``.
+These figures will change again with the next routed run. The trees of
+``route_6`` were still balanced with both corners loaded. The flow now
+balances them with the slow corner alone and lets the mux output serve as a
+memory tap. Its tree step on the same placement (``r7`` in the run record
+*Clock path in SLVT, trees balanced at one corner, changes at global route*)
+gave clk_core 336.7 ps, clk_half 343.2 ps and clk_qtr 363.1 ps of insertion.
+Those are placement estimates at SS, not routed figures.
 
 Port timing
 -----------
@@ -166,23 +189,24 @@ Every other clk_reg crossing is a handshake through ``sync_cell`` pairs and is
 bounded to one clk_core period. Resets and scan ports are covered in their own
 sections.
 
-Worst slack at the ports in ``signoff_5``, functional mode, one corner at a
+Worst slack at the ports in ``signoff_6``, functional mode, one corner at a
 time (ps):
 
-====== ========================= ========================= =========================== =========================
-side   input setup, SS           input hold, FF            output setup, SS            output hold, FF
-====== ========================= ========================= =========================== =========================
-west   +183.3 ``ig_valid[1]``    +40.4 ``ig_desc[15]``     +68.6 ``ig_phase``          +8.3 ``ig_ready``
-east   +226.3 ``cal_rx_desc``    +3.2 ``cal_rx_desc[3]``   +203.7 ``cal_link_up``      +43.4 ``cal_tx_desc``
-south  +655.8 ``reg_addr[2]``    +36.7 ``reg_req``         +9,152.8 ``reg_rdata[9]``   +54.3 ``reg_rdata[24]``
-====== ========================= ========================= =========================== =========================
+====== ========================== ========================= =========================== ==========================
+side   input setup, SS            input hold, FF            output setup, SS            output hold, FF
+====== ========================== ========================= =========================== ==========================
+west   +246.5 ``ig_valid[1]``     +29.4 ``ig_desc[117]``    +68.5 ``ig_phase``          +14.7 ``ig_ready``
+east   +195.4 ``cal_rx_desc[20]`` +12.7 ``cal_rx_valid``    +211.4 ``cal_tx_desc[0]``   +45.6 ``cal_tx_desc[58]``
+south  +730.0 ``reg_wdata[17]``   +38.5 ``reg_req``         +9,127.3 ``reg_rdata[13]``  +54.7 ``reg_rdata[19]``
+====== ========================== ========================= =========================== ==========================
 
 The sign-off keeps the worst path of each endpoint, so a port shows up here
-only where its path is the worst at some endpoint. ``ig_ready`` has +70.5 ps
-of setup at SS, on its clk_core path from ``port_open``. With minimum budgets
-of 0 ps, the neighbours' own clock-to-output and wire delay is their hold
-margin at the block's inputs. At FF the east inputs have only 3.2 ps of
-their own.
+only where its path is the worst at some endpoint. ``ig_ready`` has +69.3 ps
+of setup at SS, on its clk_core path from ``port_open``. The east input setup
+figure is the ``cal_rx_desc[20]`` path through the hold cell of the open slew
+miss. With minimum budgets of 0 ps, the neighbours' own clock-to-output and
+wire delay is their hold margin at the block's inputs. At FF the east inputs
+have only 12.7 ps of their own.
 
 West side
 ~~~~~~~~~
@@ -194,11 +218,11 @@ since the block times them over a whole clk_half period. No hand-off view
 carries that relation, so a top that times the parser on clk_core must add
 the matching two-cycle relation on these paths.
 
-The west budgets count from the clk_half reference, which comes 66.6 ps after
-clk_core's at SS and 29.0 ps after it at FF. A parser register clocked at the
+The west budgets count from the clk_half reference, which comes 42.4 ps after
+clk_core's at SS and 17.7 ps after it at FF. A parser register clocked at the
 clk_core reference therefore sees the clk_half edge that much early. Taken
-from the slacks above, that would leave ``ig_ready`` about 3.9 ps of setup at
-SS and the west inputs about 11.4 ps of hold at FF. These are differences of
+from the slacks above, that would leave ``ig_ready`` about 26.9 ps of setup at
+SS and the west inputs about 11.7 ps of hold at FF. These are differences of
 reported figures, not a timing run.
 
 Resets
@@ -206,11 +230,11 @@ Resets
 
 ============= ====================================== =================== =====================
 reset         synchronizer                           bound to the first  slack at SS
-                                                     stage, no hold      (``signoff_5``)
+                                                     stage, no hold      (``signoff_6``)
 ============= ====================================== =================== =====================
-``rst_n``     ``u_clock_reset.u_core_reset_sync``,   1,066 ps            +952.6 ps
+``rst_n``     ``u_clock_reset.u_core_reset_sync``,   1,066 ps            +956.8 ps
               two stages on clk_core
-``rst_reg_n`` ``u_clock_reset.u_reg_reset_sync``,    10,000 ps           +9,892.4 ps
+``rst_reg_n`` ``u_clock_reset.u_reg_reset_sync``,    10,000 ps           +9,894.9 ps
               two stages on clk_reg
 ============= ====================================== =================== =====================
 
@@ -219,7 +243,7 @@ least two clk_core cycles and may be released at any time, because the
 block's sequencer stretches a short pulse into the full sequence.
 ``rst_reg_n`` resets the clk_reg half of the register port alone. What each
 reset does at the ports is given in *MARKHOR-HPE interface*, section Resets
-at the ports. On the final netlist of ``route_5`` the project's reset X-check
+at the ports. On the final netlist of ``route_6`` the project's reset X-check
 found the eight control outputs known from cycle 39 on, and ``cal_link_up``
 rising at cycle 1,087.
 
@@ -229,7 +253,7 @@ Scan
 Scan is full scan in eight chains. Every register of the block is on a chain
 except the two divider flops (6,807 of the 6,809 registers). Where a chain
 passes from one clock tree to the next, a DLLx1 lockup latch on the launching
-clock holds the data for half a cycle. The scan chain report of ``route_5``:
+clock holds the data for half a cycle. The scan chain report of ``route_6``:
 
 ========== ============= ======================================= ==============
 chains     flops each    clock trees                             lockup latches
@@ -242,7 +266,7 @@ chains     flops each    clock trees                             lockup latches
 
 Each ``scan_out[i]`` is the last flop of chain ``i`` ANDed with ``scan_en``,
 so it is 0 outside shift. The project's scan shift check passed on
-``route_5``, shifting all eight chains for 1,151 cycles.
+``route_6``, shifting all eight chains for 1,151 cycles.
 
 ================= =================================== ========================================
 port              func                                shift
@@ -257,9 +281,10 @@ port              func                                shift
 other ports       functional budgets                  timed on clk_scan, 2,000 / 0 ps outside
 ================= =================================== ========================================
 
-In shift mode ``signoff_5`` read +699.9 ps of setup and +1.9 ps of hold at SS.
-At FF it read the one hold miss of -7.0 ps, a scan input inside the
-recirculation buffer (from ``write_ptr[0]`` to ``g_entry[2].value[125]``).
+In shift mode ``signoff_6`` read +703.1 ps of setup and +21.1 ps of hold at SS.
+At FF it read the same hold miss of -1.45 ps as in functional mode, on a data
+input of the recirculation buffer (from ``rx_desc_c0[59]`` to
+``g_entry[11].value[59]``). The worst scan input has +16.0 ps of hold at FF.
 Chain 7 begins on a clk_half register, so ``scan_in[7]`` has no arc in the
 timing models.
 
@@ -296,12 +321,12 @@ fakeram_256x64      source memories (4)                    2.0      2.13
 fakeregfile_128x64  state (4) and service (1) files        2.0      2.13
 =================== ====================================== ======== ========
 
-The memories add up to 31.68 mW of the block's 40.52 mW, which the sign-off
-of ``route_5`` read at TT on the workload run in functional mode. The static
+The memories add up to 31.68 mW of the block's 41.45 mW, which the sign-off
+of ``route_6`` read at TT on the workload run in functional mode. The static
 IR drop was read with the supplies held ideal at 27 points on the M9 straps of
-each net (three a strap). It was 1.50% on VDD (10.5 mV at ``u_state_ram0``)
-and 1.75% on VSS (12.2 mV at ``u_state_ram1``), against the block's limit of
-3%. Because the block is flat, that limit belongs to this level alone. The top
+each net (three a strap). It was 1.51% on VDD (10.6 mV at ``u_state_ram0``)
+and 1.83% on VSS (12.8 mV at the clock buffer
+``markhor_memory_clock_15_1``), against the block's limit of 3%. Because the block is flat, that limit belongs to this level alone. The top
 must add its own drop when it shares out the chip's budget.
 
 Neighbour rules
@@ -331,12 +356,12 @@ parasitics from ``SPEF``, which default to the flow's ``6_final.odb`` and the
 ``6_final.spef`` beside it. ``VIEWS_RUN`` names the run for the manifest and
 is required::
 
-    make views VIEWS_RUN=route_5
-    make views-faults VIEWS_RUN=route_5
+    make views VIEWS_RUN=route_6
+    make views-faults VIEWS_RUN=route_6
 
 ``make views-faults`` builds the views first. With ``SPEF=`` left empty, each corner's OpenROAD run extracts the parasitics
-itself. The views of ``route_5`` were made from its own SPEF, copied to the
-three corners, in about 10 minutes.
+itself. The views of ``route_6`` were made from its own SPEF, copied to the
+three corners, in about 7 minutes.
 
 ============================= =============================================== ===============================
 file                          contents                                        used for
@@ -382,7 +407,7 @@ the database without parasitics stops the run.
 The committed SDCs are not handed off, since they set the budgets through the
 sign-off's procedures. The written SDCs carry the reference registers chosen
 at SS (see Latency seen by the top). The sign-off chooses one at each corner
-(for clk_core at FF, ``u_recirc_merge.rx_desc_c0[83]``). How far the two
+(for clk_core at FF, ``u_recirc_merge.u_buffer.g_entry[15].value[38]``). How far the two
 readings differ at TT and FF was not measured.
 
 Note that the models carry no arcs for ``ig_valid`` and ``ig_desc``, and
@@ -424,33 +449,36 @@ the database they were written from. It fails in these cases:
 It also lists every port without arcs in the SS model. ``make views-faults``
 runs the check on 26 broken copies of the views and expects each to fail.
 
-On the ``route_5`` views the check passed. Its figures::
+On the ``route_6`` views the check passed. Its figures::
 
-    database: 629 signal ports, 118655 instances (71321 fill, tap and decap), 48206 routed signal nets
+    database: 629 signal ports, 120843 instances (72297 fill, tap and decap), 49430 routed signal nets
     GDS: markhor_hpe 197.640 by 154.440 um
-    netlists: 47334 instances without physical cells, 118655 with them
-    cal_ clock-to-output at the smallest load: SS 408.7 to 618.1 ps, TT 297.5 to 443.5 ps, FF 235.1 to 349.3 ps
-    func SDC at SS: worst setup -30.058 ps, committed SDC in the flow -30.058 ps
-    func SDC at SS: worst hold 8.457 ps, committed SDC in the flow 8.457 ps
-    shift SDC at SS: worst setup 699.925 ps, committed SDC in the flow 699.925 ps
-    shift SDC at SS: worst hold 1.931 ps, committed SDC in the flow 1.931 ps
+    netlists: 48546 instances without physical cells, 120843 with them
+    cal_ clock-to-output at the smallest load: SS 361.2 to 585.4 ps, TT 271.3 to 430.9 ps, FF 222.6 to 348.8 ps
+    func SDC at SS: worst setup 5.401 ps, committed SDC in the flow 5.401 ps
+    func SDC at SS: worst hold 21.072 ps, committed SDC in the flow 21.072 ps
+    shift SDC at SS: worst setup 703.062 ps, committed SDC in the flow 703.062 ps
+    shift SDC at SS: worst hold 21.072 ps, committed SDC in the flow 21.072 ps
     note: no timing arcs in the slow model on cal_rx_desc (2 bits), clk_scan, ig_desc (256 bits), ig_valid (2 bits), scan_en, scan_in[7], scan_out (8 bits), test_mode
     PASS views
 
 The two ``cal_rx_desc`` bits without arcs are the cause field (bits 68:67),
-which the engine ignores on input. ``make views-faults`` on the same views
-passed all 26 cases.
+which the engine ignores on input. ``make views-faults`` was not run on the
+``route_6`` views. On the ``route_5`` views it passed all 26 cases.
 
 Not covered
 -----------
 
 - The hand-off SDCs were compared with the committed ones at SS only.
 - The timing models are functional mode only. Shift mode has no model.
-- The models' own clock-tree figures (for example 42.1 to 341.8 ps for a
+- The models' own clock-tree figures (for example 37.4 to 314.8 ps for a
   rising clk_core at SS) were not reconciled with the clock report.
-- The views' GDS was merged again from the same database after
-  ``signoff_5``, so its SHA-256 differs from the one the sign-off recorded.
-  The database is the same file.
+- The views' GDS is the flow's ``6_final.gds``, written before ``signoff_6``
+  and not merged again since. The sign-off keeps no checksum of it, so the
+  two were not compared.
+- The clock breakdown of ``route_6`` was run at SS only, and neither it nor
+  the clock report covers clk_scan. The clk_scan row and the clk_reg figures
+  at FF under Clocks are those of ``route_5``.
 - The parser figures under West side are arithmetic on reported slacks. No
   timing run with a parser was made.
 - The memories are empty cells in the GDS, so nothing drawn inside them was
