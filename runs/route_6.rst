@@ -8,7 +8,11 @@ its own in ``/var/cache``. The breakdown of the ``route_5`` clock network
 (``clocks_1.rst``) had shown three causes behind the clock report's misses:
 the cells of the clock path, the tree step's balancing with both corners
 loaded, and clock muxes that the tree builder had moved away from the clock
-centre. The trials below take them one at a time, judged with
+centre. ``route_6`` itself was built with the flow files of the first tree
+trial (``r6``) and of the first global-route step (capture delays only,
+with both corners loaded); neither version was committed on its own, and
+``e210a69`` is the first commit that holds them, with the later trials' tree
+changes on top. The trials below take the causes one at a time, judged with
 ``scripts/clock_report.py`` on the tree step's database (placement estimates,
 SS alone) before any routing.
 

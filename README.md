@@ -48,7 +48,7 @@ on it.
 | visits per clk_core cycle, workload run | at least 1.0 | 1.0 | `signoff_6` |
 | recirculation input to calendar output | at most 10 cycles | 8 | `signoff_6` |
 | setup slack at SS, placed, OCV and uncertainty in | within 5% of the period (-53 ps on clk_core) | -0.4 ps; -36.9 ps on the frozen RTL | `place_1` (`1543ebf`); `place_2`, the CI placement of `5c08d00` |
-| setup slack, functional mode, SS / TT / FF, routed | not negative | +5.4 / +88.1 / +100.7 ps | `signoff_6` (`3eca577`) |
+| setup slack, functional mode, SS / TT / FF, routed | not negative | +5.4 / +88.1 / +100.7 ps | `signoff_6` |
 | hold slack, functional mode, SS / TT / FF | not negative | +21.1 / +12.4 / -1.45 ps (1 endpoint) | `signoff_6` |
 | hold slack, shift mode, SS / TT / FF | not negative | +21.1 / +12.4 / -1.45 ps (1 endpoint) | `signoff_6` |
 | slew | 0.32 ns | 4 pins over at SS, worst 0.368 ns (a hold cell on a port net); 0.239 ns at TT, 0.214 ns at FF | `signoff_6` |
