@@ -38,7 +38,7 @@ DR-06  The placeholder Liberty energy charges every   serious  The power and IR 
 DR-07  With the dividers reset by ``rst_n``, the      serious  A sequencer on clk_core restarts the dividers   ``resets``, four-state
        divided clocks stop during reset and their              first and releases the three domain resets      reset simulation
        synchronous resets never act.                           together later.
-DR-08  The north band and the south-east macros       serious  The state register files stand in the north    floorplan run and
+DR-08  The north band and the south-east macros       serious  The state register files stand in the north     floorplan run and
        leave a 31 um middle band where both stand,             band between the path and profile pairs. The    ``check_floorplan.py``
        less than a register file is high.                      source memories stand along the south edge,
                                                                two of them under the profile pair with a
@@ -47,14 +47,14 @@ DR-08  The north band and the south-east macros       serious  The state registe
 DR-09  A scan mux, the divider, a buffer and the      moderate Dividers clocked from the trunk ahead of the    clock tree run with the
        domain mux ahead of a divided tree take most            core mux, generated clocks on the domain mux    insertion and skew report
        of the 420 ps insertion budget.                         outputs, SLVT clock cells, central clock point.
-DR-10  Writing the state straight from the loop adds  moderate The state is written in C7 from the departure  placed timing at SS;
-       the macros' setup and fan-out to the                    register, and forwarding covers distances one  ``backtoback``
+DR-10  Writing the state straight from the loop adds  moderate The state is written in C7 from the departure   placed timing at SS;
+       the macros' setup and fan-out to the                    register, and forwarding covers distances one   ``backtoback``
        one-cycle loop.                                         to four.
 DR-11  The calendar resets alone while the engine     moderate While ``cal_peer_up`` is low the engine zeroes  ``peer``
        holds credits and descriptors are in flight.            its transmit credits, sends nothing, and
                                                                discards and counts what reaches its output.
                                                                At the rise it grants the free buffer space.
-DR-12  The register port sees the end of ``rst_n``    moderate Requests that need the engine are answered     ``resets``
+DR-12  The register port sees the end of ``rst_n``    moderate Requests that need the engine are answered      ``resets``
        early and acknowledges a write that the                 with ``reg_error`` until the initialization
        initial clear then erases.                              done flag is seen on clk_reg.
 ====== ============================================== ======== =============================================== ===========================

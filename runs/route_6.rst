@@ -146,14 +146,14 @@ global route (4,164, 243.1 um2).
 
 At global route with the slow corner alone, 44 endpoints missed setup:
 
-================================================== ========= ==========
-launch to capture                                  endpoints worst (ps)
-================================================== ========= ==========
-``u_register_port.request_data`` to ``base_start_c5`` 28      -28.4
-``u_loss_jitter.jitter_high_c5`` to ``offset_c6``  7         -31.1
-``u_loss_jitter.offset_c6`` to ``out_desc_c7``     2
-others                                             7
-================================================== ========= ==========
+======================================================= ========= ==========
+launch to capture                                       endpoints worst (ps)
+======================================================= ========= ==========
+``u_register_port.request_data`` to ``base_start_c5``   28        -28.4
+``u_loss_jitter.jitter_high_c5`` to ``offset_c6``       7         -31.1
+``u_loss_jitter.offset_c6`` to ``out_desc_c7``          2
+others                                                  7
+======================================================= ========= ==========
 
 The state loop itself no longer missed: its launching registers now sit one
 level above its capturing ones. The worst path came from the register port's

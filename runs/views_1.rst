@@ -23,6 +23,6 @@ markhor_hpe_fast.spef     81,403,489  2adf29d12eb87b2a copy of 6_final.spef for 
 markhor_hpe_func.sdc      296,175     b57afbf0b8659180 write_sdc on 6_final.odb at SS of constraints/markhor_hpe_func.sdc with the port budgets resolved, in place of the committed file
 markhor_hpe_shift.sdc     291,313     f9f3d02e9528bba7 write_sdc on 6_final.odb at SS of constraints/markhor_hpe_shift.sdc with the port budgets resolved, in place of the committed file
 markhor_hpe_pins.csv      32,296      ec1ce0b681d22d79 placed pins of 6_final.odb, every side
-markhor_hpe_west_pins.csv 8,537       84f9e59344ac8ae9 placed ig_ pins of 6_final.odb, south to north
-markhor_hpe_east_pins.csv 9,662       6f70c6b502334dfa placed cal_ pins of 6_final.odb, south to north
+markhor_hpe_west_pins.csv 8,537       84f9e59344ac8ae9 placed ``ig_`` pins of 6_final.odb, south to north
+markhor_hpe_east_pins.csv 9,662       6f70c6b502334dfa placed ``cal_`` pins of 6_final.odb, south to north
 ========================= =========== ================ ================================================
