@@ -1,5 +1,5 @@
 Clock tree on the current RTL: scan balance, gate feeds and memory chains
-========================================================================
+=========================================================================
 
 These runs built the tree on the placement that CI makes of the RTL at
 ``5c08d00`` (``build/ci`` of a clean checkout, copied to ``build/be-c`` and

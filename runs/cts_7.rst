@@ -1,5 +1,5 @@
 Clock tree trials on one placement: clusters, insertion and leaf buffers
-=======================================================================
+========================================================================
 
 These trials ran the tree step alone (``4_1_cts``, with ``clock_centre.tcl``
 and ``clock.tcl`` of ``4a0e963``) on the placement in ``build/be-f``, the CI
