@@ -269,6 +269,13 @@ if {$step eq "hold" || $step eq "shift"} {
   unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_*}]
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
   set_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_*}]
+  # The new cells' nets are placed and routed before the slew repair, which
+  # otherwise sees them without wires: on route_6 an HB1xp67 put halfway
+  # along the 122 um net from port cal_rx_desc[20] to its input buffer left
+  # 0.368 ns of slew at SS (limit 0.32).
+  detailed_placement
+  global_route -end_incremental
+  global_route -start_incremental
   estimate_parasitics -global_routing
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
   puts "markhor global route eco: [expr {[llength [get_cells -quiet hold*]] - $before}] hold cells added"

@@ -279,8 +279,13 @@ cell area           6,387 um2                             6,479 um2
 =================== ===================================== ===================================
 
 The four slew pins are the two ends of the nets around ``hold17241``, an
-HB1xp67 that the tree step's hold repair put halfway along the 122 um from
-port ``cal_rx_desc[20]`` to its input buffer, ahead of ``rx_desc_c0[20]``. The
+HB1xp67 that the hold repair at global route put halfway along the 122 um
+from port ``cal_rx_desc[20]`` to its input buffer, ahead of
+``rx_desc_c0[20]`` (it is in ``5_1_grt.odb`` and not in ``5_1_grt_base.odb``).
+The slew repair that follows the hold repair there saw the new nets without
+wires. ``flow/grt_eco.tcl`` now places and routes them first; run again on
+the ``r7`` global route, its slew repair found 2 nets over and buffered them,
+where the first run had found none. The
 clock slew is that of the 13 ``base_start_c5`` registers on the one BUFx2
 (``markhor_grt_skew_3``) of the first clock-delay step at global route, which
 now gives each run of four registers its own buffer. The hold miss is on
