@@ -60,11 +60,11 @@ feeds the core mux. The divider flops become DFFHQNx3 and the cells from QN to
 the mux are upsized to x4 LVT and moved to the clock centre with the muxes.
 
 ========================== ============ ============
-mean arrival at SS (ps)     second start  after fix
+mean arrival at SS (ps)    second start after fix
 ========================== ============ ============
-clk_core                    355.1         320.7
-clk_half                    676.9         353.1
-clk_qtr                     693.5         319.4
+clk_core                   355.1        320.7
+clk_half                   676.9        353.1
+clk_qtr                    693.5        319.4
 ========================== ============ ============
 
 The run that follows from this fix is ``cts_2.rst``.

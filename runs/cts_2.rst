@@ -42,10 +42,10 @@ Clock report
 ``scripts/clock_report.py`` on the tree with placement estimates (ps):
 
 =========== ===================== ===================== =====================
-corner       clk_core               clk_half              clk_qtr
+corner      clk_core              clk_half              clk_qtr
 =========== ===================== ===================== =====================
-slow         430.5 ins, 101.8 skew  412.6 ins, 21.0 skew  477.2 ins, 78.5 skew
-fast         264.6 ins, 71.0 skew   239.1 ins, 11.7 skew  277.1 ins, 49.2 skew
+slow        430.5 ins, 101.8 skew 412.6 ins, 21.0 skew  477.2 ins, 78.5 skew
+fast        264.6 ins, 71.0 skew  239.1 ins, 11.7 skew  277.1 ins, 49.2 skew
 =========== ===================== ===================== =====================
 
 The crossing skew is 69.8 ps (slow) and 34.5 ps (fast) between clk_core and

@@ -13,15 +13,15 @@ gated registers (see ``route_2.rst``).
 Flow
 ----
 
-========================== ================= =========== ============
-stage                      setup WNS / TNS    hold WNS    overflow, markers
-========================== ================= =========== ============
-tree, SS alone, estimate    -47.4 / -1,024    +8.0 (FF)
-global route, both corners  -60.8 / -586                  0
-detailed route                                            0 markers
+=========================== =============== ========= =================
+stage                       setup WNS / TNS hold WNS  overflow, markers
+=========================== =============== ========= =================
+tree, SS alone, estimate    -47.4 / -1,024  +8.0 (FF)
+global route, both corners  -60.8 / -586              0
+detailed route                                        0 markers
 change, SS alone, extracted -39.8 / -501
 after the change            -20.4 / -268.5
-========================== ================= =========== ============
+=========================== =============== ========= =================
 
 The change swapped 247 cells: 109 to SLVT on setup paths, and 138 to RVT on
 the fast corner's hold paths (functional and shift mode) where the slow

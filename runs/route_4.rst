@@ -20,15 +20,15 @@ stage read, with six threads in place of eight.
 Flow
 ----
 
-=========================== ================= =========== ================
-stage                        setup WNS / TNS    hold WNS    overflow, markers
-=========================== ================= =========== ================
-tree, placement estimates    see ``cts_7.rst``  +10.0 (FF, shift, after its step)
-global route, both corners   -44.3 / -1,808     -115.8      0
-detailed route                                              17,677 -> 0
-change, SS alone, extracted  -66.6 / -1,818
-after the change             -38.6 / -485.6     -1.75 (FF)  0 (sign-off)
-=========================== ================= =========== ================
+=========================== ================= ================================= =================
+stage                       setup WNS / TNS   hold WNS                          overflow, markers
+=========================== ================= ================================= =================
+tree, placement estimates   see ``cts_7.rst`` +10.0 (FF, shift, after its step)
+global route, both corners  -44.3 / -1,808    -115.8                            0
+detailed route                                                                  17,677 -> 0
+change, SS alone, extracted -66.6 / -1,818
+after the change            -38.6 / -485.6    -1.75 (FF)                        0 (sign-off)
+=========================== ================= ================================= =================
 
 Stage times (ORFS's log table, seconds): synthesis 99, floorplan 149,
 placement 1,136, tree 1,236, global route 898, detailed route 5,201 (21.0 GB),
