@@ -21,6 +21,7 @@
 # voltage swaps only (flow/eco.tcl).
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/grt_overflow.tcl
 source /opt/signoff/sdc.tcl
 set step $::env(MARKHOR_GRT_STEP)
 set mode [expr {$step eq "shift" ? "shift" : "func"}]

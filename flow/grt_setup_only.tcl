@@ -16,3 +16,6 @@ proc ::repair_timing_helper {args} {
   puts "markhor global route: setup repair only"
   ::markhor_repair_timing_both -setup {*}$args
 }
+
+# an incremental route that ends over capacity routes the block again
+source $::env(FLOW_DIR)/grt_overflow.tcl
