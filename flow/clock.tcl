@@ -365,6 +365,20 @@ set mux_inputs [dict create \
   clk_core u_clock_reset.u_core_mux.u_ao22/A1 \
   clk_half u_clock_reset.u_half_mux.u_ao22/A1 \
   clk_qtr u_clock_reset.u_qtr_mux.u_ao22/A1]
+# A buffer on the core mux is held back when it would take the latest clk_core
+# register past MARKHOR_ROOT_CORE_LATEST ps (20 ps counted for the BUFx2, as
+# measured in this loop): on the clean-checkout placement of fdd09cf the
+# balance put three buffers there and the clock report read 351.0 ps of
+# clk_core insertion on the tree step's database.
+proc latest_register_arrival {clock} {
+  set latest 0.0
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock] {
+    if {[dict exists $corners slow]} {
+      set latest [expr {max($latest, [sta::time_sta_ui [dict get $corners slow]])}]
+    }
+  }
+  return $latest
+}
 set step 0
 for {set round 0} {$round < 16} {incr round} {
   set means {}
@@ -376,6 +390,13 @@ for {set round 0} {$round < 16} {incr round} {
   set added 0
   dict for {clock mean} $means {
     if {$latest - $mean < 25.0} continue
+    if {$clock eq "clk_core"} {
+      set core_latest [latest_register_arrival clk_core]
+      if {$core_latest + 20.0 > $::env(MARKHOR_ROOT_CORE_LATEST)} {
+        puts [format "markhor root delay round %d: clk_core held, latest register at %.1f ps" $round $core_latest]
+        continue
+      }
+    }
     lassign [split [dict get $mux_inputs $clock] /] mux pin
     set load [[$block findInst $mux] findITerm $pin]
     lassign [[$load getInst] getLocation] x y

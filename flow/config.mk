@@ -65,6 +65,9 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 # clock tree
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_centre.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
+# latest clk_core register after the root delay, on placement estimates: the
+# clock report's 350 ps less 25 ps for routing (flow/clock.tcl)
+export MARKHOR_ROOT_CORE_LATEST = 325
 # registers of the state loop, on leaf buffers of their own (flow/clock.tcl)
 export MARKHOR_LOOP_LAUNCH = u_hop_pipeline.departure_c6*
 export MARKHOR_LOOP_CAPTURE = u_hop_pipeline.base_start_c5*
@@ -88,6 +91,17 @@ export MARKHOR_GRT_LAUNCH_IN_MARGIN = 60
 
 # final report
 # The platform gives M8 and M9 no resistance, which stops the drop analysis.
+# The last hold and slew misses are mended in the detailed-routing session,
+# where the router keeps its routing (flow/route_eco.tcl): delay cells ahead
+# of every endpoint under MARKHOR_ROUTE_HOLD_MARGIN ps of hold at FF whose
+# setup slack at SS is at least MARKHOR_ROUTE_HOLD_SETUP ps, one for every
+# MARKHOR_ROUTE_HOLD_STEP ps it lacks, and slew repair with
+# MARKHOR_ROUTE_SLEW_MARGIN percent of margin.
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_eco.tcl
+export MARKHOR_ROUTE_HOLD_MARGIN = 5
+export MARKHOR_ROUTE_HOLD_SETUP = 30
+export MARKHOR_ROUTE_HOLD_STEP = 8
+export MARKHOR_ROUTE_SLEW_MARGIN = 5
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_rc.tcl
 
 # routing layers

@@ -10,9 +10,9 @@
 # database: in this session the resizer's swaps call the global router, which
 # crashes (signal 11 in addDirtyNet) unless it is started in incremental
 # mode, and then it destroys the wires of the nets it marks dirty (315 nets
-# left open on the first try). A change with new cells would need the router
-# again, so slew and hold are left to the margins of the repairs ahead of
-# routing and only reported here.
+# left open on the first try). A change with new cells needs the router
+# again, so hold and slew are mended in the detailed-routing session
+# (flow/route_eco.tcl) and only reported here.
 source $::env(FLOW_DIR)/eco_load.tcl
 markhor_eco_load 5_2_route_drt.odb $::env(RESULTS_DIR)/markhor_func.sdc slow
 set block [ord::get_db_block]

@@ -5,7 +5,9 @@
 # Read first, as load_design does, the budgets counted from placement
 # estimates and the shift-mode input holds came out 2 endpoints under the
 # margin where the sign-off found 668.
-proc markhor_eco_load {odb sdc corner} {
+#
+# With SPEF given, that extraction is read instead of extracting again.
+proc markhor_eco_load {odb sdc corner {spef ""}} {
   foreach lib $::env([string toupper $corner]_LIB_FILES) {
     read_liberty $lib
   }
@@ -24,11 +26,16 @@ proc markhor_eco_load {odb sdc corner} {
   }
   if {!$vias} { error "no via resistance found in setRC.tcl" }
 
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set ::markhor_spef $::env(RESULTS_DIR)/[file rootname $odb]_[pid].spef
-  write_spef $::markhor_spef
-  read_spef $::markhor_spef
+  if {$spef ne ""} {
+    set ::markhor_spef ""
+    read_spef $spef
+  } else {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    set ::markhor_spef $::env(RESULTS_DIR)/[file rootname $odb]_[pid].spef
+    write_spef $::markhor_spef
+    read_spef $::markhor_spef
+  }
 
   set ::clock_tree_built 1
   read_sdc $sdc

@@ -17,8 +17,9 @@
 # first pass. The router of this build, started on a routed database in a
 # session of its own, routes every net from its guide again from the first
 # iteration with the old wires still in place; it has no way to resume from
-# the markers of an earlier run. The routed database now takes threshold-
-# voltage swaps only (flow/eco.tcl).
+# the markers of an earlier run. The last hold and slew misses are mended in
+# the detailed-routing session itself (flow/route_eco.tcl), and the routed
+# database then takes threshold-voltage swaps only (flow/eco.tcl).
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/grt_overflow.tcl

@@ -1,0 +1,161 @@
+# Last hold and slew misses of the routed design, mended in the routing session
+# (POST_DETAIL_ROUTE_TCL)
+#
+# The router of this build keeps its routing only within its own session. Started on
+# a routed database in a session of its own, it routes every net from its
+# guide again with the old wires in place: on route_5, after 69 changed nets,
+# it reported 673,427 markers a third of the way through its first pass, and
+# on route_6, after a single delay cell, 678,791 at 30% with 20 GB in use.
+# Called a second time in the session that routed the block, it keeps its
+# routing and routes what changed (the flow's gcd example on ASAP7: no marker
+# in the first pass after one new buffer, against 28 from a fresh session).
+# So the change is made here, after the first detailed_route:
+#
+# 1. The routed nets are extracted as flow/eco_load.tcl does, and the
+#    database and its SPEF are written for the probes (5_2_route_first.*).
+# 2. flow/route_probe.tcl lists, in a session of its own at the fast corner
+#    and for each mode, the hold endpoints under MARKHOR_ROUTE_HOLD_MARGIN ps.
+# 3. Each listed endpoint whose setup slack here, at the slow corner, is at
+#    least MARKHOR_ROUTE_HOLD_SETUP ps gets delay cells (HB1xp67, RVT) ahead of
+#    it, one for every MARKHOR_ROUTE_HOLD_STEP ps that it lacks, at most
+#    three. An endpoint without that setup slack is listed and left.
+# 4. repair_design mends slew and capacitance with MARKHOR_ROUTE_SLEW_MARGIN
+#    percent of margin, on the extracted parasitics, new nets estimated from
+#    their placement.
+# 5. The new and resized cells are legalised with every other cell LOCKED,
+#    the changed nets routed by the incremental global router, and
+#    detailed_route runs again with the step's own arguments.
+# With nothing to change, the session goes on with the first routing.
+if {![info exists ::all_args]} { error "route eco: the detailed-route step's arguments (all_args) are not set" }
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+
+# 1. extraction; the via resistances go back to the technology's afterwards
+set file [open $::env(PLATFORM_DIR)/setRC.tcl]
+set text [read $file]
+close $file
+set saved {}
+foreach {-> via kilohms} [regexp -all -inline {set_layer_rc -via (V\d) -resistance (\S+)} $text] {
+  set layer [$tech findLayer $via]
+  dict set saved $via [$layer getResistance]
+  $layer setResistance [expr {$kilohms * 1000.0}]
+}
+if {![dict size $saved]} { error "route eco: no via resistance found in setRC.tcl" }
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+dict for {via resistance} $saved {
+  [$tech findLayer $via] setResistance $resistance
+}
+set spef $::env(RESULTS_DIR)/5_2_route_first.spef
+write_spef $spef
+read_spef $spef
+write_db $::env(RESULTS_DIR)/5_2_route_first.odb
+
+puts "markhor route eco: first routing at the slow corner"
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+puts "markhor route eco: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance misses"
+
+# 2. hold probes at the fast corner, one session a mode
+set ends {}
+foreach mode {func shift} {
+  set out $::env(RESULTS_DIR)/5_2_route_hold_$mode.txt
+  file delete $out
+  set ::env(MARKHOR_PROBE_ODB) 5_2_route_first.odb
+  set ::env(MARKHOR_PROBE_SPEF) $spef
+  set ::env(MARKHOR_PROBE_SDC) $::env(RESULTS_DIR)/markhor_$mode.sdc
+  set ::env(MARKHOR_PROBE_OUT) $out
+  exec $::env(OPENROAD_EXE) -exit -no_init -threads 4 $::env(FLOW_DIR)/route_probe.tcl \
+    > $::env(LOG_DIR)/5_2_route_probe_$mode.log 2>@1
+  if {![file exists $out]} { error "route eco: the $mode probe wrote no list" }
+  set file [open $out]
+  foreach line [split [string trim [read $file]] \n] {
+    if {$line eq ""} continue
+    lassign $line pin slack
+    if {![string is double -strict $slack]} { error "route eco: unread line in $out: $line" }
+    if {![dict exists $ends $pin] || $slack < [dict get $ends $pin]} { dict set ends $pin $slack }
+  }
+  close $file
+}
+puts "markhor route eco: [dict size $ends] hold endpoints under $::env(MARKHOR_ROUTE_HOLD_MARGIN) ps at the fast corner"
+
+set snapshot {}
+foreach inst [$block getInsts] {
+  dict set snapshot [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+est::set_parasitics_src placement
+global_route -start_incremental
+
+# 3. delay cells ahead of the hold endpoints
+set delay_cells 0
+set left {}
+unset_dont_use [get_lib_cells HB1xp67_ASAP7_75t_R]
+dict for {name slack} $ends {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    # an output port has no cell pin to put a delay cell ahead of
+    if {[get_ports -quiet $name] eq ""} { error "route eco: no pin or port $name" }
+    lappend left [list $name $slack INF]
+    continue
+  }
+  set setup [get_property $pin slack_max]
+  if {$setup ne "INF" && $setup < $::env(MARKHOR_ROUTE_HOLD_SETUP)} {
+    lappend left [list $name $slack [format %.1f $setup]]
+    continue
+  }
+  set count [expr {min(3, int(ceil(($::env(MARKHOR_ROUTE_HOLD_MARGIN) - $slack) / double($::env(MARKHOR_ROUTE_HOLD_STEP)))))}]
+  for {set i 0} {$i < $count} {incr i} {
+    insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins $pin \
+      -buffer_name markhor_route_hold_$delay_cells -net_name markhor_route_hold_net_$delay_cells
+    incr delay_cells
+  }
+  puts [format "markhor route eco: %d delay cells ahead of %s (hold %.2f ps at FF, setup %s ps at SS)" \
+    $count $name $slack [expr {$setup eq "INF" ? $setup : [format %.1f $setup]}]]
+}
+set_dont_use [get_lib_cells HB1xp67_ASAP7_75t_R]
+foreach item $left {
+  lassign $item name slack setup
+  puts [format "markhor route eco: left %s (hold %.2f ps at FF, setup %s ps at SS)" $name $slack $setup]
+}
+
+# 4. slew and capacitance
+repair_design -slew_margin $::env(MARKHOR_ROUTE_SLEW_MARGIN) -cap_margin $::env(MARKHOR_ROUTE_SLEW_MARGIN) -verbose
+
+# 5. placement of the new and resized cells, and routing again
+set changed 0
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $snapshot $name] && [lindex [dict get $snapshot $name] 0] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } else {
+    incr changed
+  }
+}
+puts "markhor route eco: $delay_cells delay cells, $changed cells new or resized, [llength $left] endpoints left"
+if {$changed == 0} {
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  global_route -end_incremental -allow_congestion
+  puts "markhor route eco: nothing to change"
+  return
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $snapshot $name]} continue
+  lassign [dict get $snapshot $name] master x y
+  lassign [$inst getLocation] now_x now_y
+  if {$master eq [[$inst getMaster] getName] && ($now_x != $x || $now_y != $y)} {
+    error "route eco: $name moved in legalisation"
+  }
+}
+# The few changed nets may take a gcell over capacity here; the detailed
+# router resolves that, and the sign-off's routing and DRC checks judge it.
+global_route -end_incremental -allow_congestion
+detailed_route {*}$::all_args
+puts "markhor route eco: routed again"
