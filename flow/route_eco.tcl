@@ -1,36 +1,17 @@
-# Last hold and slew misses of the routed design, mended in the routing session
-# (POST_DETAIL_ROUTE_TCL)
-#
-# The router of this build keeps its routing only within its own session. Started on
-# a routed database in a session of its own, it routes every net from its
-# guide again with the old wires in place: on route_5, after 69 changed nets,
-# it reported 673,427 markers a third of the way through its first pass, and
-# on route_6, after a single delay cell, 678,791 at 30% with 20 GB in use.
-# Called a second time in the session that routed the block, it keeps its
-# routing and routes what changed (the flow's gcd example on ASAP7: no marker
-# in the first pass after one new buffer, against 28 from a fresh session).
-# So the change is made here, after the first detailed_route:
-#
-# 1. The routed nets are extracted as flow/eco_load.tcl does, and the
-#    database and its SPEF are written for the probes (5_2_route_first.*).
-# 2. flow/route_probe.tcl lists, in a session of its own at the fast corner
-#    and for each mode, the hold endpoints under MARKHOR_ROUTE_HOLD_MARGIN ps.
-# 3. Each listed endpoint whose setup slack here, at the slow corner, is at
-#    least MARKHOR_ROUTE_HOLD_SETUP ps gets delay cells (HB1xp67, RVT) ahead of
-#    it, one for every MARKHOR_ROUTE_HOLD_STEP ps that it lacks, at most
-#    three. An endpoint without that setup slack is listed and left.
-# 4. repair_design mends slew and capacitance with MARKHOR_ROUTE_SLEW_MARGIN
-#    percent of margin, on the extracted parasitics, new nets estimated from
-#    their placement.
-# 5. The new and resized cells are legalised with every other cell LOCKED,
-#    the changed nets routed by the incremental global router, and
-#    detailed_route runs again with the step's own arguments.
-# With nothing to change, the session goes on with the first routing.
+# Last hold and slew misses of the routed design (POST_DETAIL_ROUTE_TCL)
+
+# We mend them here and route again in this session, because the router keeps
+# its routing only within the session that made it. Started on a routed
+# database in a fresh session, it routes every net again around the old wires:
+# on route_6 one delay cell gave 678,791 markers at 30% of the first pass and
+# 20 GB in use, where the flow's gcd example, routed twice in one session,
+# took a new buffer with no marker. With nothing to change, the first routing
+# stands.
 if {![info exists ::all_args]} { error "route eco: the detailed-route step's arguments (all_args) are not set" }
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 
-# 1. extraction; the via resistances go back to the technology's afterwards
+# extraction, with the rule deck's via resistances for its duration
 set file [open $::env(PLATFORM_DIR)/setRC.tcl]
 set text [read $file]
 close $file
@@ -56,7 +37,7 @@ report_worst_slack -max -digits 1
 report_tns -max -digits 1
 puts "markhor route eco: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance misses"
 
-# 2. hold probes at the fast corner, one session a mode
+# hold probes at FF, one session a mode
 set ends {}
 foreach mode {func shift} {
   set out $::env(RESULTS_DIR)/5_2_route_hold_$mode.txt
@@ -86,7 +67,7 @@ foreach inst [$block getInsts] {
 est::set_parasitics_src placement
 global_route -start_incremental
 
-# 3. delay cells ahead of the hold endpoints
+# delay cells ahead of hold endpoints
 set delay_cells 0
 set left {}
 unset_dont_use [get_lib_cells HB1xp67_ASAP7_75t_R]
@@ -118,10 +99,10 @@ foreach item $left {
   puts [format "markhor route eco: left %s (hold %.2f ps at FF, setup %s ps at SS)" $name $slack $setup]
 }
 
-# 4. slew and capacitance
+# slew and capacitance
 repair_design -slew_margin $::env(MARKHOR_ROUTE_SLEW_MARGIN) -cap_margin $::env(MARKHOR_ROUTE_SLEW_MARGIN) -verbose
 
-# 5. placement of the new and resized cells, and routing again
+# legalisation and routing again
 set changed 0
 set locked {}
 foreach inst [$block getInsts] {

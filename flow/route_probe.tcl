@@ -1,12 +1,7 @@
-# Hold probe of the routed database at the fast corner alone
-#
-# flow/route_eco.tcl starts this in a session of its own for each mode, on the
-# database and extraction that it wrote after the first detailed route
-# (MARKHOR_PROBE_ODB, MARKHOR_PROBE_SPEF), with CORNERS=fast and the mode's
-# SDC (MARKHOR_PROBE_SDC). It lists every endpoint whose hold slack is under
-# MARKHOR_ROUTE_HOLD_MARGIN ps, with that slack, in MARKHOR_PROBE_OUT. The
-# list is written to a temporary name and moved into place at the end, so a
-# crash leaves no list behind, and the caller fails without it.
+# Hold probe of the routed database at FF alone
+
+# The list is written under a temporary name and moved into place at the end,
+# so a crash leaves no list and flow/route_eco.tcl fails without it.
 source $::env(FLOW_DIR)/eco_load.tcl
 markhor_eco_load $::env(MARKHOR_PROBE_ODB) $::env(MARKHOR_PROBE_SDC) fast $::env(MARKHOR_PROBE_SPEF)
 
