@@ -146,6 +146,15 @@ def in_folder(name, change):
     return lambda folder: edit(os.path.join(folder, name), change)
 
 
+# The counts depend on the database, so these verdicts are judged by the
+# relation between the two numbers in the line.
+def counts(pattern, relation):
+    def matches(line):
+        found = re.search(r"^FAIL " + pattern, line)
+        return bool(found) and relation(int(found.group(1)), int(found.group(2)))
+    return matches
+
+
 # name, how the copy is broken, the words the verdict must hold
 CASES = [
     ("written views", None, "PASS views"),
@@ -161,9 +170,11 @@ CASES = [
     ("GDS of another cell", rename_top, "GDS: top cells markhor_hpe_route_4"),
     ("GDS cut short", cut_short, "klayout can't read"),
     ("instance lost", in_folder(NETLIST, once(r"\n BUFx2_ASAP7_75t_L \S+ \(.*?\);\n", "\n", re.S)),
-     "netlist: 47333 instances, the database 47334"),
-    ("physical cells lost", logical_as_physical, "physical netlist: 47334 instances, the database 118655"),
-    ("net lost", in_folder(FAST_SPEF, drop_net), "fast SPEF: 48205 *D_NET"),
+     counts(r"netlist: (\d+) instances, the database (\d+)", lambda seen, want: seen == want - 1)),
+    ("physical cells lost", logical_as_physical,
+     counts(r"physical netlist: (\d+) instances, the database (\d+)", lambda seen, want: seen < want)),
+    ("net lost", in_folder(FAST_SPEF, drop_net),
+     counts(r"fast SPEF: (\d+) \*D_NET, the database has (\d+) routed", lambda seen, want: seen == want - 1)),
     ("net renamed", in_folder(TYPICAL_SPEF, once(r"^\*1 _00000_$", "*1 _00000_old", re.M)),
      "typical SPEF: *D_NET names that the netlist lacks: _00000_old"),
     ("port misspelt", in_folder(FUNC_SDC, once(r"\[get_ports \{clk_reg\}\]", "[get_ports {clk_regs}]")),
@@ -208,7 +219,10 @@ def run_case(index, name, breaker, expected, args):
         seen = result.returncode == 0 and expected in lines
         shown = lines[-1] if lines else "(no output)"
     else:
-        misses = [line for line in lines if line.startswith("FAIL") and expected in line]
+        if callable(expected):
+            misses = [line for line in lines if expected(line)]
+        else:
+            misses = [line for line in lines if line.startswith("FAIL") and expected in line]
         seen = result.returncode == 1 and bool(misses)
         shown = misses[0] if misses else (lines[-1] if lines else "(no output)")
     if not seen and result.stderr.strip():
