@@ -43,6 +43,14 @@ signoff_6    sign-off          +5.4     0         -1.45    -         0       6,3
 r6g          tree, hold        -13.5    -29       -        -         -       -        3,911
 r6g          global route      -31.1    -679      -        0         -       -        4,164
 r6h          global route      -19.3    -237      -        0         -       -        -
+close7       global route      -        -         -        stopped   -       -        4,027
+close8       tree, hold        -5.8     -15       -        -         -       -        4,027
+r9           global route      -        -         -        0         -       -        -
+r10          tree, hold        -5.8     -15       -        -         -       -        4,027
+route_7      global route      -18.1    -124      -        0         -       -        4,287
+route_7      routed            -29.3    -196      +1.1     0         0       -        4,287
+route_7      routed, changed   +2.2     0         +3.5     0         0       6,380    4,294
+signoff_7    sign-off          +2.2     0         +3.46    -         0       6,380    4,294
 ============ ================= ======== ========= ======== ========= ======= ======== ==========
 
 ``place_1`` placed the RTL at ``1543ebf``; ``place_2`` is the placement that
@@ -81,7 +89,21 @@ balances with the slow corner alone, and ``r6h`` is the global-route step of
 The ``r6g`` global-route row is before any change at global route, and its
 hold cells are those after its own hold steps.
 
+``route_7`` (``route_7.rst``) is ``make signoff`` from a clean checkout of
+``f0a554a`` (``closeA``, 2 h 28 min), and ``signoff_7`` its whole sign-off,
+SIGNOFF PASS, whose figures ``signoff.csv`` now holds. ``close7`` and
+``close8`` were clean builds of ``fdd09cf`` and ``fa3fa44``, stopped at global
+route (GRT-0116) and after the tree step (clk_core insertion 351.0 ps on
+estimates). ``r9`` ran the global-route step of ``fa3fa44`` on the tree of
+``close7``, and ``r10`` the tree step and hold of ``d323536`` on the placement
+of ``close8``. Their tree-step rows are timed with the slow corner alone
+before the hold sessions. The ``route_7`` global-route row is after the
+skew step, and the ``routed`` row
+is the first detailed route, read in the routing session before the change.
+Its hold figure is the probes' worst at FF.
+
 Records: ``place_1.rst``, ``bench_1.rst``, ``bench_2.rst``, ``cts_stock.rst``,
-``cts_1.rst`` to ``cts_7.rst``, ``route_1.rst`` to ``route_6.rst``,
-``signoff_1.rst``, ``clocks_1.rst`` (clock insertion breakdown of ``route_5``)
-and ``drc_1.rst`` (via rules over the whole GDS of ``route_5``).
+``cts_1.rst`` to ``cts_7.rst``, ``route_1.rst`` to ``route_7.rst``,
+``signoff_1.rst``, ``clocks_1.rst`` (clock insertion breakdown of ``route_5``),
+``drc_1.rst`` (via rules over the whole GDS of ``route_5``), and
+``views_1.rst`` and ``views_2.rst`` (hand-off views of ``route_6`` and ``route_7``).

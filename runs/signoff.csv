@@ -2,16 +2,16 @@ name,figure,value
 markhor_hpe,bench_cycles,34618
 markhor_hpe,bench_recirc_latency_cycles,8
 markhor_hpe,bench_visits_per_cycle,1
-markhor_hpe,cell_area_um2,6387
+markhor_hpe,cell_area_um2,6380.09
 markhor_hpe,core_area_um2,29021.2
 markhor_hpe,die_area_um2,30523.5
 markhor_hpe,excepted_endpoints,284
 markhor_hpe,exceptions,21
-markhor_hpe,hold_slack_ns,-0.001453
+markhor_hpe,hold_slack_ns,0.003456
 markhor_hpe,max_delays_ns,22.132
 markhor_hpe,period_ns,1.06666
-markhor_hpe,power_mw,41.4461
-markhor_hpe,setup_slack_ns,0.005401
+markhor_hpe,power_mw,41.8121
+markhor_hpe,setup_slack_ns,0.002217
 markhor_hpe,synth_cells,38752
 markhor_hpe,timed_endpoints,30152
-markhor_hpe,wire_length_um,384642
+markhor_hpe,wire_length_um,386116
