@@ -8,32 +8,30 @@ resets and scan enter on the north edge. Port behaviour is given in
 *MARKHOR-HPE interface* and the function in *MARKHOR-HPE hop engine
 specification*.
 
-These notes describe ``route_6``, the best routed database so far, and every
-figure comes from it unless another run is named. The hand-off views were
-built from the same database (``make views VIEWS_RUN=route_6``, manifest in
-the run record *Hand-off views of route_6*). The block is not signed off. Its
-sign-off (``signoff_6``) meets setup in every mode and corner (+5.4 ps at SS),
-and these misses are still open:
+These notes describe ``route_7``, the database of the release, which
+``make signoff`` built from a clean checkout of ``f0a554a``. Every figure
+comes from it unless another run is named. The hand-off views were built from
+the same database (``make views VIEWS_RUN=route_7``, manifest in the run
+record *Hand-off views of route_7*). The block is signed off by
+``signoff_7`` (SIGNOFF PASS, 28 checks passed), which meets setup and hold in
+both modes at SS, TT and FF. The worst setup slack is +2.2 ps (functional
+mode at SS) and the worst hold slack +3.5 ps (FF, both modes).
 
-- hold at FF, -1.45 ps at one endpoint in both modes, from
-  ``u_recirc_merge.rx_desc_c0[59]`` into the recirculation buffer
-- slew at SS, 4 pins over the 0.32 ns limit (worst 0.368 ns) behind a hold
-  cell on the input path of ``cal_rx_desc[20]``
-- clock slew at TT, 63.1 ps against 60 ps at the 13 ``base_start_c5`` clock
-  pins behind one clock-delay buffer
-- the project's clock report at SS, with clk_core skew at 90.6 ps and the
-  clk_core/clk_qtr crossing skew at 97.6 ps against 80 ps (see Clocks)
-
-The slew miss lies inside the block between the port and its first register.
-The others are on internal paths.
+The memories have timing and power views at the typical corner only, and the
+power views hold no real energies. Every figure that rests on those views is
+an estimate. That covers timing on paths to and from memory pins (the worst
+hold slack above ends on a data input of ``u_profile_ram0``), clock arrivals
+at memory clock pins, and every power and IR figure. The sections below mark
+them.
 
 Outline and pins
 ----------------
 
 The die is 197.64 x 154.44 um and the core lies 2.16 um inside it on every
 side (193.32 x 150.12 um). The 13 memories lie inside the core, under the
-abstract's obstructions. Pin centres, measured from the lower-left corner of
-the die:
+abstract's obstructions. Pin centres of ``route_7``, measured from the
+lower-left corner of the die (read from the views' pin list, which agrees with
+the abstract):
 
 ====== ================================= ===== ===== =============================
 side   ports                             bits  layer centres along the edge (um)
@@ -56,10 +54,11 @@ The south-west corner of the core is kept free for the port's process and
 voltage monitor. The keep-out runs from (2.16, 2.16) to (32.16, 32.16) um and
 holds no cells, and the rows, taps and fill stop at its east edge. Routing
 blockages on M1 to M5, M8 and M9 reach from the die corner to its north-east
-corner, so only M6 and M7 may cross it. We read the routed DEF of ``route_6``
-with a one-off script (not kept) and found only M6 and M7 supply straps inside
-the keep-out, no signal wire and no cell. Pins keep 2 um clear of it, so the west pins
-start above y 34.16 um and the south pins right of x 34.16 um.
+corner, so only M6 and M7 may cross it. We read the routed DEF and database
+of ``route_7`` with one-off scripts (not kept) and found no signal wire, no
+cell and no row inside the keep-out, only the M6 and M7 supply straps and the
+vias between them. Pins keep 2 um clear of it, so the west pins start above
+y 34.16 um and the south pins right of x 34.16 um.
 
 Note that the abstract obstructs every layer over the whole outline, the
 keep-out included. A monitor placed there at the top will overlap those
@@ -73,46 +72,44 @@ to it) and ``clk_scan`` (100 MHz, shift mode only) into the north edge. The
 block divides clk_core by 2 and 4 into clk_half and clk_qtr behind its own
 clock muxes, so neither leaves the block. The parser learns the clk_half
 phase from ``ig_phase``. The divider flops sit on the clk_core trunk ahead of
-the core mux, so the divided clocks reach their registers about 42 ps after
-clk_core does at SS.
+the core mux, so the divided clocks reach their registers later than clk_core
+does. At SS in ``route_7`` the mean arrivals of clk_half and clk_qtr come
+about 12 ps and 24 ps after that of clk_core (see Latency seen by the top).
 
 Insertion delay from the block's clock pin to the clock pins of its registers
 and memories, read from the clock report and the clock breakdown of
-``route_6`` with the derates unset (ps):
+``route_7`` with the derates unset (ps):
 
 =========== ====== ============================== ================================
-clock       sinks  SS, earliest to latest (skew)  FF, insertion (skew)
+clock       sinks  SS, earliest to latest (skew)  FF, earliest to latest (skew)
 =========== ====== ============================== ================================
-clk_core    5,716  245.8 (e) to 336.4 (90.6 (e))  204.3 (51.7), both (e)
-clk_half    764    316.9 to 326.6 (9.7)           198.1 (11.3)
-clk_qtr     294    318.5 to 366.5 (48.0)          214.9 (23.4), both (e)
-clk_reg     49     111.1 to 112.5 (1.4)           ``route_5``: 86.1 to 87.5 (1.4)
-clk_scan    6,823  ``route_5``: 283.1 to 371.8    ``route_5``: 165.9 (e) to 220.8
-                   (88.7)                         (54.9 (e))
+clk_core    5,716  285.3 to 334.6 (49.3)          174.8 to 214.2 (39.4)
+clk_half    764    325.1 to 336.8 (11.7)          194.7 to 209.2 (14.5)
+clk_qtr     294    294.6 (e) to 351.2 (56.6 (e))  175.2 (e) to 215.2 (40.0 (e))
+clk_reg     49     109.8 to 111.8 (2.0)           66.5 to 68.5 (2.0)
+clk_scan    6,823  231.1 (e) to 304.9 (73.7 (e))  137.7 (e) to 195.3 (57.6 (e))
 =========== ====== ============================== ================================
 
-A figure marked (e) is an estimate. It is, or may be, set by a memory clock
-pin, whose load comes from a memory model that exists at the typical corner
-only. At SS the earliest clk_core sink is ``u_profile_ram1``. The clock
-breakdown of ``route_6`` was not run at FF, so the FF column holds the clock
-report's insertion and skew. The report names no sink, so the FF figures of
-the two clocks with memories (clk_core and clk_qtr) are taken as estimates.
-The clock report covers neither clk_reg nor clk_scan, and the figures that
-were not read on ``route_6`` are those of ``route_5``. There the clk_scan
-estimates were set by ``u_profile_ram1``. clk_scan is the shift mode's clock,
-which reaches every register through the four clock muxes.
+A figure marked (e) is an estimate. It is set by a memory clock pin, whose
+load comes from a memory model that exists at the typical corner only. In
+``route_7`` the earliest clk_qtr and clk_scan sink at both corners is
+``u_source_ram0``, which the clk_qtr mux reaches through two tap buffers. The
+earliest and latest clk_core sinks are registers, and the clk_core memories
+take the clock inside that span (288.2 to 325.2 ps at SS, 182.2 to 205.2 ps
+at FF). The clock report and the breakdown agree on the insertion and skew of
+the three clocks they share. The clock report does not read clk_reg or
+clk_scan, so those rows come from the breakdown alone. clk_scan is the shift
+mode's clock, which reaches every register through the four clock muxes.
 
 The clock report limits clk_core to 350 ps of insertion, the divided clocks to
-420 ps, and every skew and clk_core crossing skew to 80 ps. ``route_6`` meets
-every insertion limit (clk_core 336.4 ps, down from 363.6 ps on ``route_5``)
-and fails two limits at SS: the clk_core skew (90.6 ps) and the
-clk_core/clk_qtr crossing skew (97.6 ps). The clk_core/clk_half crossing
-reads 53.0 ps. The run record *Clock path in SLVT, trees balanced at one
-corner, changes at global route*, section Detailed routing, explains both
-misses. The earliest clk_core sinks are memories on the old taps, and the
-latest clk_qtr sinks are ungated registers behind branch delays that the
-two-corner balance added. At FF every figure is inside its limit, with
-crossings of 31.5 and 51.1 ps.
+420 ps, and every skew and clk_core crossing skew to 80 ps. ``route_7`` meets
+every limit at both corners. At SS clk_core has 334.6 ps of insertion, which
+is 15.4 ps inside its limit, and 49.3 ps of skew. clk_half has 336.8 ps and
+11.7 ps, clk_qtr 351.2 ps and 56.6 ps. The clk_core/clk_half and
+clk_core/clk_qtr crossings read 25.9 and 55.8 ps. At FF the insertion is 214.2 ps for clk_core, 209.2 ps for
+clk_half and 215.2 ps for clk_qtr, and the crossings read 13.5 and 38.0 ps.
+The clk_core/clk_qtr crossing starts at ``u_source_ram0`` at both corners, so
+it is an estimate like the clk_qtr skew.
 
 Latency seen by the top
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -121,29 +118,24 @@ For clock balancing at the top, each clock pin of the block is a sink whose
 registers take the clock at the mean arrival below. Every port budget is
 counted from that arrival (see Port timing). The mean is taken over the
 clock's registers, midway between early and late arrival, and leaves the
-memories out. The sign-off of ``route_6`` measured (ps):
+memories out. The reference register of each port clock is the register
+nearest that mean, which the sign-off picks at each corner. The table gives
+the one picked at SS, which the hand-off SDCs carry. The sign-off of
+``route_7`` (``signoff_7``) measured (ps):
 
 =================== ====== ====== ====== ==================================================
 clock               SS     TT     FF     reference register at SS
 =================== ====== ====== ====== ==================================================
-clk_core            272.5  207.5  172.3  ``u_hop_pipeline.slot_c6[41]``
-clk_half            314.9  233.4  190.0  ``u_ingress_gearbox.g_entry[2].word[107]``
-clk_qtr             323.5  240.0  194.7  (no port)
-clk_reg             109.6  84.9   71.4   ``u_register_port.reg_rdata[21]``
-clk_scan, shift     272.0  205.3  168.7  ``u_hop_pipeline.arrival_not_c5[4]``
+clk_core            312.5  237.8  196.7  ``u_recirc_merge.u_buffer.g_entry[2].value[47]``
+clk_half            324.3  242.6  199.2  ``u_ingress_gearbox.g_entry[2].word[65]``
+clk_qtr             336.7  251.3  205.4  (no port)
+clk_reg             109.1  81.7   66.7   ``u_register_port.u_busy_sync.u_first``
+clk_scan, shift     282.6  214.3  176.9  ``u_hop_pipeline.slot_c3[27]``
 =================== ====== ====== ====== ==================================================
 
 clk_half is measured from the ``clk_core`` pin, since it has no pin of its
-own. Its reference comes 42.4 ps after clk_core's at SS and 17.7 ps after it
-at FF. On ``route_5`` the gaps were 66.6 and 29.0 ps.
-
-These figures will change again with the next routed run. The trees of
-``route_6`` were still balanced with both corners loaded. The flow now
-balances them with the slow corner alone and lets the mux output serve as a
-memory tap. Its tree step on the same placement (``r7`` in the run record
-*Clock path in SLVT, trees balanced at one corner, changes at global route*)
-gave clk_core 336.7 ps, clk_half 343.2 ps and clk_qtr 363.1 ps of insertion.
-Those are placement estimates at SS, not routed figures.
+own. Its reference comes 11.8 ps after clk_core's at SS and 2.5 ps after it
+at FF. On ``route_6`` the gaps were 42.4 and 17.7 ps.
 
 Port timing
 -----------
@@ -189,24 +181,24 @@ Every other clk_reg crossing is a handshake through ``sync_cell`` pairs and is
 bounded to one clk_core period. Resets and scan ports are covered in their own
 sections.
 
-Worst slack at the ports in ``signoff_6``, functional mode, one corner at a
-time (ps):
+Worst slack at the ports in ``signoff_7``, functional mode, one corner at a
+time, taken from the endpoint slacks of the sign-off's timing runs (ps):
 
 ====== ========================== ========================= =========================== ==========================
 side   input setup, SS            input hold, FF            output setup, SS            output hold, FF
 ====== ========================== ========================= =========================== ==========================
-west   +246.5 ``ig_valid[1]``     +29.4 ``ig_desc[117]``    +68.5 ``ig_phase``          +14.7 ``ig_ready``
-east   +195.4 ``cal_rx_desc[20]`` +12.7 ``cal_rx_valid``    +211.4 ``cal_tx_desc[0]``   +45.6 ``cal_tx_desc[58]``
-south  +730.0 ``reg_wdata[17]``   +38.5 ``reg_req``         +9,127.3 ``reg_rdata[13]``  +54.7 ``reg_rdata[19]``
+west   +159.7 ``ig_valid[1]``     +26.7 ``ig_desc[181]``    +12.1 ``ig_ready``          +51.2 ``ig_ready``
+east   +234.3 ``cal_rx_desc[15]`` +11.0 ``cal_rx_desc[92]`` +254.5 ``cal_tx_desc[0]``   +33.1 ``cal_tx_desc[58]``
+south  +711.5 ``reg_wdata[12]``   +45.1 ``reg_req``         +9,097.5 ``reg_rdata[9]``   +55.1 ``reg_rdata[19]``
 ====== ========================== ========================= =========================== ==========================
 
-The sign-off keeps the worst path of each endpoint, so a port shows up here
-only where its path is the worst at some endpoint. ``ig_ready`` has +69.3 ps
-of setup at SS, on its clk_core path from ``port_open``. The east input setup
-figure is the ``cal_rx_desc[20]`` path through the hold cell of the open slew
-miss. With minimum budgets of 0 ps, the neighbours' own clock-to-output and
-wire delay is their hold margin at the block's inputs. At FF the east inputs
-have only 12.7 ps of their own.
+The sign-off keeps the worst path of each endpoint, so an input port shows up
+here only where its path is the worst at some endpoint. The west output setup
+figure is ``ig_ready`` on its clk_core path from ``port_open``, and
+``ig_phase`` has +66.7 ps. The south input setup figure is a ``reg_wdata``
+path under the 11,066 ps bound. With minimum budgets of 0 ps, the neighbours'
+own clock-to-output and wire delay is their hold margin at the block's inputs.
+At FF the east inputs have only 11.0 ps of their own.
 
 West side
 ~~~~~~~~~
@@ -218,23 +210,24 @@ since the block times them over a whole clk_half period. No hand-off view
 carries that relation, so a top that times the parser on clk_core must add
 the matching two-cycle relation on these paths.
 
-The west budgets count from the clk_half reference, which comes 42.4 ps after
-clk_core's at SS and 17.7 ps after it at FF. A parser register clocked at the
-clk_core reference therefore sees the clk_half edge that much early. Taken
-from the slacks above, that would leave ``ig_ready`` about 26.9 ps of setup at
-SS and the west inputs about 11.7 ps of hold at FF. These are differences of
-reported figures, not a timing run.
+The west budgets count from the clk_half reference, which in ``signoff_7``
+comes 11.8 ps after clk_core's at SS and 2.5 ps after it at FF. A parser
+register clocked at the clk_core reference therefore sees the clk_half edge
+that much early. Taken from the slacks above, that would leave ``ig_ready``
+about 0.3 ps of setup at SS and the west inputs about 24.2 ps of hold at FF.
+These are differences of reported figures, not a timing run. Note that
+``ig_ready`` keeps almost no setup margin against such a parser.
 
 Resets
 ------
 
 ============= ====================================== =================== =====================
 reset         synchronizer                           bound to the first  slack at SS
-                                                     stage, no hold      (``signoff_6``)
+                                                     stage, no hold      (``signoff_7``)
 ============= ====================================== =================== =====================
-``rst_n``     ``u_clock_reset.u_core_reset_sync``,   1,066 ps            +956.8 ps
+``rst_n``     ``u_clock_reset.u_core_reset_sync``,   1,066 ps            +950.7 ps
               two stages on clk_core
-``rst_reg_n`` ``u_clock_reset.u_reg_reset_sync``,    10,000 ps           +9,894.9 ps
+``rst_reg_n`` ``u_clock_reset.u_reg_reset_sync``,    10,000 ps           +9,884.9 ps
               two stages on clk_reg
 ============= ====================================== =================== =====================
 
@@ -243,7 +236,7 @@ least two clk_core cycles and may be released at any time, because the
 block's sequencer stretches a short pulse into the full sequence.
 ``rst_reg_n`` resets the clk_reg half of the register port alone. What each
 reset does at the ports is given in *MARKHOR-HPE interface*, section Resets
-at the ports. On the final netlist of ``route_6`` the project's reset X-check
+at the ports. On the final netlist of ``route_7`` the project's reset X-check
 found the eight control outputs known from cycle 39 on, and ``cal_link_up``
 rising at cycle 1,087.
 
@@ -253,7 +246,7 @@ Scan
 Scan is full scan in eight chains. Every register of the block is on a chain
 except the two divider flops (6,807 of the 6,809 registers). Where a chain
 passes from one clock tree to the next, a DLLx1 lockup latch on the launching
-clock holds the data for half a cycle. The scan chain report of ``route_6``:
+clock holds the data for half a cycle. The scan chain report of ``route_7``:
 
 ========== ============= ======================================= ==============
 chains     flops each    clock trees                             lockup latches
@@ -266,7 +259,7 @@ chains     flops each    clock trees                             lockup latches
 
 Each ``scan_out[i]`` is the last flop of chain ``i`` ANDed with ``scan_en``,
 so it is 0 outside shift. The project's scan shift check passed on
-``route_6``, shifting all eight chains for 1,151 cycles.
+``route_7``, shifting all eight chains for 1,151 cycles.
 
 ================= =================================== ========================================
 port              func                                shift
@@ -281,12 +274,13 @@ port              func                                shift
 other ports       functional budgets                  timed on clk_scan, 2,000 / 0 ps outside
 ================= =================================== ========================================
 
-In shift mode ``signoff_6`` read +703.1 ps of setup and +21.1 ps of hold at SS.
-At FF it read the same hold miss of -1.45 ps as in functional mode, on a data
-input of the recirculation buffer (from ``rx_desc_c0[59]`` to
-``g_entry[11].value[59]``). The worst scan input has +16.0 ps of hold at FF.
-Chain 7 begins on a clk_half register, so ``scan_in[7]`` has no arc in the
-timing models.
+In shift mode ``signoff_7`` read +706.7 ps of setup and +11.7 ps of hold at
+SS, the hold on the ``reg_wdata[13]`` input. At FF it read the same worst hold
+of +3.5 ps as in functional mode, at a data input of ``u_profile_ram0`` (from
+``u_register_port.g_staging[0].word[1]``). That path ends on a memory pin, so
+its slack is an estimate. The worst scan input has +6.7 ps of hold at FF
+(``scan_in[0]``). Chain 7 begins on a clk_half register, so ``scan_in[7]`` has
+no arc in the timing models.
 
 Power
 -----
@@ -310,7 +304,7 @@ bars are reached from the M5 straps that cross them.
 The memories' Liberty views have no real energies and a typical corner only,
 so the sign-off counts each memory at its power budget plus the leakage its
 view still states. All power and IR figures below rest on those budgets and
-are estimates.
+are estimates. ``signoff_7`` counted:
 
 =================== ====================================== ======== ========
 memory              instances                              budget   counted
@@ -321,13 +315,14 @@ fakeram_256x64      source memories (4)                    2.0      2.13
 fakeregfile_128x64  state (4) and service (1) files        2.0      2.13
 =================== ====================================== ======== ========
 
-The memories add up to 31.68 mW of the block's 41.45 mW, which the sign-off
-of ``route_6`` read at TT on the workload run in functional mode. The static
-IR drop was read with the supplies held ideal at 27 points on the M9 straps of
-each net (three a strap). It was 1.51% on VDD (10.6 mV at ``u_state_ram0``)
-and 1.83% on VSS (12.8 mV at the clock buffer
-``markhor_memory_clock_15_1``), against the block's limit of 3%. Because the block is flat, that limit belongs to this level alone. The top
-must add its own drop when it shares out the chip's budget.
+The memories add up to 31.68 mW of the block's 41.81 mW, which ``signoff_7``
+read at TT on the workload run in functional mode. The static IR drop was read
+with the supplies held ideal at 27 points on the M9 straps of each net (three
+a strap). It was 1.51% on VDD (10.6 mV at ``u_state_ram0``) and 1.84% on VSS
+(12.9 mV at the clock buffer ``clkbuf_0_clk_core_g_regs``), against the
+block's limit of 3%. Because the block is flat, that limit belongs to this
+level alone. The top must add its own drop when it shares out the chip's
+budget.
 
 Neighbour rules
 ---------------
@@ -356,12 +351,12 @@ parasitics from ``SPEF``, which default to the flow's ``6_final.odb`` and the
 ``6_final.spef`` beside it. ``VIEWS_RUN`` names the run for the manifest and
 is required::
 
-    make views VIEWS_RUN=route_6
-    make views-faults VIEWS_RUN=route_6
+    make views VIEWS_RUN=route_7
+    make views-faults VIEWS_RUN=route_7
 
 ``make views-faults`` builds the views first. With ``SPEF=`` left empty, each corner's OpenROAD run extracts the parasitics
-itself. The views of ``route_6`` were made from its own SPEF, copied to the
-three corners, in about 7 minutes.
+itself. The views of ``route_7`` were made from its own SPEF, copied to the
+three corners, in under four minutes.
 
 ============================= =============================================== ===============================
 file                          contents                                        used for
@@ -407,7 +402,7 @@ the database without parasitics stops the run.
 The committed SDCs are not handed off, since they set the budgets through the
 sign-off's procedures. The written SDCs carry the reference registers chosen
 at SS (see Latency seen by the top). The sign-off chooses one at each corner
-(for clk_core at FF, ``u_recirc_merge.u_buffer.g_entry[15].value[38]``). How far the two
+(for clk_core at FF, ``u_hop_pipeline.profile_addr[1]``). How far the two
 readings differ at TT and FF was not measured.
 
 Note that the models carry no arcs for ``ig_valid`` and ``ig_desc``, and
@@ -449,36 +444,43 @@ the database they were written from. It fails in these cases:
 It also lists every port without arcs in the SS model. ``make views-faults``
 runs the check on 26 broken copies of the views and expects each to fail.
 
-On the ``route_6`` views the check passed. Its figures::
+On the ``route_7`` views the check passed. Its figures::
 
-    database: 629 signal ports, 120843 instances (72297 fill, tap and decap), 49430 routed signal nets
+    database: 629 signal ports, 120237 instances (72297 fill, tap and decap), 48833 routed signal nets
     GDS: markhor_hpe 197.640 by 154.440 um
-    netlists: 48546 instances without physical cells, 120843 with them
-    cal_ clock-to-output at the smallest load: SS 361.2 to 585.4 ps, TT 271.3 to 430.9 ps, FF 222.6 to 348.8 ps
-    func SDC at SS: worst setup 5.401 ps, committed SDC in the flow 5.401 ps
-    func SDC at SS: worst hold 21.072 ps, committed SDC in the flow 21.072 ps
-    shift SDC at SS: worst setup 703.062 ps, committed SDC in the flow 703.062 ps
-    shift SDC at SS: worst hold 21.072 ps, committed SDC in the flow 21.072 ps
+    netlists: 47940 instances without physical cells, 120237 with them
+    cal_ clock-to-output at the smallest load: SS 379.1 to 581.0 ps, TT 285.3 to 424.0 ps, FF 233.0 to 339.7 ps
+    func SDC at SS: worst setup 2.217 ps, committed SDC in the flow 2.217 ps
+    func SDC at SS: worst hold 17.451 ps, committed SDC in the flow 17.451 ps
+    shift SDC at SS: worst setup 706.654 ps, committed SDC in the flow 706.654 ps
+    shift SDC at SS: worst hold 11.653 ps, committed SDC in the flow 11.653 ps
     note: no timing arcs in the slow model on cal_rx_desc (2 bits), clk_scan, ig_desc (256 bits), ig_valid (2 bits), scan_en, scan_in[7], scan_out (8 bits), test_mode
     PASS views
 
 The two ``cal_rx_desc`` bits without arcs are the cause field (bits 68:67),
-which the engine ignores on input. ``make views-faults`` was not run on the
-``route_6`` views. On the ``route_5`` views it passed all 26 cases.
+which the engine ignores on input.
+
+``make views-faults`` on the ``route_7`` views passed all 26 cases, once the
+three cases that remove an instance, the physical cells or a SPEF net were
+judged by the relation of the counts in their verdicts rather than by the
+counts of an earlier database (run record *Hand-off views of route_7*).
 
 Not covered
 -----------
 
 - The hand-off SDCs were compared with the committed ones at SS only.
 - The timing models are functional mode only. Shift mode has no model.
-- The models' own clock-tree figures (for example 37.4 to 314.8 ps for a
-  rising clk_core at SS) were not reconciled with the clock report.
-- The views' GDS is the flow's ``6_final.gds``, written before ``signoff_6``
-  and not merged again since. The sign-off keeps no checksum of it, so the
-  two were not compared.
-- The clock breakdown of ``route_6`` was run at SS only, and neither it nor
-  the clock report covers clk_scan. The clk_scan row and the clk_reg figures
-  at FF under Clocks are those of ``route_5``.
+- The models' own clock-tree figures (for example 44.9 to 308.5 ps for a
+  rising clk_core in the SS model of ``route_7``) were not reconciled with the
+  clock report.
+- The flow's ``6_final.gds`` is merged again by every later ``make final``
+  call, and the project steps of ``make signoff`` make several. In
+  ``route_7`` the copies differ only in the GDS date records (BGNLIB and
+  BGNSTR). We compared, record by record, the copy in the first views build
+  with the file left after the project steps, which the rebuilt views copy
+  unchanged. The sign-off keeps no checksum of the GDS it read.
+- clk_reg and clk_scan are held to no limit of the project's clock report,
+  which does not read them.
 - The parser figures under West side are arithmetic on reported slacks. No
   timing run with a parser was made.
 - The memories are empty cells in the GDS, so nothing drawn inside them was

@@ -15,60 +15,109 @@ macros, divided clocks of 2:1 and 4:1, and functional and scan shift modes.
 ![clock trees](runs/clock.png)
 
 The pictures are drawn by `make pictures` from the final database of run
-`route_6`: the standard cells coloured by unit, the 13 memories and the
+`route_7`: the standard cells coloured by unit, the 13 memories and the
 south-west keep-out, and the clock trees from each driver to its loads.
 
-**Status: not signed off.** The RTL is frozen at commit `5c08d00` (see the
-specification, section RTL freeze). The last whole sign-off, `signoff_6` of
-run `route_6`, meets setup in every mode and corner (+5.4 ps at SS) and
-passes DRC, LVS, routing, power, IR, the bench, coverage and mutants. It
-fails on one hold endpoint at FF (-1.45 ps), four slew pins at SS behind a
-hold cell on a port net, and clock slew at TT (63.1 ps against 60) behind
-one clock-delay buffer. The project's clock report of `route_6` meets the
-insertion limits (clk_core 336.4 ps) but not the clk_core skew (90.6 ps) or
-the clk_core/clk_qtr crossing skew (97.6 ps), both limited to 80 ps. Every
-miss stands in `signoff/pending` with its figure and cause.
+**Status: signed off.** `make signoff` from a clean checkout of commit
+`f0a554a` (run `route_7`, record `runs/route_7.rst`) built the block to GDS,
+and its sign-off `signoff_7` gave SIGNOFF PASS: 28 checks passed, in both
+modes at SS, TT and FF, and the checks that had nothing to judge say why
+(frozen, antenna, rebuilt, levels, faults, and lock, since the locked limits
+are not at hand in a checkout of its own). The same database, judged again
+from the project's checkout with the release bars
+(`signoff run --release`), gave SIGNOFF PASS with 29 checks passed, lock
+and record among them. Every project check of the target passed: the clock report at both
+corners, the four-state reset runs on the RTL, the synthesized and the final
+netlist, scan shift, the SLVT share, and memory power and IR. The RTL is
+frozen at commit `5c08d00` (see the specification, section RTL freeze), and
+`signoff/pending` is empty.
 
-`route_6` was built stage by stage. Its tree is the first of the trials in
-`runs/route_6.rst`. The flow at the head of main changes the tree step
-further (muxes held at the clock centre, balance at the slow corner alone,
-memory taps checked, the state loop's launch one tree level early) and the
-change at global route (capture delays in runs of four, launch moves, hold
-room read at FF alone). On the tree step's database the clock report passes
-on placement estimates (run `r7`), and at global route setup at SS reads
--29.2 ps before detailed routing (`r7`; `route_6` read -27.3 ps routed
-before its threshold-voltage swaps took it to +5.4 ps). That flow has not
-been routed yet, and `make signoff` from a clean checkout has not been run
-on it.
+What stays open is listed under Open items.
 
 ## Targets
 
+Every figure below is from `route_7` or its sign-off `signoff_7`
+(commit `f0a554a`) unless the row names another run.
+
 | target | limit | measured | run (commit) |
 |---|---|---|---|
-| visits per clk_core cycle, workload run | at least 1.0 | 1.0 | `signoff_6` |
-| recirculation input to calendar output | at most 10 cycles | 8 | `signoff_6` |
+| visits per clk_core cycle, workload run | at least 1.0 | 1.0 | `signoff_7` |
+| recirculation input to calendar output | at most 10 cycles | 8 | `signoff_7` |
 | setup slack at SS, placed, OCV and uncertainty in | within 5% of the period (-53 ps on clk_core) | -0.4 ps; -36.9 ps on the frozen RTL | `place_1` (`1543ebf`); `place_2`, the CI placement of `5c08d00` |
-| setup slack, functional mode, SS / TT / FF, routed | not negative | +5.4 / +88.1 / +100.7 ps | `signoff_6` |
-| hold slack, functional mode, SS / TT / FF | not negative | +21.1 / +12.4 / -1.45 ps (1 endpoint) | `signoff_6` |
-| hold slack, shift mode, SS / TT / FF | not negative | +21.1 / +12.4 / -1.45 ps (1 endpoint) | `signoff_6` |
-| slew | 0.32 ns | 4 pins over at SS, worst 0.368 ns (a hold cell on a port net); 0.239 ns at TT, 0.214 ns at FF | `signoff_6` |
-| clock slew at TT | 60 ps | 63.1 ps at 13 pins behind one clock-delay BUFx2 | `signoff_6` |
-| insertion delay clk_core / clk_half / clk_qtr at SS | 350 / 420 / 420 ps | 336.4 / 326.6 / 366.5 ps routed; 336.7 / 343.2 / 363.1 ps on placement estimates of the last flow | `route_6`; `r7` (`3eca577`), `scripts/clock_report.py` |
-| skew within a domain, and at crossing flops, at SS | 80 ps | routed: clk_core 90.6, clk_half 9.7, clk_qtr 48.0 ps, crossings 53.0 and 97.6 ps; placement estimates of the last flow: 44.4, 6.1, 60.7 ps, crossings 30.1 and 56.7 ps | `route_6`; `r7` |
-| static IR drop per rail | 3% | 1.83% (12.8 mV), each memory at its budget | `signoff_6` |
-| power on the workload run | none | 41.4 mW at TT, 31.7 mW of it the memories (estimates) | `signoff_6` |
-| SLVT share of cells | at most 25% | 12.0% | `route_6`, `scripts/vt_share.py` |
+| setup slack, functional mode, SS / TT / FF, routed | not negative | +2.2 / +289.2 / +367.5 ps | `signoff_7` |
+| hold slack, functional mode, SS / TT / FF | not negative | +17.5 / +9.5 / +3.5 ps | `signoff_7` |
+| hold slack, shift mode, SS / TT / FF | not negative | +11.7 / +9.5 / +3.5 ps | `signoff_7` |
+| slew | 0.32 ns | worst 0.298 ns at SS, 0.244 ns at TT and FF, no pin over | `signoff_7` |
+| clock slew at TT | 60 ps | 40.9 ps | `signoff_7` |
+| insertion delay clk_core / clk_half / clk_qtr at SS | 350 / 420 / 420 ps | 334.6 / 336.8 / 351.2 ps | `route_7`, `scripts/clock_report.py` |
+| skew within a domain, and at crossing flops, at SS | 80 ps | clk_core 49.3, clk_half 11.7, clk_qtr 56.6 ps; crossings clk_core/clk_half 25.9 and clk_core/clk_qtr 55.8 ps | `route_7`, `scripts/clock_report.py` |
+| static IR drop per rail | 3% | VDD 1.51% (10.6 mV), VSS 1.84% (12.9 mV), each memory at its budget | `signoff_7` |
+| power on the workload run | none | 41.81 mW at TT (estimate, see below) | `signoff_7` |
+| SLVT share of cells | at most 25% | 12.1% | `route_7`, `scripts/vt_share.py` |
 | utilization at the floorplan | 53% | 53.0% | `place_1` |
-| DRC, LVS, routing | clean | pass; via rules over the whole GDS pass (`runs/drc_1.rst`, `route_5`) | `signoff_6` |
-| control outputs known after reset | none unknown | pass on the RTL, the synthesized netlist and the final netlist | `make xcheck`, `route_6` |
-| scan chains shift end to end | eight chains | pass, 850 to 851 flops, 3 lockup latches | `route_6`, `scripts/scan_shift.py` |
-| line and branch coverage of the RTL | 90% | 99.7% / 99.0% | `bench_2` (`727e6a0`) |
-| mutants caught, all modules / control logic | at least 85% / 70% | 93.3% / 100% (28 of 30, 20 of 20) | `bench_2` (`727e6a0`) |
+| die area | at most 30,524 um2 | 30,524 um2 (197.64 x 154.44 um) | `signoff_7` |
+| cells, buffers and ties aside | at most 76,000 | 36,044 | `signoff_7` |
+| DRC, LVS, routing | clean | pass | `signoff_7` |
+| control outputs known after reset | none unknown | pass on the RTL, the synthesized netlist and the final netlist | `route_7`, `scripts/reset_xcheck.py` |
+| scan chains shift end to end | eight chains | pass, 850 to 851 flops, 3 lockup latches | `route_7`, `scripts/scan_shift.py` |
+| line and branch coverage of the RTL | 90% | 99.7% / 99.0% | `signoff_7` |
+| mutants caught, all modules / control logic | at least 85% / 70% | 93.3% / 100% (28 of 30, 20 of 20) | `signoff_7` |
 
 Figures from the memories' power are estimates, since their Liberty energies
 are placeholders. The sign-off reads copies of the memories' views without
 those energies and counts each memory at the specification's full-rate budget
-instead (3 mW for a 256x128, 2 mW for a 256x64 or 128x64).
+instead (3 mW for a 256x128, 2 mW for a 256x64 or 128x64). Timing paths that
+touch a memory are estimates too, because the memories' timing views exist at
+the typical corner only.
+
+## Release 1.0
+
+Release 1.0 is commit `f0a554a`. It rests on run `route_7`: one
+`make signoff` from a clean checkout of that commit in a new build folder,
+eight threads, 2 h 28 min, ending in SIGNOFF PASS (`signoff_7`) with every
+project check passing, and `make views VIEWS_RUN=route_7` on the same
+database, whose check passed (`runs/views_2.rst`). The figures in this
+README, in `runs/` and in the integration notes are that run's. The commits
+after it change documents, run records, pictures, the sign-off record and
+the views' fault test, and no file that the build reads, so `make` builds
+the same database from them.
+
+The release run was judged twice more on its database from the project's
+checkout. `signoff run --record` wrote its figures to `runs/signoff.csv`,
+and `signoff run --release` then passed every check, the comparison with
+that record included:
+
+    SIGNOFF PASS markhor_hpe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+`make views-faults` failed on that commit in three of its 26 cases, since
+the test expected the instance and net counts of an older database. The
+test now judges those verdicts by their counts' relation and passes all 26
+on the release views (`runs/views_2.rst`).
+
+## Open items
+
+- The clk_core insertion at SS leaves 15.4 ps to its limit of 350 ps, short
+  of the 20 ps of margin aimed at for every clock figure. Every other
+  figure of the clock report keeps at least 23 ps.
+- The routing session's own change (delay cells and slew repair before a
+  second `detailed_route`, `flow/route_eco.tcl`) has been run at full size
+  in `route_7` only, with seven delay cells and one buffer. A larger change
+  in that session has not been tried.
+- The hand-off SDCs were compared with the committed ones at SS only, and
+  the timing models are functional mode only.
+- Two mutants survive (6, the reset value of the service write enable, and
+  14, the clock of recirculation entry 13's gate). Each rests on a written
+  argument in `runs/bench_2.rst` that no port can see it while the
+  neighbours keep to the interface, not on a test that catches it.
+- Three reset cases have no bench run: `rst_n` and `rst_reg_n` together in
+  mid-traffic, `rst_n` while `cal_peer_up` is low, and `rst_reg_n` while a
+  table command waits for its slot (interface, section Resets at the ports).
+- Against a parser register clocked at the clk_core reference, `ig_ready`
+  would keep about 0.3 ps of setup at SS. That is arithmetic on the
+  reported slacks in the integration notes (section West side), not a
+  timing run with the parser.
+- The flow's `6_final.gds` is merged again by each later `make final` call,
+  so its copies differ in the GDS date records.
 
 ## Building
 
@@ -81,7 +130,7 @@ sign-off and the judge of every check it makes.
 |---|---|
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | the flow into `build/markhor_hpe/`, eight threads |
 | `make grt` | global routing, then clock delays and hold repair on its parasitics, to judge a change before detailed routing |
-| `make signoff` | the flow to GDS, then the whole `signoff run` and the project's checks; 171 minutes on eight threads from a clean checkout (`route_4`) |
+| `make signoff` | the flow to GDS, then the whole `signoff run` and the project's checks; 2 h 28 min on eight threads from a clean checkout (`route_7`) |
 | `make clock-report` | insertion delay and skew per clock and at crossing flops, every corner |
 | `python3 scripts/clock_breakdown.py --odb DB --spef SPEF --work DIR` | insertion delay stage by stage per clock, and the flops that set each crossing skew |
 | `python3 scripts/via_drc.py --gds GDS --work DIR` | the flow deck's via and upper-metal rules over the whole GDS (the sign-off samples windows) |
