@@ -193,6 +193,11 @@ power at TT, workload run        41.45 mW                  41.81 mW
 IR drop, worst rail              1.83%                     1.84%
 ================================ ========================= =========================
 
+The sign-off's gate-level check ran the twelve bench runs on the
+synthesized and on the final netlist, each from four initial states (seed1,
+seed2, seed3 and ones), and all 24 passed. The power figure is the workload
+run's in functional mode at TT.
+
 The hold cells are counted by name in the final database (``hold*`` and the
 route change's ``markhor_route_hold_*``). Power and IR rest on the memories'
 budgets and are estimates.

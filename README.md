@@ -56,7 +56,7 @@ Every figure below is from `route_7` or its sign-off `signoff_7`
 | SLVT share of cells | at most 25% | 12.1% | `route_7`, `scripts/vt_share.py` |
 | utilization at the floorplan | 53% | 53.0% | `place_1` |
 | die area | at most 30,524 um2 | 30,524 um2 (197.64 x 154.44 um) | `signoff_7` |
-| cells, buffers and ties aside | at most 76,000 | 36,044 | `signoff_7` |
+| cells, buffers and ties aside | ceiling of 76,000 in the limits (the sign-off allows up to 114,000) | 36,044 (38,752 synthesized) | `signoff_7` |
 | DRC, LVS, routing | clean | pass | `signoff_7` |
 | control outputs known after reset | none unknown | pass on the RTL, the synthesized netlist and the final netlist | `route_7`, `scripts/reset_xcheck.py` |
 | scan chains shift end to end | eight chains | pass, 850 to 851 flops, 3 lockup latches | `route_7`, `scripts/scan_shift.py` |
