@@ -296,11 +296,26 @@ transmit credits from the first cycle of ``cal_link_up``   every run
 a request in the first clk_reg cycle after ``rst_reg_n``   resets
 rises
 ``cal_peer_up`` low in mid-traffic, then its rise          peer
+``rst_reg_n`` alone while a table command waits for its    resets
+slot, with a request in the first clk_reg cycle after it
+``rst_n`` and ``rst_reg_n`` together in mid-traffic, with  resets
+a table command waiting, ``rst_reg_n`` released first
+the same, ``rst_n`` released first and ``rst_reg_n`` after resets
+traffic has resumed
+``rst_n`` while ``cal_peer_up`` is low, ``rst_n`` released peer
+first, then ``cal_peer_up`` raised
+the same, ``cal_peer_up`` raised while ``rst_n`` is low    peer
 ========================================================== ====================
 
-Three cases are not covered by any run: ``rst_n`` and ``rst_reg_n`` together
-in mid-traffic, ``rst_n`` while ``cal_peer_up`` is low, and ``rst_reg_n``
-while a table command waits for its slot.
+In the runs with a waiting table command, the calendar returns a descriptor
+in every cycle and the command is a profile write or read of a hop that no
+traffic visits. The request is held for 4 clk_reg cycles before the reset, so
+that the core half has taken it. Some outcomes are left open above, and the
+runs do not check them. A profile write cut by ``rst_n`` may afterwards hold
+the old or the new word, and either is accepted. While ``cal_peer_up`` is low
+after ``rst_n``, ``ig_ready`` may rise or stay low, so the run checks only that
+pairs taken in that time leave once credits come. No run applies ``rst_reg_n``
+to a command that the core half has not yet taken.
 
 Requests that meet
 ------------------

@@ -102,7 +102,7 @@ skew step, and the ``routed`` row
 is the first detailed route, read in the routing session before the change.
 Its hold figure is the probes' worst at FF.
 
-Records: ``place_1.rst``, ``bench_1.rst``, ``bench_2.rst``, ``cts_stock.rst``,
+Records: ``place_1.rst``, ``bench_1.rst`` to ``bench_3.rst``, ``cts_stock.rst``,
 ``cts_1.rst`` to ``cts_7.rst``, ``route_1.rst`` to ``route_7.rst``,
 ``signoff_1.rst``, ``clocks_1.rst`` (clock insertion breakdown of ``route_5``),
 ``drc_1.rst`` (via rules over the whole GDS of ``route_5``), and

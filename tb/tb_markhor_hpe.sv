@@ -1874,6 +1874,147 @@ module tb_markhor_hpe;
     wait_status();
   endtask
 
+  // request held by hand, for a reset to cut
+  task automatic raise_request(input bit write, input logic [15:0] address, input logic [31:0] data);
+    @(negedge clk_reg);
+    reg_req = 1'b1;
+    reg_write = write;
+    reg_addr = address;
+    reg_wdata = data;
+  endtask
+
+  task automatic drop_request();
+    reg_req = 1'b0;
+    reg_write = 1'b0;
+  endtask
+
+  // Returns of the invalid flow 8 at one a cycle, so that a table command finds no slot.
+  function automatic void push_stream(int length);
+    for (int i = 0; i < length; i++) push_return(make_descriptor(system_time() + 32'(16 * i), 64, 8, 0));
+  endfunction
+
+  task automatic expect_staging(input logic [127:0] expected);
+    for (int i = 0; i < 4; i++) expect_register(ADDR_DATA0 + 16'(4 * i), expected[32 * i +: 32]);
+  endtask
+
+  // rst_reg_n alone while a profile write waits for its slot
+  task automatic reset_port_in_stream();
+    int hop = 503;
+    logic [127:0] word = {$urandom, $urandom, $urandom, $urandom | 32'd1};
+    logic [31:0] read_data;
+    bit error;
+    int stalls;
+    table_write(PROFILE, hop, ~word);
+    for (int i = 0; i < 4; i++) write_register(ADDR_DATA0 + 16'(4 * i), word[32 * i +: 32]);
+
+    stalls = script_stalls;
+    push_stream(700);
+    wait_cycles(20);
+    raise_request(1'b1, ADDR_COMMAND, command_word(1'b1, PROFILE, hop));
+    repeat (4) @(negedge clk_reg);
+    if (reg_ack === 1'b1) fail("a profile write was answered while returns took every slot");
+    rst_reg_n = 1'b0;
+    drop_request();
+    repeat (4) @(negedge clk_reg);
+
+    // The old write can finish only after the last return, so an answer that comes
+    // earlier did not wait for it, and an answer of 0 is the old write's.
+    rst_reg_n = 1'b1;
+    register_access(1'b0, ADDR_DATA0, 32'd0, read_data, error, 1'b1);
+    if (script.size() > 0)
+      fail("the first request after rst_reg_n was answered while the old profile write still waited for its slot");
+    if (script_stalls != stalls) fail("returns at one a cycle ran out of recirculation credits, so the profile write found a slot");
+    if (error || read_data !== word[31:0])
+      fail($sformatf("the first read after rst_reg_n gave %08h with reg_error %0d, expected its own answer %08h",
+                     read_data, error, word[31:0]));
+    apply_command(command_word(1'b1, PROFILE, hop));
+    table_expect(PROFILE, hop, profile_table[hop]);
+    drain();
+    counter_read(TABLE_COMMANDS, read_data);
+    if (read_data !== 32'(count[TABLE_COMMANDS]))
+      fail($sformatf("TABLE_COMMANDS is %0d after the profile write cut by rst_reg_n, the scoreboard counted %0d",
+                     read_data, count[TABLE_COMMANDS]));
+  endtask
+
+  // Both resets at once, with west pairs presented, returns at one a cycle and a
+  // profile command waiting for its slot. With register_first, rst_reg_n rises
+  // while rst_n is still low and the command is a write; otherwise rst_n rises
+  // first, traffic runs again under rst_reg_n, and the command is a read.
+  task automatic reset_both(input bit register_first);
+    int hop = register_first ? 501 : 502;
+    logic [127:0] old_word = {$urandom, $urandom, $urandom, $urandom};
+    logic [127:0] new_word = ~old_word;
+    logic [127:0] data;
+    logic [31:0] read_data;
+    bit error;
+    table_write(PROFILE, hop, old_word);
+    for (int i = 0; i < 4; i++) write_register(ADDR_DATA0 + 16'(4 * i), new_word[32 * i +: 32]);
+    calendar_auto = 1'b1;
+    west_rate = 70;
+    west_auto = 1'b1;
+    wait_cycles(300);
+
+    push_stream(400);
+    wait_cycles(20);
+    raise_request(1'b1, ADDR_COMMAND, command_word(register_first, PROFILE, hop));
+    repeat (4) @(negedge clk_reg);
+    if (reg_ack === 1'b1) fail("a profile command was answered while returns took every slot");
+    calendar_auto = 1'b0;
+    set_engine_reset(1'b0);
+    rst_reg_n = 1'b0;
+    drop_request();
+    wait_cycles(8);
+    script.delete();
+
+    if (register_first) begin
+      // the port alone, with the engine still in reset
+      repeat (4) @(negedge clk_reg);
+      rst_reg_n = 1'b1;
+      register_access(1'b0, ADDR_CONTROL, 32'd0, read_data, error, 1'b1);
+      if (!error) fail("a CONTROL read after rst_reg_n rose, with rst_n still low, was answered without reg_error");
+      expect_register(ADDR_STATUS, 32'd0, 32'd1);
+      expect_register(ADDR_ID, ID_VALUE);
+      set_engine_reset(1'b1);
+      wait_link();
+      expect_rx_credits(RECIRC_DEPTH);
+      calendar_auto = 1'b1;
+      wait_status();
+    end else begin
+      // traffic again before the port leaves reset
+      wait_cycles(20);
+      set_engine_reset(1'b1);
+      wait_link();
+      expect_rx_credits(RECIRC_DEPTH);
+      calendar_auto = 1'b1;
+      wait_cycles(200);
+      @(negedge clk_reg);
+      rst_reg_n = 1'b1;
+      register_access(1'b0, ADDR_SEED, 32'd0, read_data, error, 1'b1);
+      if (error || read_data !== SEED_RESET)
+        fail($sformatf("the first read after rst_reg_n, with the engine up again, gave %08h with reg_error %0d, expected %08h",
+                       read_data, error, SEED_RESET));
+    end
+
+    // The cut write may or may not have taken effect, and a cut read leaves
+    // nothing, because the staging registers are cleared either way.
+    expect_staging(128'd0);
+    expect_register(ADDR_CONTROL, 32'd0);
+    expect_register(ADDR_SEED, SEED_RESET);
+    table_read(PROFILE, hop, data);
+    if (data !== old_word && (!register_first || data !== new_word))
+      fail($sformatf("profile %0d after a %s cut by both resets is %032h, expected %032h%s", hop,
+                     register_first ? "write" : "read", data, old_word,
+                     register_first ? $sformatf(" or %032h", new_word) : ""));
+    if (register_first)
+      $display("resets: the profile write cut by both resets %s", data === new_word ? "took effect" : "had no effect");
+    profile_table[hop] = data;
+
+    wait_cycles(300);
+    west_auto = 1'b0;
+    drain();
+    if (!register_first) check_counters();
+  endtask
+
   task automatic run_resets();
     logic [31:0] read_data;
     bit error;
@@ -1982,7 +2123,57 @@ module tb_markhor_hpe;
     write_register(ADDR_CONTROL, 32'd0);
     check_counters();
 
+    reset_port_in_stream();
+    reset_both(1'b1);
+    reset_both(1'b0);
+
     test_mode_phase();
+  endtask
+
+  // rst_n while cal_peer_up is low. With engine_first, rst_n rises while the
+  // calendar is still down, so the engine initializes without granting, and the
+  // credits come at the rise of cal_peer_up. Otherwise cal_peer_up rises while
+  // rst_n is low, and the credits come with cal_link_up.
+  task automatic reset_with_peer_down(input bit engine_first);
+    calendar_auto = 1'b1;
+    west_rate = 80;
+    west_auto = 1'b1;
+    wait_cycles(300);
+
+    peer_request = 1'b0;
+    wait_cycles(30);
+    set_engine_reset(1'b0);
+    wait_cycles(10);
+    peer_cutoff = -1;
+    if (engine_first) begin
+      set_engine_reset(1'b1);
+      wait_link();
+      wait_status();
+      expect_register(ADDR_SEED, SEED_RESET);
+      peer_request = 1'b1;
+      wait_cycles(40);
+      if (grants_since_rise != RECIRC_DEPTH)
+        fail($sformatf("%0d recirculation credits granted after cal_peer_up rose behind rst_n, expected %0d",
+                       grants_since_rise, RECIRC_DEPTH));
+      check_credits_idle();
+      tx_owed = CALENDAR_POOL;
+    end else begin
+      calendar_auto = 1'b0;
+      peer_request = 1'b1;
+      wait_cycles(10);
+      set_engine_reset(1'b1);
+      wait_link();
+      expect_rx_credits(RECIRC_DEPTH);
+      calendar_auto = 1'b1;
+      wait_status();
+    end
+
+    // pairs taken while the calendar was down leave once credits come
+    wait_cycles(800);
+    west_auto = 1'b0;
+    drain();
+    if (engine_first) check_counters();
+    check_credits_idle();
   endtask
 
   task automatic run_peer();
@@ -2031,6 +2222,9 @@ module tb_markhor_hpe;
     count[PEER_DISCARDS] = discarded;
     check_counters(1'b0, 1'b0);
     check_credits_idle();
+
+    reset_with_peer_down(1'b1);
+    reset_with_peer_down(1'b0);
   endtask
 
   task automatic run_burst();
