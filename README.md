@@ -109,9 +109,11 @@ on the release views (`runs/views_2.rst`).
   14, the clock of recirculation entry 13's gate). Each rests on a written
   argument in `runs/bench_2.rst` that no port can see it while the
   neighbours keep to the interface, not on a test that catches it.
-- Three reset cases have no bench run: `rst_n` and `rst_reg_n` together in
-  mid-traffic, `rst_n` while `cal_peer_up` is low, and `rst_reg_n` while a
-  table command waits for its slot (interface, section Resets at the ports).
+- No bench run applies `rst_reg_n` to a register command that the core
+  half has not yet taken, or raises `cal_peer_up` between the rise of `rst_n`
+  and `cal_link_up` (interface, section Resets at the ports, and
+  `runs/bench_3.rst`). The new reset steps were run on the RTL only before
+  the release run, which also runs them on the netlists and for the mutants.
 - Against a parser register clocked at the clk_core reference, `ig_ready`
   would keep about 0.3 ps of setup at SS. That is arithmetic on the
   reported slacks in the integration notes (section West side), not a
