@@ -51,6 +51,7 @@ route_7      global route      -18.1    -124      -        0         -       -  
 route_7      routed            -29.3    -196      +1.1     0         0       -        4,287
 route_7      routed, changed   +2.2     0         +3.5     0         0       6,380    4,294
 signoff_7    sign-off          +2.2     0         +3.46    -         0       6,380    4,294
+release_1    sign-off          +2.2     0         +3.46    -         0       6,380    4,294
 ============ ================= ======== ========= ======== ========= ======= ======== ==========
 
 ``place_1`` placed the RTL at ``1543ebf``; ``place_2`` is the placement that
@@ -106,4 +107,5 @@ Records: ``place_1.rst``, ``bench_1.rst`` to ``bench_3.rst``, ``cts_stock.rst``,
 ``cts_1.rst`` to ``cts_7.rst``, ``route_1.rst`` to ``route_7.rst``,
 ``signoff_1.rst``, ``clocks_1.rst`` (clock insertion breakdown of ``route_5``),
 ``drc_1.rst`` (via rules over the whole GDS of ``route_5``), and
-``views_1.rst`` and ``views_2.rst`` (hand-off views of ``route_6`` and ``route_7``).
+``views_1.rst`` and ``views_2.rst`` (hand-off views of ``route_6`` and ``route_7``),
+and ``release_1.rst`` (clean-checkout ``make signoff`` and views of ``1b791f7``).

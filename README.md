@@ -44,7 +44,7 @@ Every figure below is from `route_7` or its sign-off `signoff_7`
 | visits per clk_core cycle, workload run | at least 1.0 | 1.0 | `signoff_7` |
 | recirculation input to calendar output | at most 10 cycles | 8 | `signoff_7` |
 | setup slack at SS, placed, OCV and uncertainty in | within 5% of the period (-53 ps on clk_core) | -0.4 ps; -36.9 ps on the frozen RTL | `place_1` (`1543ebf`); `place_2`, the CI placement of `5c08d00` |
-| setup slack, functional mode, SS / TT / FF, routed | not negative | +2.2 / +289.2 / +367.5 ps | `signoff_7` |
+| setup slack, functional mode, SS / TT / FF, routed | not negative | +2.2 / +46.6 / +67.3 ps (registers +2.2 / +289.2 / +367.5, outputs +12.1 / +46.6 / +67.3 at `ig_ready`) | `signoff_7`; outputs at TT and FF read on `release_1` |
 | hold slack, functional mode, SS / TT / FF | not negative | +17.5 / +9.5 / +3.5 ps | `signoff_7` |
 | hold slack, shift mode, SS / TT / FF | not negative | +11.7 / +9.5 / +3.5 ps | `signoff_7` |
 | slew | 0.32 ns | worst 0.298 ns at SS, 0.244 ns at TT and FF, no pin over | `signoff_7` |
