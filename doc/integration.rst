@@ -8,11 +8,14 @@ resets and scan enter on the north edge. Port behaviour is given in
 *MARKHOR-HPE interface* and the function in *MARKHOR-HPE hop engine
 specification*.
 
-These notes describe ``route_7``, the database of the release, which
-``make signoff`` built from a clean checkout of ``f0a554a``. Every figure
-comes from it unless another run is named. The hand-off views were built from
-the same database (``make views VIEWS_RUN=route_7``, manifest in the run
-record *Hand-off views of route_7*). The block is signed off by
+These notes describe ``route_7``, the database that ``make signoff`` built
+from a clean checkout of ``f0a554a``. Every figure comes from it unless
+another run is named. The release run of Release 1.0 (``release_2``, commit
+``c0c0bcf``) built the same database byte for byte, with the same sign-off
+figures, and built and checked the hand-off views from it
+(``make views VIEWS_RUN=release_2``, run record *Release run of c0c0bcf*).
+The views of ``route_7`` itself are listed in the run record *Hand-off views
+of route_7*, with the same checksums except the GDS and SPEF date records. The block is signed off by
 ``signoff_7`` (SIGNOFF PASS, 28 checks passed), which meets setup and hold in
 both modes at SS, TT and FF. The worst setup slack is +2.2 ps (functional
 mode at SS) and the worst hold slack +3.5 ps (FF, both modes).

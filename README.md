@@ -18,7 +18,7 @@ The pictures are drawn by `make pictures` from the final database of run
 `route_7`: the standard cells coloured by unit, the 13 memories and the
 south-west keep-out, and the clock trees from each driver to its loads.
 
-**Status: signed off.** `make signoff` from a clean checkout of commit
+**Status: signed off, Release 1.0.** `make signoff` from a clean checkout of commit
 `f0a554a` (run `route_7`, record `runs/route_7.rst`) built the block to GDS,
 and its sign-off `signoff_7` gave SIGNOFF PASS: 28 checks passed, in both
 modes at SS, TT and FF, and the checks that had nothing to judge say why
@@ -30,14 +30,18 @@ and record among them. Every project check of the target passed: the clock repor
 corners, the four-state reset runs on the RTL, the synthesized and the final
 netlist, scan shift, the SLVT share, and memory power and IR. The RTL is
 frozen at commit `5c08d00` (see the specification, section RTL freeze), and
-`signoff/pending` is empty.
+`signoff/pending` is empty. The release runs `release_1` and `release_2`
+(see Release 1.0) built the same database again from clean checkouts and
+passed the same way.
 
 What stays open is listed under Open items.
 
 ## Targets
 
 Every figure below is from `route_7` or its sign-off `signoff_7`
-(commit `f0a554a`) unless the row names another run.
+(commit `f0a554a`) unless the row names another run. The release runs
+`release_1` (`1b791f7`) and `release_2` (`c0c0bcf`) read every one of them
+again on the same database.
 
 | target | limit | measured | run (commit) |
 |---|---|---|---|
@@ -72,27 +76,27 @@ the typical corner only.
 
 ## Release 1.0
 
-Release 1.0 is commit `f0a554a`. It rests on run `route_7`: one
-`make signoff` from a clean checkout of that commit in a new build folder,
-eight threads, 2 h 28 min, ending in SIGNOFF PASS (`signoff_7`) with every
-project check passing, and `make views VIEWS_RUN=route_7` on the same
-database, whose check passed (`runs/views_2.rst`). The figures in this
-README, in `runs/` and in the integration notes are that run's. The commits
-after it change documents, run records, pictures, the sign-off record and
-the views' fault test, and no file that the build reads, so `make` builds
-the same database from them.
+Release 1.0 is commit `c0c0bcf`. Its release run `release_2`
+(`runs/release_2.rst`) was one command on a clean clone of that commit in a
+new build folder, eight threads, with an empty home folder: `make signoff`
+(2 h 22 min), then `make views VIEWS_RUN=release_2` and
+`make views-faults VIEWS_RUN=release_2`. It ended in SIGNOFF PASS with 28
+checks passed, every project step passing, the views' check passing and the
+views' fault test passing all 26 cases. Its final database equals that of
+`route_7` byte for byte, and its sign-off report differs from that of
+`release_1` only in how long the bench holds `rst_n` low, so the figures in
+this README, in `runs/` and in the integration notes hold for the release.
+The commits after `c0c0bcf` change documents and run records only.
 
-The release run was judged twice more on its database from the project's
-checkout. `signoff run --record` wrote its figures to `runs/signoff.csv`,
-and `signoff run --release` then passed every check, the comparison with
-that record included:
+The same database, built by `release_1` from `1b791f7`, was judged from the
+project's checkout at `c0c0bcf` with the release bars, and passed every
+check, the lock and the comparison with `runs/signoff.csv` included:
 
     SIGNOFF PASS markhor_hpe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-`make views-faults` failed on that commit in three of its 26 cases, since
-the test expected the instance and net counts of an older database. The
-test now judges those verdicts by their counts' relation and passes all 26
-on the release views (`runs/views_2.rst`).
+The database was first built by `route_7`, a clean-checkout `make signoff`
+of `f0a554a` (2 h 28 min, `runs/route_7.rst`), whose views are recorded in
+`runs/views_2.rst`.
 
 ## Open items
 
@@ -112,8 +116,7 @@ on the release views (`runs/views_2.rst`).
 - No bench run applies `rst_reg_n` to a register command that the core
   half has not yet taken, or raises `cal_peer_up` between the rise of `rst_n`
   and `cal_link_up` (interface, section Resets at the ports, and
-  `runs/bench_3.rst`). The new reset steps were run on the RTL only before
-  the release run, which also runs them on the netlists and for the mutants.
+  `runs/bench_3.rst`).
 - Against a parser register clocked at the clk_core reference, `ig_ready`
   would keep about 0.3 ps of setup at SS. That is arithmetic on the
   reported slacks in the integration notes (section West side), not a
@@ -132,7 +135,7 @@ sign-off and the judge of every check it makes.
 |---|---|
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | the flow into `build/markhor_hpe/`, eight threads |
 | `make grt` | global routing, then clock delays and hold repair on its parasitics, to judge a change before detailed routing |
-| `make signoff` | the flow to GDS, then the whole `signoff run` and the project's checks; 2 h 28 min on eight threads from a clean checkout (`route_7`) |
+| `make signoff` | the flow to GDS, then the whole `signoff run` and the project's checks; 2 h 22 to 2 h 28 min on eight threads from a clean checkout (`route_7`, `release_2`) |
 | `make clock-report` | insertion delay and skew per clock and at crossing flops, every corner |
 | `python3 scripts/clock_breakdown.py --odb DB --spef SPEF --work DIR` | insertion delay stage by stage per clock, and the flops that set each crossing skew |
 | `python3 scripts/via_drc.py --gds GDS --work DIR` | the flow deck's via and upper-metal rules over the whole GDS (the sign-off samples windows) |
