@@ -116,7 +116,12 @@ of `f0a554a` (2 h 28 min, `runs/route_7.rst`), whose views are recorded in
 - No bench run applies `rst_reg_n` to a register command that the core
   half has not yet taken, or raises `cal_peer_up` between the rise of `rst_n`
   and `cal_link_up` (interface, section Resets at the ports, and
-  `runs/bench_3.rst`).
+  `runs/bench_3.rst`). The step that raises `cal_peer_up` while `rst_n` is
+  low was not seen to fail on any of the faulty RTL copies tried there.
+- The Liberty models carry no arcs for `ig_valid` and `ig_desc`, and only
+  the clk_core arc of `ig_ready`, because these ports are timed on clk_half,
+  which the block makes itself. The top must time the west side with the
+  netlist and the hand-off SDC (integration notes, section Hand-off views).
 - Against a parser register clocked at the clk_core reference, `ig_ready`
   would keep about 0.3 ps of setup at SS. That is arithmetic on the
   reported slacks in the integration notes (section West side), not a
