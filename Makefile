@@ -244,9 +244,12 @@ clock-report-faults: final
 # run's build is only read. SPEF= (empty) extracts the parasitics in each
 # session instead of copying the flow's. The typical session reads copies of
 # the TT sequential libraries without the ICG condition, which the recipe makes
-# in the work folder. Two more slow sessions read each mode's SDC as the flow
-# does and write it back with the port budgets resolved (VIEWS_MODE). VIEWS_RUN
-# names the run of the database for the manifest, for example VIEWS_RUN=route_6.
+# in the work folder. The corner sessions read the functional SDC without its
+# port delays, loads and drivers, and leave the figures of the arcs that they
+# measure in the work folder for the check. Two more slow sessions read each
+# mode's SDC as the flow does and write it back with the port budgets resolved
+# (VIEWS_MODE). VIEWS_RUN names the run of the database for the manifest, for
+# example VIEWS_RUN=route_6.
 SPEF ?= $(FINAL:.odb=.spef)
 VIEWS ?= $(WORK)/views
 VIEWS_WORK = $(abspath $(VIEWS))/work
@@ -255,7 +258,8 @@ VIEWS_SESSION = $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/write_views.tcl NUM_COR
 	VIEWS_ODB=$(abspath $(FINAL)) VIEWS_DIR=$(abspath $(VIEWS)) VIEWS_WORK=$(VIEWS_WORK) \
 	VIEWS_LIB_DIR=$(VIEWS_WORK)/lib VIEWS_SDC=$(VIEWS_WORK)/markhor_hpe_views.sdc \
 	VIEWS_INTERFACE=$(CURDIR)/doc/interface.rst VIEWS_CONSTRAINTS=$(CURDIR)/constraints
-VIEWS_CHECK = --views $(VIEWS) --odb $(FINAL) --libraries $(VIEWS_WORK)/libraries_slow.txt --run $(VIEWS_RUN)
+VIEWS_CHECK = --views $(VIEWS) --odb $(FINAL) --libraries $(VIEWS_WORK) --arcs $(VIEWS_WORK) \
+	--run $(VIEWS_RUN)
 .PHONY: views views-faults
 
 views:
@@ -263,7 +267,7 @@ views:
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS_WORK)/lib
 	cp $(FINAL:.odb=.gds) $(VIEWS)/markhor_hpe.gds
-	grep -v '^ *set_driving_cell' constraints/markhor_hpe_func.sdc > $(VIEWS_WORK)/markhor_hpe_views.sdc
+	grep -v -E '^ *set_(driving_cell|load|input_delay|output_delay) ' constraints/markhor_hpe_func.sdc > $(VIEWS_WORK)/markhor_hpe_views.sdc
 	$(if $(SPEF),for corner in slow typical fast; do cp $(SPEF) $(VIEWS)/markhor_hpe_$$corner.spef || exit 1; done)
 	for lib in $(ASAP7_LIB)/asap7sc7p5t_SEQ_*VT_TT_nldm_220123.lib; do \
 		sed '/when : "(ENA) + (!ENA \* SE)";/d' $$lib > $(VIEWS_WORK)/lib/$$(basename $$lib); \

@@ -209,9 +209,16 @@ West side
 The parser runs on clk_core and finds the clk_half rising edges from
 ``ig_phase``, which it samples at the next clk_core edge. It must launch
 ``ig_valid`` and ``ig_desc`` and sample ``ig_ready`` at those edges only,
-since the block times them over a whole clk_half period. No hand-off view
-carries that relation, so a top that times the parser on clk_core must add
-the matching two-cycle relation on these paths.
+since the block times them over a whole clk_half period. The timing models
+give these ports their arcs against clk_core, taken at the clk_core edge that
+is also a clk_half edge (see Hand-off views). No view carries the two-cycle
+relation, so a top that times the parser on clk_core must add
+``set_multicycle_path -setup 2`` and ``-hold 1`` on the paths into
+``ig_valid`` and ``ig_desc``. ``ig_ready`` has two launches, which the models
+give as two clk_core arcs that the top cannot tell apart: ``port_open`` on
+clk_core, which the block times in one clk_core cycle, and ``ready_half`` on
+clk_half, about 106 ps later at SS. Timing ``ig_ready`` in one clk_core cycle
+covers both.
 
 The west budgets count from the clk_half reference, which in ``signoff_7``
 comes 11.8 ps after clk_core's at SS and 2.5 ps after it at FF. A parser
@@ -282,8 +289,9 @@ SS, the hold on the ``reg_wdata[13]`` input. At FF it read the same worst hold
 of +3.5 ps as in functional mode, at a data input of ``u_profile_ram0`` (from
 ``u_register_port.g_staging[0].word[1]``). That path ends on a memory pin, so
 its slack is an estimate. The worst scan input has +6.7 ps of hold at FF
-(``scan_in[0]``). Chain 7 begins on a clk_half register, so ``scan_in[7]`` has
-no arc in the timing models.
+(``scan_in[0]``). Chain 7 begins on a clk_half register, so the timing models
+give ``scan_in[7]`` its arcs against clk_core in the same way as the west
+inputs (see Hand-off views).
 
 Power
 -----
@@ -357,9 +365,11 @@ is required::
     make views VIEWS_RUN=route_7
     make views-faults VIEWS_RUN=route_7
 
-``make views-faults`` builds the views first. With ``SPEF=`` left empty, each corner's OpenROAD run extracts the parasitics
-itself. The views of ``route_7`` were made from its own SPEF, copied to the
-three corners, in under four minutes.
+``make views-faults`` builds the views first. With ``SPEF=`` left empty, each
+corner's OpenROAD run extracts the parasitics itself. The views of the
+``route_7`` database in ``views_3`` were made from its own SPEF, copied to the
+three corners, in about seven minutes, of which the measured arcs take about
+70 s a corner.
 
 ============================= =============================================== ===============================
 file                          contents                                        used for
@@ -397,23 +407,52 @@ Each corner's model is written by an OpenROAD run that reads only that
 corner's libraries, because with both corners loaded the fast model would get
 the slow clock-to-output and hide hold misses at the top. The models come from
 a run-time copy of the functional SDC without ``set_driving_cell``, since
-``write_timing_model`` would add the clock port's BUFx4 to every arc. The
-typical run reads copies of the TT sequential libraries without the ICG
-condition, as the flow does at SS and FF. A SPEF that leaves a routed net of
-the database without parasitics stops the run.
+``write_timing_model`` would add the clock port's BUFx4 to every arc. The copy
+has no port delays and no ``set_load`` either. ``write_timing_model`` sets
+them aside itself, but with the loads read the clock-to-output tables of the
+Release 1.0 views came out 1.3 to 7.0 ps above the paths' own delays at SS,
+and 0.9 to 3.8 ps at FF (run record *Divided-clock arcs in the timing
+models*). The typical run reads copies of the TT sequential libraries without
+the ICG condition, as the flow does at SS and FF. A SPEF that leaves a routed
+net of the database without parasitics stops the run.
+
+``write_timing_model`` relates arcs only to clocks on ports, so on its own it
+drops every path that starts or ends on clk_half or clk_qtr. These are the
+setup and hold of ``ig_valid``, ``ig_desc`` and ``scan_in[7]``, and the
+clk_half launch of ``ig_ready``. Each corner run therefore measures every
+path from an input and to an output as ``write_timing_model`` does (no
+derates, no port constraints, the latency of the capture clock from the
+``clk_core`` pin through the divider) and adds the divided-clock figures to
+the model as arcs of clk_core, whose rising edges carry every divided-clock
+edge. An input gets a ``setup_rising`` and a ``hold_rising`` arc with the worst
+margin over its registers. ``ig_ready`` gets a copy of its clk_core
+clock-to-output arc, moved by the difference of the two launches, since both
+leave through the same AND gate. The same run measures the clk_core paths
+too, so that the check can hold the method against the tool's own arcs. At SS
+the added arcs read as below, over every bit and both transitions. Four
+``ig_desc`` bits (67, 68, 195 and 196, the cause fields) reach no register and
+have no arcs.
+
+=================== ================= ================= ====================================
+port                setup (ps)        hold (ps)         clock-to-output, rise / fall, at
+                                                        2.88 fF
+=================== ================= ================= ====================================
+``ig_valid[1:0]``   619.3 to 679.3    134.9 to 156.7
+``ig_desc[255:0]``  -151.7 to -7.2    123.1 to 204.9
+``scan_in[7]``      50.2 to 90.9      -54.5 to -0.1
+``ig_ready``                                            527.8 / 533.7 ps (``port_open``:
+                                                        421.7 / 424.2 ps)
+=================== ================= ================= ====================================
+
+clk_reg keeps the tool's own arcs, which were not measured again.
 
 The committed SDCs are not handed off, since they set the budgets through the
 sign-off's procedures. The written SDCs carry the reference registers chosen
 at SS (see Latency seen by the top). The sign-off chooses one at each corner
-(for clk_core at FF, ``u_hop_pipeline.profile_addr[1]``). How far the two
-readings differ at TT and FF was not measured.
-
-Note that the models carry no arcs for ``ig_valid`` and ``ig_desc``, and
-only the clk_core arc of ``ig_ready`` (through ``port_open``), not its
-clk_half launch from ``ready_half``. These ports are timed on clk_half, which
-the block makes itself, and ``write_timing_model`` relates arcs only to
-clocks on ports. The top must time the west side with the netlist and the
-hand-off SDC, or from the budgets above.
+(for clk_core at FF, ``u_hop_pipeline.profile_addr[1]``). The check reads
+both SDCs at each corner. At TT and FF the written functional SDC reads 0.43
+and 0.60 ps more setup than the committed one at ``ig_ready``, its worst
+endpoint, and the same hold, and the shift SDCs agree exactly (``views_3``).
 
 What the check covers
 ~~~~~~~~~~~~~~~~~~~~~
@@ -435,43 +474,52 @@ the database they were written from. It fails in these cases:
   clocks or has arcs on other clocks. The models' voltage must also rise from
   SS to TT to FF, and every ``cal_`` clock-to-output must fall from SS to TT
   to FF at every load of its table.
+- A model's arcs against clk_core are not exactly the paths that its corner
+  run measured, within 0.01 ps. This holds the tool's own clk_core arcs
+  against the measurement as well as the added divided-clock arcs. A
+  clock-to-output arc is read at the pin's own load, where its table gives
+  the path's delay back. The measured figures must exist and include clk_core
+  and clk_half.
 - A hand-off SDC sources a file, calls a procedure, uses a variable or sets
   other case analysis than the committed SDC. OpenSTA must also read it with
-  the netlist and the SS SPEF without a warning and find exactly the mode's
-  clocks, and its worst setup and hold slack at SS must lie within 0.5 ps of
-  the committed SDC read by OpenROAD on the database.
+  the netlist and the SPEF without a warning at SS, TT and FF and find exactly
+  the mode's clocks, and its worst setup and hold slack must lie within 0.5 ps
+  at SS, and 2 ps at TT and FF, of the committed SDC read by OpenROAD on the
+  database. The written SDC keeps the reference registers chosen at SS, while
+  the committed one chooses its own at each corner, hence the wider margin.
 - The pin list or a pin order differs from the database, a pin order leaves
   out a pin or is not sorted as its header says, or a pin's side or clock
   differs from the port table in *MARKHOR-HPE interface*.
 
 It also lists every port without arcs in the SS model. ``make views-faults``
-runs the check on 26 broken copies of the views and expects each to fail.
+runs the check on 31 broken copies of the views and expects each to fail.
 
-On the ``route_7`` views the check passed. Its figures::
+On the views of ``views_3`` (the ``route_7`` database) the check passed. Its
+figures::
 
     database: 629 signal ports, 120237 instances (72297 fill, tap and decap), 48833 routed signal nets
     GDS: markhor_hpe 197.640 by 154.440 um
     netlists: 47940 instances without physical cells, 120237 with them
-    cal_ clock-to-output at the smallest load: SS 379.1 to 581.0 ps, TT 285.3 to 424.0 ps, FF 233.0 to 339.7 ps
+    slow model: 1932 clk_core arc figures equal the measured paths (910 on clk_core, 1022 on clk_half)
+    typical model: 1932 clk_core arc figures equal the measured paths (910 on clk_core, 1022 on clk_half)
+    fast model: 1932 clk_core arc figures equal the measured paths (910 on clk_core, 1022 on clk_half)
+    cal_ clock-to-output at the smallest load: SS 372.8 to 575.5 ps, TT 281.4 to 420.1 ps, FF 229.7 to 336.7 ps
     func SDC at SS: worst setup 2.217 ps, committed SDC in the flow 2.217 ps
     func SDC at SS: worst hold 17.451 ps, committed SDC in the flow 17.451 ps
-    shift SDC at SS: worst setup 706.654 ps, committed SDC in the flow 706.654 ps
-    shift SDC at SS: worst hold 11.653 ps, committed SDC in the flow 11.653 ps
-    note: no timing arcs in the slow model on cal_rx_desc (2 bits), clk_scan, ig_desc (256 bits), ig_valid (2 bits), scan_en, scan_in[7], scan_out (8 bits), test_mode
+    func SDC at FF: worst setup 67.943 ps, committed SDC in the flow 67.341 ps
+    func SDC at FF: worst hold 3.456 ps, committed SDC in the flow 3.456 ps
+    note: no timing arcs in the slow model on cal_rx_desc (2 bits), clk_scan, ig_desc (4 bits), scan_en, scan_out (8 bits), test_mode
     PASS views
 
-The two ``cal_rx_desc`` bits without arcs are the cause field (bits 68:67),
-which the engine ignores on input.
-
-``make views-faults`` on the ``route_7`` views passed all 26 cases, once the
-three cases that remove an instance, the physical cells or a SPEF net were
-judged by the relation of the counts in their verdicts rather than by the
-counts of an earlier database (run record *Hand-off views of route_7*).
+The run record *Divided-clock arcs in the timing models* gives the whole
+output. The ports without arcs are the descriptors' cause fields, which reach
+no register, the mode pins, which the functional SDC holds constant, and
+``scan_out``, which functional mode holds low. ``make views-faults`` on those
+views passed all 31 cases.
 
 Not covered
 -----------
 
-- The hand-off SDCs were compared with the committed ones at SS only.
 - The timing models are functional mode only. Shift mode has no model.
 - The models' own clock-tree figures (for example 44.9 to 308.5 ps for a
   rising clk_core in the SS model of ``route_7``) were not reconciled with the

@@ -115,4 +115,6 @@ Records: ``place_1.rst``, ``bench_1.rst`` to ``bench_3.rst``, ``cts_stock.rst``,
 ``drc_1.rst`` (via rules over the whole GDS of ``route_5``), and
 ``views_1.rst`` and ``views_2.rst`` (hand-off views of ``route_6`` and ``route_7``),
 ``release_1.rst`` (clean-checkout ``make signoff`` and views of ``1b791f7``),
-and ``release_2.rst`` (the release run of Release 1.0, commit ``c0c0bcf``).
+``release_2.rst`` (the release run of Release 1.0, commit ``c0c0bcf``), and
+``views_3.rst`` (the divided-clock arcs of the timing models, and the
+hand-off SDCs read at TT and FF).

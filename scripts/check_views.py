@@ -21,7 +21,14 @@ ORDER_COLUMNS = ["order", "port", "direction", "layer", "y_um"]
 NEIGHBOURS = {"west": "ig_", "east": "cal_"}
 MODES = ("func", "shift")
 CLOCKS = {"func": ["clk_core", "clk_half", "clk_qtr", "clk_reg"], "shift": ["clk_core", "clk_scan"]}
-SLACK_TOLERANCE = 0.5  # ps
+# The written SDCs keep the reference registers chosen at SS, while the
+# committed SDC chooses its own at each corner, so TT and FF get more room.
+SLACK_TOLERANCE = {"slow": 0.5, "typical": 2.0, "fast": 2.0}  # ps
+ARC_COLUMNS = ["port", "arc", "clock", "transition", "ps"]
+ARC_KINDS = ("setup", "hold", "clock_to_output")
+# A model's clock-to-output table sits on its driver's own load points, so a
+# linear reading at the pin's load gives the path's delay back.
+ARC_TOLERANCE = 0.01  # ps, rounding of the written figures
 SDC_COMMANDS = {
     "current_design", "set_units", "create_clock", "create_generated_clock", "set_clock_uncertainty",
     "set_propagated_clock", "set_clock_latency", "set_clock_transition", "set_clock_groups", "set_clock_sense",
@@ -362,7 +369,8 @@ def read_liberty(path):
         elif name == "pin":
             arcs = [(sub[2], {table[0]: table for table in sub[3]}) for sub in subgroups if sub[0] == "timing"]
             pins[arguments[0]] = {"direction": attributes.get("direction"),
-                                  "clock": attributes.get("clock") == "true", "arcs": arcs}
+                                  "clock": attributes.get("clock") == "true", "arcs": arcs,
+                                  "capacitance": float(attributes.get("capacitance", "nan"))}
     return libraries[0][2], pins
 
 
@@ -412,6 +420,68 @@ def check_liberty(corner, pins, ports, clocks, failures):
     strangers = related - clocks
     if strangers:
         failures.append(f"{view}: arcs related to {listing(strangers)}, which are no clocks of the functional SDC")
+
+
+def read_arcs(folder, corner):
+    """{(port, arc, transition): [ps, ...]} over the engine clocks, as the corner's views session measured them."""
+    path = os.path.join(folder, f"model_arcs_{corner}.csv")
+    if not os.path.isfile(path):
+        raise CheckError(f"{corner} model: no measured arcs {path}, which the {corner} views session writes")
+    measured = {}
+    clocks = {}
+    with open(path, newline="") as table:
+        rows = csv.DictReader(table)
+        if rows.fieldnames != ARC_COLUMNS:
+            raise CheckError(f"{path}: columns {rows.fieldnames}, not {ARC_COLUMNS}")
+        for row in rows:
+            if row["arc"] not in ARC_KINDS or row["transition"] not in ("rise", "fall"):
+                raise CheckError(f"{path}: can't read the row {list(row.values())}")
+            measured.setdefault((row["port"], row["arc"], row["transition"]), []).append(float(row["ps"]))
+            clocks[row["clock"]] = clocks.get(row["clock"], 0) + 1
+    for clock in ("clk_core", "clk_half"):
+        if clock not in clocks:
+            raise CheckError(f"{path}: no arc measured on {clock}")
+    return measured, clocks
+
+
+def model_arcs(pins):
+    """{(port, arc, transition): [ps, ...]} of the model's arcs related to clk_core, clock-to-output at the pin's load."""
+    found = {}
+    for name, pin in pins.items():
+        for attributes, tables in pin["arcs"]:
+            kind = attributes.get("timing_type", "")
+            if attributes.get("related_pin") != "clk_core":
+                continue
+            if kind in ("setup_rising", "hold_rising"):
+                for rf in ("rise", "fall"):
+                    if f"{rf}_constraint" in tables:
+                        values = tables[f"{rf}_constraint"][2].get("values", [])
+                        found.setdefault((name, kind[:-7], rf), []).append(float(values[0]))
+            elif kind == "rising_edge":
+                for rf in ("rise", "fall"):
+                    if f"cell_{rf}" in tables:
+                        table = tables[f"cell_{rf}"][2]
+                        loads = [float(value) for value in ",".join(table.get("index_1", [])).split(",") if value.strip()]
+                        delays = [float(value) for value in ",".join(table.get("values", [])).split(",") if value.strip()]
+                        found.setdefault((name, "clock_to_output", rf), []).append(
+                            interpolate(loads, delays, pin["capacitance"]))
+    return found
+
+
+def check_arcs(corner, pins, measured, failures):
+    """The model's clk_core arcs, the tool's and the divided clocks' alike, against the measured paths."""
+    view = f"{corner} model"
+    found = model_arcs(pins)
+    wrong = []
+    for key in sorted(set(found) | set(measured)):
+        port, arc, rf = key
+        model, paths = sorted(found.get(key, [])), sorted(measured.get(key, []))
+        if len(model) != len(paths) or any(abs(a - b) > ARC_TOLERANCE for a, b in zip(model, paths)):
+            shown = lambda values: ", ".join(f"{value:.2f}" for value in values) or "none"
+            wrong.append(f"{port} {arc.replace('_', '-')} {rf}: model {shown(model)} ps, paths {shown(paths)} ps")
+    if wrong:
+        failures.append(f"{view}: {len(wrong)} arcs differ from the measured paths: {listing(wrong, 3)}")
+    return sum(len(values) for values in found.values())
 
 
 def check_corners(models, ports, failures):
@@ -715,10 +785,11 @@ def finish(name, process, failures):
 
 def check_sdc(paths, libraries, netlist, spef, odb, work, failures):
     """Each hand-off SDC must stand alone and time the block as the committed SDC does in the flow."""
-    if not os.path.isfile(libraries):
-        raise CheckError(f"no library list {libraries}, which the slow session writes")
-    values = {"libraries": os.path.abspath(libraries), "netlist": os.path.abspath(netlist),
-              "spef": os.path.abspath(spef), "odb": os.path.abspath(odb), "cell": CELL}
+    lists = {corner: os.path.join(libraries, f"libraries_{corner}.txt") for corner in CORNERS}
+    for corner, path in lists.items():
+        if not os.path.isfile(path):
+            raise CheckError(f"no library list {path}, which the {corner} views session writes")
+    values = {"netlist": os.path.abspath(netlist), "odb": os.path.abspath(odb), "cell": CELL}
     committed = {mode: os.path.join(ROOT, "constraints", f"{CELL}_{mode}.sdc") for mode in MODES}
     for mode in MODES:
         if not os.path.isfile(committed[mode]):
@@ -742,53 +813,57 @@ def check_sdc(paths, libraries, netlist, spef, odb, work, failures):
             failures.append(f"{mode} SDC: set_case_analysis {value} on {name}, which "
                             f"constraints/{CELL}_{mode}.sdc does not set")
 
-    # sessions
-    sessions = {}
-    try:
-        for mode in MODES:
-            for kind, tool, template, sdc in (("view", "sta", SDC_TCL, paths[mode]),
-                                              ("committed", "openroad", REFERENCE_TCL, committed[mode])):
-                script = os.path.join(work, f"views_sdc_{mode}_{kind}.tcl")
-                with open(script, "w") as tcl:
-                    tcl.write(template % dict(values, sdc=os.path.abspath(sdc)))
-                sessions[mode, kind] = session(tool, script)
-    except (CheckError, OSError):
-        for process in sessions.values():
-            process.kill()
-            process.communicate()
-        raise
-
-    # clocks and slack
+    # sessions, one corner at a time
     clocks = {}
     figures = []
-    for mode in MODES:
-        view = finish(f"{mode} SDC: sta", sessions[mode, "view"], failures)
-        reference = finish(f"{mode} SDC: openroad on constraints/{CELL}_{mode}.sdc", sessions[mode, "committed"],
-                           failures)
-        if view is None:
-            continue
-        after = view[view.index("NETLIST BEGIN") + 1:view.index("SDC END")]
-        complaints = [line for line in after if re.match(r"\[?(warning|error)|SDC ERROR", line, re.I)]
-        if complaints:
-            failures.append(f"{mode} SDC: sta says {'; '.join(complaints[:3])}")
-        clocks[mode] = sorted(line.split()[1] for line in after if line.startswith("CLOCK "))
-        if clocks[mode] != sorted(CLOCKS[mode]):
-            failures.append(f"{mode} SDC: sta has clocks {', '.join(clocks[mode]) or 'none'}, "
-                            f"the mode needs {', '.join(sorted(CLOCKS[mode]))}")
-        if reference is None:
-            continue
-        handed, flow = slacks(after), slacks(reference)
-        for check in ("setup", "hold"):
-            if check not in handed or check not in flow:
-                failures.append(f"{mode} SDC: no worst {check} slack in the "
-                                f"{'sta' if check not in handed else 'openroad'} output")
+    for corner, label in CORNERS.items():
+        sessions = {}
+        try:
+            for mode in MODES:
+                for kind, tool, template, sdc in (("view", "sta", SDC_TCL, paths[mode]),
+                                                  ("committed", "openroad", REFERENCE_TCL, committed[mode])):
+                    script = os.path.join(work, f"views_sdc_{corner}_{mode}_{kind}.tcl")
+                    with open(script, "w") as tcl:
+                        tcl.write(template % dict(values, sdc=os.path.abspath(sdc), spef=os.path.abspath(spef[corner]),
+                                                  libraries=os.path.abspath(lists[corner])))
+                    sessions[mode, kind] = session(tool, script)
+        except (CheckError, OSError):
+            for process in sessions.values():
+                process.kill()
+                process.communicate()
+            raise
+
+        # clocks and slack
+        for mode in MODES:
+            view = finish(f"{mode} SDC at {label}: sta", sessions[mode, "view"], failures)
+            reference = finish(f"{mode} SDC at {label}: openroad on constraints/{CELL}_{mode}.sdc",
+                               sessions[mode, "committed"], failures)
+            if view is None:
                 continue
-            figures.append(f"{mode} SDC at SS: worst {check} {handed[check]:.3f} ps, "
-                           f"committed SDC in the flow {flow[check]:.3f} ps")
-            apart = abs(handed[check] - flow[check])
-            if not math.isfinite(apart) or apart > SLACK_TOLERANCE:
-                failures.append(f"{mode} SDC: worst {check} slack {handed[check]:.3f} ps at SS, the committed SDC "
-                                f"gives {flow[check]:.3f} ps (more than {SLACK_TOLERANCE} ps apart)")
+            after = view[view.index("NETLIST BEGIN") + 1:view.index("SDC END")]
+            complaints = [line for line in after if re.match(r"\[?(warning|error)|SDC ERROR", line, re.I)]
+            if complaints:
+                failures.append(f"{mode} SDC at {label}: sta says {'; '.join(complaints[:3])}")
+            found = sorted(line.split()[1] for line in after if line.startswith("CLOCK "))
+            clocks.setdefault(mode, found)
+            if found != sorted(CLOCKS[mode]):
+                failures.append(f"{mode} SDC at {label}: sta has clocks {', '.join(found) or 'none'}, "
+                                f"the mode needs {', '.join(sorted(CLOCKS[mode]))}")
+            if reference is None:
+                continue
+            handed, flow = slacks(after), slacks(reference)
+            for check in ("setup", "hold"):
+                if check not in handed or check not in flow:
+                    failures.append(f"{mode} SDC at {label}: no worst {check} slack in the "
+                                    f"{'sta' if check not in handed else 'openroad'} output")
+                    continue
+                figures.append(f"{mode} SDC at {label}: worst {check} {handed[check]:.3f} ps, "
+                               f"committed SDC in the flow {flow[check]:.3f} ps")
+                apart = abs(handed[check] - flow[check])
+                if not math.isfinite(apart) or apart > SLACK_TOLERANCE[corner]:
+                    failures.append(f"{mode} SDC: worst {check} slack {handed[check]:.3f} ps at {label}, the "
+                                    f"committed SDC gives {flow[check]:.3f} ps (more than "
+                                    f"{SLACK_TOLERANCE[corner]} ps apart)")
     return clocks, figures
 
 
@@ -957,7 +1032,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--views", required=True, help="folder that make views wrote")
     parser.add_argument("--odb", required=True, help="routed database the views were written from")
-    parser.add_argument("--libraries", required=True, help="list of the SS libraries, for reading the SDC views")
+    parser.add_argument("--libraries", required=True, help="folder of each corner's library list, for reading the SDC views")
+    parser.add_argument("--arcs", required=True, help="folder of the arcs that the corner sessions measured")
     parser.add_argument("--run", required=True, help="the run that the manifest must name")
     parser.add_argument("--interface", default=os.path.join(ROOT, "doc", "interface.rst"))
     parser.add_argument("--work", help="folder for the scripts of the check")
@@ -991,7 +1067,7 @@ def main():
 
         sdc_paths = {mode: paths[f"{CELL}_{mode}.sdc"] for mode in MODES}
         timed = guarded(failures, check_sdc, sdc_paths, args.libraries, paths[f"{CELL}.v"],
-                        paths[f"{CELL}_slow.spef"], args.odb, work, failures)
+                        {corner: paths[f"{CELL}_{corner}.spef"] for corner in CORNERS}, args.odb, work, failures)
         clocks, sdc_figures = timed if timed else ({}, [])
 
         guarded(failures, check_manifest, args.views, expected, args.run, failures)
@@ -1022,6 +1098,12 @@ def main():
                 models[corner] = model
                 if port_clocks is not None:
                     check_liberty(corner, model[1], ports, port_clocks, failures)
+                measured = guarded(failures, read_arcs, args.arcs, corner)
+                if measured is not None:
+                    count = check_arcs(corner, model[1], measured[0], failures)
+                    figures.append(f"{corner} model: {count} clk_core arc figures equal the measured paths ("
+                                   + ", ".join(f"{number} on {clock}" for clock, number in sorted(measured[1].items()))
+                                   + ")")
         if len(models) == len(CORNERS):
             spans = check_corners(models, ports, failures)
             if spans:

@@ -19,7 +19,8 @@ def views(odb, spef):
     found = {f"{CELL}.gds": f"copy of {database[:-4]}.gds"}
     found[f"{CELL}.lef"] = f"write_abstract_lef on {database}"
     for corner, name in CORNERS.items():
-        found[f"{CELL}_{corner}.lib"] = f"write_timing_model on {database} at {name}, functional mode"
+        found[f"{CELL}_{corner}.lib"] = (f"write_timing_model on {database} at {name}, functional mode, "
+                                         "with the divided clocks' arcs added as clk_core arcs")
     found[f"{CELL}.v"] = f"write_verilog on {database} without fill, tap and decap cells"
     found[f"{CELL}_physical.v"] = f"write_verilog on {database} with every cell and the supplies"
     for corner, name in CORNERS.items():

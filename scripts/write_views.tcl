@@ -88,15 +88,210 @@ if {[info exists ::env(VIEWS_MODE)]} {
 
 # constraints
 # The run-time copy of the functional SDC has no set_driving_cell, because
-# write_timing_model would add the clock port's driver to every arc.
+# write_timing_model would add the clock port's driver to every arc. It has no
+# port delays or loads either. write_timing_model sets them aside, yet with the
+# loads read its clock-to-output tables came out up to 7 ps above the paths,
+# and the port delays would stand in the way of the measurement below.
 set ::clock_tree_built 1
 read_sdc $::env(VIEWS_SDC)
 set_propagated_clock [all_clocks]
-report_worst_slack -max
-report_worst_slack -min
 
 # timing model
-write_timing_model -library_name markhor_hpe_$corner -cell_name markhor_hpe $out/markhor_hpe_$corner.lib
+set model $out/markhor_hpe_$corner.lib
+write_timing_model -library_name markhor_hpe_$corner -cell_name markhor_hpe $model
+
+# divided-clock arcs
+# write_timing_model relates arcs only to clocks on ports, so it leaves out
+# every path that starts or ends on clk_half or clk_qtr: the west inputs, the
+# clk_half launch of ig_ready and scan_in[7]. We measure those paths as it
+# does, without derates or port constraints, from a virtual launch clock or to
+# a virtual capture clock whose edges meet the real ones at 0 ps, and add them
+# to the model as arcs of clk_core. Each divided clock's edges are clk_core
+# rising edges, and the latencies include the divider. The clk_core figures
+# are measured too, so that the views' check can hold the method against the
+# tool's own arcs. clk_reg is left to the tool, because its period does not
+# divide the launch clock's.
+unset_timing_derate
+set period [get_property [get_clocks clk_core] period]
+set engine_clocks {clk_core clk_half clk_qtr}
+set measured {}
+
+create_clock -name model_launch -period [expr {4 * $period}]
+set inputs {}
+foreach port [all_inputs] {
+  if {![sta::is_clock_src [sta::get_port_pin $port]]} {
+    lappend inputs $port
+  }
+}
+set_input_delay 0 -clock model_launch $inputs
+foreach port $inputs {
+  foreach rf {rise fall} {
+    foreach check {setup hold} delay {max min} {
+      set worst {}
+      foreach path_end [find_timing_paths -${rf}_from $port -path_delay $delay \
+                          -group_path_count 100000 -endpoint_path_count 1] {
+        if {![$path_end is_check] && ![$path_end is_path_delay]} continue
+        set clock [get_name [$path_end target_clk]]
+        if {$clock ni $engine_clocks} continue
+        set data [expr {[$path_end data_arrival_time] * 1e12}]
+        if {$data < 0 || $data >= $period} {
+          error "[get_full_name $port] to [get_full_name [$path_end pin]]: data arrives at $data ps,\
+            which is no delay from the 0 ps launch edge"
+        }
+        set latency [expr {[$path_end target_clk_delay] * 1e12}]
+        set library [expr {[$path_end margin] * 1e12}]
+        set margin [expr {$check eq "setup" ? $data - $latency + $library : $latency - $data + $library}]
+        if {![dict exists $worst $clock] || $margin > [dict get $worst $clock]} {
+          dict set worst $clock $margin
+        }
+      }
+      dict for {clock margin} $worst {
+        lappend measured [list [get_full_name $port] $check $clock $rf $margin]
+      }
+    }
+  }
+}
+unset_input_delay -clock model_launch $inputs
+
+set outputs [all_outputs]
+foreach clock $engine_clocks {
+  create_clock -name model_capture -period [get_property [get_clocks $clock] period]
+  set_output_delay 0 -clock model_capture $outputs
+  foreach port $outputs {
+    foreach rf {rise fall} {
+      foreach path_end [find_timing_paths -from [get_clocks $clock] -${rf}_to $port -path_delay max \
+                          -group_path_count 1 -endpoint_path_count 1] {
+        set delay [expr {[$path_end data_arrival_time] * 1e12}]
+        if {$delay < 0 || $delay >= $period} {
+          error "[get_full_name $port] from $clock: arrives at $delay ps, which is no delay from the 0 ps edge"
+        }
+        lappend measured [list [get_full_name $port] clock_to_output $clock $rf $delay]
+      }
+    }
+  }
+  unset_output_delay -clock model_capture $outputs
+  delete_clock [get_clocks model_capture]
+}
+
+set table [open $::env(VIEWS_WORK)/model_arcs_$corner.csv w]
+puts $table "port,arc,clock,transition,ps"
+foreach row $measured {
+  lassign $row port arc clock rf value
+  puts $table [format "%s,%s,%s,%s,%.5f" $port $arc $clock $rf $value]
+}
+close $table
+
+# The clk_core figures of each port, and the divided-clock arcs to add
+set core {}
+set added {}
+foreach row $measured {
+  lassign $row port arc clock rf value
+  if {$clock eq "clk_core"} {
+    dict set core $port $arc $rf $value
+  } else {
+    dict set added $port $clock $arc $rf $value
+  }
+}
+
+# The model lists each pin as a group at four spaces, and a clock-to-output arc
+# as a timing group at six. A divided-clock launch gets a copy of the pin's
+# clk_core arc, with the delays moved by the difference of the two launches,
+# because the driver and so the load dependence are the same.
+set source [open $model]
+set lines [split [read $source] \n]
+close $source
+set written {}
+set pin {}
+set body {}
+foreach line $lines {
+  if {$pin eq {}} {
+    if {[regexp {^    pin\("([^"]+)"\) \{$} $line -> name] && [dict exists $added $name]} {
+      set pin $name
+      set body [list $line]
+    } else {
+      lappend written $line
+    }
+    continue
+  }
+  if {$line ne "    \}"} {
+    lappend body $line
+    continue
+  }
+
+  set core_arc {}
+  set inside 0
+  foreach body_line $body {
+    if {$body_line eq "      timing() \{"} {
+      set inside 1
+      set arc [list $body_line]
+    } elseif {$inside} {
+      lappend arc $body_line
+      if {$body_line eq "      \}"} {
+        set inside 0
+        if {[lsearch -exact $arc {        related_pin : "clk_core";}] >= 0
+            && [lsearch -exact $arc {        timing_type : rising_edge;}] >= 0} {
+          set core_arc $arc
+        }
+      }
+    }
+  }
+  dict for {clock arcs} [dict get $added $pin] {
+    foreach check {hold setup} {
+      if {![dict exists $arcs $check]} continue
+      lappend body "      timing() \{" \
+        "        /* $check against $clock, whose rising edges are clk_core rising edges */" \
+        {        related_pin : "clk_core";} \
+        "        timing_type : ${check}_rising;"
+      foreach rf {rise fall} {
+        if {![dict exists $arcs $check $rf]} {
+          error "$pin: $check against $clock for a $rf transition only"
+        }
+        lappend body "        ${rf}_constraint(scalar) \{" \
+          [format {          values("%.5f");} [dict get $arcs $check $rf]] "        \}"
+      }
+      lappend body "      \}"
+    }
+    if {[dict exists $arcs clock_to_output]} {
+      if {$core_arc eq {} || ![dict exists $core $pin clock_to_output]} {
+        error "$pin: launched by $clock but has no clk_core clock-to-output arc to carry it"
+      }
+      set kind {}
+      foreach arc_line $core_arc {
+        if {[regexp {^        (\w+)\(} $arc_line -> group]} {
+          set kind $group
+        }
+        if {$kind in {cell_rise cell_fall} && [regexp {^          values\("([^"]*)"\);$} $arc_line -> values]} {
+          set rf [string range $kind 5 end]
+          set shift [expr {[dict get $arcs clock_to_output $rf] - [dict get $core $pin clock_to_output $rf]}]
+          set moved {}
+          foreach value [split $values ,] {
+            lappend moved [format %.5f [expr {[string trim $value] + $shift}]]
+          }
+          set arc_line [format {          values("%s");} [join $moved ,]]
+        }
+        lappend body $arc_line
+        if {$arc_line eq "      timing() \{"} {
+          lappend body "        /* launched by $clock, whose rising edges are clk_core rising edges */"
+        }
+      }
+    }
+  }
+  lappend written {*}$body $line
+  dict unset added $pin
+  set pin {}
+}
+if {[dict size $added]} {
+  error "no pin group in $model for [join [dict keys $added] {, }]"
+}
+set target [open $model w]
+puts -nonewline $target [join $written \n]
+close $target
+puts "markhor views: [llength $measured] arcs measured, divided-clock arcs added to $model"
+
+# library list for the check
+set list [open $::env(VIEWS_WORK)/libraries_$corner.txt w]
+puts $list [join $libs \n]
+close $list
 
 if {$corner ne "slow"} {
   exit
@@ -110,11 +305,6 @@ write_abstract_lef -bloat_occupied_layers $out/markhor_hpe.lef
 source $::env(SCRIPTS_DIR)/util.tcl
 write_verilog -remove_cells [find_physical_only_masters] $out/markhor_hpe.v
 write_verilog -include_pwr_gnd $out/markhor_hpe_physical.v
-
-# library list for the check
-set list [open $::env(VIEWS_WORK)/libraries_slow.txt w]
-puts $list [join $libs \n]
-close $list
 
 # clock domains
 # A port row names its side. Other tables of the document also begin with a

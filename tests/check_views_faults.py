@@ -142,6 +142,18 @@ def budget_procedure(text):
                   r"{*}[at_mean_arrival clk_core] \1", text, count=1)
 
 
+def drop_arc(pin, comment):
+    return once(rf'(pin\("{re.escape(pin)}"\) \{{\n(?:.*\n)*?)      timing\(\) \{{\n        /\* {comment}[^\n]*\n'
+                r"(?:.*\n)*?      \}\n", r"\1")
+
+
+def move_constraint(pin, kind, shift):
+    pattern = (rf'(pin\("{re.escape(pin)}"\) \{{\n(?:.*\n)*?        timing_type : {kind};\n'
+               r'        rise_constraint\(scalar\) \{\n          values\(")([-\d.]+)')
+    return lambda text: re.sub(pattern, lambda found: f"{found.group(1)}{float(found.group(2)) + shift:.5f}", text,
+                               count=1)
+
+
 def in_folder(name, change):
     return lambda folder: edit(os.path.join(folder, name), change)
 
@@ -178,7 +190,7 @@ CASES = [
     ("net renamed", in_folder(TYPICAL_SPEF, once(r"^\*1 _00000_$", "*1 _00000_old", re.M)),
      "typical SPEF: *D_NET names that the netlist lacks: _00000_old"),
     ("port misspelt", in_folder(FUNC_SDC, once(r"\[get_ports \{clk_reg\}\]", "[get_ports {clk_regs}]")),
-     "func SDC: sta says"),
+     "func SDC at SS: sta says"),
     ("helper sourced", in_folder(FUNC_SDC, helper_sourced), "func SDC: line 1 sources"),
     ("budget procedure", in_folder(FUNC_SDC, budget_procedure), "calls at_mean_arrival"),
     ("late derate raised",
@@ -194,6 +206,15 @@ CASES = [
     ("stale manifest", stale_manifest, "manifest: the SHA-256 of markhor_hpe.lef differs"),
     ("stray file", stray_file, "that are no views: markhor_hpe_views.sdc"),
     ("no openroad", "path", "openroad is not on the PATH"),
+    ("west setup arc lost", in_folder(SLOW, drop_arc("ig_valid[1]", "setup against clk_half")),
+     "ig_valid[1] setup rise: model none ps"),
+    ("west hold arc moved", in_folder(FAST, move_constraint("ig_desc[5]", "hold_rising", 10.0)),
+     "ig_desc[5] hold rise: model"),
+    ("clk_half launch lost", in_folder(TYPICAL, drop_arc("ig_ready", "launched by clk_half")),
+     "ig_ready clock-to-output rise: model"),
+    ("tool's arc moved", in_folder(SLOW, move_constraint("cal_rx_desc[0]", "setup_rising", -2.0)),
+     "cal_rx_desc[0] setup rise: model"),
+    ("arcs not measured", "arcs", "slow model: no measured arcs"),
 ]
 
 
@@ -204,12 +225,16 @@ def run_case(index, name, breaker, expected, args):
     for view in list(views(args.odb, "")) + [MANIFEST]:
         os.symlink(os.path.abspath(os.path.join(args.views, view)), os.path.join(folder, view))
     environment = dict(os.environ)
+    arcs = args.arcs
     if breaker == "path":
         environment["PATH"] = os.path.dirname(sys.executable)
+    elif breaker == "arcs":
+        arcs = os.path.join(work, "arcs")
+        os.makedirs(arcs)
     elif breaker:
         breaker(folder)
     command = [sys.executable, CHECKER, "--views", folder, "--odb", args.odb, "--libraries", args.libraries,
-               "--run", args.run, "--work", work]
+               "--arcs", arcs, "--run", args.run, "--work", work]
     try:
         result = subprocess.run(command, capture_output=True, text=True, env=environment, timeout=CASE_TIMEOUT)
     except subprocess.TimeoutExpired:
@@ -235,6 +260,7 @@ def main():
     parser.add_argument("--views", required=True)
     parser.add_argument("--odb", required=True)
     parser.add_argument("--libraries", required=True)
+    parser.add_argument("--arcs", required=True)
     parser.add_argument("--run", required=True)
     parser.add_argument("--work", required=True)
     parser.add_argument("--jobs", type=int, default=3)

@@ -107,8 +107,7 @@ of `f0a554a` (2 h 28 min, `runs/route_7.rst`), whose views are recorded in
   second `detailed_route`, `flow/route_eco.tcl`) has been run at full size
   in `route_7` only, with seven delay cells and one buffer. A larger change
   in that session has not been tried.
-- The hand-off SDCs were compared with the committed ones at SS only, and
-  the timing models are functional mode only.
+- The timing models are functional mode only.
 - Two mutants survive (6, the reset value of the service write enable, and
   14, the clock of recirculation entry 13's gate). Each rests on a written
   argument in `runs/bench_2.rst` that no port can see it while the
@@ -118,10 +117,12 @@ of `f0a554a` (2 h 28 min, `runs/route_7.rst`), whose views are recorded in
   and `cal_link_up` (interface, section Resets at the ports, and
   `runs/bench_3.rst`). The step that raises `cal_peer_up` while `rst_n` is
   low was not seen to fail on any of the faulty RTL copies tried there.
-- The Liberty models carry no arcs for `ig_valid` and `ig_desc`, and only
-  the clk_core arc of `ig_ready`, because these ports are timed on clk_half,
-  which the block makes itself. The top must time the west side with the
-  netlist and the hand-off SDC (integration notes, section Hand-off views).
+- The timing models give the west ports their arcs against clk_core, since
+  `write_timing_model` drops every divided-clock path and the views' sessions
+  add them (`views_3`). The two-cycle relation of these ports is in no view,
+  and a top reads the two launches of `ig_ready` (one clk_core cycle for
+  `port_open`, two for `ready_half`) as one arc (integration notes, section
+  West side). The clk_reg arcs are the tool's own and were not measured.
 - Against a parser register clocked at the clk_core reference, `ig_ready`
   would keep about 0.3 ps of setup at SS. That is arithmetic on the
   reported slacks in the integration notes (section West side), not a
