@@ -244,7 +244,9 @@ reset         synchronizer                           bound to the first  slack a
 Both resets are asynchronous and low-active. ``rst_n`` must be low for at
 least two clk_core cycles and may be released at any time, because the
 block's sequencer stretches a short pulse into the full sequence.
-``rst_reg_n`` resets the clk_reg half of the register port alone. What each
+``rst_reg_n`` resets the clk_reg half of the register port alone and must be
+low for at least two clk_reg cycles, since a one-cycle pulse can let a
+request raised at its rise run twice. What each
 reset does at the ports is given in *MARKHOR-HPE interface*, section Resets
 at the ports. On the final netlist of ``route_7`` the project's reset X-check
 found the eight control outputs known from cycle 39 on, and ``cal_link_up``

@@ -271,6 +271,14 @@ out, and its answer is discarded. The manager must read back what it needs to
 know. The core half keeps the staging registers and counters across
 ``rst_reg_n``.
 
+``rst_reg_n`` passes through a two-stage synchronizer, so it acts at the port
+on the third clk_reg edge after it falls. A request raised in that time may
+still be forwarded, and whether the core half takes it cannot be seen at the
+ports, so a command cut this way may or may not be carried out. ``rst_reg_n``
+must be low for at least two clk_reg cycles. A one-cycle pulse can let a
+request raised at its rise run twice, while being answered once (run record
+*Resets at the ports: a command not yet taken*).
+
 The testbench applies the resets in the runs below, each named by its
 ``+test`` argument (``paths,drops`` runs the two case files one after the
 other, with an engine reset between them).
@@ -305,17 +313,32 @@ traffic has resumed
 ``rst_n`` while ``cal_peer_up`` is low, ``rst_n`` released peer
 first, then ``cal_peer_up`` raised
 the same, ``cal_peer_up`` raised while ``rst_n`` is low    peer
+``rst_reg_n`` alone on a profile write that the core half  resets
+has not yet taken, falling one clk_reg cycle before, in
+the same cycle as, or one cycle after the rise of
+``reg_req``
+``rst_n`` while ``cal_peer_up`` is low, ``cal_peer_up``    peer
+raised while the engine initializes, 100 cycles after the
+rise of ``rst_n`` or 2 cycles before ``cal_link_up``
 ========================================================== ====================
 
 In the runs with a waiting table command, the calendar returns a descriptor
 in every cycle and the command is a profile write or read of a hop that no
-traffic visits. The request is held for 4 clk_reg cycles before the reset, so
-that the core half has taken it. Some outcomes are left open above, and the
-runs do not check them. A profile write cut by ``rst_n`` may afterwards hold
-the old or the new word, and either is accepted. While ``cal_peer_up`` is low
-after ``rst_n``, ``ig_ready`` may rise or stay low, so the run checks only that
-pairs taken in that time leave once credits come. No run applies ``rst_reg_n``
-to a command that the core half has not yet taken.
+traffic visits. Where the core half must have taken the command, the request
+is held for 4 clk_reg cycles before the reset. Where it has not yet taken it,
+the request is dropped 2 clk_reg cycles after its rise, and the first request
+after ``rst_reg_n`` is a read of TABLE_COMMANDS.
+
+Some outcomes are left open above, and the runs accept any of them. A profile
+write cut by ``rst_n`` may afterwards hold the old or the new word, and either
+is accepted. The same holds for a profile write that ``rst_reg_n`` meets before
+the core half has taken it, because the ports do not show when the core half
+takes a request. The run accepts either outcome, also for a request raised in
+the first clk_reg cycle after ``rst_reg_n`` falls, as long as the write gets no
+``reg_ack`` and the profile entry and TABLE_COMMANDS agree on whether it was
+carried out. While ``cal_peer_up`` is low after ``rst_n``, ``ig_ready`` may
+rise or stay low, so the run checks only that pairs taken in that time leave
+once credits come.
 
 Requests that meet
 ------------------

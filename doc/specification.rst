@@ -550,8 +550,9 @@ memories (256 clk_qtr cycles). When all three clears are done, the engine
 raises ``cal_link_up`` and grants its recirculation credits. The path and
 profile tables are not cleared.
 
-``rst_reg_n`` resets the clk_reg half of the register port alone. The
-interface specification states what each reset does at the ports.
+``rst_reg_n`` resets the clk_reg half of the register port alone and must be
+low for at least two clk_reg cycles. The interface specification states what
+each reset does at the ports.
 
 Scan
 ----

@@ -109,7 +109,7 @@ Its hold figure is the probes' worst at FF.
 go). Both rebuilt the final database of ``route_7`` byte for byte, and their
 rows are read from their own sign-off reports.
 
-Records: ``place_1.rst``, ``bench_1.rst`` to ``bench_3.rst``, ``cts_stock.rst``,
+Records: ``place_1.rst``, ``bench_1.rst`` to ``bench_4.rst``, ``cts_stock.rst``,
 ``cts_1.rst`` to ``cts_7.rst``, ``route_1.rst`` to ``route_7.rst``,
 ``signoff_1.rst``, ``clocks_1.rst`` (clock insertion breakdown of ``route_5``),
 ``drc_1.rst`` (via rules over the whole GDS of ``route_5``), and

@@ -464,6 +464,7 @@ module tb_markhor_hpe;
   bit link_seen = 1'b0;
   longint link_up_cycle = 0;
   int link_ups = 0;
+  int link_delay = 0;
 
   // west port
   bit west_auto = 1'b0;
@@ -658,6 +659,7 @@ module tb_markhor_hpe;
         engine_down = 1'b0;
         link_seen = 1'b1;
         link_up_cycle = cycle;
+        link_delay = release_edges;
         link_ups++;
         tx_owed = link_pool;
         tx_credits = 0;
@@ -1936,6 +1938,66 @@ module tb_markhor_hpe;
                      read_data, count[TABLE_COMMANDS]));
   endtask
 
+  // rst_reg_n on a profile write that the core half has not yet taken. The reset
+  // falls offset clk_reg cycles after the request rises, or before it if offset is
+  // negative, and the request is dropped two cycles after it rose.
+  task automatic reset_port_before_take(input int offset);
+    int hop = 504;
+    int fall = offset + 1;
+    logic [127:0] old_word = profile_table[hop];
+    logic [127:0] new_word = ~old_word;
+    logic [127:0] data;
+    logic [31:0] read_data;
+    bit error;
+    bit early;
+    bit carried;
+    string outcome;
+    int stalls;
+    for (int i = 0; i < 4; i++) write_register(ADDR_DATA0 + 16'(4 * i), new_word[32 * i +: 32]);
+
+    stalls = script_stalls;
+    push_stream(400);
+    wait_cycles(20);
+    @(negedge clk_reg);
+    for (int t = 0; t < fall + 5; t++) begin
+      if (t == fall) rst_reg_n = 1'b0;
+      if (t == 1) begin
+        reg_req = 1'b1;
+        reg_write = 1'b1;
+        reg_addr = ADDR_COMMAND;
+        reg_wdata = command_word(1'b1, PROFILE, hop);
+      end
+      if (t == 3) drop_request();
+      @(negedge clk_reg);
+      if (reg_ack !== 1'b0) fail($sformatf("reg_ack for a profile write cut by rst_reg_n at offset %0d", offset));
+    end
+
+    // If the write was carried out, it found its slot only after the last return,
+    // and the port must not have taken the read before that.
+    rst_reg_n = 1'b1;
+    register_access(1'b0, ADDR_COUNTER + 16'(4 * TABLE_COMMANDS), 32'd0, read_data, error, 1'b1);
+    early = script.size() > 0;
+    carried = read_data === 32'(count[TABLE_COMMANDS] + 1);
+    if (error || (!carried && read_data !== 32'(count[TABLE_COMMANDS])))
+      fail($sformatf("the first read after rst_reg_n at offset %0d gave TABLE_COMMANDS %0d with reg_error %0d, expected %0d or %0d",
+                     offset, read_data, error, count[TABLE_COMMANDS], count[TABLE_COMMANDS] + 1));
+    if (carried && early)
+      fail($sformatf("the first request after rst_reg_n at offset %0d was answered while the cut profile write still waited for its slot",
+                     offset));
+    if (script_stalls != stalls) fail("returns at one a cycle ran out of recirculation credits, so the profile write found a slot");
+    if (carried) apply_command(command_word(1'b1, PROFILE, hop));
+    outcome = carried ? "took effect" : "had no effect";
+    $display("resets: the profile write cut by rst_reg_n at offset %0d %s", offset, outcome);
+
+    expect_register(ADDR_DATA0, new_word[31:0]);
+    table_read(PROFILE, hop, data);
+    if (data !== profile_table[hop])
+      fail($sformatf("profile %0d after a write cut by rst_reg_n at offset %0d is %032h, expected the %s word %032h",
+                     hop, offset, data, carried ? "new" : "old", profile_table[hop]));
+    profile_table[hop] = data;
+    drain();
+  endtask
+
   // Both resets at once, with west pairs presented, returns at one a cycle and a
   // profile command waiting for its slot. With register_first, rst_reg_n rises
   // while rst_n is still low and the command is a write; otherwise rst_n rises
@@ -2124,6 +2186,8 @@ module tb_markhor_hpe;
     check_counters();
 
     reset_port_in_stream();
+    table_write(PROFILE, 504, {$urandom, $urandom, $urandom, $urandom});
+    for (int offset = -1; offset <= 1; offset++) reset_port_before_take(offset);
     reset_both(1'b1);
     reset_both(1'b0);
 
@@ -2176,6 +2240,48 @@ module tb_markhor_hpe;
     check_credits_idle();
   endtask
 
+  // rst_n while cal_peer_up is low, and cal_peer_up raised delay clk_core cycles
+  // after the rise of rst_n, while the engine initializes. Initialization takes as
+  // long as with the calendar up, and the credits come with cal_link_up.
+  task automatic peer_up_in_initialization(input int delay);
+    int usual = link_delay;
+    longint peer_rise;
+    calendar_auto = 1'b1;
+    west_rate = 80;
+    west_auto = 1'b1;
+    wait_cycles(300);
+
+    peer_request = 1'b0;
+    wait_cycles(30);
+    set_engine_reset(1'b0);
+    wait_cycles(10);
+    peer_cutoff = -1;
+    calendar_auto = 1'b0;
+    set_engine_reset(1'b1);
+    wait_cycles(delay);
+    peer_request = 1'b1;
+    @(negedge clk_core);
+    peer_rise = cycle;
+    if (link_ups >= link_target) fail($sformatf("bench: cal_link_up rose before cal_peer_up, %0d cycles after rst_n", delay));
+    wait_link();
+    $display("peer: cal_peer_up rose %0d cycles after rst_n and %0d cycles before cal_link_up", delay, link_up_cycle - peer_rise);
+    if (link_delay != usual)
+      fail($sformatf("cal_link_up rose %0d cycles after rst_n with cal_peer_up rising %0d cycles after it, expected %0d",
+                     link_delay, delay, usual));
+    wait_cycles(40);
+    if (grants_since_rise != RECIRC_DEPTH)
+      fail($sformatf("%0d recirculation credits granted after cal_link_up, with cal_peer_up raised %0d cycles after rst_n, expected %0d",
+                     grants_since_rise, delay, RECIRC_DEPTH));
+    calendar_auto = 1'b1;
+    wait_status();
+
+    wait_cycles(800);
+    west_auto = 1'b0;
+    drain();
+    check_counters();
+    check_credits_idle();
+  endtask
+
   task automatic run_peer();
     logic [31:0] value;
     longint outputs_before;
@@ -2225,6 +2331,8 @@ module tb_markhor_hpe;
 
     reset_with_peer_down(1'b1);
     reset_with_peer_down(1'b0);
+    peer_up_in_initialization(100);
+    peer_up_in_initialization(link_delay - 3);
   endtask
 
   task automatic run_burst();

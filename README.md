@@ -112,11 +112,12 @@ of `f0a554a` (2 h 28 min, `runs/route_7.rst`), whose views are recorded in
   14, the clock of recirculation entry 13's gate). Each rests on a written
   argument in `runs/bench_2.rst` that no port can see it while the
   neighbours keep to the interface, not on a test that catches it.
-- No bench run applies `rst_reg_n` to a register command that the core
-  half has not yet taken, or raises `cal_peer_up` between the rise of `rst_n`
-  and `cal_link_up` (interface, section Resets at the ports, and
-  `runs/bench_3.rst`). The step that raises `cal_peer_up` while `rst_n` is
-  low was not seen to fail on any of the faulty RTL copies tried there.
+- The interface does not say when a register command counts as taken by the
+  core half, which the ports do not show, so the bench accepts either outcome
+  for a command that `rst_reg_n` meets in its first clk_reg cycles. A
+  one-cycle `rst_reg_n` pulse can run a request raised at its rise twice,
+  and the interface now requires two cycles. No faulty RTL copy was caught by
+  the new `rst_reg_n` step alone (`runs/bench_4.rst`).
 - The timing models give the west ports their arcs against clk_core, since
   `write_timing_model` drops every divided-clock path and the views' sessions
   add them (`views_3`). The two-cycle relation of these ports is in no view,
