@@ -183,6 +183,27 @@ The points not reached are the same as before. The bench check of the
 unchanged bench took 123 s earlier the same day at a load average near 1,
 and most of either figure is the build.
 
+Sign-off checks with the new bench
+----------------------------------
+
+After these steps were in, the sign-off's function checks ran on the final
+database of ``release_2`` (byte-equal to that of ``route_7``), four jobs::
+
+    signoff run signoff/markhor_hpe.toml --only design,bench,coverage,mutants,gatesim \
+        -D work=<release_2 build> -j 4 --out <scratch folder>
+
+    PASS  design       14 of 14 items passed, 15 s
+    PASS  bench        17 of 17 items passed, 333 s
+    PASS  coverage     3 of 3 items passed, 337 s
+    PASS  gatesim      24 of 24 items passed, 637 s
+    PASS  mutants      2 of 2 items passed, 667 s
+            note: survivor 6 (all): rtl/generator.sv:188: bit 0 of a constant inverted in 'if (rst_qtr) begin', in the logic of u_generator.svc_wen
+            note: survivor 14 (all): rtl/clock_gate.sv:9: u_recirc_merge.u_buffer.g_entry[0].u_gate.clk inverted at pin CLK of u_recirc_merge.u_buffer.g_entry[13].u_gate.u_icg
+
+The gate-level runs passed on the synthesized and the final netlist from four
+initial states each, the new steps included. Mutants stay at 28 of 30 (93.3%)
+and 20 of 20 for the control logic, with the same survivors 6 and 14.
+
 Not checked
 -----------
 
@@ -202,4 +223,3 @@ Not checked
   and names the double run of a one-cycle pulse.
 - ``ig_ready`` while ``cal_peer_up`` is low after ``rst_n`` is still not
   checked, because the interface lets it rise or stay low.
-- Mutants and gate-level runs were not part of this work.
