@@ -10,14 +10,14 @@ specification*.
 
 These notes describe ``route_7``, the database that ``make signoff`` built
 from a clean checkout of ``f0a554a``. Every figure comes from it unless
-another run is named. The release run of Release 1.0 (``release_2``, commit
-``c0c0bcf``) built the same database byte for byte, with the same sign-off
-figures, and built and checked the hand-off views from it
-(``make views VIEWS_RUN=release_2``, run record *Release run of c0c0bcf*).
-The views of ``route_7`` itself are listed in the run record *Hand-off views
-of route_7*, with the same checksums except the GDS and SPEF date records. The block is signed off by
-``signoff_7`` (SIGNOFF PASS, 28 checks passed), which meets setup and hold in
-both modes at SS, TT and FF. The worst setup slack is +2.2 ps (functional
+another run is named. The release runs of Release 1.0 (``release_2``, commit
+``c0c0bcf``) and Release 1.1 (``release_3``, commit ``6463aa8``) built the
+same database byte for byte, with the same sign-off figures, and built and
+checked the hand-off views from it (run records *Release run of c0c0bcf* and
+*Release run of 6463aa8*). Release 1.1 changed the timing models alone, which
+now carry the divided clocks' arcs (run record *Divided-clock arcs in the
+timing models*). The block is signed off by ``signoff_7`` (SIGNOFF PASS, 28
+checks passed), which meets setup and hold in both modes at SS, TT and FF. The worst setup slack is +2.2 ps (functional
 mode at SS) and the worst hold slack +3.5 ps (FF, both modes).
 
 The memories have timing and power views at the typical corner only, and the

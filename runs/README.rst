@@ -53,6 +53,7 @@ route_7      routed, changed   +2.2     0         +3.5     0         0       6,3
 signoff_7    sign-off          +2.2     0         +3.46    -         0       6,380    4,294
 release_1    sign-off          +2.2     0         +3.46    -         0       6,380    4,294
 release_2    sign-off          +2.2     0         +3.46    -         0       6,380    4,294
+release_3    sign-off          +2.2     0         +3.46    -         0       6,380    4,294
 ============ ================= ======== ========= ======== ========= ======= ======== ==========
 
 ``place_1`` placed the RTL at ``1543ebf``; ``place_2`` is the placement that
@@ -104,10 +105,11 @@ skew step, and the ``routed`` row
 is the first detailed route, read in the routing session before the change.
 Its hold figure is the probes' worst at FF.
 
-``release_1`` and ``release_2`` are clean-checkout builds of ``1b791f7`` and
-``c0c0bcf`` (``make signoff``, ``make views`` and ``make views-faults`` in one
-go). Both rebuilt the final database of ``route_7`` byte for byte, and their
-rows are read from their own sign-off reports.
+``release_1``, ``release_2`` and ``release_3`` are clean-checkout builds of
+``1b791f7``, ``c0c0bcf`` and ``6463aa8`` (``make signoff``, ``make views`` and
+``make views-faults`` in one go). All three rebuilt the final database of
+``route_7`` byte for byte, and their rows are read from their own sign-off
+reports.
 
 Records: ``place_1.rst``, ``bench_1.rst`` to ``bench_4.rst``, ``cts_stock.rst``,
 ``cts_1.rst`` to ``cts_7.rst``, ``route_1.rst`` to ``route_7.rst``,
@@ -115,6 +117,7 @@ Records: ``place_1.rst``, ``bench_1.rst`` to ``bench_4.rst``, ``cts_stock.rst``,
 ``drc_1.rst`` (via rules over the whole GDS of ``route_5``), and
 ``views_1.rst`` and ``views_2.rst`` (hand-off views of ``route_6`` and ``route_7``),
 ``release_1.rst`` (clean-checkout ``make signoff`` and views of ``1b791f7``),
-``release_2.rst`` (the release run of Release 1.0, commit ``c0c0bcf``), and
+``release_2.rst`` (the release run of Release 1.0, commit ``c0c0bcf``),
 ``views_3.rst`` (the divided-clock arcs of the timing models, and the
-hand-off SDCs read at TT and FF).
+hand-off SDCs read at TT and FF), and ``release_3.rst`` (the release run of
+Release 1.1, commit ``6463aa8``).

@@ -18,7 +18,7 @@ The pictures are drawn by `make pictures` from the final database of run
 `route_7`: the standard cells coloured by unit, the 13 memories and the
 south-west keep-out, and the clock trees from each driver to its loads.
 
-**Status: signed off, Release 1.0.** `make signoff` from a clean checkout of commit
+**Status: signed off, Release 1.1.** `make signoff` from a clean checkout of commit
 `f0a554a` (run `route_7`, record `runs/route_7.rst`) built the block to GDS,
 and its sign-off `signoff_7` gave SIGNOFF PASS: 28 checks passed, in both
 modes at SS, TT and FF, and the checks that had nothing to judge say why
@@ -30,9 +30,9 @@ and record among them. Every project check of the target passed: the clock repor
 corners, the four-state reset runs on the RTL, the synthesized and the final
 netlist, scan shift, the SLVT share, and memory power and IR. The RTL is
 frozen at commit `5c08d00` (see the specification, section RTL freeze), and
-`signoff/pending` is empty. The release runs `release_1` and `release_2`
-(see Release 1.0) built the same database again from clean checkouts and
-passed the same way.
+`signoff/pending` is empty. The release runs `release_1`, `release_2` and
+`release_3` (see Releases) built the same database again from clean
+checkouts and passed the same way.
 
 What stays open is listed under Open items.
 
@@ -74,7 +74,35 @@ instead (3 mW for a 256x128, 2 mW for a 256x64 or 128x64). Timing paths that
 touch a memory are estimates too, because the memories' timing views exist at
 the typical corner only.
 
-## Release 1.0
+## Releases
+
+### Release 1.1
+
+Release 1.1 is commit `6463aa8`. It changes the hand-off views alone. The
+timing models now carry the arcs of the divided clocks, which
+`write_timing_model` drops: the setup and hold of `ig_valid`, `ig_desc` and
+`scan_in[7]`, and the clk_half launch of `ig_ready`, which reaches the pin
+about 106 ps after the `port_open` launch that Release 1.0's models gave
+alone. The models' clock-to-output tables no longer carry the 1.3 to 7.0 ps
+that the SDC's port loads had added. The views' check holds every clk_core
+arc of the models against the measured paths, and reads the hand-off SDCs at
+TT and FF as well as SS (`runs/views_3.rst`).
+
+Its release run `release_3` (`runs/release_3.rst`) was one command on a
+clean clone of `6463aa8` in a new build folder, eight threads, with an empty
+home folder: `make signoff` (2 h 13 min), then `make views VIEWS_RUN=release_3`
+and `make views-faults VIEWS_RUN=release_3`. It ended in SIGNOFF PASS with 28
+checks passed, every project step passing, the views' check passing and the
+fault test passing all 31 cases. Its final database equals that of `route_7`
+byte for byte, so every figure of the targets table holds.
+
+The commits after `6463aa8` add the bench's last reset steps
+(`runs/bench_4.rst`) and documents. The release database was judged from the
+checkout at `2fed39e`, whose bench has those steps, with the release bars:
+
+    SIGNOFF PASS markhor_hpe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+### Release 1.0
 
 Release 1.0 is commit `c0c0bcf`. Its release run `release_2`
 (`runs/release_2.rst`) was one command on a clean clone of that commit in a
@@ -86,7 +114,7 @@ views' fault test passing all 26 cases. Its final database equals that of
 `route_7` byte for byte, and its sign-off report differs from that of
 `release_1` only in how long the bench holds `rst_n` low, so the figures in
 this README, in `runs/` and in the integration notes hold for the release.
-The commits after `c0c0bcf` change documents and run records only.
+Its timing models lack the divided clocks' arcs (see Release 1.1).
 
 The same database, built by `release_1` from `1b791f7`, was judged from the
 project's checkout at `c0c0bcf` with the release bars, and passed every
@@ -142,7 +170,7 @@ sign-off and the judge of every check it makes.
 |---|---|
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | the flow into `build/markhor_hpe/`, eight threads |
 | `make grt` | global routing, then clock delays and hold repair on its parasitics, to judge a change before detailed routing |
-| `make signoff` | the flow to GDS, then the whole `signoff run` and the project's checks; 2 h 22 to 2 h 28 min on eight threads from a clean checkout (`route_7`, `release_2`) |
+| `make signoff` | the flow to GDS, then the whole `signoff run` and the project's checks; 2 h 13 to 2 h 28 min on eight threads from a clean checkout (`route_7`, `release_2`, `release_3`) |
 | `make clock-report` | insertion delay and skew per clock and at crossing flops, every corner |
 | `python3 scripts/clock_breakdown.py --odb DB --spef SPEF --work DIR` | insertion delay stage by stage per clock, and the flops that set each crossing skew |
 | `python3 scripts/via_drc.py --gds GDS --work DIR` | the flow deck's via and upper-metal rules over the whole GDS (the sign-off samples windows) |
