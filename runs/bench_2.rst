@@ -215,7 +215,7 @@ Sign-off run
 The sign-off's own checks were then run on the checkout::
 
     signoff run signoff/markhor_hpe.toml --only design,bench,coverage,mutants -j 4 \
-        -D work=/var/cache/markhor/e2e-new/build/markhor_hpe
+        -D work=<scratch build>
 
 It took 34 minutes and ended SIGNOFF PARTIAL, as ``--only`` gives, with all
 four checks passing:

@@ -154,8 +154,7 @@ Sign-off run
 The sign-off's own checks were then run on the checkout::
 
     signoff run signoff/markhor_hpe.toml --only design,bench,coverage -j 4 \
-        --out /var/cache/markhor/tbhelper/signoff-new \
-        -D work=/var/cache/markhor/tbhelper/work
+        --out <scratch folder> -D work=<scratch build>
 
 It ended SIGNOFF PARTIAL, as ``--only`` gives, with the three checks passing::
 

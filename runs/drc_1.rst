@@ -18,8 +18,8 @@ to 4, and runs it with KLayout 0.30.8 in batch and deep mode over the whole
 top cell. The checkout was at ``e210a69``::
 
     python3 scripts/via_drc.py \
-        --gds /var/cache/markhor/e2e-new/build/markhor_hpe/results/asap7/markhor_hpe/base/6_final.gds \
-        --work /var/cache/markhor/viadrc/final
+        --gds <scratch build>/results/asap7/markhor_hpe/base/6_final.gds \
+        --work <scratch folder>/final
 
 The run took 6 min 37 s of wall time, 391 s of it in KLayout by its own log,
 at 788 MB. CPU time was 6 min 34 s, so in effect the deck ran on one core in
@@ -99,7 +99,7 @@ Fault test
 ``tests/via_drc_faults.py`` draws small GDS files with ``klayout.db`` on the
 deck's layers (M6 60/0, V6 65/0, M7 70/0) and runs the script on each::
 
-    python3 tests/via_drc_faults.py --work /var/cache/markhor/viadrc/faults
+    python3 tests/via_drc_faults.py --work <scratch folder>/faults
 
 All 8 cases passed in 44 s, and again after ``--judge`` was added. Two 32 nm V6 cuts 46 nm apart, each under its own
 32 nm M7 wire on one M6 wire, pass with no marker. The same pair at 40 nm
