@@ -20,6 +20,12 @@ timing models*). The block is signed off by ``signoff_7`` (SIGNOFF PASS, 28
 checks passed), which meets setup and hold in both modes at SS, TT and FF. The worst setup slack is +2.2 ps (functional
 mode at SS) and the worst hold slack +3.5 ps (FF, both modes).
 
+Release 1.2 is to be the database of ECO 1, which changes the clk_reg half
+of the register port alone (run record *ECO 1: a request raised as rst_reg_n
+rises runs once*). That database is not signed off yet. The figures below
+are those of ``route_7`` unless the ECO is named, and the run record gives
+the ECO's timing and clock figures beside them.
+
 The memories have timing and power views at the typical corner only, and the
 power views hold no real energies. Every figure that rests on those views is
 an estimate. That covers timing on paths to and from memory pins (the worst
@@ -244,9 +250,9 @@ reset         synchronizer                           bound to the first  slack a
 Both resets are asynchronous and low-active. ``rst_n`` must be low for at
 least two clk_core cycles and may be released at any time, because the
 block's sequencer stretches a short pulse into the full sequence.
-``rst_reg_n`` resets the clk_reg half of the register port alone and must be
-low for at least two clk_reg cycles, since a one-cycle pulse can let a
-request raised at its rise run twice. What each
+``rst_reg_n`` resets the clk_reg half of the register port alone. It must be
+low across at least one rising edge of clk_reg, since it is sampled there,
+and since ECO 1 a request raised at its rise is served exactly once. What each
 reset does at the ports is given in *MARKHOR-HPE interface*, section Resets
 at the ports. On the final netlist of ``route_7`` the project's reset X-check
 found the eight control outputs known from cycle 39 on, and ``cal_link_up``
@@ -359,13 +365,16 @@ Hand-off views
 --------------
 
 ``make views`` writes what the chip top reads in place of the flat block into
-``build/markhor_hpe/views/``. It takes the database from ``FINAL`` and the
-parasitics from ``SPEF``, which default to the flow's ``6_final.odb`` and the
-``6_final.spef`` beside it. ``VIEWS_RUN`` names the run for the manifest and
-is required::
+``build/markhor_hpe/views/``. From Release 1.2 on it takes the database of
+ECO 1, ``build/markhor_hpe/results/asap7/markhor_hpe/eco1/6_final.odb``, and
+builds it first if needed, because that is the released layout. The
+parasitics come from ``SPEF``, which defaults to the ``6_final.spef`` beside
+it. ``VIEWS_FINAL`` names another database, for example the frozen flow's
+``base/6_final.odb`` that Release 1.1 handed off. ``VIEWS_RUN`` names the run
+for the manifest and is required::
 
-    make views VIEWS_RUN=route_7
-    make views-faults VIEWS_RUN=route_7
+    make views VIEWS_RUN=eco_1
+    make views-faults VIEWS_RUN=eco_1
 
 ``make views-faults`` builds the views first. With ``SPEF=`` left empty, each
 corner's OpenROAD run extracts the parasitics itself. The views of the

@@ -116,8 +116,10 @@ South: register port
 
 The port uses a four-phase handshake on clk_reg. The manager raises
 ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` and holds them
-until ``reg_ack`` is 1. It then lowers ``reg_req``, and the port lowers
-``reg_ack`` after it has seen ``reg_req`` at 0. ``reg_rdata`` and
+until ``reg_ack`` is 1. The port acts on a request once it has seen
+``reg_req`` at 1 on three clk_reg edges in a row. The manager then lowers
+``reg_req``, and the port lowers ``reg_ack`` after it has seen ``reg_req`` at
+0. ``reg_rdata`` and
 ``reg_error`` are valid while ``reg_ack`` is 1. A write returns 0 on
 ``reg_rdata``. A request with ``reg_error`` at 1 had no effect.
 
@@ -272,12 +274,22 @@ know. The core half keeps the staging registers and counters across
 ``rst_reg_n``.
 
 ``rst_reg_n`` passes through a two-stage synchronizer, so it acts at the port
-on the third clk_reg edge after it falls. A request raised in that time may
-still be forwarded, and whether the core half takes it cannot be seen at the
-ports, so a command cut this way may or may not be carried out. ``rst_reg_n``
-must be low for at least two clk_reg cycles. A one-cycle pulse can let a
-request raised at its rise run twice, while being answered once (run record
-*Resets at the ports: a command not yet taken*).
+on the third clk_reg edge after it falls. The port forwards a request to the
+core half only after it has seen ``reg_req`` on three clk_reg edges in a row,
+and the reset clears that history. A request raised at or after the fall of
+``rst_reg_n`` is therefore never forwarded before the reset acts, and a
+request raised at the rise of ``rst_reg_n`` or later is served exactly once.
+The synchronizer samples ``rst_reg_n`` on clk_reg without an asynchronous
+assert, so a pulse must be low across at least one rising edge of clk_reg to
+be seen. A shorter pulse between two edges has no effect. A request raised before the fall may still have
+been forwarded, and whether the core half takes it cannot be seen at the
+ports, so a command cut this way may or may not be carried out.
+
+Before ECO 1 a request counted on the first edge that saw it. A pulse shorter
+than two clk_reg cycles could then let a request raised at its rise be
+forwarded ahead of the reset and again after it, so that it was answered once
+and carried out twice (run record *ECO 1: a request raised as rst_reg_n rises
+runs once*).
 
 The testbench applies the resets in the runs below, each named by its
 ``+test`` argument (``paths,drops`` runs the two case files one after the
@@ -320,6 +332,9 @@ the same cycle as, or one cycle after the rise of
 ``rst_n`` while ``cal_peer_up`` is low, ``cal_peer_up``    peer
 raised while the engine initializes, 100 cycles after the
 rise of ``rst_n`` or 2 cycles before ``cal_link_up``
+``rst_reg_n`` pulses of one, two and three clk_reg cycles  resets
+and of half a cycle, each with a profile write and with a
+SEED write raised at the rise or one clk_reg cycle after it
 ========================================================== ====================
 
 In the runs with a waiting table command, the calendar returns a descriptor
@@ -336,7 +351,10 @@ the core half has taken it, because the ports do not show when the core half
 takes a request. The run accepts either outcome, also for a request raised in
 the first clk_reg cycle after ``rst_reg_n`` falls, as long as the write gets no
 ``reg_ack`` and the profile entry and TABLE_COMMANDS agree on whether it was
-carried out. While ``cal_peer_up`` is low after ``rst_n``, ``ig_ready`` may
+carried out. The ``rst_reg_n`` pulses have one outcome only: the request is
+answered once without ``reg_error``, the profile entry or SEED holds the new
+word, and TABLE_COMMANDS has gone up by exactly one for the profile write.
+While ``cal_peer_up`` is low after ``rst_n``, ``ig_ready`` may
 rise or stay low, so the run checks only that pairs taken in that time leave
 once credits come.
 

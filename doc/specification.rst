@@ -550,9 +550,12 @@ memories (256 clk_qtr cycles). When all three clears are done, the engine
 raises ``cal_link_up`` and grants its recirculation credits. The path and
 profile tables are not cleared.
 
-``rst_reg_n`` resets the clk_reg half of the register port alone and must be
-low for at least two clk_reg cycles. The interface specification states what
-each reset does at the ports.
+``rst_reg_n`` resets the clk_reg half of the register port alone. It is
+sampled on clk_reg, so it must be low across at least one rising edge of
+clk_reg, and a pulse that is seen may be as short as that. The port forwards a request only once it has seen
+``reg_req`` on three clk_reg edges in a row, and the reset clears that
+history, so a request raised as ``rst_reg_n`` rises is served exactly once.
+The interface specification states what each reset does at the ports.
 
 Scan
 ----

@@ -1,4 +1,4 @@
-Testbench: resets step with rst_reg_n pulses of one, two and three clk_reg cycles and a half-cycle one, each with a profile write of hop 505 and a SEED write raised at the rise and one clk_reg cycle later, checked for exactly one answer and one effect
+Testbench: resets step with rst_reg_n pulses of one, two and three clk_reg cycles and a half-cycle one, each with a profile write of hop 505 and a SEED write raised at the rise and one clk_reg cycle later, checked for exactly one answer and one effect, and the registers test keeps the departure of its state words near NOW, so that the scrub cannot clear them before the read-back
 --- a/tb/tb_markhor_hpe.sv
 +++ b/tb/tb_markhor_hpe.sv
 @@ -853,6 +853,7 @@
@@ -17,7 +17,29 @@ Testbench: resets step with rst_reg_n pulses of one, two and three clk_reg cycle
      ack_last = reg_ack;
      rdata_last = reg_rdata;
      error_last = reg_error;
-@@ -2077,6 +2079,86 @@
+@@ -1613,7 +1615,9 @@
+     word = {$urandom, $urandom, $urandom, $urandom};
+     table_write(PROFILE, 511, word);
+     table_expect(PROFILE, 511, word);
+-    word = {$urandom, $urandom, $urandom, $urandom};
++    // Keep the departure within 2^29 ticks of NOW, since the scrub clears a valid state 2^30 ticks behind.
++    read_register(ADDR_NOW, value);
++    word = {$urandom, $urandom, $urandom, value ^ {3'd0, 29'($urandom)}};
+     table_write(STATE, 510, word);
+     write_register(ADDR_DATA2, 32'hFFFF_FFFF);
+     write_register(ADDR_DATA3, 32'hFFFF_FFFF);
+@@ -1658,7 +1662,9 @@
+       word = {$urandom, $urandom, $urandom, $urandom};
+       table_write(PROFILE, hop, word);
+       table_expect(PROFILE, hop, word);
+-      word = {64'd0, $urandom, $urandom};
++      // Keep the departure within 2^29 ticks of NOW, since the scrub clears a valid state 2^30 ticks behind.
++      read_register(ADDR_NOW, value);
++      word = {64'd0, $urandom, value ^ {3'd0, 29'($urandom)}};
+       table_write(STATE, hop + 20, word);
+       table_expect(STATE, hop + 20, word);
+       // sources with code 0 and timer 0 toggle their on bit in every sweep
+@@ -2077,6 +2083,86 @@
      if (!register_first) check_counters();
    endtask
  
@@ -104,7 +126,7 @@ Testbench: resets step with rst_reg_n pulses of one, two and three clk_reg cycle
    task automatic run_resets();
      logic [31:0] read_data;
      bit error;
-@@ -2190,6 +2272,7 @@
+@@ -2190,6 +2276,7 @@
      for (int offset = -1; offset <= 1; offset++) reset_port_before_take(offset);
      reset_both(1'b1);
      reset_both(1'b0);

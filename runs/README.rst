@@ -54,6 +54,8 @@ signoff_7    sign-off          +2.2     0         +3.46    -         0       6,3
 release_1    sign-off          +2.2     0         +3.46    -         0       6,380    4,294
 release_2    sign-off          +2.2     0         +3.46    -         0       6,380    4,294
 release_3    sign-off          +2.2     0         +3.46    -         0       6,380    4,294
+eco_1        ECO, routed       -        -         -        -         0       -        4,294
+signoff_eco1 sign-off          +2.2     0         +3.43    -         178     6,383    4,294
 ============ ================= ======== ========= ======== ========= ======= ======== ==========
 
 ``place_1`` placed the RTL at ``1543ebf``; ``place_2`` is the placement that
@@ -111,6 +113,12 @@ Its hold figure is the probes' worst at FF.
 ``route_7`` byte for byte, and their rows are read from their own sign-off
 reports.
 
+``eco_1`` is ECO 1 on the ``route_7`` database, rebuilt by ``make final`` at
+``1461e01``, and ``signoff_eco1`` its sign-off with
+``signoff/markhor_hpe_eco1.toml``, SIGNOFF FAIL. Its DRC figure is the
+sign-off's routing-check count, since the router itself read no marker
+(``eco_1.rst``).
+
 Records: ``place_1.rst``, ``bench_1.rst`` to ``bench_4.rst``, ``cts_stock.rst``,
 ``cts_1.rst`` to ``cts_7.rst``, ``route_1.rst`` to ``route_7.rst``,
 ``signoff_1.rst``, ``clocks_1.rst`` (clock insertion breakdown of ``route_5``),
@@ -120,4 +128,5 @@ Records: ``place_1.rst``, ``bench_1.rst`` to ``bench_4.rst``, ``cts_stock.rst``,
 ``release_2.rst`` (the release run of Release 1.0, commit ``c0c0bcf``),
 ``views_3.rst`` (the divided-clock arcs of the timing models, and the
 hand-off SDCs read at TT and FF), and ``release_3.rst`` (the release run of
-Release 1.1, commit ``6463aa8``).
+Release 1.1, commit ``6463aa8``), and ``eco_1.rst`` (ECO 1 on the released
+database).

@@ -1,0 +1,234 @@
+ECO 1: a request raised as rst_reg_n rises runs once
+====================================================
+
+Release 1.1 required ``rst_reg_n`` to be low for at least two clk_reg cycles,
+because a profile write raised at the rise of a one-cycle pulse was answered
+once and counted twice in TABLE_COMMANDS (``bench_4.rst``, Not checked). ECO 1
+removes that rule. It is a functional change made on the released database of
+``route_7``: the frozen RTL and flow still build that database, the RTL and
+bench changes are patches in ``eco/`` that ``make eco`` applies to a copy, and
+``eco/eco1.tcl`` with ``eco/eco1_route.tcl`` make the change on the released
+``6_final.odb``. The ECO is judged by ``signoff/markhor_hpe_eco1.toml``.
+
+The build folder of this record was made by ``make final`` from a clean
+folder at ``1461e01``, and its ``6_final.odb`` has the SHA-1
+``aba9abef38ba2f29e48415aa91acc887f4312698`` of ``route_7``. Its sign-off
+(``signoff run signoff/markhor_hpe.toml -j 6``) gave
+``SIGNOFF PASS markhor_hpe: 29 passed`` with the figures of ``signoff_7``.
+
+Failing step on the frozen RTL
+------------------------------
+
+The bench patch (``eco/eco1_bench.patch``) adds a step to the ``resets`` run.
+It pulses ``rst_reg_n`` for one, two and three clk_reg cycles and for half a
+cycle placed across a rising edge, and raises a profile write of hop 505 or a
+SEED write at the rise of the pulse or one clk_reg cycle after it, 16 cases
+in all. Each case must be answered once without ``reg_error``, leave the new
+word in the profile entry or in SEED, and raise TABLE_COMMANDS by exactly one
+for the profile write. On the frozen RTL the step fails at line 2130 of the
+patched bench, run with ``+verilator+error+limit+30`` so that every case
+reports::
+
+    ERROR at 51143.100 ns, cycle 47977 (resets): 1-cycle pulse of rst_reg_n, profile write of hop 505 raised at its rise: TABLE_COMMANDS went up by 2, expected 1
+    ERROR at 63943.100 ns, cycle 59984 (resets): half-cycle pulse of rst_reg_n, profile write of hop 505 raised at its rise: TABLE_COMMANDS went up by 2, expected 1
+    resets: 14 of 16 requests raised at the rise of rst_reg_n or one clk_reg cycle later served once
+
+The sign-off's ``bench`` check stops at the first of these, since its
+simulator's error limit is 1.
+
+Cause
+-----
+
+``rst_reg_n`` reaches the clk_reg half of the register port through a
+two-stage synchronizer, so the reset acts on the third clk_reg edge after the
+fall. A request raised at the rise of a pulse shorter than two cycles is seen
+by the idle state before that edge and forwarded, and the core half takes it.
+The reset then sends the port to its drain, the core half's answer is lost,
+and after the drain the idle state forwards the still-held request a second
+time. The manager sees one answer, and the command runs twice.
+
+Fix
+---
+
+``eco/eco1_rtl.patch`` changes ``rtl/register_port.sv`` alone. A two-bit
+history of ``reg_req``, cleared by the reset, makes the idle state take a
+request only once it has been seen on three clk_reg edges in a row. A request
+raised at or after the fall of ``rst_reg_n`` can therefore not be forwarded
+before the reset acts. The cost is two clk_reg cycles of latency on every
+request (a forwarded request takes 6 clk_reg edges from ``reg_req`` to
+``reg_ack`` instead of 4, and ID and STATUS take 3 instead of 1), which
+*MARKHOR-HPE interface* now states. The synchronizer samples ``rst_reg_n``
+without an asynchronous assert, so a pulse that holds no rising clk_reg edge
+is not seen at all, on the frozen RTL as on the patched one. The documents
+now say so.
+
+On the patched RTL all twelve runs pass, with::
+
+    resets: 16 of 16 requests raised at the rise of rst_reg_n or one clk_reg cycle later served once
+
+============== ===================== ==================== =====================
+run            frozen RTL, old bench frozen RTL, new bench patched RTL, new bench
+============== ===================== ==================== =====================
+``resets``     51,598 cycles, pass   fails                80,960 cycles, pass
+all twelve     627,753 cycles        -                    775,127 cycles
+============== ===================== ==================== =====================
+
+Every run is 5 to 30% longer in clk_core cycles on the patched RTL, because
+the bench's register accesses take longer.
+
+Scrub hazard in the registers run
+---------------------------------
+
+The ECO's first sign-off failed ``gatesim`` in the ``registers`` run from
+seed 2, on the synthesized and on the final netlist::
+
+    ERROR at 42443.100 ns, cycle 39815 (registers): table 2 entry 420 read 00000000000000000000000000000000, expected 0000000000000000ed4f18a5c4714aed
+
+The step writes a random state word and reads it back. This word has its
+valid bit set and a last departure more than 2^30 ticks behind ``now``, so
+the scrub clears it, as the specification says, whenever a scrub slot
+reaches the hop between the write and the read. The RTL bench fails the same
+way with ``+verilator+seed+2``. A sweep of 60 seeds of the ``registers`` run
+found no such failure on the frozen RTL and 7 with the RTL patch, whose
+longer accesses widen the window. The same sweep found the same hazard in
+the step that writes state 510 while the engine is idle, on the frozen RTL
+too (7 of 60 seeds). Seeds 1 to 3, which the sign-off runs, draw safe words
+there. The bench patch now keeps the last departure of both state words
+within 2^29 ticks of the NOW register and leaves the other bits random. With
+it, 200 of 200 seeds of ``registers`` pass on the patched RTL, all twelve runs
+pass at seed 1, and the new ``resets`` step still fails on the frozen RTL as
+above.
+
+The ECO on the database
+-----------------------
+
+``make eco`` copies ``rtl/``, ``tb/``, ``doc/`` and ``model/`` into
+``build/markhor_hpe/eco1/``, applies both patches, and synthesizes the copy
+with the frozen ORFS settings into the flow variant ``eco1``. Synthesis runs
+again only when the patched RTL's content changes, so a change to the bench
+patch leaves the layout alone. ``scripts/eco_cones.py`` compares the new
+netlist with the released synthesis netlist as combinational logic between
+registers, memories and ports (a Yosys miter with an ABC SAT sweep) and lists
+the register inputs whose function changed with their fan-in cones::
+
+    eco: 181 cells to add (2 registers), 42 register inputs to connect
+
+The 42 inputs are those of ``core_req``, ``reg_ack``, ``reg_error``,
+``reg_rdata[31:0]``, ``reg_state`` and the two new history flops.
+``eco/eco1.tcl`` then works on a copy of the released ``6_final.odb`` with its
+SPEF. It takes the filler cells out, creates the cone cells, turns the two new
+flops into SDFHx1 and puts them at the end of scan chain 7, whose last flop is
+on the same clk_reg tree, connects the 42 inputs, removes the old cone cells
+that drive nothing, places each new cell at the mean place of the cells it
+connects to and legalizes with every other cell locked. It checks that no
+start cell moved, lists hold at FF in each mode in sessions of their own
+(``flow/route_probe.tcl``), repairs slew and capacitance, and routes the
+changed nets globally. ``eco/eco1_route.tcl`` routes them in detail in a new
+session with every other net held, puts the fill back where its sites are
+free, and the flow's own final report and GDS steps run on the result.
+
+====================================== ===========
+ECO figure                             value
+====================================== ===========
+cells added (from the new netlist)     181
+hold delay cells added                 0
+cells removed (old cones)              142
+cells resized                          0
+start cells moved                      0
+filler cells given up / added          173 / 318
+nets rerouted (script / sign-off)      494 / 634
+markers after detailed routing         0
+====================================== ===========
+
+The hold lists at FF found no changed register or scan input under the 5 ps
+margin in either mode, so no delay cell was added, and the matching of the
+lists' pin names against the changed inputs was therefore not exercised. The
+494 nets are the 309 nets of new and changed pins and 185 held nets whose M1,
+V1, M2 or V2 shapes crossed a new cell. The clk_reg leaf net
+``clknet_2_3__leaf_clk_reg_g`` is among them, because the new flops hang on
+it. The sign-off counts 634 nets whose wires differ from the start. The first
+session took about 8 minutes and the routing session 14 minutes on eight
+threads, with a peak of 12.4 GB.
+
+Holding the other nets
+----------------------
+
+A fresh session's ``detailed_route`` on the routed database routes every net
+again (``route_7.rst``), so the routing session holds every net that it does
+not route. Each held net gets its shapes as special wires and becomes special,
+loses its guides, and has its own wire detached for the session, because the
+router drops the wires of special nets. Its pins' preferred access points are
+cleared, because the router otherwise crashed writing them back (seen first
+on the flow's ``gcd`` example). The first full run held also the nets that
+cross a new cell. Its router stalled at 42 markers and was stopped, a second
+round that routed the 30 held nets those markers named read none, and the
+sign-off's ``lvs`` check then found 4 shorts in the GDS between held wires
+and the new flops' M2 obstructions. Fixed shapes are not checked against each
+other by the router, so the session now routes the crossing nets again.
+
+Sign-off
+--------
+
+``signoff run signoff/markhor_hpe_eco1.toml -j 8`` on that database, with the
+bench patch of the first sign-off, ended::
+
+    SIGNOFF FAIL markhor_hpe_eco1 (not signed off): 26 passed; failed: gatesim, routing, drc, record; not applicable: antenna, rebuilt, levels, faults
+
+``frozen`` passed (pins, pin order, outline, and placement with the 142
+removed cells excepted), as did ``equiv`` and ``rtl`` against the patched RTL,
+``lvs``, ``slack``, ``clocks``, ``electrical``, ``power``, ``ir``, ``bench``,
+``coverage``, ``mutants`` and the goals. ``gatesim`` failed on the scrub
+hazard above, which the bench patch now avoids. ``record`` failed because
+``runs/signoff.csv`` has no row for the ECO yet, which only a passing run
+should write.
+
+``routing`` and ``drc`` failed on spacing next to held wires::
+
+    fail rules/Corner_Spacing/M3: 102 in routing/violations.txt: _00000_ and net15916 at 115.227 62.381 um, ...
+    fail rule/M3.S.6: 84 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (111.45, 49.01) ...
+
+The routing check found 178 violations (corner spacing on M2 to M5, end of
+line keep-out and spacing on M3 to M5, one M5 spacing), 134 of them between
+a held net and a net that crossed a new cell, and the rest between a held net
+and a changed net. None lies between two held nets. The router keeps plain
+spacing to special wires but no corner or end-of-line rule, so it read no
+marker. Two further tries on the same database did not help:
+
+- Held nets left as regular nets with wires and without guides. The router
+  stopped after 4 minutes with DRT-1231 (a pin without access point) on a
+  held scan-enable pin.
+- Special wires made 14 nm longer at each end, and via pads 14 nm wider, to
+  cover the 31 nm end-to-end and 20 nm corner rules. The router read 5,862,
+  2,668 and 2,233 markers in its first three passes and was stopped.
+
+================= =============== ================
+figure (sign-off) ``route_7``     ECO 1, held wires
+================= =============== ================
+setup, func, SS   +2.22 ps        +2.21 ps
+hold, func, FF    +3.46 ps        +3.43 ps
+hold, shift, SS   +11.65 ps       +5.68 ps
+clock slew, TT    40.9 ps         40.9 ps
+IR drop, VSS      1.84%           1.83%
+power, TT         41.81 mW        41.62 mW
+cells             36,044          35,904
+================= =============== ================
+
+The clock report (``scripts/clock_report.py``) on the ECO database read, at
+SS, insertions of 336.7, 338.6 and 353.1 ps for clk_core, clk_half and clk_qtr
+(334.6, 336.8 and 351.2 on ``route_7``), skews of 50.4, 12.2 and 56.8 ps
+(49.3, 11.7 and 56.6), and crossing skews of 25.7 and 56.2 ps (25.9 and
+55.8). The four-state reset run on the ECO netlist, scan shift (8 chains of
+850 to 853 flops, 6,809 in all), the SLVT share (12.1%) and the views' check
+(``make views VIEWS_RUN=eco_1``) passed on it.
+
+Not checked
+-----------
+
+- No ECO database has passed ``routing`` and ``drc`` yet, so ECO 1 is not
+  signed off, and Release 1.2 has no release run.
+- The name matching between the hold lists and the changed inputs was not
+  exercised, since no changed input came under the margin.
+- The SEED cases of the new step cannot show a write carried out twice,
+  because a second write leaves the same value. Only TABLE_COMMANDS shows a
+  double profile write. The step drives the idle engine only, so a command
+  that waits for its slot is not covered by it.

@@ -34,7 +34,12 @@ frozen at commit `5c08d00` (see the specification, section RTL freeze), and
 `release_3` (see Releases) built the same database again from clean
 checkouts and passed the same way.
 
-What stays open is listed under Open items.
+Release 1.2 is in progress. It is ECO 1, a functional change on the
+released database (`runs/eco_1.rst`): the register port now serves a request
+raised as `rst_reg_n` rises exactly once, whatever the pulse width, and the
+two-cycle minimum of `rst_reg_n` is gone from the documents. Its sign-off
+configuration `signoff/markhor_hpe_eco1.toml` has not yet passed. What stays
+open is listed under Open items.
 
 ## Targets
 
@@ -75,6 +80,30 @@ touch a memory are estimates too, because the memories' timing views exist at
 the typical corner only.
 
 ## Releases
+
+### Release 1.2 (in progress)
+
+Release 1.2 is ECO 1 on the Release 1.1 database. `eco/eco1_rtl.patch`
+makes the register port take a request only once it has been seen on three
+clk_reg edges in a row, so that a request raised at or after the fall of
+`rst_reg_n` is never forwarded before the reset acts. Every register request
+takes two clk_reg cycles longer. `eco/eco1_bench.patch` adds the `resets`
+step with `rst_reg_n` pulses of one, two and three clk_reg cycles and half a
+cycle (16 cases), which fails on the frozen RTL with `TABLE_COMMANDS went up
+by 2, expected 1` and passes on the patched RTL. `make eco` applies both to
+a copy, resynthesizes it with the frozen settings and changes the released
+`6_final.odb` by script: 181 cells added, 142 removed, none resized or
+moved, 494 nets routed again (`runs/eco_1.rst`).
+
+`make signoff` judges both configurations. On this session's build the
+released design gave SIGNOFF PASS with 29 checks, and ECO 1 gave SIGNOFF FAIL
+with 26 passed: `routing` and `drc` found 178 corner and end-of-line spacing
+violations where rerouted nets run beside held wires, `gatesim` failed on a
+bench expectation that the scrub can break (the bench patch now avoids it),
+and `record` has no row yet. The release is not signed off and has no
+release run. The views that `make views` now builds from the ECO database
+passed their check and their fault test (31 of 31) on that database, which
+is not the release's.
 
 ### Release 1.1
 
@@ -140,12 +169,24 @@ of `f0a554a` (2 h 28 min, `runs/route_7.rst`), whose views are recorded in
   14, the clock of recirculation entry 13's gate). Each rests on a written
   argument in `runs/bench_2.rst` that no port can see it while the
   neighbours keep to the interface, not on a test that catches it.
+- ECO 1 is not signed off. Its database fails the sign-off's `routing`
+  check (178 violations) and `drc` (M2 and M3 corner spacing, M4 spacing)
+  next to the wires that the routing session holds, because the router keeps
+  only plain spacing to them. Three ways of holding the other nets have been
+  tried (`runs/eco_1.rst`). Release 1.2 has no release run.
 - The interface does not say when a register command counts as taken by the
   core half, which the ports do not show, so the bench accepts either outcome
-  for a command that `rst_reg_n` meets in its first clk_reg cycles. A
-  one-cycle `rst_reg_n` pulse can run a request raised at its rise twice,
-  and the interface now requires two cycles. No faulty RTL copy was caught by
-  the new `rst_reg_n` step alone (`runs/bench_4.rst`).
+  for a command that `rst_reg_n` meets in its first clk_reg cycles. With
+  ECO 1 a request raised at the rise of `rst_reg_n` runs exactly once, and
+  the step of `runs/eco_1.rst` checks that. Its SEED cases cannot show a
+  double write. No faulty RTL copy was caught by the `rst_reg_n` step of
+  `runs/bench_4.rst` alone.
+- `rst_reg_n` is sampled on clk_reg, so a pulse that holds no rising edge of
+  clk_reg has no effect. The documents state it as a rule.
+- The `registers` run wrote random state words that the scrub may clear
+  before the read-back, one seed in eight on the frozen RTL for state 510.
+  The ECO's bench patch keeps their departures near NOW. The frozen bench
+  keeps the hazard, and its sign-off seeds do not meet it.
 - The timing models give the west ports their arcs against clk_core, since
   `write_timing_model` drops every divided-clock path and the views' sessions
   add them (`views_3`). The two-cycle relation of these ports is in no view,
@@ -170,7 +211,7 @@ sign-off and the judge of every check it makes.
 |---|---|
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | the flow into `build/markhor_hpe/`, eight threads |
 | `make grt` | global routing, then clock delays and hold repair on its parasitics, to judge a change before detailed routing |
-| `make signoff` | the flow to GDS, then the whole `signoff run` and the project's checks; 2 h 13 to 2 h 28 min on eight threads from a clean checkout (`route_7`, `release_2`, `release_3`) |
+| `make signoff` | the flow to GDS, the whole `signoff run` and the project's checks, then ECO 1 with its own `signoff run` and checks; the released design alone took 2 h 13 to 2 h 28 min on eight threads from a clean checkout (`route_7`, `release_2`, `release_3`) |
 | `make clock-report` | insertion delay and skew per clock and at crossing flops, every corner |
 | `python3 scripts/clock_breakdown.py --odb DB --spef SPEF --work DIR` | insertion delay stage by stage per clock, and the flops that set each crossing skew |
 | `python3 scripts/via_drc.py --gds GDS --work DIR` | the flow deck's via and upper-metal rules over the whole GDS (the sign-off samples windows) |
@@ -178,12 +219,14 @@ sign-off and the judge of every check it makes.
 | `make early` | `signoff run --early` on the placed database |
 | `make xcheck`, `make scan-shift`, `make vt-share` | the project's four-state reset run, scan shift run and SLVT count |
 | `make macro-power` | each memory's power against its budget and the IR drop, from the sign-off run |
-| `make views VIEWS_RUN=NAME` | every hand-off view of the final database (GDS, LEF abstract, Liberty at SS, TT and FF, netlists with and without physical cells, SPEF per corner, both SDCs, pin lists and the neighbours' pin orders) with its check and a manifest; `make views-faults` shows the check failing on broken views |
+| `make eco` | ECO 1: patch a copy of the sources (`eco/`), resynthesize it and change the released database by script into the flow variant `eco1` |
+| `make views VIEWS_RUN=NAME` | every hand-off view of ECO 1's database (`VIEWS_FINAL=` names another) (GDS, LEF abstract, Liberty at SS, TT and FF, netlists with and without physical cells, SPEF per corner, both SDCs, pin lists and the neighbours' pin orders) with its check and a manifest; `make views-faults` shows the check failing on broken views |
 | `make pictures` | the layout picture by unit and the clock tree picture of the final database |
 | `make ci` | what CI runs (`.ci/run` calls it) |
 
 The test command is `make ci`. It runs the sign-off checks `lock`, `design`,
-`bench`, `coverage` and `mutants`, the reference model's unit tests, the flow from a clean folder
+`bench`, `coverage` and `mutants`, applies the ECO patches and runs the ECO
+configuration's `design` check, the reference model's unit tests, the flow from a clean folder
 through placement with its checks, the early sign-off and the floorplan
 checks, and ends with a line of the form `N passed, N failed`.
 
@@ -198,6 +241,7 @@ checks, and ends with a line of the form `N passed, N failed`.
 | `constraints/` | one SDC per mode |
 | `flow/` | ORFS configuration and the flow's Tcl hooks |
 | `scripts/` | the project's own checks |
-| `signoff/` | sign-off configuration, the locked limits and the pending list |
+| `signoff/` | sign-off configurations of the released design and of ECO 1, the locked limits and the pending list |
+| `eco/` | ECO 1: the RTL and bench patches and the scripts that change the released database |
 | `doc/` | specification, interface, design review |
 | `runs/` | run table, run records and pictures |
