@@ -389,11 +389,7 @@ $(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/$(ECO)_edits.tcl $(FINAL) eco/$(ECO)
 	rm -f $(ECO_RESULTS)/$(ECO)_groute.odb
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/$(ECO).tcl RUN_LOG_NAME_STEM=$(ECO) CORNERS=slow
 	test -f $(ECO_RESULTS)/$(ECO)_groute.odb
-	for round in 1 2 3; do \
-		$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/$(ECO)_route.tcl RUN_LOG_NAME_STEM=$(ECO)_route_$$round \
-			MARKHOR_ECO_ROUND=$$round && break; \
-		test -f $(ECO_RESULTS)/$(ECO)_release.txt || exit 1; \
-	done
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/$(ECO)_route.tcl RUN_LOG_NAME_STEM=$(ECO)_route
 	test -f $@
 	cp $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc

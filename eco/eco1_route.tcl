@@ -1,4 +1,4 @@
-# ECO 1, routing: the changed nets are routed with every other wire held
+# ECO 1, routing
 
 read_db $::env(RESULTS_DIR)/eco1_groute.odb
 source $::env(RESULTS_DIR)/eco1_state.tcl
@@ -9,160 +9,30 @@ proc eco_log {text} {
   puts "markhor eco1: $text"
 }
 
-# Every other net is held as it is. Started on the routed database, the
-# router otherwise routes the whole block again, which took 20 GB and read
-# 678,791 markers in its first pass on route_6. So each held net gets its
-# shapes as special wires and becomes special, which the router does not
-# route, and loses its guides. Its own wire is detached meanwhile, because
-# the router drops the wires of special nets, and its pins' preferred access
-# points are cleared, without which the router crashed writing them back.
-# A round after the first also routes the held nets that the last round's
-# markers named, from their guides.
-set round $::env(MARKHOR_ECO_ROUND)
-set release_file $::env(RESULTS_DIR)/eco1_release.txt
-if {$round > 1} {
-  set file [open $release_file]
-  set released [split [string trim [read $file]] \n]
-  close $file
-  foreach name $released {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} { error "eco1: no net $name to release" }
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    lappend route $name
-  }
-  eco_log "round $round: [llength $released] held nets released"
-} else {
-  set released {}
-  file delete $release_file
-}
-# The router checks no fixed shape against another, so a held wire that
-# crosses a new cell's pins or obstructions (M1, V1 and M2 on a flop) would
-# stay as a short. Such nets are routed again as well.
-set tile [expr {10 * [$block getDbUnitsPerMicron]}]
-set new_boxes {}
-foreach inst [$block getInsts] {
-  if {[dict exists $start [$inst getName]]} continue
-  set box [$inst getBBox]
-  set cell [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  for {set tile_x [expr {[$box xMin] / $tile}]} {$tile_x <= [$box xMax] / $tile} {incr tile_x} {
-    for {set tile_y [expr {[$box yMin] / $tile}]} {$tile_y <= [$box yMax] / $tile} {incr tile_y} {
-      dict lappend new_boxes "$tile_x,$tile_y" $cell
-    }
-  }
-}
-set low_layers {M1 V1 M2 V2}
-set crossing {}
-set path [odb::dbWirePath]
-set path_shape [odb::dbWirePathShape]
+# Every signal net is routed again from its guides. Holding the other nets'
+# wires left the router blind to corner and end-of-line rules beside them
+# (178 violations in the sign-off's routing check, run record ECO 1), and a
+# fresh session on the routed wires routes the block again over them
+# (route_7). Placement stays as it is.
+set changed_nets [llength $route]
+set route {}
 foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [lsearch -exact $route [$net getName]] >= 0} continue
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
-  if {$wire eq "NULL"} continue
-  set iterator [odb::dbWirePathItr]
-  $iterator begin $wire
-  set found 0
-  while {!$found && [$iterator getNextPath $path]} {
-    while {!$found && [$iterator getNextShape $path_shape]} {
-      set shape [$path_shape cget -shape]
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} { set via [$shape getVia] }
-        set layer [[$via getBottomLayer] getName]
-      } else {
-        set layer [[$shape getTechLayer] getName]
-      }
-      if {$layer ni $low_layers} continue
-      set box [$shape getBox]
-      foreach {x1 y1 x2 y2} [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] break
-      for {set tile_x [expr {$x1 / $tile}]} {!$found && $tile_x <= $x2 / $tile} {incr tile_x} {
-        for {set tile_y [expr {$y1 / $tile}]} {!$found && $tile_y <= $y2 / $tile} {incr tile_y} {
-          if {![dict exists $new_boxes "$tile_x,$tile_y"]} continue
-          foreach cell [dict get $new_boxes "$tile_x,$tile_y"] {
-            lassign $cell cx1 cy1 cx2 cy2
-            if {$x1 < $cx2 && $x2 > $cx1 && $y1 < $cy2 && $y2 > $cy1} { set found 1 }
-          }
-        }
-      }
-    }
-  }
-  if {$found} {
-    odb::dbWire_destroy $wire
-    lappend crossing [$net getName]
-    lappend route [$net getName]
-  }
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  lappend route [$net getName]
 }
-eco_log "[llength $crossing] held nets cross a new cell and are routed again"
-
-set route_set {}
-foreach name $route {
-  dict set route_set $name 1
-}
-set held {}
-set detached {}
-set shape_count 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [dict exists $route_set [$net getName]]} continue
-  set wire [$net getWire]
-  if {$wire eq "NULL"} continue
-  set swire [odb::dbSWire_create $net ROUTED]
-  set iterator [odb::dbWirePathItr]
-  $iterator begin $wire
-  while {[$iterator getNextPath $path]} {
-    while {[$iterator getNextShape $path_shape]} {
-      set shape [$path_shape cget -shape]
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} { set via [$shape getVia] }
-        set point [$path_shape cget -point]
-        odb::dbSBox_create $swire $via [$point getX] [$point getY] NONE
-      } else {
-        set box [$shape getBox]
-        odb::dbSBox_create $swire [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
-      }
-      incr shape_count
-    }
-  }
-  $net clearGuides
-  foreach iterm [$net getITerms] {
-    $iterm clearPrefAccessPoints
-  }
-  $wire detach
-  dict set detached [$net getName] $wire
-  $net setSpecial
-  lappend held $net
-}
-eco_log "[llength $held] nets held, $shape_count shapes"
+eco_log "[llength $route] nets to route from their guides, $changed_nets of them with new or changed pins"
 
 set_thread_count $::env(NUM_CORES)
-detailed_route -output_drc $::env(REPORTS_DIR)/eco1_route_drc.rpt -droute_end_iter 30 -verbose 1 \
+detailed_route -output_drc $::env(REPORTS_DIR)/eco1_route_drc.rpt -droute_end_iter 64 -verbose 1 \
   -drc_report_iter_step 5
 
 set file [open $::env(REPORTS_DIR)/eco1_route_drc.rpt]
-set report [read $file]
+set markers [regexp -all -line {^\s*violation type:} [read $file]]
 close $file
-set markers [regexp -all -line {^\s*violation type:} $report]
-eco_log "round $round: $markers markers after detailed routing"
-if {$markers} {
-  foreach {-> name} [regexp -all -inline -line {net:(\S+)} $report] {
-    if {![dict exists $route_set $name] && [$block findNet $name] ne "NULL"} { lappend released $name }
-  }
-  set file [open $release_file w]
-  puts $file [join [lsort -unique $released] \n]
-  close $file
-  error "eco1: detailed routing left $markers markers in round $round"
-}
-
-set router_wires 0
-foreach net $held {
-  $net destroySWires
-  $net clearSpecial
-  if {[$net getWire] ne "NULL"} {
-    incr router_wires
-    odb::dbWire_destroy [$net getWire]
-  }
-  [dict get $detached [$net getName]] attach $net
-}
-if {$router_wires} { error "eco1: the router wired $router_wires held nets" }
+eco_log "$markers markers after detailed routing"
+if {$markers} { error "eco1: detailed routing left $markers markers" }
 
 # every net with two pins or more has wires
 set open 0
@@ -232,7 +102,7 @@ foreach name [dict keys $now] {
 eco_log "cells added $new_count ($netlist_cells from the new netlist, $delay_cells delay cells)"
 eco_log "cells removed [llength $removed], filler cells given up [llength $fill_removed], filler cells added $fill_added"
 eco_log "cells resized $resized, moved $moved"
-eco_log "nets rerouted [llength $route]"
+eco_log "nets rerouted [llength $route] ($changed_nets with new or changed pins)"
 set file [open $::env(REPORTS_DIR)/eco1_cells.txt w]
 foreach item $removed {
   puts $file "removed $item"

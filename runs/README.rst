@@ -54,8 +54,10 @@ signoff_7    sign-off          +2.2     0         +3.46    -         0       6,3
 release_1    sign-off          +2.2     0         +3.46    -         0       6,380    4,294
 release_2    sign-off          +2.2     0         +3.46    -         0       6,380    4,294
 release_3    sign-off          +2.2     0         +3.46    -         0       6,380    4,294
-eco_1        ECO, routed       -        -         -        -         0       -        4,294
-signoff_eco1 sign-off          +2.2     0         +3.43    -         178     6,383    4,294
+eco_1 held   ECO, routed       -        -         -        -         0       -        4,294
+signoff_eco1 sign-off, held    +2.2     0         +3.43    -         178     6,383    4,294
+eco_1        ECO, all routed   -        -         -        -         0       -        4,294
+signoff_eco1 sign-off          +2.0     0         +3.32    -         0       6,383    4,294
 ============ ================= ======== ========= ======== ========= ======= ======== ==========
 
 ``place_1`` placed the RTL at ``1543ebf``; ``place_2`` is the placement that
@@ -115,9 +117,10 @@ reports.
 
 ``eco_1`` is ECO 1 on the ``route_7`` database, rebuilt by ``make final`` at
 ``1461e01``, and ``signoff_eco1`` its sign-off with
-``signoff/markhor_hpe_eco1.toml``, SIGNOFF FAIL. Its DRC figure is the
-sign-off's routing-check count, since the router itself read no marker
-(``eco_1.rst``).
+``signoff/markhor_hpe_eco1.toml``. The ``held`` rows are its first try, in
+which the other nets kept their wires: SIGNOFF FAIL, with the sign-off's
+routing-check count as the DRC figure, since the router itself read no
+marker. The last rows route every net again: SIGNOFF PASS (``eco_1.rst``).
 
 Records: ``place_1.rst``, ``bench_1.rst`` to ``bench_4.rst``, ``cts_stock.rst``,
 ``cts_1.rst`` to ``cts_7.rst``, ``route_1.rst`` to ``route_7.rst``,

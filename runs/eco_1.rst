@@ -123,9 +123,10 @@ that drive nothing, places each new cell at the mean place of the cells it
 connects to and legalizes with every other cell locked. It checks that no
 start cell moved, lists hold at FF in each mode in sessions of their own
 (``flow/route_probe.tcl``), repairs slew and capacitance, and routes the
-changed nets globally. ``eco/eco1_route.tcl`` routes them in detail in a new
-session with every other net held, puts the fill back where its sites are
-free, and the flow's own final report and GDS steps run on the result.
+changed nets globally. ``eco/eco1_route.tcl`` then routes every signal net
+again from its guides in a new session, puts the fill back where its sites
+are free, and the flow's own final report and GDS steps run on the result.
+Why every net is routed again is told under Holding the other nets.
 
 ====================================== ===========
 ECO figure                             value
@@ -136,96 +137,140 @@ cells removed (old cones)              142
 cells resized                          0
 start cells moved                      0
 filler cells given up / added          173 / 318
-nets rerouted (script / sign-off)      494 / 634
+nets with new or changed pins          309
+nets routed (script / changed wires)   48,886 / 24,021
 markers after detailed routing         0
 ====================================== ===========
 
 The hold lists at FF found no changed register or scan input under the 5 ps
 margin in either mode, so no delay cell was added, and the matching of the
 lists' pin names against the changed inputs was therefore not exercised. The
-494 nets are the 309 nets of new and changed pins and 185 held nets whose M1,
-V1, M2 or V2 shapes crossed a new cell. The clk_reg leaf net
-``clknet_2_3__leaf_clk_reg_g`` is among them, because the new flops hang on
-it. The sign-off counts 634 nets whose wires differ from the start. The first
-session took about 8 minutes and the routing session 14 minutes on eight
-threads, with a peak of 12.4 GB.
+sign-off's ``frozen`` check counts 24,021 nets whose wires differ from the
+start. The first session took about 8 minutes. Detailed routing read 18,543,
+2,789, 2,226, 166, 22 and 0 markers in its six passes and took 62 minutes on
+eight threads, with a peak of 19.7 GB, beside a CI run and a views build.
 
 Holding the other nets
 ----------------------
 
-A fresh session's ``detailed_route`` on the routed database routes every net
-again (``route_7.rst``), so the routing session holds every net that it does
-not route. Each held net gets its shapes as special wires and becomes special,
-loses its guides, and has its own wire detached for the session, because the
-router drops the wires of special nets. Its pins' preferred access points are
-cleared, because the router otherwise crashed writing them back (seen first
-on the flow's ``gcd`` example). The first full run held also the nets that
-cross a new cell. Its router stalled at 42 markers and was stopped, a second
-round that routed the 30 held nets those markers named read none, and the
-sign-off's ``lvs`` check then found 4 shorts in the GDS between held wires
-and the new flops' M2 obstructions. Fixed shapes are not checked against each
-other by the router, so the session now routes the crossing nets again.
+The issue asked for the changed nets alone to be routed. Three ways of
+holding every other wire were tried on this database, each a full ECO run
+into the routed GDS or far enough to judge it.
+
+1. Held nets as special nets. Each held net got its shapes as special wires,
+   lost its guides, and had its own wire detached for the session, because
+   the router drops the wires of special nets. Its pins' preferred access
+   points were cleared, because the router otherwise crashed writing them
+   back (seen first on the flow's ``gcd`` example). The first run stalled at
+   42 markers, and a second round that routed the 30 held nets those markers
+   named read none, but the sign-off's ``lvs`` check found 4 shorts in the
+   GDS between held wires and the new flops' M2 obstructions, since the
+   router checks no fixed shape against another. With the 185 held nets that
+   crossed a new cell routed as well, the router read no marker, and the
+   sign-off ended ``SIGNOFF FAIL markhor_hpe_eco1: 26 passed; failed:
+   gatesim, routing, drc, record``. The routing check found 178 violations
+   (corner spacing on M2 to M5, end-of-line keep-out and spacing on M3 to
+   M5, one M5 spacing), each between a held net and a rerouted one, and the
+   deck found the same corners (``M3.S.6``, 84 in its windows). The router
+   keeps plain spacing to special wires but no corner or end-of-line rule.
+2. Held nets left as regular nets with their wires and without guides. The
+   router stopped after 4 minutes with DRT-1231 (a pin without access point)
+   on a held scan-enable pin.
+3. Special wires made 14 nm longer at each end and via pads 14 nm wider, to
+   cover the 31 nm end-to-end and 20 nm corner rules. The router read 5,862,
+   2,668 and 2,233 markers in its first three passes and was stopped.
+
+Routing every net again from the guides that the ECO's global routing wrote
+keeps every cell where it was and every pin and the outline as they were,
+which is what ``[frozen]`` holds. The routing check and the deck passed on
+it. The router's cost is the layers, which a top that has already routed
+over the block does not see, since the block's abstract obstructs M1 to M9
+over the whole block. The run used a scratch copy of the routing script that
+differs from ``eco/eco1_route.tcl`` only in its log lines.
 
 Sign-off
 --------
 
 ``signoff run signoff/markhor_hpe_eco1.toml -j 8`` on that database, with the
-bench patch of the first sign-off, ended::
+bench patch of this commit, ended::
 
-    SIGNOFF FAIL markhor_hpe_eco1 (not signed off): 26 passed; failed: gatesim, routing, drc, record; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF FAIL markhor_hpe_eco1 (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
 
-``frozen`` passed (pins, pin order, outline, and placement with the 142
-removed cells excepted), as did ``equiv`` and ``rtl`` against the patched RTL,
+``record`` fails until ``runs/signoff.csv`` has the ECO's rows. The same
+run with ``--record`` wrote them and ended::
+
+    SIGNOFF PASS markhor_hpe_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+ ``frozen`` passed (pins, pin order, outline, and
+placement with the 142 removed cells excepted), as did ``equiv`` and ``rtl``
+against the patched RTL, ``gatesim`` (24 of 24), ``routing``, ``drc``,
 ``lvs``, ``slack``, ``clocks``, ``electrical``, ``power``, ``ir``, ``bench``,
-``coverage``, ``mutants`` and the goals. ``gatesim`` failed on the scrub
-hazard above, which the bench patch now avoids. ``record`` failed because
-``runs/signoff.csv`` has no row for the ECO yet, which only a passing run
-should write.
-
-``routing`` and ``drc`` failed on spacing next to held wires::
-
-    fail rules/Corner_Spacing/M3: 102 in routing/violations.txt: _00000_ and net15916 at 115.227 62.381 um, ...
-    fail rule/M3.S.6: 84 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (111.45, 49.01) ...
-
-The routing check found 178 violations (corner spacing on M2 to M5, end of
-line keep-out and spacing on M3 to M5, one M5 spacing), 134 of them between
-a held net and a net that crossed a new cell, and the rest between a held net
-and a changed net. None lies between two held nets. The router keeps plain
-spacing to special wires but no corner or end-of-line rule, so it read no
-marker. Two further tries on the same database did not help:
-
-- Held nets left as regular nets with wires and without guides. The router
-  stopped after 4 minutes with DRT-1231 (a pin without access point) on a
-  held scan-enable pin.
-- Special wires made 14 nm longer at each end, and via pads 14 nm wider, to
-  cover the 31 nm end-to-end and 20 nm corner rules. The router read 5,862,
-  2,668 and 2,233 markers in its first three passes and was stopped.
+``coverage``, ``mutants`` and the goals (181 cells added, at most 250, and
+none moved).
 
 ================= =============== ================
-figure (sign-off) ``route_7``     ECO 1, held wires
+figure (sign-off) ``route_7``     ECO 1
 ================= =============== ================
-setup, func, SS   +2.22 ps        +2.21 ps
-hold, func, FF    +3.46 ps        +3.43 ps
-hold, shift, SS   +11.65 ps       +5.68 ps
-clock slew, TT    40.9 ps         40.9 ps
+setup, func, SS   +2.22 ps        +2.04 ps
+setup, func, TT   +46.6 ps        +47.5 ps
+setup, func, FF   +67.3 ps        +68.2 ps
+hold, func, SS    +17.5 ps        +15.6 ps
+hold, func, FF    +3.46 ps        +3.57 ps
+hold, shift, SS   +11.7 ps        +7.8 ps
+hold, shift, FF   +3.46 ps        +3.32 ps
+clock slew, TT    40.9 ps         40.8 ps
 IR drop, VSS      1.84%           1.83%
-power, TT         41.81 mW        41.62 mW
-cells             36,044          35,904
+power, TT         41.81 mW        41.63 mW
+logic cells       36,044          35,904
+cell area         6,380 um2       6,383 um2
+line coverage     99.7%           99.4%
 ================= =============== ================
 
+The workload run is longer on the patched RTL (47,064 ns against 36,924),
+because its register accesses take longer, which is why its power is lower.
 The clock report (``scripts/clock_report.py``) on the ECO database read, at
-SS, insertions of 336.7, 338.6 and 353.1 ps for clk_core, clk_half and clk_qtr
-(334.6, 336.8 and 351.2 on ``route_7``), skews of 50.4, 12.2 and 56.8 ps
-(49.3, 11.7 and 56.6), and crossing skews of 25.7 and 56.2 ps (25.9 and
-55.8). The four-state reset run on the ECO netlist, scan shift (8 chains of
-850 to 853 flops, 6,809 in all), the SLVT share (12.1%) and the views' check
-(``make views VIEWS_RUN=eco_1``) passed on it.
+SS, insertions of 334.9, 337.2 and 351.2 ps for clk_core, clk_half and
+clk_qtr (334.6, 336.8 and 351.2 on ``route_7``), skews of 49.7, 12.6 and
+56.0 ps (49.3, 11.7 and 56.6), and crossing skews of 27.1 and 55.2 ps (25.9
+and 55.8). The four-state reset run on the ECO netlist, scan shift (8 chains
+of 850 to 853 flops, 6,809 in all) and the SLVT share (12.1%) passed on it.
+
+Views
+-----
+
+``make views-faults VIEWS_RUN=eco_1`` on the ECO database built the views and
+stopped at their check::
+
+    FAIL shift SDC: worst hold slack 8.611 ps at TT, the committed SDC gives 5.065 ps (more than 2.0 ps apart)
+    FAIL views: 1 problems
+
+The worst shift-mode hold at TT on the ECO database is a port path
+(``reg_addr`` into the register port's request registers, +5.1 ps in the
+sign-off), where on ``route_7`` it was a path between registers. The
+hand-off shift SDC ties each port budget to its reference register's arrival
+read at SS, and the committed SDC takes it at the corner that is timed, so
+the two part by 3.5 ps on this path. The fault test did not run. On the
+database of the first try (held wires), whose worst shift hold at TT was a
+path between registers, the same views passed their check and all 31 fault
+cases.
+
+The toml split of ``1461e01`` left ``scripts/macro_power.py`` and its fault
+test reading ``[power]`` from ``signoff/markhor_hpe.toml``, which no longer
+holds it, so the memory power step failed on both configurations, and the
+fault test's low-budget case passed for that wrong reason. Both now read
+``signoff/markhor_hpe.project.toml``, the fault test stops if the budget it
+lowers is missing, and the step and all 4 fault cases pass on the released
+design's and the ECO's sign-off runs.
 
 Not checked
 -----------
 
-- No ECO database has passed ``routing`` and ``drc`` yet, so ECO 1 is not
-  signed off, and Release 1.2 has no release run.
+- Release 1.2 has no release run yet: no clean checkout has run
+  ``make signoff`` and ``make views`` with the ECO. ``make eco`` as a whole
+  has not run in one go with the final routing script. Its stages ran here
+  one by one on the same inputs.
+- The views of the ECO database fail their check (Views).
+- The changed nets were not routed alone, as asked, but with every other
+  net (Holding the other nets).
 - The name matching between the hold lists and the changed inputs was not
   exercised, since no changed input came under the margin.
 - The SEED cases of the new step cannot show a write carried out twice,

@@ -85,7 +85,7 @@ def check(args):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--signoff", required=True, help="output folder of a whole sign-off run")
-    parser.add_argument("--config", default=os.path.join(ROOT, "signoff", "markhor_hpe.toml"))
+    parser.add_argument("--config", default=os.path.join(ROOT, "signoff", "markhor_hpe.project.toml"))
     args = parser.parse_args()
     try:
         passed = check(args)

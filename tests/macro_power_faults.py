@@ -9,7 +9,7 @@ import sys
 
 ROOT = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
 SCRIPT = os.path.join(ROOT, "scripts", "macro_power.py")
-CONFIG = os.path.join(ROOT, "signoff", "markhor_hpe.toml")
+CONFIG = os.path.join(ROOT, "signoff", "markhor_hpe.project.toml")
 
 
 def run(signoff, config):
@@ -60,6 +60,8 @@ def main():
     config = os.path.join(args.work, "low_budget.toml")
     with open(CONFIG) as source:
         text = source.read()
+    if "macro_mw.fakeram_256x128 = 3.0" not in text:
+        raise SystemExit(f"macro_power_faults: {CONFIG} has no budget of 3.0 mW for fakeram_256x128 to lower")
     with open(config, "w") as target:
         target.write(text.replace("macro_mw.fakeram_256x128 = 3.0", "macro_mw.fakeram_256x128 = 1.0"))
     code, line = run(args.signoff, config)

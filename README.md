@@ -38,8 +38,9 @@ Release 1.2 is in progress. It is ECO 1, a functional change on the
 released database (`runs/eco_1.rst`): the register port now serves a request
 raised as `rst_reg_n` rises exactly once, whatever the pulse width, and the
 two-cycle minimum of `rst_reg_n` is gone from the documents. Its sign-off
-configuration `signoff/markhor_hpe_eco1.toml` has not yet passed. What stays
-open is listed under Open items.
+`signoff_eco1` (`signoff/markhor_hpe_eco1.toml`, the same locked limits and a
+`[frozen]` table) gave SIGNOFF PASS on this session's build, and it has no
+release run yet. What stays open is listed under Open items.
 
 ## Targets
 
@@ -93,17 +94,39 @@ cycle (16 cases), which fails on the frozen RTL with `TABLE_COMMANDS went up
 by 2, expected 1` and passes on the patched RTL. `make eco` applies both to
 a copy, resynthesizes it with the frozen settings and changes the released
 `6_final.odb` by script: 181 cells added, 142 removed, none resized or
-moved, 494 nets routed again (`runs/eco_1.rst`).
+moved. Every signal net is routed again, because the router broke corner and
+end-of-line rules beside held wires in three tries (`runs/eco_1.rst`).
 
-`make signoff` judges both configurations. On this session's build the
-released design gave SIGNOFF PASS with 29 checks, and ECO 1 gave SIGNOFF FAIL
-with 26 passed: `routing` and `drc` found 178 corner and end-of-line spacing
-violations where rerouted nets run beside held wires, `gatesim` failed on a
-bench expectation that the scrub can break (the bench patch now avoids it),
-and `record` has no row yet. The release is not signed off and has no
-release run. The views that `make views` now builds from the ECO database
-passed their check and their fault test (31 of 31) on that database, which
-is not the release's.
+On this session's build (`make final` from a clean folder at `1461e01`,
+which rebuilt the `route_7` database byte for byte), the released design
+gave SIGNOFF PASS with 29 checks, and ECO 1, run once with `--record` to
+write its rows into `runs/signoff.csv`, gave:
+
+    SIGNOFF PASS markhor_hpe_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+| target | limit | Release 1.1 (`signoff_7`) | ECO 1 (`signoff_eco1`) |
+|---|---|---|---|
+| setup slack, functional mode, SS / TT / FF | not negative | +2.2 / +46.6 / +67.3 ps | +2.0 / +47.5 / +68.2 ps |
+| hold slack, functional mode, SS / TT / FF | not negative | +17.5 / +9.5 / +3.5 ps | +15.6 / +9.4 / +3.6 ps |
+| hold slack, shift mode, SS / TT / FF | not negative | +11.7 / +9.5 / +3.5 ps | +7.8 / +5.1 / +3.3 ps |
+| clock slew at TT | 60 ps | 40.9 ps | 40.8 ps |
+| insertion delay clk_core / clk_half / clk_qtr at SS | 350 / 420 / 420 ps | 334.6 / 336.8 / 351.2 ps | 334.9 / 337.2 / 351.2 ps (`scripts/clock_report.py`) |
+| skew clk_core / clk_half / clk_qtr at SS | 80 ps | 49.3 / 11.7 / 56.6 ps | 49.7 / 12.6 / 56.0 ps |
+| static IR drop VDD / VSS | 3% | 1.51% / 1.84% | 1.51% / 1.83% |
+| power on the workload run, TT | none | 41.81 mW | 41.63 mW (a longer run, see `runs/eco_1.rst`) |
+| SLVT share | at most 25% | 12.1% | 12.1% (`scripts/vt_share.py`) |
+| cells, buffers and ties aside | ceiling of 76,000 | 36,044 | 35,904 |
+| cells added / moved by the ECO | at most 250 / 0 (goals) | - | 181 / 0 |
+| DRC, LVS, routing | clean | pass | pass |
+| scan chains shift end to end | eight chains | 850 to 851 flops | 850 to 853 flops |
+| line and branch coverage | 90% | 99.7% / 99.0% | 99.4% / 98.7% |
+| mutants caught, all / control | 85% / 70% | 93.3% / 100% | 93.3% / 100% |
+
+Every ECO 1 figure is from `signoff_eco1` or the project's steps on the ECO
+database of this session, at commit `7e6d76f` and the routing script of the
+next commit. The four-state reset run on the ECO netlist and the memory power
+step and its fault test passed too. The hand-off views that `make views` now
+builds from the ECO database fail their check, as listed under Open items.
 
 ### Release 1.1
 
@@ -169,11 +192,19 @@ of `f0a554a` (2 h 28 min, `runs/route_7.rst`), whose views are recorded in
   14, the clock of recirculation entry 13's gate). Each rests on a written
   argument in `runs/bench_2.rst` that no port can see it while the
   neighbours keep to the interface, not on a test that catches it.
-- ECO 1 is not signed off. Its database fails the sign-off's `routing`
-  check (178 violations) and `drc` (M2 and M3 corner spacing, M4 spacing)
-  next to the wires that the routing session holds, because the router keeps
-  only plain spacing to them. Three ways of holding the other nets have been
-  tried (`runs/eco_1.rst`). Release 1.2 has no release run.
+- `make views VIEWS_RUN=eco_1` fails its check on the ECO database:
+  `FAIL shift SDC: worst hold slack 8.611 ps at TT, the committed SDC gives
+  5.065 ps (more than 2.0 ps apart)`. The worst shift-mode hold at TT is now
+  a port path (`reg_addr` into the register port's request registers), and
+  the hand-off SDC ties the port budgets to register arrivals read at SS.
+  The fault test was not reached. The views of Release 1.1 stand for the
+  released database.
+- Release 1.2 has no release run: no clean checkout has yet run
+  `make signoff` and `make views` with the ECO, and its figures above come
+  from one session's build. The ECO routes every signal net again rather
+  than the changed nets alone, because holding the other wires left the
+  router blind to corner and end-of-line rules beside them
+  (`runs/eco_1.rst`, Holding the other nets).
 - The interface does not say when a register command counts as taken by the
   core half, which the ports do not show, so the bench accepts either outcome
   for a command that `rst_reg_n` meets in its first clk_reg cycles. With
