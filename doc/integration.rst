@@ -23,8 +23,8 @@ mode at SS) and the worst hold slack +3.5 ps (FF, both modes).
 Release 1.2 is to be the database of ECO 1, which changes the clk_reg half
 of the register port alone (run record *ECO 1: a request raised as rst_reg_n
 rises runs once*). Its sign-off gave SIGNOFF PASS on one session's build,
-it has no release run yet, and its views fail their check (see Hand-off
-views in that record). The views of Release 1.1 stand. The figures below
+it has no release run yet, and its views fail their check (section Views
+of that record). The views of Release 1.1 stand. The figures below
 are those of ``route_7`` unless the ECO is named, and the run record gives
 the ECO's timing and clock figures beside them.
 
