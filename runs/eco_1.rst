@@ -200,6 +200,10 @@ bench patch of this commit, ended::
 run with ``--record`` wrote them and ended::
 
     SIGNOFF PASS markhor_hpe_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+A further run without ``--record``, after those rows had been written, ended::
+
+    SIGNOFF PASS markhor_hpe_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
  ``frozen`` passed (pins, pin order, outline, and
 placement with the 142 removed cells excepted), as did ``equiv`` and ``rtl``
 against the patched RTL, ``gatesim`` (24 of 24), ``routing``, ``drc``,

@@ -99,10 +99,11 @@ end-of-line rules beside held wires in three tries (`runs/eco_1.rst`).
 
 On this session's build (`make final` from a clean folder at `1461e01`,
 which rebuilt the `route_7` database byte for byte), the released design
-gave SIGNOFF PASS with 29 checks, and ECO 1, run once with `--record` to
-write its rows into `runs/signoff.csv`, gave:
+gave SIGNOFF PASS with 29 checks. ECO 1 was run once with `--record` to
+write its rows into `runs/signoff.csv`, and then again, with `record`
+judged against them:
 
-    SIGNOFF PASS markhor_hpe_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS markhor_hpe_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 | target | limit | Release 1.1 (`signoff_7`) | ECO 1 (`signoff_eco1`) |
 |---|---|---|---|
