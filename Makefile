@@ -250,9 +250,9 @@ clock-report-faults: final
 # the TT sequential libraries without the ICG condition, which the recipe makes
 # in the work folder. The corner sessions read the functional SDC without its
 # port delays, loads and drivers, and leave the figures of the arcs that they
-# measure in the work folder for the check. Two more slow sessions read each
-# mode's SDC as the flow does and write it back with the port budgets resolved
-# (VIEWS_MODE). VIEWS_RUN names the run of the database for the manifest, for
+# measure in the work folder for the check. Two more sessions a corner read
+# each mode's SDC as the flow does and write it back with the port budgets
+# resolved at that corner (VIEWS_MODE). VIEWS_RUN names the run of the database for the manifest, for
 # example VIEWS_RUN=eco_1. The views come from ECO 1's database, the release's
 # final one; VIEWS_FINAL=$(FINAL) takes the frozen flow's instead.
 VIEWS_FINAL ?= $(ECO_FINAL)
@@ -282,11 +282,12 @@ views: $$(VIEWS_FINAL)
 		test $$(grep -c 'when : "(ENA) + (!ENA \* SE)";' $(VIEWS_WORK)/lib/$$(basename $$lib)) -eq 0 || exit 1; \
 		test $$(grep -c 'when : "(ENA) + (!ENA \* SE)";' $$lib) -gt 0 || exit 1; \
 	done
-	$(VIEWS_SESSION) VIEWS_CORNER=slow RUN_LOG_NAME_STEM=views_slow
-	$(VIEWS_SESSION) VIEWS_CORNER=slow VIEWS_MODE=func RUN_LOG_NAME_STEM=views_func
-	$(VIEWS_SESSION) VIEWS_CORNER=slow VIEWS_MODE=shift RUN_LOG_NAME_STEM=views_shift
-	$(VIEWS_SESSION) VIEWS_CORNER=typical RUN_LOG_NAME_STEM=views_typical
-	$(VIEWS_SESSION) VIEWS_CORNER=fast RUN_LOG_NAME_STEM=views_fast
+	for corner in slow typical fast; do \
+		$(VIEWS_SESSION) VIEWS_CORNER=$$corner RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
+		for mode in func shift; do \
+			$(VIEWS_SESSION) VIEWS_CORNER=$$corner VIEWS_MODE=$$mode RUN_LOG_NAME_STEM=views_$${mode}_$$corner || exit 1; \
+		done; \
+	done
 	python3 scripts/list_views.py --views $(VIEWS) --run $(VIEWS_RUN) --odb $(VIEWS_FINAL) --spef '$(SPEF)'
 	python3 scripts/check_views.py $(VIEWS_CHECK) --work $(VIEWS_WORK)/check
 

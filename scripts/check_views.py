@@ -21,9 +21,9 @@ ORDER_COLUMNS = ["order", "port", "direction", "layer", "y_um"]
 NEIGHBOURS = {"west": "ig_", "east": "cal_"}
 MODES = ("func", "shift")
 CLOCKS = {"func": ["clk_core", "clk_half", "clk_qtr", "clk_reg"], "shift": ["clk_core", "clk_scan"]}
-# The written SDCs keep the reference registers chosen at SS, while the
-# committed SDC chooses its own at each corner, so TT and FF get more room.
-SLACK_TOLERANCE = {"slow": 0.5, "typical": 2.0, "fast": 2.0}  # ps
+# Each written SDC keeps the reference registers that the committed SDC
+# chose at its corner, so the two time alike there; the room is for rounding.
+SLACK_TOLERANCE = 0.5  # ps
 ARC_COLUMNS = ["port", "arc", "clock", "transition", "ps"]
 ARC_KINDS = ("setup", "hold", "clock_to_output")
 # A model's clock-to-output table sits on its driver's own load points, so a
@@ -784,7 +784,11 @@ def finish(name, process, failures):
 
 
 def check_sdc(paths, libraries, netlist, spef, odb, work, failures):
-    """Each hand-off SDC must stand alone and time the block as the committed SDC does in the flow."""
+    """Each hand-off SDC must stand alone and time the block at its corner as the committed SDC does in the flow.
+
+    paths is {(mode, corner): the written SDC}. Each file is timed at its own
+    corner only, since its port budgets were resolved there.
+    """
     lists = {corner: os.path.join(libraries, f"libraries_{corner}.txt") for corner in CORNERS}
     for corner, path in lists.items():
         if not os.path.isfile(path):
@@ -797,21 +801,23 @@ def check_sdc(paths, libraries, netlist, spef, odb, work, failures):
 
     # literal commands
     for mode in MODES:
-        with open(paths[mode]) as sdc:
-            text = sdc.read()
         with open(committed[mode]) as sdc:
             cases = case_values(sdc.read())
-        found = check_literal(text)
-        if found:
-            more = f" and {len(found) - 3} more" if len(found) > 3 else ""
-            failures.append(f"{mode} SDC: {'; '.join(found[:3])}{more}")
-        written = case_values(text)
-        for name, value in sorted(cases - written):
-            failures.append(f"{mode} SDC: no set_case_analysis {value} on {name}, which "
-                            f"constraints/{CELL}_{mode}.sdc sets")
-        for name, value in sorted(written - cases):
-            failures.append(f"{mode} SDC: set_case_analysis {value} on {name}, which "
-                            f"constraints/{CELL}_{mode}.sdc does not set")
+        for corner in CORNERS:
+            name = os.path.basename(paths[mode, corner])
+            with open(paths[mode, corner]) as sdc:
+                text = sdc.read()
+            found = check_literal(text)
+            if found:
+                more = f" and {len(found) - 3} more" if len(found) > 3 else ""
+                failures.append(f"{name}: {'; '.join(found[:3])}{more}")
+            written = case_values(text)
+            for pin, value in sorted(cases - written):
+                failures.append(f"{name}: no set_case_analysis {value} on {pin}, which "
+                                f"constraints/{CELL}_{mode}.sdc sets")
+            for pin, value in sorted(written - cases):
+                failures.append(f"{name}: set_case_analysis {value} on {pin}, which "
+                                f"constraints/{CELL}_{mode}.sdc does not set")
 
     # sessions, one corner at a time
     clocks = {}
@@ -820,7 +826,7 @@ def check_sdc(paths, libraries, netlist, spef, odb, work, failures):
         sessions = {}
         try:
             for mode in MODES:
-                for kind, tool, template, sdc in (("view", "sta", SDC_TCL, paths[mode]),
+                for kind, tool, template, sdc in (("view", "sta", SDC_TCL, paths[mode, corner]),
                                                   ("committed", "openroad", REFERENCE_TCL, committed[mode])):
                     script = os.path.join(work, f"views_sdc_{corner}_{mode}_{kind}.tcl")
                     with open(script, "w") as tcl:
@@ -835,35 +841,36 @@ def check_sdc(paths, libraries, netlist, spef, odb, work, failures):
 
         # clocks and slack
         for mode in MODES:
-            view = finish(f"{mode} SDC at {label}: sta", sessions[mode, "view"], failures)
-            reference = finish(f"{mode} SDC at {label}: openroad on constraints/{CELL}_{mode}.sdc",
+            name = os.path.basename(paths[mode, corner])
+            view = finish(f"{name} at {label}: sta", sessions[mode, "view"], failures)
+            reference = finish(f"{mode} at {label}: openroad on constraints/{CELL}_{mode}.sdc",
                                sessions[mode, "committed"], failures)
             if view is None:
                 continue
             after = view[view.index("NETLIST BEGIN") + 1:view.index("SDC END")]
             complaints = [line for line in after if re.match(r"\[?(warning|error)|SDC ERROR", line, re.I)]
             if complaints:
-                failures.append(f"{mode} SDC at {label}: sta says {'; '.join(complaints[:3])}")
+                failures.append(f"{name} at {label}: sta says {'; '.join(complaints[:3])}")
             found = sorted(line.split()[1] for line in after if line.startswith("CLOCK "))
             clocks.setdefault(mode, found)
             if found != sorted(CLOCKS[mode]):
-                failures.append(f"{mode} SDC at {label}: sta has clocks {', '.join(found) or 'none'}, "
+                failures.append(f"{name} at {label}: sta has clocks {', '.join(found) or 'none'}, "
                                 f"the mode needs {', '.join(sorted(CLOCKS[mode]))}")
             if reference is None:
                 continue
             handed, flow = slacks(after), slacks(reference)
             for check in ("setup", "hold"):
                 if check not in handed or check not in flow:
-                    failures.append(f"{mode} SDC at {label}: no worst {check} slack in the "
+                    failures.append(f"{name} at {label}: no worst {check} slack in the "
                                     f"{'sta' if check not in handed else 'openroad'} output")
                     continue
-                figures.append(f"{mode} SDC at {label}: worst {check} {handed[check]:.3f} ps, "
+                figures.append(f"{name} at {label}: worst {check} {handed[check]:.3f} ps, "
                                f"committed SDC in the flow {flow[check]:.3f} ps")
                 apart = abs(handed[check] - flow[check])
-                if not math.isfinite(apart) or apart > SLACK_TOLERANCE[corner]:
-                    failures.append(f"{mode} SDC: worst {check} slack {handed[check]:.3f} ps at {label}, the "
+                if not math.isfinite(apart) or apart > SLACK_TOLERANCE:
+                    failures.append(f"{name}: worst {check} slack {handed[check]:.3f} ps at {label}, the "
                                     f"committed SDC gives {flow[check]:.3f} ps (more than "
-                                    f"{SLACK_TOLERANCE[corner]} ps apart)")
+                                    f"{SLACK_TOLERANCE} ps apart)")
     return clocks, figures
 
 
@@ -1065,7 +1072,7 @@ def main():
         figures.append(f"database: {len(ports)} signal ports, {len(database['instances'])} instances "
                        f"({physical} fill, tap and decap), {len(database['wired'])} routed signal nets")
 
-        sdc_paths = {mode: paths[f"{CELL}_{mode}.sdc"] for mode in MODES}
+        sdc_paths = {(mode, corner): paths[f"{CELL}_{mode}_{corner}.sdc"] for mode in MODES for corner in CORNERS}
         timed = guarded(failures, check_sdc, sdc_paths, args.libraries, paths[f"{CELL}.v"],
                         {corner: paths[f"{CELL}_{corner}.spef"] for corner in CORNERS}, args.odb, work, failures)
         clocks, sdc_figures = timed if timed else ({}, [])
@@ -1090,7 +1097,7 @@ def main():
         else:
             failures.append("SPEF: not checked, because the netlist could not be read")
 
-        port_clocks = guarded(failures, sdc_port_clocks, sdc_paths["func"])
+        port_clocks = guarded(failures, sdc_port_clocks, sdc_paths["func", "slow"])
         models = {}
         for corner in CORNERS:
             model = guarded(failures, read_liberty, paths[f"{CELL}_{corner}.lib"])

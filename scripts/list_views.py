@@ -9,6 +9,7 @@ import sys
 
 CELL = "markhor_hpe"
 CORNERS = {"slow": "SS", "typical": "TT", "fast": "FF"}
+MODES = ("func", "shift")
 MANIFEST = "views.csv"
 MANIFEST_COLUMNS = ["file", "bytes", "sha256", "run", "source"]
 
@@ -30,9 +31,12 @@ def views(odb, spef):
             found[f"{CELL}_{corner}.spef"] = f"extract_parasitics on {database} with the kit's RCX rules, for {name}"
     # The committed SDCs are not handed off, since they set the port budgets
     # through the sign-off's procedures, which the chip top does not have.
-    for mode in ("func", "shift"):
-        found[f"{CELL}_{mode}.sdc"] = (f"write_sdc on {database} at SS of constraints/{CELL}_{mode}.sdc "
-                                       "with the port budgets resolved, in place of the committed file")
+    # The reference registers of the budgets follow the clock tree at each
+    # corner, so each corner gets its own file.
+    for mode in MODES:
+        for corner, name in CORNERS.items():
+            found[f"{CELL}_{mode}_{corner}.sdc"] = (f"write_sdc on {database} at {name} of constraints/{CELL}_{mode}.sdc "
+                                                    "with the port budgets resolved, in place of the committed file")
     found[f"{CELL}_pins.csv"] = f"placed pins of {database}, every side"
     found[f"{CELL}_west_pins.csv"] = f"placed ig_ pins of {database}, south to north"
     found[f"{CELL}_east_pins.csv"] = f"placed cal_ pins of {database}, south to north"

@@ -71,18 +71,18 @@ if {[llength $missing]} {
 # hand-off constraints
 # A mode session reads the committed SDC as the flow does after the tree, so
 # that the port budgets take their reference pins from the routed clock tree
-# at SS, and writes it back as plain commands for the chip top.
+# at the session's corner, and writes it back as plain commands for the chip
+# top, one file a mode and corner. The reference register closest to the mean
+# arrival is not the same at every corner: an SDC resolved at SS and timed at
+# TT put a shift hold path 3.5 ps above the committed SDC's.
 if {[info exists ::env(VIEWS_MODE)]} {
-  if {$corner ne "slow"} {
-    error "a mode session reads the slow corner, not $corner"
-  }
   set mode $::env(VIEWS_MODE)
   set ::clock_tree_built 1
   read_sdc $::env(VIEWS_CONSTRAINTS)/markhor_hpe_$mode.sdc
   set_propagated_clock [all_clocks]
   report_worst_slack -max -digits 3
   report_worst_slack -min -digits 3
-  write_sdc -no_timestamp -digits 4 $out/markhor_hpe_$mode.sdc
+  write_sdc -no_timestamp -digits 4 $out/markhor_hpe_${mode}_$corner.sdc
   exit
 }
 

@@ -23,8 +23,9 @@ NETLIST = "markhor_hpe.v"
 PHYSICAL = "markhor_hpe_physical.v"
 TYPICAL_SPEF = "markhor_hpe_typical.spef"
 FAST_SPEF = "markhor_hpe_fast.spef"
-FUNC_SDC = "markhor_hpe_func.sdc"
-SHIFT_SDC = "markhor_hpe_shift.sdc"
+FUNC_SDC = "markhor_hpe_func_slow.sdc"
+SHIFT_SDC = "markhor_hpe_shift_typical.sdc"
+SHIFT_SDC_SLOW = "markhor_hpe_shift_slow.sdc"
 PINS = "markhor_hpe_pins.csv"
 WEST = "markhor_hpe_west_pins.csv"
 EAST = "markhor_hpe_east_pins.csv"
@@ -131,6 +132,11 @@ def stray_file(folder):
         stray.write("# run-time copy\n")
 
 
+def slow_as_typical_sdc(folder):
+    os.remove(os.path.join(folder, SHIFT_SDC))
+    shutil.copyfile(os.path.realpath(os.path.join(folder, SHIFT_SDC_SLOW)), os.path.join(folder, SHIFT_SDC))
+
+
 def helper_sourced(text):
     with open(os.path.join(ROOT, "constraints", FUNC_SDC)) as committed:
         line = re.search(r"^source .*$", committed.read(), flags=re.M).group(0)
@@ -190,15 +196,16 @@ CASES = [
     ("net renamed", in_folder(TYPICAL_SPEF, once(r"^\*1 _00000_$", "*1 _00000_old", re.M)),
      "typical SPEF: *D_NET names that the netlist lacks: _00000_old"),
     ("port misspelt", in_folder(FUNC_SDC, once(r"\[get_ports \{clk_reg\}\]", "[get_ports {clk_regs}]")),
-     "func SDC at SS: sta says"),
-    ("helper sourced", in_folder(FUNC_SDC, helper_sourced), "func SDC: line 1 sources"),
+     "markhor_hpe_func_slow.sdc at SS: sta says"),
+    ("helper sourced", in_folder(FUNC_SDC, helper_sourced), "markhor_hpe_func_slow.sdc: line 1 sources"),
     ("budget procedure", in_folder(FUNC_SDC, budget_procedure), "calls at_mean_arrival"),
     ("late derate raised",
      in_folder(FUNC_SDC, once(r"^set_timing_derate -late 1\.0500$", "set_timing_derate -late 1.0600", re.M)),
-     "func SDC: worst setup slack"),
+     "markhor_hpe_func_slow.sdc: worst setup slack"),
     ("case analysis dropped",
      in_folder(SHIFT_SDC, once(r"^set_case_analysis 1 \[get_ports \{scan_en\}\]\n", "", re.M)),
-     "shift SDC: no set_case_analysis 1 on scan_en"),
+     "markhor_hpe_shift_typical.sdc: no set_case_analysis 1 on scan_en"),
+    ("SS budgets handed off for TT", slow_as_typical_sdc, "markhor_hpe_shift_typical.sdc: worst hold slack"),
     ("west order unsorted", in_folder(WEST, swap_rows), "out of south to north order"),
     ("east order short", in_folder(EAST, drop_row("cal_peer_up")), "east order: cal_ pins missing: cal_peer_up"),
     ("order unnamed", in_folder(EAST, once(r"from south to north", "along the edge")),
