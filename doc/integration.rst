@@ -131,7 +131,8 @@ counted from that arrival (see Port timing). The mean is taken over the
 clock's registers, midway between early and late arrival, and leaves the
 memories out. The reference register of each port clock is the register
 nearest that mean, which the sign-off picks at each corner. The table gives
-the one picked at SS, which the hand-off SDCs carry. The sign-off of
+the one picked at SS. Each hand-off SDC carries the one picked at its own
+corner. The sign-off of
 ``route_7`` (``signoff_7``) measured (ps):
 
 =================== ====== ====== ====== ==================================================
@@ -384,37 +385,41 @@ corner's OpenROAD run extracts the parasitics itself. The views of the
 three corners, in about seven minutes, of which the measured arcs take about
 70 s a corner.
 
-============================= =============================================== ===============================
-file                          contents                                        used for
-============================= =============================================== ===============================
-``markhor_hpe.gds``           copy of the flow's ``6_final.gds``, with the    the chip's layout
-                              memories as empty cells
-``markhor_hpe.lef``           abstract: signal pins as placed, VDD and VSS    floorplan and routing at the
-                              on the M9 strap shapes, M1 to M9 obstructed     top
-                              over the whole block
-``markhor_hpe_slow.lib``      timing model, functional mode, SS (0.63 V)      top timing without the netlist
-``markhor_hpe_typical.lib``   timing model, functional mode, TT (0.70 V)      top timing at TT
-``markhor_hpe_fast.lib``      timing model, functional mode, FF (0.77 V)      top hold without the netlist
-``markhor_hpe.v``             netlist without fill, tap and decap cells       top timing with the netlist,
-                                                                              simulation, equivalence
-``markhor_hpe_physical.v``    netlist with every cell and the supplies        chip LVS and power connectivity
-``markhor_hpe_slow.spef``     parasitics for SS, a copy of the flow's single  top timing with the netlist
-                              extraction, because the kit's RCX rules hold
-                              one corner
-``markhor_hpe_typical.spef``  the same file for TT                            the same
-``markhor_hpe_fast.spef``     the same file for FF                            the same
-``markhor_hpe_func.sdc``      the functional SDC, read on the database at SS  block timing in the top's
-                              and written back with each port budget tied     tools with the netlist and SPEF
-                              to its reference register
-``markhor_hpe_shift.sdc``     the same for shift mode                         the same, in shift
-``markhor_hpe_pins.csv``      one row per port bit: direction, side, layer,   pin planning at the top
-                              centre and the clock of the port table in
-                              *MARKHOR-HPE interface*
-``markhor_hpe_west_pins.csv`` the ``ig_`` pins from south to north, with      pin order of the packet parser
-                              direction, layer and y
-``markhor_hpe_east_pins.csv`` the ``cal_`` pins from south to north           pin order of the calendar block
-``views.csv``                 manifest: file, bytes, SHA-256, run and source  tracing each view to its run
-============================= =============================================== ===============================
+================================== =============================================== ===============================
+file                               contents                                        used for
+================================== =============================================== ===============================
+``markhor_hpe.gds``                copy of the flow's ``6_final.gds``, with the    the chip's layout
+                                   memories as empty cells
+``markhor_hpe.lef``                abstract: signal pins as placed, VDD and VSS    floorplan and routing at the
+                                   on the M9 strap shapes, M1 to M9 obstructed     top
+                                   over the whole block
+``markhor_hpe_slow.lib``           timing model, functional mode, SS (0.63 V)      top timing without the netlist
+``markhor_hpe_typical.lib``        timing model, functional mode, TT (0.70 V)      top timing at TT
+``markhor_hpe_fast.lib``           timing model, functional mode, FF (0.77 V)      top hold without the netlist
+``markhor_hpe.v``                  netlist without fill, tap and decap cells       top timing with the netlist,
+                                                                                   simulation, equivalence
+``markhor_hpe_physical.v``         netlist with every cell and the supplies        chip LVS and power connectivity
+``markhor_hpe_slow.spef``          parasitics for SS, a copy of the flow's single  top timing with the netlist
+                                   extraction, because the kit's RCX rules hold
+                                   one corner
+``markhor_hpe_typical.spef``       the same file for TT                            the same
+``markhor_hpe_fast.spef``          the same file for FF                            the same
+``markhor_hpe_func_slow.sdc``      the functional SDC, read on the database at SS  block timing in the top's
+                                   and written back with each port budget tied     tools at SS with the netlist and
+                                   to its reference register                       SPEF
+``markhor_hpe_func_typical.sdc``   the same at TT                                  the same at TT
+``markhor_hpe_func_fast.sdc``      the same at FF                                  the same at FF
+``markhor_hpe_shift_slow.sdc``     the shift SDC, written at SS                    the same, in shift
+``markhor_hpe_shift_typical.sdc``  the shift SDC, written at TT                    the same, in shift
+``markhor_hpe_shift_fast.sdc``     the shift SDC, written at FF                    the same, in shift
+``markhor_hpe_pins.csv``           one row per port bit: direction, side, layer,   pin planning at the top
+                                   centre and the clock of the port table in
+                                   *MARKHOR-HPE interface*
+``markhor_hpe_west_pins.csv``      the ``ig_`` pins from south to north, with      pin order of the packet parser
+                                   direction, layer and y
+``markhor_hpe_east_pins.csv``      the ``cal_`` pins from south to north           pin order of the calendar block
+``views.csv``                      manifest: file, bytes, SHA-256, run and source  tracing each view to its run
+================================== =============================================== ===============================
 
 Each corner's model is written by an OpenROAD run that reads only that
 corner's libraries, because with both corners loaded the fast model would get
@@ -460,12 +465,16 @@ port                setup (ps)        hold (ps)         clock-to-output, rise / 
 clk_reg keeps the tool's own arcs, which were not measured again.
 
 The committed SDCs are not handed off, since they set the budgets through the
-sign-off's procedures. The written SDCs carry the reference registers chosen
-at SS (see Latency seen by the top). The sign-off chooses one at each corner
-(for clk_core at FF, ``u_hop_pipeline.profile_addr[1]``). The check reads
-both SDCs at each corner. At TT and FF the written functional SDC reads 0.43
-and 0.60 ps more setup than the committed one at ``ig_ready``, its worst
-endpoint, and the same hold, and the shift SDCs agree exactly (``views_3``).
+sign-off's procedures. Each mode's SDC is read in the session of each corner
+and written back there, so that every file carries the reference registers
+that the sign-off chooses at its corner (see Latency seen by the top; for
+clk_core at FF on ``route_7``, ``u_hop_pipeline.profile_addr[1]``). A chip
+top reads the file of the corner that it times. Up to Release 1.1 one SDC a
+mode was written at SS and timed at every corner. On the ECO 1 database that
+SDC read 8.6 ps of shift hold at TT, where the committed SDC reads 5.1 ps,
+because the worst shift hold at TT is now a port path (``reg_addr`` into the
+register port's request registers) and the reference register differs by
+corner.
 
 What the check covers
 ~~~~~~~~~~~~~~~~~~~~~
@@ -495,11 +504,10 @@ the database they were written from. It fails in these cases:
   and clk_half.
 - A hand-off SDC sources a file, calls a procedure, uses a variable or sets
   other case analysis than the committed SDC. OpenSTA must also read it with
-  the netlist and the SPEF without a warning at SS, TT and FF and find exactly
-  the mode's clocks, and its worst setup and hold slack must lie within 0.5 ps
-  at SS, and 2 ps at TT and FF, of the committed SDC read by OpenROAD on the
-  database. The written SDC keeps the reference registers chosen at SS, while
-  the committed one chooses its own at each corner, hence the wider margin.
+  the netlist and the SPEF at its own corner without a warning and find
+  exactly the mode's clocks, and its worst setup and hold slack must lie
+  within 0.5 ps of the committed SDC read by OpenROAD on the database at that
+  corner.
 - The pin list or a pin order differs from the database, a pin order leaves
   out a pin or is not sorted as its header says, or a pin's side or clock
   differs from the port table in *MARKHOR-HPE interface*.

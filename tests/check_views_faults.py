@@ -138,7 +138,7 @@ def slow_as_typical_sdc(folder):
 
 
 def helper_sourced(text):
-    with open(os.path.join(ROOT, "constraints", FUNC_SDC)) as committed:
+    with open(os.path.join(ROOT, "constraints", "markhor_hpe_func.sdc")) as committed:
         line = re.search(r"^source .*$", committed.read(), flags=re.M).group(0)
     return f"{line}\n{text}"
 
