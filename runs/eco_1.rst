@@ -153,9 +153,9 @@ eight threads, with a peak of 19.7 GB, beside a CI run and a views build.
 Holding the other nets
 ----------------------
 
-The issue asked for the changed nets alone to be routed. Three ways of
-holding every other wire were tried on this database, each a full ECO run
-into the routed GDS or far enough to judge it.
+The changed nets alone were to be routed. Four ways of holding every other
+wire were tried on this database, each a full ECO run into the routed GDS or
+far enough to judge it.
 
 1. Held nets as special nets. Each held net got its shapes as special wires,
    lost its guides, and had its own wire detached for the session, because
@@ -179,6 +179,24 @@ into the routed GDS or far enough to judge it.
 3. Special wires made 14 nm longer at each end and via pads 14 nm wider, to
    cover the 31 nm end-to-end and 20 nm corner rules. The router read 5,862,
    2,668 and 2,233 markers in its first three passes and was stopped.
+
+4. Held nets left as regular nets with their wires and without guides, as
+   in the second way, with the remedy that the tool notes give for DRT-1231
+   on a routed block: the net of the pin without an access point is routed
+   again. This was run later, from the same ``eco1_groute.odb``, with a
+   scratch script outside the repository and four threads, beside the
+   release run. The first round stopped after 11 minutes with DRT-1231 on
+   the SE pin of ``u_loss_jitter.out_desc_c7[33]``. Routing its scan-enable
+   net (``net11000``) again gave the same error in the second round. The
+   third round also routed every held net with an M1 to M3 shape within
+   2 um of that flop: it passed the pin, and stopped 23 minutes in with
+   DRT-1231 on the SE pin of ``u_recirc_merge.u_buffer.g_entry[3].value[36]``.
+   The fourth round, with both regions, routed 977 nets and held 47,895. It
+   read 6,053, 647, 478, 325, 307, 307, 304 and 304 markers in its passes
+   and was stopped: 306 metal spacing violations on M1 and M2 between 115
+   held nets (52 of them clock-tree nets) and the VDD and VSS rails, and one
+   M4 short between a held clock net and a rerouted net. The router flags
+   those pairs but may not move the held side.
 
 Routing every net again from the guides that the ECO's global routing wrote
 keeps every cell where it was and every pin and the outline as they were,
