@@ -20,13 +20,14 @@ timing models*). The block is signed off by ``signoff_7`` (SIGNOFF PASS, 28
 checks passed), which meets setup and hold in both modes at SS, TT and FF. The worst setup slack is +2.2 ps (functional
 mode at SS) and the worst hold slack +3.5 ps (FF, both modes).
 
-Release 1.2 is to be the database of ECO 1, which changes the clk_reg half
-of the register port alone (run record *ECO 1: a request raised as rst_reg_n
-rises runs once*). Its sign-off gave SIGNOFF PASS on one session's build,
-it has no release run yet, and its views fail their check (section Views
-of that record). The views of Release 1.1 stand. The figures below
-are those of ``route_7`` unless the ECO is named, and the run record gives
-the ECO's timing and clock figures beside them.
+Release 1.2 is the database of ECO 1, which changes the clk_reg half of the
+register port alone (run record *ECO 1: a request raised as rst_reg_n rises
+runs once*). Its release run (run record *Release run of 96d92e0*, commit
+``96d92e0``) built ``route_7`` again byte for byte, made the ECO on it and
+gave SIGNOFF PASS for both, and built and checked the hand-off views from the
+ECO database, which is the database that the views now come from. The
+figures below are those of ``route_7`` unless the ECO is named, and the run
+record of the ECO gives its timing and clock figures beside them.
 
 The memories have timing and power views at the typical corner only, and the
 power views hold no real energies. Every figure that rests on those views is
@@ -383,7 +384,8 @@ for the manifest and is required::
 corner's OpenROAD run extracts the parasitics itself. The views of the
 ``route_7`` database in ``views_3`` were made from its own SPEF, copied to the
 three corners, in about seven minutes, of which the measured arcs take about
-70 s a corner.
+70 s a corner. In ``release_4`` the views of the ECO database, with the six
+SDC sessions, their check and the fault test took 23 minutes together.
 
 ================================== =============================================== ===============================
 file                               contents                                        used for
@@ -513,30 +515,38 @@ the database they were written from. It fails in these cases:
   differs from the port table in *MARKHOR-HPE interface*.
 
 It also lists every port without arcs in the SS model. ``make views-faults``
-runs the check on 31 broken copies of the views and expects each to fail.
+runs the check on 32 broken copies of the views and expects each to fail.
 
-On the views of ``views_3`` (the ``route_7`` database) the check passed. Its
+On the views of ``release_4`` (the ECO 1 database) the check passed. Its
 figures::
 
-    database: 629 signal ports, 120237 instances (72297 fill, tap and decap), 48833 routed signal nets
+    database: 629 signal ports, 120421 instances (72442 fill, tap and decap), 48872 routed signal nets
     GDS: markhor_hpe 197.640 by 154.440 um
-    netlists: 47940 instances without physical cells, 120237 with them
+    netlists: 47979 instances without physical cells, 120421 with them
     slow model: 1932 clk_core arc figures equal the measured paths (910 on clk_core, 1022 on clk_half)
     typical model: 1932 clk_core arc figures equal the measured paths (910 on clk_core, 1022 on clk_half)
     fast model: 1932 clk_core arc figures equal the measured paths (910 on clk_core, 1022 on clk_half)
-    cal_ clock-to-output at the smallest load: SS 372.8 to 575.5 ps, TT 281.4 to 420.1 ps, FF 229.7 to 336.7 ps
-    func SDC at SS: worst setup 2.217 ps, committed SDC in the flow 2.217 ps
-    func SDC at SS: worst hold 17.451 ps, committed SDC in the flow 17.451 ps
-    func SDC at FF: worst setup 67.943 ps, committed SDC in the flow 67.341 ps
-    func SDC at FF: worst hold 3.456 ps, committed SDC in the flow 3.456 ps
+    cal_ clock-to-output at the smallest load: SS 374.3 to 576.7 ps, TT 282.6 to 420.7 ps, FF 230.8 to 336.0 ps
+    markhor_hpe_func_slow.sdc at SS: worst setup 2.044 ps, committed SDC in the flow 2.044 ps
+    markhor_hpe_func_slow.sdc at SS: worst hold 15.622 ps, committed SDC in the flow 15.622 ps
+    markhor_hpe_shift_slow.sdc at SS: worst hold 7.767 ps, committed SDC in the flow 7.767 ps
+    markhor_hpe_func_typical.sdc at TT: worst setup 47.489 ps, committed SDC in the flow 47.489 ps
+    markhor_hpe_shift_typical.sdc at TT: worst hold 5.065 ps, committed SDC in the flow 5.065 ps
+    markhor_hpe_func_fast.sdc at FF: worst setup 68.164 ps, committed SDC in the flow 68.164 ps
+    markhor_hpe_func_fast.sdc at FF: worst hold 3.566 ps, committed SDC in the flow 3.566 ps
+    markhor_hpe_shift_fast.sdc at FF: worst hold 3.316 ps, committed SDC in the flow 3.316 ps
     note: no timing arcs in the slow model on cal_rx_desc (2 bits), clk_scan, ig_desc (4 bits), scan_en, scan_out (8 bits), test_mode
     PASS views
 
-The run record *Divided-clock arcs in the timing models* gives the whole
-output. The ports without arcs are the descriptors' cause fields, which reach
-no register, the mode pins, which the functional SDC holds constant, and
-``scan_out``, which functional mode holds low. ``make views-faults`` on those
-views passed all 31 cases.
+All twelve worst slacks of the hand-off SDCs equal the committed SDC's. The
+views of ``views_3`` (the ``route_7`` database, one SDC a mode) passed the
+check of their day, with all 31 fault cases.
+
+The run record *Release run of 96d92e0* gives the run. The ports without
+arcs are the descriptors' cause fields, which reach no register, the mode
+pins, which the functional SDC holds constant, and ``scan_out``, which
+functional mode holds low. ``make views-faults`` on those views passed all
+32 cases.
 
 Not covered
 -----------

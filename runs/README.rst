@@ -122,6 +122,12 @@ which the other nets kept their wires: SIGNOFF FAIL, with the sign-off's
 routing-check count as the DRC figure, since the router itself read no
 marker. The last rows route every net again: SIGNOFF PASS (``eco_1.rst``).
 
+``release_4`` is the release run of Release 1.2, a clean-checkout build of
+``96d92e0`` (``make signoff`` with the ECO, and ``make views-faults``). It
+rebuilt the database of ``route_7`` and the ECO database of ``eco_1`` byte
+for byte, and both sign-offs passed their ``record`` check against the rows
+above, so it adds no rows.
+
 Records: ``place_1.rst``, ``bench_1.rst`` to ``bench_4.rst``, ``cts_stock.rst``,
 ``cts_1.rst`` to ``cts_7.rst``, ``route_1.rst`` to ``route_7.rst``,
 ``signoff_1.rst``, ``clocks_1.rst`` (clock insertion breakdown of ``route_5``),
@@ -131,5 +137,6 @@ Records: ``place_1.rst``, ``bench_1.rst`` to ``bench_4.rst``, ``cts_stock.rst``,
 ``release_2.rst`` (the release run of Release 1.0, commit ``c0c0bcf``),
 ``views_3.rst`` (the divided-clock arcs of the timing models, and the
 hand-off SDCs read at TT and FF), and ``release_3.rst`` (the release run of
-Release 1.1, commit ``6463aa8``), and ``eco_1.rst`` (ECO 1 on the released
-database).
+Release 1.1, commit ``6463aa8``), ``eco_1.rst`` (ECO 1 on the released
+database), and ``release_4.rst`` (the release run of Release 1.2, commit
+``96d92e0``).

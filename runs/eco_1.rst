@@ -268,12 +268,14 @@ stopped at their check::
 The worst shift-mode hold at TT on the ECO database is a port path
 (``reg_addr`` into the register port's request registers, +5.1 ps in the
 sign-off), where on ``route_7`` it was a path between registers. The
-hand-off shift SDC ties each port budget to its reference register's arrival
+hand-off shift SDC tied each port budget to its reference register's arrival
 read at SS, and the committed SDC takes it at the corner that is timed, so
-the two part by 3.5 ps on this path. The fault test did not run. On the
-database of the first try (held wires), whose worst shift hold at TT was a
-path between registers, the same views passed their check and all 31 fault
-cases.
+the two parted by 3.5 ps on this path. Since ``ae4dd5a`` each mode's SDC is
+written in the session of each corner, and the check times each file at its
+own corner within 0.5 ps. On this database all twelve worst slacks then
+equalled the committed SDC's, the check passed, and the fault test passed
+all 32 cases, among them the SS shift SDC handed off for TT. The release run
+``release_4`` repeated both.
 
 The toml split of ``1461e01`` left ``scripts/macro_power.py`` and its fault
 test reading ``[power]`` from ``signoff/markhor_hpe.toml``, which no longer
@@ -286,13 +288,11 @@ design's and the ECO's sign-off runs.
 Not checked
 -----------
 
-- Release 1.2 has no release run yet: no clean checkout has run
-  ``make signoff`` and ``make views`` with the ECO. ``make eco`` as a whole
-  has not run in one go with the final routing script. Its stages ran here
-  one by one on the same inputs.
-- The views of the ECO database fail their check (Views).
+- The stages of ``make eco`` ran one by one for this record. The release
+  run ``release_4`` ran it in one go from a clean clone and made a database
+  with the same SHA-1.
 - The changed nets were not routed alone, as asked, but with every other
-  net (Holding the other nets).
+  net (Holding the other nets). ``signoff/pending`` lists it.
 - The name matching between the hold lists and the changed inputs was not
   exercised, since no changed input came under the margin.
 - The SEED cases of the new step cannot show a write carried out twice,

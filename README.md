@@ -18,7 +18,7 @@ The pictures are drawn by `make pictures` from the final database of run
 `route_7`: the standard cells coloured by unit, the 13 memories and the
 south-west keep-out, and the clock trees from each driver to its loads.
 
-**Status: signed off, Release 1.1.** `make signoff` from a clean checkout of commit
+**Status: signed off, Release 1.2.** Release 1.1: `make signoff` from a clean checkout of commit
 `f0a554a` (run `route_7`, record `runs/route_7.rst`) built the block to GDS,
 and its sign-off `signoff_7` gave SIGNOFF PASS: 28 checks passed, in both
 modes at SS, TT and FF, and the checks that had nothing to judge say why
@@ -30,17 +30,22 @@ and record among them. Every project check of the target passed: the clock repor
 corners, the four-state reset runs on the RTL, the synthesized and the final
 netlist, scan shift, the SLVT share, and memory power and IR. The RTL is
 frozen at commit `5c08d00` (see the specification, section RTL freeze), and
-`signoff/pending` is empty. The release runs `release_1`, `release_2` and
+`signoff/pending` had no row. The release runs `release_1`, `release_2` and
 `release_3` (see Releases) built the same database again from clean
 checkouts and passed the same way.
 
-Release 1.2 is in progress. It is ECO 1, a functional change on the
-released database (`runs/eco_1.rst`): the register port now serves a request
-raised as `rst_reg_n` rises exactly once, whatever the pulse width, and the
-two-cycle minimum of `rst_reg_n` is gone from the documents. Its sign-off
-`signoff_eco1` (`signoff/markhor_hpe_eco1.toml`, the same locked limits and a
-`[frozen]` table) gave SIGNOFF PASS on this session's build, and it has no
-release run yet. What stays open is listed under Open items.
+**Release 1.2** is ECO 1, a functional change on the released database
+(`runs/eco_1.rst`): the register port now serves a request raised as
+`rst_reg_n` rises exactly once, whatever the pulse width, and the two-cycle
+minimum of `rst_reg_n` is gone from the documents. Its release run
+`release_4` (`runs/release_4.rst`) built the Release 1.1 database again byte
+for byte, judged it (SIGNOFF PASS, 28 checks), made the ECO on it and judged
+that with `signoff/markhor_hpe_eco1.toml` (the same locked limits and a
+`[frozen]` table): SIGNOFF PASS, 29 checks. The views of the ECO database
+passed their check and fault test in the same command. The ECO's figures
+stand beside Release 1.1's under Releases. What stays open is listed under
+Open items, and `signoff/pending` holds one project row: the ECO routes
+every signal net again, not the changed nets alone.
 
 ## Targets
 
@@ -82,7 +87,7 @@ the typical corner only.
 
 ## Releases
 
-### Release 1.2 (in progress)
+### Release 1.2
 
 Release 1.2 is ECO 1 on the Release 1.1 database. `eco/eco1_rtl.patch`
 makes the register port take a request only once it has been seen on three
@@ -94,18 +99,23 @@ cycle (16 cases), which fails on the frozen RTL with `TABLE_COMMANDS went up
 by 2, expected 1` and passes on the patched RTL. `make eco` applies both to
 a copy, resynthesizes it with the frozen settings and changes the released
 `6_final.odb` by script: 181 cells added, 142 removed, none resized or
-moved. Every signal net is routed again, because the router broke corner and
-end-of-line rules beside held wires in three tries (`runs/eco_1.rst`).
+moved. Every signal net is routed again, because four ways of holding the
+other wires failed (`runs/eco_1.rst`, Holding the other nets).
 
-On this session's build (`make final` from a clean folder at `1461e01`,
-which rebuilt the `route_7` database byte for byte), the released design
-gave SIGNOFF PASS with 29 checks. ECO 1 was run once with `--record` to
-write its rows into `runs/signoff.csv`, and then again, with `record`
-judged against them:
+Release 1.2 is commit `96d92e0`. Its release run `release_4`
+(`runs/release_4.rst`) was one command on a clean clone of that commit in a
+new build folder, eight threads, with an empty home folder: `make signoff`
+(3 h 28 min, the ECO included), then `make views-faults VIEWS_RUN=release_4`
+(23 min). The released database came out byte for byte as in `route_7`, and
+the ECO database as in the session build of `runs/eco_1.rst`. It ended:
 
-    SIGNOFF PASS markhor_hpe_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS markhor_hpe: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS markhor_hpe_eco1: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    signoff: 0 steps failed
+    PASS views
+    check_views_faults: 32 passed, 0 failed
 
-| target | limit | Release 1.1 (`signoff_7`) | ECO 1 (`signoff_eco1`) |
+| target | limit | Release 1.1 (`signoff_7`) | Release 1.2, ECO 1 (`release_4`) |
 |---|---|---|---|
 | setup slack, functional mode, SS / TT / FF | not negative | +2.2 / +46.6 / +67.3 ps | +2.0 / +47.5 / +68.2 ps |
 | hold slack, functional mode, SS / TT / FF | not negative | +17.5 / +9.5 / +3.5 ps | +15.6 / +9.4 / +3.6 ps |
@@ -123,11 +133,12 @@ judged against them:
 | line and branch coverage | 90% | 99.7% / 99.0% | 99.4% / 98.7% |
 | mutants caught, all / control | 85% / 70% | 93.3% / 100% | 93.3% / 100% |
 
-Every ECO 1 figure is from `signoff_eco1` or the project's steps on the ECO
-database of this session, at commit `7e6d76f` and the routing script of the
-next commit. The four-state reset run on the ECO netlist and the memory power
-step and its fault test passed too. The hand-off views that `make views` now
-builds from the ECO database fail their check, as listed under Open items.
+Every ECO 1 figure is from the sign-off of `release_4` or the project's
+steps in that run, and equals the figure of the session build `eco_1`
+(commit `7e6d76f` and the routing script of the next commit). The
+four-state reset run on the ECO netlist and the memory power step and its
+fault test passed too. The hand-off views now come from the ECO database,
+with one SDC for each mode and corner (integration notes, Hand-off views).
 
 ### Release 1.1
 
@@ -193,19 +204,18 @@ of `f0a554a` (2 h 28 min, `runs/route_7.rst`), whose views are recorded in
   14, the clock of recirculation entry 13's gate). Each rests on a written
   argument in `runs/bench_2.rst` that no port can see it while the
   neighbours keep to the interface, not on a test that catches it.
-- `make views VIEWS_RUN=eco_1` fails its check on the ECO database:
-  `FAIL shift SDC: worst hold slack 8.611 ps at TT, the committed SDC gives
-  5.065 ps (more than 2.0 ps apart)`. The worst shift-mode hold at TT is now
-  a port path (`reg_addr` into the register port's request registers), and
-  the hand-off SDC ties the port budgets to register arrivals read at SS.
-  The fault test was not reached. The views of Release 1.1 stand for the
-  released database.
-- Release 1.2 has no release run: no clean checkout has yet run
-  `make signoff` and `make views` with the ECO, and its figures above come
-  from one session's build. The ECO routes every signal net again rather
-  than the changed nets alone, because holding the other wires left the
-  router blind to corner and end-of-line rules beside them
-  (`runs/eco_1.rst`, Holding the other nets).
+- ECO 1 routes every signal net again from its guides, not the changed nets
+  alone: 24,021 of 48,886 signal nets have new wires, while no cell moved and
+  pins, pin order and outline are kept (`release_4`). Four ways of holding
+  the other wires failed: held as special wires, the router broke 178 corner
+  and end-of-line rules beside them; held as regular wires without guides,
+  it stopped with DRT-1231; with lengthened special shapes it stood at 2,233
+  markers after three passes; and with the DRT-1231 pins' nets and their
+  neighbours routed again it stalled at 304 spacing markers between held
+  nets and the rails (`runs/eco_1.rst`, Holding the other nets). The row
+  `eco1:route:held_wires` of `signoff/pending` says so. A top that has
+  already routed over the block sees no change, since the abstract
+  obstructs M1 to M9 over the whole block.
 - The interface does not say when a register command counts as taken by the
   core half, which the ports do not show, so the bench accepts either outcome
   for a command that `rst_reg_n` meets in its first clk_reg cycles. With
@@ -252,7 +262,7 @@ sign-off and the judge of every check it makes.
 | `make xcheck`, `make scan-shift`, `make vt-share` | the project's four-state reset run, scan shift run and SLVT count |
 | `make macro-power` | each memory's power against its budget and the IR drop, from the sign-off run |
 | `make eco` | ECO 1: patch a copy of the sources (`eco/`), resynthesize it and change the released database by script into the flow variant `eco1` |
-| `make views VIEWS_RUN=NAME` | every hand-off view of ECO 1's database (`VIEWS_FINAL=` names another) (GDS, LEF abstract, Liberty at SS, TT and FF, netlists with and without physical cells, SPEF per corner, both SDCs, pin lists and the neighbours' pin orders) with its check and a manifest; `make views-faults` shows the check failing on broken views |
+| `make views VIEWS_RUN=NAME` | every hand-off view of ECO 1's database (`VIEWS_FINAL=` names another) (GDS, LEF abstract, Liberty at SS, TT and FF, netlists with and without physical cells, SPEF per corner, each mode's SDC at each corner, pin lists and the neighbours' pin orders) with its check and a manifest; `make views-faults` shows the check failing on broken views |
 | `make pictures` | the layout picture by unit and the clock tree picture of the final database |
 | `make ci` | what CI runs (`.ci/run` calls it) |
 
