@@ -97,6 +97,20 @@ hands the SS shift SDC off for TT and fails as it should::
 
     PASS SS budgets handed off for TT: exit 1, FAIL markhor_hpe_shift_typical.sdc: worst hold slack 8.611 ps at TT, the committed SDC gives 5.065 ps (more than 0.5 ps apart)
 
+Release bars
+------------
+
+After the run, the ECO was judged on this database from the project's
+checkout at ``232219b``, with the release bars and eight threads, from 14:41
+to 14:57::
+
+    signoff run signoff/markhor_hpe_eco1.toml --release -D work=<release_4 build> -j 8
+    SIGNOFF PASS markhor_hpe_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+``lock`` passed there, since the checkout has the locked limits at hand. The
+released design was not judged again with the release bars in this run. Its
+database is the one that passed them for Release 1.1 (``release_3.rst``).
+
 Not checked
 -----------
 

@@ -115,6 +115,10 @@ the ECO database as in the session build of `runs/eco_1.rst`. It ended:
     PASS views
     check_views_faults: 32 passed, 0 failed
 
+The ECO database, judged again from the project's checkout with the release
+bars, gave `SIGNOFF PASS markhor_hpe_eco1: 30 passed`, lock and record among
+them (`runs/release_4.rst`, Release bars).
+
 | target | limit | Release 1.1 (`signoff_7`) | Release 1.2, ECO 1 (`release_4`) |
 |---|---|---|---|
 | setup slack, functional mode, SS / TT / FF | not negative | +2.2 / +46.6 / +67.3 ps | +2.0 / +47.5 / +68.2 ps |
