@@ -186,12 +186,8 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# The ECO's design check reads the patched copy, so a patch that no longer
-# applies fails here.
 ci-signoff: $(WORK)/lib/macros.stamp
 	signoff run signoff/$(DESIGN).toml -D work=$(WORK) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff-ci
-	$(MAKE) --no-print-directory eco-source WORK=$(WORK)
-	signoff run signoff/$(DESIGN)_$(ECO).toml -D work=$(WORK) --only design -j 8 --out build/signoff-ci-$(ECO)
 
 ci-model:
 	python3 -m pytest -q model
@@ -253,9 +249,9 @@ clock-report-faults: final
 # measure in the work folder for the check. Two more sessions a corner read
 # each mode's SDC as the flow does and write it back with the port budgets
 # resolved at that corner (VIEWS_MODE). VIEWS_RUN names the run of the database for the manifest, for
-# example VIEWS_RUN=eco_1. The views come from ECO 1's database, the release's
-# final one; VIEWS_FINAL=$(FINAL) takes the frozen flow's instead.
-VIEWS_FINAL ?= $(ECO_FINAL)
+# example VIEWS_RUN=release_5. VIEWS_FINAL= takes another database than the
+# build's final one.
+VIEWS_FINAL ?= $(FINAL)
 SPEF ?= $(VIEWS_FINAL:.odb=.spef)
 VIEWS ?= $(WORK)/views
 VIEWS_WORK = $(abspath $(VIEWS))/work
@@ -270,8 +266,8 @@ VIEWS_CHECK = --views $(VIEWS) --odb $(VIEWS_FINAL) --libraries $(VIEWS_WORK) --
 
 # The database is built first, after the rest of the Makefile is read.
 .SECONDEXPANSION:
-views: $$(VIEWS_FINAL)
-	@test -n "$(VIEWS_RUN)" || { echo "views: name the run of the database, for example VIEWS_RUN=eco_1"; exit 1; }
+views: $$(if $$(filter $$(FINAL),$$(VIEWS_FINAL)),final,$$(VIEWS_FINAL))
+	@test -n "$(VIEWS_RUN)" || { echo "views: name the run of the database, for example VIEWS_RUN=release_5"; exit 1; }
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS_WORK)/lib
 	cp $(VIEWS_FINAL:.odb=.gds) $(VIEWS)/markhor_hpe.gds
@@ -319,110 +315,8 @@ signoff: final $(WORK)/lib/macros.stamp
 		echo "== $$step"; \
 		$(MAKE) --no-print-directory $$step WORK=$(WORK) || { failed=$$((failed + 1)); echo "== $$step FAILED"; }; \
 	done; \
-	echo "== eco"; \
-	if $(MAKE) --no-print-directory eco WORK=$(WORK); then \
-		echo "== signoff run $(ECO)"; \
-		signoff run signoff/$(DESIGN)_$(ECO).toml -D work=$(WORK) -j $(NUM_CORES) --out $(ECO_SIGNOFF_OUT) || failed=$$((failed + 1)); \
-		for step in $(ECO_STEPS); do \
-			echo "== $$step"; \
-			$(MAKE) --no-print-directory $$step WORK=$(WORK) || { failed=$$((failed + 1)); echo "== $$step FAILED"; }; \
-		done; \
-	else \
-		failed=$$((failed + 1)); echo "== eco FAILED"; \
-	fi; \
 	echo "signoff: $$failed steps failed"; \
 	test $$failed -eq 0
-
-# functional ECO 1 on the released database
-# The frozen RTL and flow build the released database above. The ECO patches
-# a copy of the sources (eco/), synthesizes the copy with the same settings
-# into the eco1 variant, lists the changed registers' input cones
-# (scripts/eco_cones.py) and applies them to the released database
-# (eco/eco1.tcl). The final report and GDS steps of the flow then run on the
-# result in the eco1 variant.
-ECO := eco1
-ECO_RESULTS := $(WORK)/results/asap7/$(DESIGN)/$(ECO)
-ECO_REPORTS := $(WORK)/reports/asap7/$(DESIGN)/$(ECO)
-ECO_SOURCE := $(WORK)/$(ECO)
-ECO_PATCHES := eco/$(ECO)_rtl.patch eco/$(ECO)_bench.patch
-ECO_ORFS := env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(WORK)) \
-	FLOW_VARIANT=$(ECO) NUM_CORES=$(NUM_CORES) 'DONT_USE_CELLS=$(DONT_USE)'
-ECO_FINAL := $(ECO_RESULTS)/6_final.odb
-.PHONY: eco eco-source eco-synth
-
-eco: $(ECO_FINAL)
-
-eco-source: $(ECO_SOURCE)/patched.stamp
-
-$(ECO_SOURCE)/patched.stamp: $(ECO_PATCHES) design.json $(wildcard rtl/*.sv tb/*.sv) scripts/eco_design.py
-	rm -rf $(ECO_SOURCE)
-	mkdir -p $(ECO_SOURCE)
-	cp -r rtl tb doc model $(ECO_SOURCE)/
-	for patch in $(ECO_PATCHES); do patch -d $(ECO_SOURCE) -p1 --forward --batch < $$patch || exit 1; done
-	python3 scripts/eco_design.py --design design.json --source $(ECO_SOURCE) --out $(ECO_SOURCE)/design.json
-	touch $@
-
-# Synthesis and the ECO follow the patched RTL's content, so a change to the
-# bench patch alone leaves the layout as it is.
-$(WORK)/$(ECO)_rtl.sha1: $(ECO_SOURCE)/patched.stamp
-	cat $(ECO_SOURCE)/rtl/*.sv | sha1sum > $@.new
-	cmp -s $@.new $@ || mv $@.new $@
-	rm -f $@.new
-
-eco-synth: $(ECO_RESULTS)/1_2_yosys.v
-
-$(ECO_RESULTS)/1_2_yosys.v: $(WORK)/$(ECO)_rtl.sha1
-	$(ECO_ORFS) synth VERILOG_FILES="$$(ls $(abspath $(ECO_SOURCE))/rtl/*.sv | tr '\n' ' ')"
-
-$(ECO_RESULTS)/$(ECO)_edits.tcl: $(ECO_RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.v scripts/eco_cones.py
-	python3 scripts/eco_cones.py --old $(RESULTS)/1_2_yosys.v --new $(ECO_RESULTS)/1_2_yosys.v \
-		--work $(ECO_RESULTS)/cones --edits $@
-
-$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/$(ECO)_edits.tcl $(FINAL) eco/$(ECO).tcl eco/$(ECO)_route.tcl
-	cp $(FINAL) $(ECO_RESULTS)/$(ECO)_start.odb
-	cp $(FINAL:.odb=.spef) $(ECO_RESULTS)/$(ECO)_start.spef
-	cp constraints/markhor_hpe_func.sdc $(ECO_RESULTS)/markhor_func.sdc
-	cp constraints/markhor_hpe_shift.sdc $(ECO_RESULTS)/markhor_shift.sdc
-	mkdir -p $(ECO_REPORTS)
-	cp $(REPORTS)/markhor_scan_chains.rpt $(ECO_REPORTS)/$(ECO)_start_scan_chains.rpt
-	rm -f $@ $(ECO_REPORTS)/markhor_scan_chains.rpt
-	rm -f $(ECO_RESULTS)/$(ECO)_groute.odb
-	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/$(ECO).tcl RUN_LOG_NAME_STEM=$(ECO) CORNERS=slow
-	test -f $(ECO_RESULTS)/$(ECO)_groute.odb
-	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/$(ECO)_route.tcl RUN_LOG_NAME_STEM=$(ECO)_route
-	test -f $@
-	cp $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
-	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
-
-$(ECO_FINAL): $(ECO_RESULTS)/6_1_fill.odb
-	$(ECO_ORFS) do-6_final.sdc do-6_report do-gds
-
-# project checks of the ECO database
-ECO_SIGNOFF_OUT ?= $(SIGNOFF_OUT)-$(ECO)
-ECO_STEPS := eco-clock-report eco-xcheck-final eco-scan-shift eco-vt-share eco-macro-power eco-macro-power-faults eco-pictures
-.PHONY: $(ECO_STEPS)
-
-eco-clock-report: eco
-	python3 scripts/clock_report.py --odb $(ECO_FINAL) --spef $(ECO_RESULTS)/6_final.spef --work $(WORK)/$(ECO)_clock_report
-
-eco-xcheck-final: eco
-	python3 scripts/reset_xcheck.py --netlist $(ECO_RESULTS)/6_final.v --work $(WORK)/$(ECO)_xcheck_final
-
-eco-scan-shift: eco
-	python3 scripts/scan_shift.py --odb $(ECO_FINAL) --chains $(ECO_REPORTS)/markhor_scan_chains.rpt
-
-eco-vt-share: eco
-	python3 scripts/vt_share.py $(ECO_FINAL)
-
-eco-macro-power:
-	python3 scripts/macro_power.py --signoff $(ECO_SIGNOFF_OUT)
-
-eco-macro-power-faults:
-	python3 tests/macro_power_faults.py --signoff $(ECO_SIGNOFF_OUT) --work $(WORK)/faults/$(ECO)_macro_power
-
-eco-pictures: eco
-	python3 scripts/routed_picture.py --odb $(ECO_FINAL) --out $(WORK)/pictures/$(ECO)_routed.png --work $(WORK)/pictures/$(ECO)_layout
 
 .PHONY: xcheck-final scan-shift-final vt-share-final macro-power macro-power-faults
 # memory power against the specification's budgets, from the sign-off run's power

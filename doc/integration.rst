@@ -29,6 +29,10 @@ ECO database, which is the database that the views now come from. The
 figures below are those of ``route_7`` unless the ECO is named, and the run
 record of the ECO gives its timing and clock figures beside them.
 
+From Release 1.3 on, the change of ECO 1 is in the source and the block is
+built from it again. Until that database is built and judged, the figures
+here stay those of the runs they name.
+
 The memories have timing and power views at the typical corner only, and the
 power views hold no real energies. Every figure that rests on those views is
 an estimate. That covers timing on paths to and from memory pins (the worst
@@ -369,16 +373,16 @@ Hand-off views
 --------------
 
 ``make views`` writes what the chip top reads in place of the flat block into
-``build/markhor_hpe/views/``. From Release 1.2 on it takes the database of
-ECO 1, ``build/markhor_hpe/results/asap7/markhor_hpe/eco1/6_final.odb``, and
-builds it first if needed, because that is the released layout. The
+``build/markhor_hpe/views/``. It takes the build's final database,
+``build/markhor_hpe/results/asap7/markhor_hpe/base/6_final.odb``, and builds
+it first if needed. At the commit of Release 1.2 it took the database of
+ECO 1 instead (``eco1/6_final.odb``), which was that release's layout. The
 parasitics come from ``SPEF``, which defaults to the ``6_final.spef`` beside
-it. ``VIEWS_FINAL`` names another database, for example the frozen flow's
-``base/6_final.odb`` that Release 1.1 handed off. ``VIEWS_RUN`` names the run
-for the manifest and is required::
+it. ``VIEWS_FINAL`` names another database. ``VIEWS_RUN`` names the run for
+the manifest and is required::
 
-    make views VIEWS_RUN=eco_1
-    make views-faults VIEWS_RUN=eco_1
+    make views VIEWS_RUN=release_5
+    make views-faults VIEWS_RUN=release_5
 
 ``make views-faults`` builds the views first. With ``SPEF=`` left empty, each
 corner's OpenROAD run extracts the parasitics itself. The views of the

@@ -576,3 +576,13 @@ The RTL is frozen at commit ``5c08d00``, the last change to ``rtl/`` and
 their sign-off runs are built from it. From here on a change to the RTL needs a reason from a
 report, a review or a failing test, and the run record of the run that
 follows the change names that reason.
+
+One change has been made since. ECO 1 (run record *ECO 1: a request raised
+as rst_reg_n rises runs once*) makes the register port count a request only
+once it has been seen on three clk_reg edges in a row. The reason is the
+bench's ``resets`` step, which fails on the frozen RTL with a command carried
+out twice. Release 1.2 made that change on the routed database, but the ECO
+could not route the changed nets alone, and every signal net got new wires
+(same record, section Holding the other nets). The change is therefore taken
+into ``rtl/register_port.sv`` and the testbench as the ECO's patches left
+them, and the block is built from the source again for Release 1.3.

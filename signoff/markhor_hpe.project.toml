@@ -1,4 +1,4 @@
-# MARKHOR-HPE: modes, ports, memories, scan, crossings and power, shared by the released design and its ECOs
+# MARKHOR-HPE: modes, ports, memories, scan, crossings and power, kept apart from the locked limits
 
 [[mode]]
 name = "func"

@@ -18,7 +18,15 @@ The pictures are drawn by `make pictures` from the final database of run
 `route_7`: the standard cells coloured by unit, the 13 memories and the
 south-west keep-out, and the clock trees from each driver to its loads.
 
-**Status: signed off, Release 1.2.** Release 1.1: `make signoff` from a clean checkout of commit
+**Status: Release 1.2 is signed off; main is the start of Release 1.3.**
+Main now builds one design, whose RTL and testbench carry ECO 1 in the
+source (see the specification, section RTL freeze). Its routed database has
+not been built or judged yet, so the figures below are still those of the
+releases that name them. Release 1.3 is the next implementation of the
+block, which recovers power and area without giving away any margin (see
+Open items).
+
+Release 1.1: `make signoff` from a clean checkout of commit
 `f0a554a` (run `route_7`, record `runs/route_7.rst`) built the block to GDS,
 and its sign-off `signoff_7` gave SIGNOFF PASS: 28 checks passed, in both
 modes at SS, TT and FF, and the checks that had nothing to judge say why
@@ -28,11 +36,9 @@ from the project's checkout with the release bars
 (`signoff run --release`), gave SIGNOFF PASS with 29 checks passed, lock
 and record among them. Every project check of the target passed: the clock report at both
 corners, the four-state reset runs on the RTL, the synthesized and the final
-netlist, scan shift, the SLVT share, and memory power and IR. The RTL is
-frozen at commit `5c08d00` (see the specification, section RTL freeze), and
-`signoff/pending` had no row. The release runs `release_1`, `release_2` and
-`release_3` (see Releases) built the same database again from clean
-checkouts and passed the same way.
+netlist, scan shift, the SLVT share, and memory power and IR. The release
+runs `release_1`, `release_2` and `release_3` (see Releases) built the same
+database again from clean checkouts and passed the same way.
 
 **Release 1.2** is ECO 1, a functional change on the released database
 (`runs/eco_1.rst`): the register port now serves a request raised as
@@ -40,12 +46,10 @@ checkouts and passed the same way.
 minimum of `rst_reg_n` is gone from the documents. Its release run
 `release_4` (`runs/release_4.rst`) built the Release 1.1 database again byte
 for byte, judged it (SIGNOFF PASS, 28 checks), made the ECO on it and judged
-that with `signoff/markhor_hpe_eco1.toml` (the same locked limits and a
-`[frozen]` table): SIGNOFF PASS, 29 checks. The views of the ECO database
-passed their check and fault test in the same command. The ECO's figures
-stand beside Release 1.1's under Releases. What stays open is listed under
-Open items, and `signoff/pending` holds one project row: the ECO routes
-every signal net again, not the changed nets alone.
+that with its own configuration (the same locked limits and a `[frozen]`
+table): SIGNOFF PASS, 29 checks. The views of the ECO database passed their
+check and fault test in the same command. The ECO's figures stand beside
+Release 1.1's under Releases.
 
 ## Targets
 
@@ -87,9 +91,19 @@ the typical corner only.
 
 ## Releases
 
+Each release is built from its own commit by a clean checkout and one
+command. Main no longer holds the ECO's scripts, so Release 1.2 is built from
+its commit alone.
+
+| release | commit | command | database |
+|---|---|---|---|
+| 1.0 | `c0c0bcf` | `make signoff`, then `make views VIEWS_RUN=NAME` | `build/markhor_hpe/results/asap7/markhor_hpe/base/6_final.odb` |
+| 1.1 | `6463aa8` | `make signoff`, then `make views-faults VIEWS_RUN=NAME` | the same database as 1.0 |
+| 1.2 | `96d92e0` | `make signoff`, then `make views-faults VIEWS_RUN=NAME` | `build/markhor_hpe/results/asap7/markhor_hpe/eco1/6_final.odb` |
+
 ### Release 1.2
 
-Release 1.2 is ECO 1 on the Release 1.1 database. `eco/eco1_rtl.patch`
+Release 1.2 is ECO 1 on the Release 1.1 database. At its commit, `eco/eco1_rtl.patch`
 makes the register port take a request only once it has been seen on three
 clk_reg edges in a row, so that a request raised at or after the fall of
 `rst_reg_n` is never forwarded before the reset acts. Every register request
@@ -208,31 +222,24 @@ of `f0a554a` (2 h 28 min, `runs/route_7.rst`), whose views are recorded in
   14, the clock of recirculation entry 13's gate). Each rests on a written
   argument in `runs/bench_2.rst` that no port can see it while the
   neighbours keep to the interface, not on a test that catches it.
-- ECO 1 routes every signal net again from its guides, not the changed nets
-  alone: 24,021 of 48,886 signal nets have new wires, while no cell moved and
-  pins, pin order and outline are kept (`release_4`). Four ways of holding
-  the other wires failed: held as special wires, the router broke 178 corner
-  and end-of-line rules beside them; held as regular wires without guides,
-  it stopped with DRT-1231; with lengthened special shapes it stood at 2,233
-  markers after three passes; and with the DRT-1231 pins' nets and their
-  neighbours routed again it stalled at 304 spacing markers between held
-  nets and the rails (`runs/eco_1.rst`, Holding the other nets). The row
-  `eco1:route:held_wires` of `signoff/pending` says so. A top that has
-  already routed over the block sees no change, since the abstract
-  obstructs M1 to M9 over the whole block.
+- Release 1.3 is under way. Its targets against Release 1.2 are half the
+  hold cells, 5% less standard-cell power at TT on the workload run, less
+  standard-cell area and no more than 12.1% SLVT, with every margin of
+  Release 1.2 kept. None is measured on main yet.
 - The interface does not say when a register command counts as taken by the
   core half, which the ports do not show, so the bench accepts either outcome
   for a command that `rst_reg_n` meets in its first clk_reg cycles. With
   ECO 1 a request raised at the rise of `rst_reg_n` runs exactly once, and
-  the step of `runs/eco_1.rst` checks that. Its SEED cases cannot show a
+  the bench's `resets` step checks that. Its SEED cases cannot show a
   double write. No faulty RTL copy was caught by the `rst_reg_n` step of
   `runs/bench_4.rst` alone.
 - `rst_reg_n` is sampled on clk_reg, so a pulse that holds no rising edge of
   clk_reg has no effect. The documents state it as a rule.
 - The `registers` run wrote random state words that the scrub may clear
   before the read-back, one seed in eight on the frozen RTL for state 510.
-  The ECO's bench patch keeps their departures near NOW. The frozen bench
-  keeps the hazard, and its sign-off seeds do not meet it.
+  The bench of ECO 1, now the locked bench, keeps their departures near NOW.
+  The bench of Release 1.1 keeps the hazard, and its sign-off seeds do not
+  meet it.
 - The timing models give the west ports their arcs against clk_core, since
   `write_timing_model` drops every divided-clock path and the views' sessions
   add them (`views_3`). The two-cycle relation of these ports is in no view,
@@ -257,7 +264,7 @@ sign-off and the judge of every check it makes.
 |---|---|
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | the flow into `build/markhor_hpe/`, eight threads |
 | `make grt` | global routing, then clock delays and hold repair on its parasitics, to judge a change before detailed routing |
-| `make signoff` | the flow to GDS, the whole `signoff run` and the project's checks, then ECO 1 with its own `signoff run` and checks; the released design alone took 2 h 13 to 2 h 28 min on eight threads from a clean checkout (`route_7`, `release_2`, `release_3`) |
+| `make signoff` | the flow to GDS, the whole `signoff run` and the project's checks; the design of Release 1.1 took 2 h 13 to 2 h 28 min on eight threads from a clean checkout (`route_7`, `release_2`, `release_3`) |
 | `make clock-report` | insertion delay and skew per clock and at crossing flops, every corner |
 | `python3 scripts/clock_breakdown.py --odb DB --spef SPEF --work DIR` | insertion delay stage by stage per clock, and the flops that set each crossing skew |
 | `python3 scripts/via_drc.py --gds GDS --work DIR` | the flow deck's via and upper-metal rules over the whole GDS (the sign-off samples windows) |
@@ -265,14 +272,12 @@ sign-off and the judge of every check it makes.
 | `make early` | `signoff run --early` on the placed database |
 | `make xcheck`, `make scan-shift`, `make vt-share` | the project's four-state reset run, scan shift run and SLVT count |
 | `make macro-power` | each memory's power against its budget and the IR drop, from the sign-off run |
-| `make eco` | ECO 1: patch a copy of the sources (`eco/`), resynthesize it and change the released database by script into the flow variant `eco1` |
-| `make views VIEWS_RUN=NAME` | every hand-off view of ECO 1's database (`VIEWS_FINAL=` names another) (GDS, LEF abstract, Liberty at SS, TT and FF, netlists with and without physical cells, SPEF per corner, each mode's SDC at each corner, pin lists and the neighbours' pin orders) with its check and a manifest; `make views-faults` shows the check failing on broken views |
+| `make views VIEWS_RUN=NAME` | every hand-off view of the final database (`VIEWS_FINAL=` names another) (GDS, LEF abstract, Liberty at SS, TT and FF, netlists with and without physical cells, SPEF per corner, each mode's SDC at each corner, pin lists and the neighbours' pin orders) with its check and a manifest; `make views-faults` shows the check failing on broken views |
 | `make pictures` | the layout picture by unit and the clock tree picture of the final database |
 | `make ci` | what CI runs (`.ci/run` calls it) |
 
 The test command is `make ci`. It runs the sign-off checks `lock`, `design`,
-`bench`, `coverage` and `mutants`, applies the ECO patches and runs the ECO
-configuration's `design` check, the reference model's unit tests, the flow from a clean folder
+`bench`, `coverage` and `mutants`, the reference model's unit tests, the flow from a clean folder
 through placement with its checks, the early sign-off and the floorplan
 checks, and ends with a line of the form `N passed, N failed`.
 
@@ -282,12 +287,11 @@ checks, and ends with a line of the form `N passed, N failed`.
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
 | `macros/` | simulation models of the memories and the clock gate |
-| `tb/` | the self-checking top-level testbench |
+| `tb/` | the self-checking top-level testbench and its locked list of open items |
 | `model/` | the Python reference model and the generator of `tests/cases/` |
 | `constraints/` | one SDC per mode |
 | `flow/` | ORFS configuration and the flow's Tcl hooks |
 | `scripts/` | the project's own checks |
-| `signoff/` | sign-off configurations of the released design and of ECO 1, the locked limits and the pending list |
-| `eco/` | ECO 1: the RTL and bench patches and the scripts that change the released database |
+| `signoff/` | the sign-off configuration and the locked limits |
 | `doc/` | specification, interface, design review |
 | `runs/` | run table, run records and pictures |
