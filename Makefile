@@ -26,9 +26,14 @@ ORFS := env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOME)/
 all: final
 
 # flow stages
-# ORFS does not know our hooks, so a change to any of them drops every result
-# from the floorplan on.
-FLOW_INPUTS := flow/config.mk $(wildcard flow/*.tcl)
+# ORFS does not know our hooks, so a change to a hook drops every result from
+# its stage on, and a change to the settings drops every result from the
+# floorplan on.
+CTS_HOOKS := flow/clock_centre.tcl flow/clock.tcl flow/useful_skew.tcl flow/scan_order.tcl flow/hold.tcl
+GRT_HOOKS := flow/grt_setup_only.tcl flow/grt_eco.tcl flow/grt_overflow.tcl
+ROUTE_HOOKS := flow/route_eco.tcl flow/route_probe.tcl flow/eco.tcl flow/eco_hold.tcl flow/eco_apply.tcl \
+	flow/eco_load.tcl flow/final_rc.tcl
+FLOW_INPUTS := flow/config.mk $(filter-out $(CTS_HOOKS) $(GRT_HOOKS) $(ROUTE_HOOKS),$(wildcard flow/*.tcl))
 
 $(RESULTS)/flow.stamp: $(FLOW_INPUTS) $(WORK)/lib/icg.stamp
 	rm -f $(RESULTS)/[23456]_*
@@ -61,26 +66,31 @@ floorplan place: $(RESULTS)/flow.stamp
 # corner alone: with both corners loaded, a divided clock's latency at SS is
 # taken with the fast corner's delay up to its divider, which read the divided
 # clocks 56 ps early on route_5 and left them that late after routing.
+# flow/scan_order.tcl then orders the scan chains again against the tree.
 # flow/hold.tcl then lists the hold misses at each corner alone, repairs those
 # in functional mode at both corners, and repairs shift mode at the fast
 # corner alone. It writes 4_cts.odb, which global routing reads.
 HOLD_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/hold.tcl
 cts: $(RESULTS)/4_cts.odb
-$(RESULTS)/4_cts.odb: $(RESULTS)/flow.stamp constraints/markhor_hpe_func.sdc constraints/markhor_hpe_shift.sdc
+$(RESULTS)/4_cts.odb: $(RESULTS)/flow.stamp constraints/markhor_hpe_func.sdc constraints/markhor_hpe_shift.sdc $(CTS_HOOKS)
+	rm -f $(RESULTS)/[456]_* $(RESULTS)/route.guide
 	$(ORFS) $(abspath $(RESULTS))/4_1_cts.odb CORNERS=slow
 	cp constraints/markhor_hpe_func.sdc $(RESULTS)/markhor_func.sdc
 	cp constraints/markhor_hpe_shift.sdc $(RESULTS)/markhor_shift.sdc
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scan_order.tcl CORNERS=fast RUN_LOG_NAME_STEM=4_1_scan_order \
+		MARKHOR_SCAN_IN=4_1_cts.odb MARKHOR_SCAN_OUT=4_1_scan.odb
+	test $(RESULTS)/4_1_scan.odb -nt $(RESULTS)/4_1_cts.odb
 	rm -f $(RESULTS)/4_2_hold_ends_*.txt
 	$(HOLD_RUN) CORNERS=slow MARKHOR_MODE=func MARKHOR_HOLD_PROBE=1 RUN_LOG_NAME_STEM=4_2_hold_probe_slow \
-		MARKHOR_HOLD_IN=4_1_cts.odb
+		MARKHOR_HOLD_IN=4_1_scan.odb
 	$(HOLD_RUN) CORNERS=fast MARKHOR_MODE=func MARKHOR_HOLD_PROBE=1 RUN_LOG_NAME_STEM=4_2_hold_probe_fast \
-		MARKHOR_HOLD_IN=4_1_cts.odb
+		MARKHOR_HOLD_IN=4_1_scan.odb
 	test -f $(RESULTS)/4_2_hold_ends_slow.txt -a -f $(RESULTS)/4_2_hold_ends_fast.txt
 	$(HOLD_RUN) 'CORNERS=slow fast' MARKHOR_MODE=func RUN_LOG_NAME_STEM=4_2_hold_func \
-		MARKHOR_HOLD_IN=4_1_cts.odb MARKHOR_HOLD_OUT=4_2_hold_func.odb
+		MARKHOR_HOLD_IN=4_1_scan.odb MARKHOR_HOLD_OUT=4_2_hold_func.odb
 	$(HOLD_RUN) CORNERS=fast MARKHOR_MODE=shift RUN_LOG_NAME_STEM=4_2_hold_shift \
 		MARKHOR_HOLD_IN=4_2_hold_func.odb MARKHOR_HOLD_OUT=4_cts.odb
-	test $(RESULTS)/4_2_hold_func.odb -nt $(RESULTS)/4_1_cts.odb
+	test $(RESULTS)/4_2_hold_func.odb -nt $(RESULTS)/4_1_scan.odb
 	test $@ -nt $(RESULTS)/4_2_hold_func.odb
 
 # Global routing repairs setup with the slow corner alone
@@ -102,10 +112,10 @@ route: $(RESULTS)/5_eco.stamp
 grt: $(RESULTS)/5_1_grt_eco.stamp
 
 GRT_ECO = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/grt_eco.tcl
-$(RESULTS)/5_1_grt_eco.stamp: $(RESULTS)/4_cts.odb flow/grt_eco.tcl
+$(RESULTS)/5_1_grt_eco.stamp: $(RESULTS)/4_cts.odb $(GRT_HOOKS)
+	rm -f $(RESULTS)/[56]_* $(RESULTS)/route.guide
 	$(ORFS) $(abspath $(RESULTS))/5_1_grt.odb CORNERS=slow
-	if [ ! -f $@ ] || [ $(RESULTS)/5_1_grt.odb -nt $@ ]; then \
-		cp $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt_base.odb; fi
+	cp $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt_base.odb
 	rm -f $(RESULTS)/5_1_hold_ends_*.txt $(RESULTS)/5_1_hold_room.txt
 	$(GRT_ECO) CORNERS=fast MARKHOR_GRT_STEP=room RUN_LOG_NAME_STEM=5_1_grt_eco_room \
 		MARKHOR_GRT_IN=5_1_grt_base.odb
@@ -126,10 +136,10 @@ $(RESULTS)/5_1_grt_eco.stamp: $(RESULTS)/4_cts.odb flow/grt_eco.tcl
 	test $(RESULTS)/5_1_grt.odb -nt $(RESULTS)/5_1_grt_hold.odb
 	touch $@
 
-$(RESULTS)/5_eco.stamp: $(RESULTS)/5_1_grt_eco.stamp flow/eco.tcl flow/eco_hold.tcl flow/eco_apply.tcl
+$(RESULTS)/5_eco.stamp: $(RESULTS)/5_1_grt_eco.stamp $(ROUTE_HOOKS)
+	rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route.* $(RESULTS)/6_*
 	$(ORFS) $(abspath $(RESULTS))/5_2_route.odb CORNERS=slow
-	if [ ! -f $@ ] || [ $(RESULTS)/5_2_route.odb -nt $@ ]; then \
-		cp $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_drt.odb; fi
+	cp $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_drt.odb
 	rm -f $(RESULTS)/5_eco_swaps.txt $(RESULTS)/5_eco_hold_*.txt
 	cp constraints/markhor_hpe_func.sdc $(RESULTS)/markhor_func.sdc
 	cp constraints/markhor_hpe_shift.sdc $(RESULTS)/markhor_shift.sdc
@@ -305,7 +315,7 @@ pictures-faults: final
 # failed, and the target fails if any did.
 SIGNOFF_OUT ?= build/signoff-full
 SIGNOFF_STEPS := clock-report xcheck xcheck-netlist xcheck-final scan-shift-final vt-share-final \
-	macro-power macro-power-faults pictures
+	macro-power macro-power-faults pictures hold-cells release-targets
 
 signoff: final $(WORK)/lib/macros.stamp
 	@failed=0; \
@@ -329,8 +339,25 @@ macro-power-faults:
 xcheck-final: final
 	python3 scripts/reset_xcheck.py --netlist $(RESULTS)/6_final.v --work $(WORK)/xcheck_final
 
+# The chains are ordered again once the tree is built (flow/scan_order.tcl).
 scan-shift-final: final
-	python3 scripts/scan_shift.py --odb $(FINAL) --chains $(REPORTS)/markhor_scan_chains.rpt
+	python3 scripts/scan_shift.py --odb $(FINAL) --chains $(REPORTS)/markhor_scan_chains_ordered.rpt
 
 vt-share-final: final
 	python3 scripts/vt_share.py $(FINAL)
+
+# Release 1.3's own targets, against Release 1.2 (release_4): at most half of
+# its 4,287 hold cells (hold* by name), an SLVT share no higher than its
+# 12.11% (5,807 of 47,966), clk_core insertion at SS within 335 ps (the other
+# clocks scaled the same way) and every skew at least 20 ps inside its limit
+.PHONY: hold-cells release-targets
+RELEASE_1_2_HOLD_CELLS := 4287
+
+hold-cells: final
+	python3 scripts/hold_cells.py --odb $(FINAL) --spef $(RESULTS)/6_final.spef \
+		--max $$(( $(RELEASE_1_2_HOLD_CELLS) / 2 )) --json $(WORK)/hold_cells.json --work $(WORK)/hold_cells
+
+release-targets: final
+	python3 scripts/vt_share.py $(FINAL) --limit 12.11
+	python3 scripts/clock_report.py --odb $(FINAL) --spef $(RESULTS)/6_final.spef --work $(WORK)/clock_report_targets \
+		--skew-limit 60 --crossing-limit 60 --insertion-scale 0.9571

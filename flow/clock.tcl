@@ -273,6 +273,39 @@ set launch_leaves [loop_leaves $loop_launch $loop_grandparent markhor_loop_launc
 set removed [remove_dead_buffers [$block findNet clk_core_g]]
 puts "markhor state loop: [llength $loop_capture] capturing registers on $capture_leaves leaf buffers from [$loop_parent getName], [llength $loop_launch] launching ones on $launch_leaves from [$loop_grandparent getName] ([dict size $parents] parents before), $removed tree buffers removed"
 
+# leaf buffer size
+# Every leaf of the tree came out a BUFx12, which drives a leaf of about nine
+# registers with room to spare. The leaf buffers drew 3.03 of the 9.95 mW of
+# Release 1.2's standard cells at TT, most of it internal. A leaf with at most
+# MARKHOR_LEAF_MAX_REGISTERS registers takes MARKHOR_LEAF_BUFFER instead,
+# ahead of the balancing below. On the tree of route_7 BUFx6f cut a leaf's
+# power at SS from 4.2 to 2.3 uW and moved the latest clk_core register 3 ps
+# earlier, since the level above sees half the load.
+set leaf_swaps 0
+set leaf_master [[ord::get_db] findMaster $::env(MARKHOR_LEAF_BUFFER)]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "BUFx12_ASAP7_75t_SL"} continue
+  if {![regexp {^(clkbuf_|markhor_loop_)} [$inst getName]]} continue
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL"} continue
+  set count 0
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set load [$iterm getInst]
+    if {[is_dummy_load $load]} continue
+    if {![regexp {^(DFF|SDF|DLL)} [[$load getMaster] getName]]} {
+      set leaf 0
+      break
+    }
+    incr count
+  }
+  if {!$leaf || !$count || $count > $::env(MARKHOR_LEAF_MAX_REGISTERS)} continue
+  $inst swapMaster $leaf_master
+  incr leaf_swaps
+}
+puts "markhor leaf buffers: $leaf_swaps to $::env(MARKHOR_LEAF_BUFFER)"
+
 # branch balance
 # Every gated branch and the ungated register tree of a domain should reach
 # their registers at about the same mean time. A BUFx2 goes ahead of each

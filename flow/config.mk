@@ -65,6 +65,9 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 # clock tree
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_centre.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
+# leaves of up to 24 registers on a BUFx6f (flow/clock.tcl)
+export MARKHOR_LEAF_BUFFER = BUFx6f_ASAP7_75t_SL
+export MARKHOR_LEAF_MAX_REGISTERS = 24
 # latest clk_core register after the root delay, on placement estimates: the
 # clock report's 350 ps less 25 ps for routing (flow/clock.tcl)
 export MARKHOR_ROOT_CORE_LATEST = 325
@@ -72,8 +75,20 @@ export MARKHOR_ROOT_CORE_LATEST = 325
 export MARKHOR_LOOP_LAUNCH = u_hop_pipeline.departure_c6*
 export MARKHOR_LOOP_CAPTURE = u_hop_pipeline.base_start_c5*
 export SKIP_CTS_REPAIR_TIMING = 1
+# scan chains ordered again along the tree (flow/scan_order.tcl); 0 keeps
+# the placement's order
+export MARKHOR_SCAN_ORDER ?= 1
 export POST_CTS_TCL = $(FLOW_DIR)/clock.tcl
 export HOLD_SLACK_MARGIN = 10
+# Scan inputs are repaired to the hold target at FF (3.3 ps, Release 1.2's
+# figure) plus the 95th percentile of how much better the stage's estimate
+# reads than the extracted slack on Release 1.2: 3.7 ps on placement
+# parasitics after the tree and 3.5 ps on global routing's (run cts_8).
+# The other endpoints keep HOLD_SLACK_MARGIN, because their gap is wider
+# (95th percentile 4.4 ps at D pins and 11.8 ps at memory pins) and a miss
+# there costs several cells in the routing session.
+export MARKHOR_HOLD_MARGIN_SCAN = 7
+export MARKHOR_GRT_HOLD_MARGIN_SCAN = 7
 # Nets grew in detailed routing after the last slew repair at global route
 # (58 pins up to 15% over the limit on the first routed run), and the change
 # on the routed database cannot add buffers, so slew and capacitance are

@@ -137,13 +137,20 @@ if {$step eq "skew"} {
     }
     if {![dict exists $room $name]} { error "global route eco: no hold figure for $name" }
     set hold [lindex [dict get $room $name] 0]
+    # One buffer where the paths out or the hold room allow no second: on
+    # the first build with ECO 1 in the source, offset_c6[27] missed by 43 ps
+    # and was left with 33.3 ps of hold, room for one.
     set reason ""
     if {$count < 1} {
       set reason [format "clocked at %.1f ps, cap %.1f" $time $cap]
-    } elseif {$out - $count * $step_slow < $::env(MARKHOR_GRT_SKEW_OUT_MARGIN)} {
-      set reason [format "%.1f ps out" $out]
-    } elseif {$hold - $count * $step_fast < $::env(HOLD_SLACK_MARGIN)} {
-      set reason [format "%.1f ps of hold" $hold]
+    } else {
+      set count [expr {min($count, int(floor(($out - $::env(MARKHOR_GRT_SKEW_OUT_MARGIN)) / $step_slow)))}]
+      if {$count < 1} {
+        set reason [format "%.1f ps out" $out]
+      } else {
+        set count [expr {min($count, int(floor(($hold - $::env(HOLD_SLACK_MARGIN)) / $step_fast)))}]
+        if {$count < 1} { set reason [format "%.1f ps of hold" $hold] }
+      }
     }
     if {$reason ne ""} {
       puts [format "markhor global route skew: %s setup %.1f ps left, %s" $name $slack $reason]
@@ -269,6 +276,11 @@ if {$step eq "hold" || $step eq "shift"} {
   set before [llength [get_cells -quiet hold*]]
   set_dont_use $::env(DONT_USE_CELLS)
   unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_*}]
+  # scan inputs first, at their own margin (flow/hold.tcl)
+  set scan_inputs [concat [get_pins -quiet */SI] [get_pins -quiet scan_lockup_*/D]]
+  repair_timing -hold -hold_margin $::env(MARKHOR_GRT_HOLD_MARGIN_SCAN) -verbose
+  markhor_grt_summary "scan inputs at $::env(MARKHOR_GRT_HOLD_MARGIN_SCAN) ps"
+  set_false_path -hold -to $scan_inputs
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
   set_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_*}]
   # The new cells' nets are placed and routed before the slew repair, which

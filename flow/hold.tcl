@@ -92,6 +92,14 @@ set_dont_use $::env(DONT_USE_CELLS)
 # The HB delay cells serve hold here, as they otherwise string BUFx2 cells in
 # front of every memory input for their 50 ps of hold.
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_*}]
+
+# Scan inputs are repaired to a margin of their own (flow/config.mk), and then
+# cut, so that the other endpoints get the flow's margin. The summary after
+# repair leaves them out.
+set scan_inputs [concat [get_pins -quiet */SI] [get_pins -quiet scan_lockup_*/D]]
+repair_timing -hold -hold_margin $::env(MARKHOR_HOLD_MARGIN_SCAN) -verbose
+markhor_hold_summary "scan inputs at $::env(MARKHOR_HOLD_MARGIN_SCAN) ps"
+set_false_path -hold -to $scan_inputs
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 # Hold repair hangs the weak HB1xp67 on nets with several loads, and two of
 # them left 10 pins at up to 0.334 ns of slew at SS on route_3 (limit 0.32).

@@ -105,7 +105,13 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("design", help="a Verilog netlist (.v) or an OpenROAD database (.odb)")
     parser.add_argument("--work", default=os.path.join(ROOT, "build", "scripts", "vt_share"))
+    parser.add_argument("--limit", type=float, default=100 * SLVT_LIMIT,
+                        help="percent, at most the specification's")
     args = parser.parse_args()
+    if args.limit > 100 * SLVT_LIMIT:
+        print(f"FAIL SLVT share: a limit of {args.limit}% is looser than the specification's")
+        sys.exit(1)
+    limit = args.limit / 100
 
     try:
         if not os.path.isfile(args.design):
@@ -127,11 +133,11 @@ def main():
         sys.exit(1)
 
     share = flavours["SL"] / total
-    detail = (f"{flavours['SL']} of {total} cells SLVT ({100 * share:.1f}%, limit {100 * SLVT_LIMIT:.0f}%); "
+    detail = (f"{flavours['SL']} of {total} cells SLVT ({100 * share:.1f}%, limit {100 * limit:.1f}%); "
               + ", ".join(f"{NAMES[key]} {flavours[key]} ({100 * flavours[key] / total:.1f}%)" for key in ("L", "R"))
               + f"; left out: {excluded['physical']} physical-only cells, {excluded['macro']} "
               + ("macro" if excluded["macro"] == 1 else "macros"))
-    passed = share <= SLVT_LIMIT
+    passed = share <= limit
     print(f"{'PASS' if passed else 'FAIL'} SLVT share: {detail}")
     sys.exit(0 if passed else 1)
 
