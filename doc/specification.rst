@@ -563,11 +563,11 @@ Scan
 Scan is full scan in eight chains, ``scan_in[i]`` to ``scan_out[i]``. A chain
 stays within one clock tree or has a lockup latch where it leaves one. The
 chains are stitched by location after global placement and ordered again
-once the clock trees are built. Within each tree the flops then follow their
-clk_scan arrival at FF from the latest down, nearest first among those that
-arrive within 2 ps of the latest left and on the same leaf net where they
-can, so that a flop is clocked at most 2 ps after the one ahead of it and
-the scan input needs no hold cells. The eight chains stay within one unit of
+once the clock trees are built. Each tree is then walked depth first from
+its root, so that the flops of a leaf net follow each other and a leaf comes
+next to its siblings. Neighbours then share all or nearly all of their clock
+path, and the derates on the unshared part no longer cost the scan input a
+hold cell. The eight chains stay within one unit of
 equal length, and the ports, the pin order, the lockup latches and the
 ``scan_out`` gates stay as before. No chain
 ends on a synchronizer's first stage. The divider flops, which are clocked

@@ -221,6 +221,14 @@ proc stitch_chains {chains report_path} {
       set last $flop
     }
 
+    # An ordering after the tree keeps the gate it finds.
+    set gate [$block findInst "scan_out_gate_$k"]
+    if {$gate ne "NULL"} {
+      [$gate findITerm A] connect $net
+      puts $report "chain $k length [llength $chain] trees [llength $trees_seen] ([join $trees_seen {, }]) first [[lindex $chain 0 1] getName] last [$last getName]"
+      continue
+    }
+
     # scan_out is tied low in the RTL; move it to the last flop and drop the tie.
     set scan_out [$block findBTerm "scan_out\[$k\]"]
     set tie_net [$scan_out getNet]

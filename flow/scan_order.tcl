@@ -139,9 +139,15 @@ foreach chain $old_chains {
     [[lindex $element 1] findITerm SI] disconnect
   }
 }
+# The scan_out gates stay, with the port buffers behind them, and take the
+# new last flops; a first version rebuilt them and lost the buffers.
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[string match scan_lockup_* $name] || [string match scan_out_gate_* $name]} {
+  if {[string match scan_out_gate_* $name]} {
+    [$inst findITerm A] disconnect
+    continue
+  }
+  if {[string match scan_lockup_* $name]} {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && [$iterm isOutputSignal]} {

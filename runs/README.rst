@@ -58,6 +58,11 @@ eco_1 held   ECO, routed       -        -         -        -         0       -  
 signoff_eco1 sign-off, held    +2.2     0         +3.43    -         178     6,383    4,294
 eco_1        ECO, all routed   -        -         -        -         0       -        4,294
 signoff_eco1 sign-off          +2.0     0         +3.32    -         0       6,383    4,294
+r13a         global route      -27.2    -637      -        0         -       -        2,277
+route_8      tree, hold        -21.5    -309      -        -         -       -        1,255
+route_8      global route      -36.3    -640      -        0         -       -        1,874
+route_8      routed            -28.4    -472      -        0         -       -        1,874
+route_8      routed, changed   -13.6    -149      +5.4     0         -       6,154    1,874
 ============ ================= ======== ========= ======== ========= ======= ======== ==========
 
 ``place_1`` placed the RTL at ``1543ebf``; ``place_2`` is the placement that
@@ -128,8 +133,16 @@ rebuilt the database of ``route_7`` and the ECO database of ``eco_1`` byte
 for byte, and both sign-offs passed their ``record`` check against the rows
 above, so it adds no rows.
 
+``power_1`` measured the Release 1.2 database without changing it
+(``power_1.rst``). ``cts_8`` compares scan orders, hold margins and leaf
+buffers on the tree of ``route_7`` (``cts_8.rst``). ``r13a`` is the first
+start of the build with ECO 1 in the source (window order, the previous
+stitch's placement), and ``route_8`` the first routed build of it
+(``route_8.rst``), timed one corner at a time; its last row is read from
+its partial sign-off, with the hold figure at FF in both modes.
+
 Records: ``place_1.rst``, ``bench_1.rst`` to ``bench_4.rst``, ``cts_stock.rst``,
-``cts_1.rst`` to ``cts_7.rst``, ``route_1.rst`` to ``route_7.rst``,
+``cts_1.rst`` to ``cts_8.rst``, ``route_1.rst`` to ``route_8.rst``, ``power_1.rst``,
 ``signoff_1.rst``, ``clocks_1.rst`` (clock insertion breakdown of ``route_5``),
 ``drc_1.rst`` (via rules over the whole GDS of ``route_5``), and
 ``views_1.rst`` and ``views_2.rst`` (hand-off views of ``route_6`` and ``route_7``),

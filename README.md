@@ -18,13 +18,14 @@ The pictures are drawn by `make pictures` from the final database of run
 `route_7`: the standard cells coloured by unit, the 13 memories and the
 south-west keep-out, and the clock trees from each driver to its loads.
 
-**Status: Release 1.2 is signed off; main is the start of Release 1.3.**
-Main now builds one design, whose RTL and testbench carry ECO 1 in the
-source (see the specification, section RTL freeze). Its routed database has
-not been built or judged yet, so the figures below are still those of the
-releases that name them. Release 1.3 is the next implementation of the
-block, which recovers power and area without giving away any margin (see
-Open items).
+**Status: Release 1.2 is signed off; main is Release 1.3 in progress, not
+signed off.** Main builds one design, whose RTL and testbench carry ECO 1 in
+the source (see the specification, section RTL freeze). Release 1.3 is the
+next implementation of the block, which is to recover power and area
+without giving away any margin. Its first routed build, `route_8`, is
+recorded in `runs/route_8.rst`, and its figures stand against Release 1.2's
+under Releases, Release 1.3. The figures of the targets table below are
+still those of the releases that name them.
 
 Release 1.1: `make signoff` from a clean checkout of commit
 `f0a554a` (run `route_7`, record `runs/route_7.rst`) built the block to GDS,
@@ -100,6 +101,41 @@ its commit alone.
 | 1.0 | `c0c0bcf` | `make signoff`, then `make views VIEWS_RUN=NAME` | `build/markhor_hpe/results/asap7/markhor_hpe/base/6_final.odb` |
 | 1.1 | `6463aa8` | `make signoff`, then `make views-faults VIEWS_RUN=NAME` | the same database as 1.0 |
 | 1.2 | `96d92e0` | `make signoff`, then `make views-faults VIEWS_RUN=NAME` | `build/markhor_hpe/results/asap7/markhor_hpe/eco1/6_final.odb` |
+
+### Release 1.3 (in progress)
+
+Release 1.3 keeps the RTL of ECO 1 and changes the implementation. Its
+targets against Release 1.2 are goals in `signoff/markhor_hpe.toml` and
+project steps of `make signoff` (`hold-cells`, `release-targets`):
+
+| target | Release 1.2 (`release_4`) | goal | Release 1.3 so far |
+|---|---|---|---|
+| hold cells (`hold*`, `scripts/hold_cells.py`) | 4,287 | at most 2,143 | 1,874 (`route_8`) |
+| standard-cell power at TT, workload run | 9.947 mW | at most 9.450 mW | 8.736 mW (`route_8`) |
+| standard-cell area | 6,383.4 um2 | below it | 6,153.5 um2 (`route_8`) |
+| SLVT share | 12.11% | at most 12.11% | 14.5%, missed (`route_8`) |
+| setup slack, functional mode, SS | +2.0 ps | at least +2.0 ps | -13.6 ps, missed (`route_8`) |
+| hold slack at FF, func / shift | +3.6 / +3.3 ps | at least +3.3 ps | +5.4 / +5.4 ps (`route_8`) |
+| clk_core insertion at SS | 334.9 ps | at most 335.0 ps | 354.5 ps, missed (`route_8`) |
+| skew and crossing skew at SS | at most 56.0 ps | at most 60 ps | 84.5 ps on clk_core, missed (`route_8`) |
+
+What has changed so far, with the runs that decided it:
+
+- The measurement of Release 1.2 (`runs/power_1.rst`): 80% of its hold
+  cells serve scan inputs, and none sits between chain neighbours on one
+  leaf net. The clock network draws 53.5% of the standard cells' power at
+  TT, the registers 37.5% and the hold cells 0.1%.
+- The scan chains are ordered again along the clock tree once it is built
+  (`flow/scan_order.tcl`). On `route_7`'s tree the scan inputs under 7 ps of
+  hold at FF fell from 2,332 to 213 (`runs/cts_8.rst`).
+- Scan inputs are repaired to 7 ps of hold in the flow, the hold target plus
+  the 95th percentile of the estimate's gap to the extracted slack, and the
+  other endpoints keep 10 ps (`runs/cts_8.rst`).
+- Leaves of up to 24 registers get a BUFx6f in place of a BUFx12, which
+  halves a leaf buffer's power (`runs/cts_8.rst`).
+- A threshold-voltage recovery pass was tried and left out of the flow: on
+  `route_7`'s routed database it still took the worst setup slack from
+  +2.2 to +0.75 ps and so took itself back (`runs/cts_8.rst`).
 
 ### Release 1.2
 
@@ -210,6 +246,19 @@ of `f0a554a` (2 h 28 min, `runs/route_7.rst`), whose views are recorded in
 
 ## Open items
 
+- Release 1.3 is not signed off. Its first routed build, `route_8`
+  (`runs/route_8.rst`, partial sign-off only), meets the hold-cell, power,
+  area and hold targets, and misses setup at SS (-13.6 ps in the state
+  loop), the clk_core insertion and skew (354.5 and 84.5 ps, over the
+  specification's 350 and 80 ps), the clock slew at four leaf pins (92 ps,
+  limit 60) and the SLVT share (14.5%). The BUFx6f leaves are the likely
+  cause of the clock misses and are not yet separated from the new
+  placement. Its scan_out ports lost their buffers, which the committed
+  order now keeps, not yet on a routed build.
+- The hold cells that the global-route repair adds at scan inputs (415 in
+  `route_8`) are not explained. The registers that the global-route skew
+  step moves onto new leaves are the suspected cause.
+- The threshold-voltage recovery pass is not in the flow (`runs/cts_8.rst`).
 - The clk_core insertion at SS leaves 15.4 ps to its limit of 350 ps, short
   of the 20 ps of margin aimed at for every clock figure. Every other
   figure of the clock report keeps at least 23 ps.
@@ -222,10 +271,6 @@ of `f0a554a` (2 h 28 min, `runs/route_7.rst`), whose views are recorded in
   14, the clock of recirculation entry 13's gate). Each rests on a written
   argument in `runs/bench_2.rst` that no port can see it while the
   neighbours keep to the interface, not on a test that catches it.
-- Release 1.3 is under way. Its targets against Release 1.2 are half the
-  hold cells, 5% less standard-cell power at TT on the workload run, less
-  standard-cell area and no more than 12.1% SLVT, with every margin of
-  Release 1.2 kept. None is measured on main yet.
 - The interface does not say when a register command counts as taken by the
   core half, which the ports do not show, so the bench accepts either outcome
   for a command that `rst_reg_n` meets in its first clk_reg cycles. With
@@ -272,6 +317,8 @@ sign-off and the judge of every check it makes.
 | `make early` | `signoff run --early` on the placed database |
 | `make xcheck`, `make scan-shift`, `make vt-share` | the project's four-state reset run, scan shift run and SLVT count |
 | `make macro-power` | each memory's power against its budget and the IR drop, from the sign-off run |
+| `make hold-cells`, `make release-targets` | Release 1.3's own targets: the hold cells against half of Release 1.2's count, and the SLVT share and clock figures against Release 1.2's with the margins above |
+| `python3 scripts/power_split.py ...`, `python3 scripts/chain_neighbours.py ...` | power at TT by kind of cell from a sign-off run's activity, and the clock arrivals of scan chain neighbours (`runs/power_1.rst` gives the commands) |
 | `make views VIEWS_RUN=NAME` | every hand-off view of the final database (`VIEWS_FINAL=` names another) (GDS, LEF abstract, Liberty at SS, TT and FF, netlists with and without physical cells, SPEF per corner, each mode's SDC at each corner, pin lists and the neighbours' pin orders) with its check and a manifest; `make views-faults` shows the check failing on broken views |
 | `make pictures` | the layout picture by unit and the clock tree picture of the final database |
 | `make ci` | what CI runs (`.ci/run` calls it) |
