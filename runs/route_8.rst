@@ -20,6 +20,11 @@ own hooks. Its placement is not the one used here: the stitch by
 ``flow/scan_lib.tcl`` gave a different netlist, which placed at -4.25 ps
 where the first had -26.4 ps.
 
+.. image:: route_8.png
+
+The picture was drawn by ``scripts/routed_picture.py`` from the run's
+``6_final.odb``. The placement keeps the floorplan of Release 1.2.
+
 Figures
 -------
 
@@ -84,9 +89,22 @@ What failed
 - The clk_core tree is 354.5 ps deep at SS and 84.5 ps wide, over the
   specification's 350 and 80 ps, where the tree step's estimate put the
   latest register at 322.9 ps. Four leaf pins have 92 ps of clock slew at
-  TT. The BUFx6f leaves are the likely cause, as the placement estimate of
-  ``runs/cts_8.rst`` saw none of it, but the leaves were not separated from
-  the new placement.
+  TT. ``scripts/clock_breakdown.py`` on the routed database gives the
+  latest register behind the clock gate of recirculation entry 12, whose
+  last leaf buffer took 54.2 ps (against about 30 ps a level elsewhere)::
+
+      clk_core at SS: 5716 sinks, insertion 354.5, earliest 270.0, mean 303.8, skew 84.5 ps
+      latest 354.5 u_recirc_merge.u_buffer.g_entry[12].value[114]$_DFF_P_/CLK
+        ... > markhor_branch_delay_73 (branch delay) 26.1 > markhor_branch_delay_43 (branch delay) 23.7
+        > u_recirc_merge.u_buffer.g_entry[12].u_gate.u_icg (clock gate) 17.4 > ... (level 3) 40.7
+        > clkbuf_4_4__f_u_recirc_merge.u_buffer.g_entry[12].entry_clk (level 4) 54.2
+
+  The gated branches also carry up to 105.8 ps of branch delay against
+  47.2 ps on the ungated tree. A BUFx6f leaf with a long routed wire is the
+  likely cause, which the placement estimate of ``runs/cts_8.rst`` did not
+  show. A leaf should be downsized by its load, wire included, rather than
+  by its register count, and the branches balanced again after it. The
+  leaves were not separated from the new placement in this run.
 - The SLVT share rose to 14.5%, from the repair of the harder setup.
 - The scan_out ports lost their port buffers, because the order rebuilt the
   scan_out gates and the stitch then took the buffers for the RTL's tie.
