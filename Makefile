@@ -32,7 +32,7 @@ all: final
 CTS_HOOKS := flow/clock_centre.tcl flow/clock.tcl flow/useful_skew.tcl flow/scan_order.tcl flow/hold.tcl
 GRT_HOOKS := flow/grt_setup_only.tcl flow/grt_eco.tcl flow/grt_overflow.tcl
 ROUTE_HOOKS := flow/route_eco.tcl flow/route_probe.tcl flow/eco.tcl flow/eco_hold.tcl flow/eco_apply.tcl \
-	flow/eco_load.tcl flow/final_rc.tcl
+	flow/eco_load.tcl flow/final_rc.tcl flow/recover.tcl
 FLOW_INPUTS := flow/config.mk $(filter-out $(CTS_HOOKS) $(GRT_HOOKS) $(ROUTE_HOOKS),$(wildcard flow/*.tcl))
 
 $(RESULTS)/flow.stamp: $(FLOW_INPUTS) $(WORK)/lib/icg.stamp
@@ -150,6 +150,13 @@ $(RESULTS)/5_eco.stamp: $(RESULTS)/5_1_grt_eco.stamp $(ROUTE_HOOKS)
 	test -f $(RESULTS)/5_eco_swaps.txt
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_apply.tcl RUN_LOG_NAME_STEM=5_2_eco_apply
 	test $(RESULTS)/5_2_route.odb -nt $(RESULTS)/5_eco_swaps.txt
+	rm -f $(RESULTS)/5_recover_swaps.txt
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/recover.tcl CORNERS=slow RUN_LOG_NAME_STEM=5_3_recover
+	test -f $(RESULTS)/5_recover_swaps.txt
+	cp $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_eco.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_apply.tcl RUN_LOG_NAME_STEM=5_3_recover_apply \
+		MARKHOR_APPLY_IN=5_2_route_eco.odb MARKHOR_APPLY_SWAPS=5_recover_swaps.txt
+	test $(RESULTS)/5_2_route.odb -nt $(RESULTS)/5_recover_swaps.txt
 	touch $@
 
 final: route

@@ -276,18 +276,63 @@ puts "markhor state loop: [llength $loop_capture] capturing registers on $captur
 # leaf buffer size
 # Every leaf of the tree came out a BUFx12, which drives a leaf of about nine
 # registers with room to spare. The leaf buffers drew 3.03 of the 9.95 mW of
-# Release 1.2's standard cells at TT, most of it internal. A leaf with at most
-# MARKHOR_LEAF_MAX_REGISTERS registers takes MARKHOR_LEAF_BUFFER instead,
-# ahead of the balancing below. On the tree of route_7 BUFx6f cut a leaf's
-# power at SS from 4.2 to 2.3 uW and moved the latest clk_core register 3 ps
-# earlier, since the level above sees half the load.
+# Release 1.2's standard cells at TT, most of it internal. A leaf whose load is
+# light takes MARKHOR_LEAF_BUFFER (a BUFx6f) instead, ahead of the balancing
+# below. On the tree of route_7 the BUFx6f cut a leaf's power at SS from 4.2
+# to 2.3 uW.
+# route_8 chose the leaves by register count (at most 24) and its routed tree
+# had 92 ps of clock slew at TT on four pins and a 54.2 ps leaf behind the
+# gate of recirculation entry 12: a spread leaf is mostly wire. The load is
+# now estimated as the registers' clock pins (0.46 fF each at SS) and the
+# wire of a rectilinear spanning tree over the buffer and its registers at
+# the clock wire's 0.172 fF/um (M5, the platform's RC). The BUFx6f is taken
+# only up to MARKHOR_LEAF_MAX_LOAD fF: up to about 23 fF it is no slower at SS
+# than the BUFx12 (32.3 against 31.4 ps at 23 fF) and its slew at TT stays
+# near 30 ps, so a routed wire of twice the estimate stays under the 60 ps
+# limit. The state loop's own leaves keep the BUFx12, since their skew is set
+# on purpose for the slowest path of the block.
+proc spanning_length {points} {
+  # Prim's algorithm on Manhattan distance, in um
+  set total 0.0
+  set inside [list [lindex $points 0]]
+  set outside [lrange $points 1 end]
+  set best {}
+  foreach point $outside {
+    lassign $point x y
+    lassign [lindex $inside 0] x0 y0
+    lappend best [expr {abs($x - $x0) + abs($y - $y0)}]
+  }
+  while {[llength $outside]} {
+    set pick 0
+    set pick_distance [lindex $best 0]
+    for {set k 1} {$k < [llength $best]} {incr k} {
+      if {[lindex $best $k] < $pick_distance} {
+        set pick $k
+        set pick_distance [lindex $best $k]
+      }
+    }
+    set total [expr {$total + $pick_distance}]
+    lassign [lindex $outside $pick] px py
+    set outside [lreplace $outside $pick $pick]
+    set best [lreplace $best $pick $pick]
+    for {set k 0} {$k < [llength $outside]} {incr k} {
+      lassign [lindex $outside $k] x y
+      set distance [expr {abs($x - $px) + abs($y - $py)}]
+      if {$distance < [lindex $best $k]} { lset best $k $distance }
+    }
+  }
+  return $total
+}
 set leaf_swaps 0
+set leaf_kept 0
 set leaf_master [[ord::get_db] findMaster $::env(MARKHOR_LEAF_BUFFER)]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "BUFx12_ASAP7_75t_SL"} continue
-  if {![regexp {^(clkbuf_|markhor_loop_)} [$inst getName]]} continue
+  if {![string match clkbuf_* [$inst getName]]} continue
   set net [[$inst findITerm Y] getNet]
   if {$net eq "NULL"} continue
+  lassign [$inst getLocation] x y
+  set points [list [list [microns $x] [microns $y]]]
   set count 0
   set leaf 1
   foreach iterm [$net getITerms] {
@@ -298,13 +343,23 @@ foreach inst [$block getInsts] {
       set leaf 0
       break
     }
+    lassign [$load getLocation] x y
+    lappend points [list [microns $x] [microns $y]]
     incr count
   }
-  if {!$leaf || !$count || $count > $::env(MARKHOR_LEAF_MAX_REGISTERS)} continue
+  if {!$leaf || !$count} continue
+  set wire [spanning_length $points]
+  set load [expr {0.46 * $count + 0.172 * $wire}]
+  if {$load > $::env(MARKHOR_LEAF_MAX_LOAD)} {
+    incr leaf_kept
+    puts [format "markhor leaf buffers: %s kept, %d registers, %.1f um, %.1f fF" \
+      [$inst getName] $count $wire $load]
+    continue
+  }
   $inst swapMaster $leaf_master
   incr leaf_swaps
 }
-puts "markhor leaf buffers: $leaf_swaps to $::env(MARKHOR_LEAF_BUFFER)"
+puts "markhor leaf buffers: $leaf_swaps to $::env(MARKHOR_LEAF_BUFFER), $leaf_kept kept over $::env(MARKHOR_LEAF_MAX_LOAD) fF"
 
 # branch balance
 # Every gated branch and the ungated register tree of a domain should reach
@@ -541,6 +596,39 @@ foreach chain $chains {
     [iterm_name $iterm] $arrival $target [[lindex $tap 0] getName] [lindex $tap 3]]
 }
 puts "markhor memory clock: $retapped tapped again"
+# One chain head a tap net
+# Each chain's first buffer sits at its tap, so a tree net that several
+# memories chose carried one BUFx12 input for each: on the first tree of the
+# current placement the level-1 net clknet_1_0_0 took eight chain heads (the
+# read and write clocks of four state memories), 30.8 fF against 16.0 fF on
+# its sibling, and every register below it came about 11 ps later, which set
+# the latest clk_core register and the worst setup path. The chains that start
+# on one net now share the first of their heads, which drives the second
+# buffers of the others.
+set heads {}
+foreach inst [$block getInsts] {
+  if {![regexp {^markhor_memory_clock_\d+_1$} [$inst getName]]} continue
+  dict lappend heads [[[$inst findITerm A] getNet] getName] $inst
+}
+set merged 0
+dict for {net_name insts} $heads {
+  if {[llength $insts] < 2} continue
+  set keep [lindex $insts 0]
+  set keep_net [[$keep findITerm Y] getNet]
+  foreach inst [lrange $insts 1 end] {
+    set output [[$inst findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] eq $inst} continue
+      $iterm disconnect
+      $iterm connect $keep_net
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr merged
+  }
+  puts "markhor memory clock: [llength $insts] chain heads on $net_name share [$keep getName]"
+}
+puts "markhor memory clock: $merged chain heads merged"
 detailed_placement
 estimate_parasitics -placement
 
@@ -591,6 +679,10 @@ source $::env(FLOW_DIR)/useful_skew.tcl
 if {[markhor_useful_skew]} {
   detailed_placement
 }
+
+# registers at the worst paths in SLVT (flow/setup.tcl)
+estimate_parasitics -placement
+markhor_critical_registers $::env(MARKHOR_REGISTER_SLVT_MARGIN)
 
 # repair
 # A net with many loads left 27 pins at FF up to 0.329 ns of slew on route_4

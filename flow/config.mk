@@ -65,9 +65,10 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 # clock tree
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_centre.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
-# leaves of up to 24 registers on a BUFx6f (flow/clock.tcl)
+# leaves of an estimated load up to 20 fF on a BUFx6f (flow/clock.tcl): 3 fF
+# under the load where it becomes slower than the BUFx12 at SS
 export MARKHOR_LEAF_BUFFER = BUFx6f_ASAP7_75t_SL
-export MARKHOR_LEAF_MAX_REGISTERS = 24
+export MARKHOR_LEAF_MAX_LOAD = 20
 # latest clk_core register after the root delay, on placement estimates: the
 # clock report's 350 ps less 25 ps for routing (flow/clock.tcl)
 export MARKHOR_ROOT_CORE_LATEST = 325
@@ -75,6 +76,9 @@ export MARKHOR_ROOT_CORE_LATEST = 325
 export MARKHOR_LOOP_LAUNCH = u_hop_pipeline.departure_c6*
 export MARKHOR_LOOP_CAPTURE = u_hop_pipeline.base_start_c5*
 export SKIP_CTS_REPAIR_TIMING = 1
+# registers that launch or capture a path with less setup slack at SS than
+# this (ps) go to SLVT, at the tree step and at global routing (flow/setup.tcl)
+export MARKHOR_REGISTER_SLVT_MARGIN = 30
 # scan chains ordered again along the tree (flow/scan_order.tcl); 0 keeps
 # the placement's order
 export MARKHOR_SCAN_ORDER ?= 1
@@ -100,6 +104,8 @@ export CAP_MARGIN = 20
 # delays where setup at SS is under the margin and hold (flow/grt_eco.tcl)
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_setup_only.tcl
 export MARKHOR_GRT_SKEW_MARGIN = 10
+# BUFx6f leaves over this clock slew at SS go back to BUFx12 (flow/grt_eco.tcl)
+export MARKHOR_GRT_LEAF_SLEW = 60
 export MARKHOR_GRT_SKEW_OUT_MARGIN = 20
 export MARKHOR_GRT_SKEW_LATEST = 330
 export MARKHOR_GRT_LAUNCH_IN_MARGIN = 60
@@ -117,6 +123,8 @@ export MARKHOR_ROUTE_HOLD_MARGIN = 5
 export MARKHOR_ROUTE_HOLD_SETUP = 30
 export MARKHOR_ROUTE_HOLD_STEP = 8
 export MARKHOR_ROUTE_SLEW_MARGIN = 5
+# setup repair in the routing session, to this margin at SS (flow/route_eco.tcl)
+export MARKHOR_ROUTE_SETUP_MARGIN = 5
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_rc.tcl
 
 # routing layers
@@ -131,3 +139,12 @@ export SKIP_REPORT_METRICS ?= 0
 export MARKHOR_ECO_SETUP_MARGIN = 10
 export MARKHOR_ECO_HOLD_MARGIN = 5
 export MARKHOR_ECO_HOLD_SETUP_SLACK = 60
+# threshold-voltage recovery on the routed database (flow/recover.tcl): a
+# logic cell moves from SLVT to LVT where every path through it keeps 20 ps
+# of setup slack at SS after the change, and from LVT to RVT where 60 ps stay.
+# The 20 ps are the gap between the flow's slack on the first routing and the
+# sign-off's seen on route_7 (-29.3 against -29.0 ps) many times over, and
+# leave the routed-database change room for its next swaps; RVT is about
+# twice as slow as LVT at SS, so its margin is three times as wide.
+export MARKHOR_RECOVER_MARGIN = 20
+export MARKHOR_RECOVER_RVT_MARGIN = 60

@@ -1,11 +1,15 @@
 # Threshold-voltage swaps of flow/eco.tcl, made on a fresh copy of the routed
 # database. Only odb is used here, so no tool marks the swapped cells' nets
 # for rerouting, and every wire stays as detailed routing left it.
-read_db $::env(RESULTS_DIR)/5_2_route_drt.odb
+# MARKHOR_APPLY_IN and MARKHOR_APPLY_SWAPS name another database and list,
+# for the threshold-voltage recovery (flow/recover.tcl).
+set apply_in [expr {[info exists ::env(MARKHOR_APPLY_IN)] ? $::env(MARKHOR_APPLY_IN) : "5_2_route_drt.odb"}]
+set apply_swaps [expr {[info exists ::env(MARKHOR_APPLY_SWAPS)] ? $::env(MARKHOR_APPLY_SWAPS) : "5_eco_swaps.txt"}]
+read_db $::env(RESULTS_DIR)/$apply_in
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-set file [open $::env(RESULTS_DIR)/5_eco_swaps.txt]
+set file [open $::env(RESULTS_DIR)/$apply_swaps]
 set count 0
 foreach line [split [read $file] \n] {
   if {$line eq ""} continue

@@ -89,6 +89,43 @@ markhor_grt_summary before
 global_route -start_incremental
 
 if {$step eq "skew"} {
+  # leaf check
+  # A BUFx6f leaf (flow/clock.tcl) whose registers see more than
+  # MARKHOR_GRT_LEAF_SLEW ps of clock slew at SS on global routing's
+  # parasitics goes back to the BUFx12 before any clock delay is chosen. At
+  # equal load the slew at SS is about 1.45 times that at TT in the cells'
+  # tables, so the default of 60 ps stands for about 41 ps at TT, under the
+  # sign-off's 60 ps with room for the detailed routes.
+  set upsized 0
+  set big [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::env(MARKHOR_LEAF_BUFFER)} continue
+    if {![string match clkbuf_* [$inst getName]]} continue
+    set worst 0.0
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {$pin eq "NULL" || $pin eq ""} continue
+      set slew [get_property $pin slew_max]
+      if {$slew ne "INF" && $slew > $worst} { set worst $slew }
+    }
+    if {$worst <= $::env(MARKHOR_GRT_LEAF_SLEW)} continue
+    $inst swapMaster $big
+    incr upsized
+    puts [format "markhor global route leaf: %s to BUFx12, %.1f ps of slew at SS" [$inst getName] $worst]
+  }
+  puts "markhor global route leaf: $upsized leaves back to BUFx12"
+  if {$upsized} {
+    detailed_placement
+    global_route -end_incremental
+    global_route -start_incremental
+    estimate_parasitics -global_routing
+  }
+
+  # registers at the worst paths in SLVT (flow/setup.tcl), on global
+  # routing's parasitics; the hold steps below repair what it costs
+  markhor_critical_registers $::env(MARKHOR_REGISTER_SLVT_MARGIN)
+
   set room {}
   set file [open $::env(RESULTS_DIR)/5_1_hold_room.txt]
   foreach line [split [string trim [read $file]] \n] {

@@ -99,6 +99,19 @@ foreach item $left {
   puts [format "markhor route eco: left %s (hold %.2f ps at FF, setup %s ps at SS)" $name $slack $setup]
 }
 
+# setup
+# The routed-database change (flow/eco.tcl) can only swap threshold
+# voltages, and on route_8 it left the state loop 13.6 ps short at SS after
+# the first routing had read -28.4 ps. Here, with the router still at hand,
+# the paths under MARKHOR_ROUTE_SETUP_MARGIN ps at the slow corner are
+# repaired on the extracted parasitics with every move of the resizer; the
+# changed cells are legalised and their nets routed again below, with the
+# hold cells.
+puts "markhor route eco: setup repair to $::env(MARKHOR_ROUTE_SETUP_MARGIN) ps"
+repair_timing -setup -setup_margin $::env(MARKHOR_ROUTE_SETUP_MARGIN) -repair_tns 100 -verbose
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+
 # slew and capacitance
 repair_design -slew_margin $::env(MARKHOR_ROUTE_SLEW_MARGIN) -cap_margin $::env(MARKHOR_ROUTE_SLEW_MARGIN) -verbose
 

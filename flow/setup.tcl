@@ -83,3 +83,41 @@ proc net_driver {net} {
   }
   return NULL
 }
+
+# Registers at the ends of the worst setup paths in SLVT
+# Timing repair resizes the cells that drive a path, so it leaves the
+# capturing register as synthesis chose it, and often the launching one too:
+# on the tree step of the first build of the current placement the worst
+# clk_core path (rate_c4 to service_c5, -33 ps at SS) started and ended on
+# LVT SDFHx1. The SLVT twin has the same footprint and pins; at SS it takes
+# about 12 ps less from clock to output and 5 ps less setup time (cell
+# tables). Every register that launches or captures a path with less than
+# margin ps of setup slack at the slow corner is moved to SLVT. The dividers
+# stay as they are, since their output is the divided clocks' latency, and so
+# do registers whose clock is not one of the sign-off's functional clocks.
+# Hold is repaired after this in every stage that calls it.
+proc markhor_critical_registers {margin} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set names {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 8 \
+                      -unique_paths_to_endpoint -slack_max $margin] {
+    foreach point [list [get_property $path_end startpoint] [get_property $path_end endpoint]] {
+      set cells [get_cells -quiet -of_objects $point]
+      if {[llength $cells]} { dict set names [get_full_name $cells] 1 }
+    }
+  }
+  set swapped 0
+  foreach name [dict keys $names] {
+    set inst [sta::sta_to_db_inst [sta::find_instance $name]]
+    if {$inst eq "NULL" || [string match u_clock_reset.* $name]} continue
+    set master [[$inst getMaster] getName]
+    if {![regexp {^((?:SDF|DFF)\S+)_ASAP7_75t_(L|R)$} $master -> base vt]} continue
+    set fast [$db findMaster ${base}_ASAP7_75t_SL]
+    if {$fast eq "NULL"} continue
+    $inst swapMaster $fast
+    incr swapped
+  }
+  puts "markhor critical registers: $swapped of [dict size $names] registers at paths under $margin ps to SLVT"
+  return $swapped
+}
