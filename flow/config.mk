@@ -148,3 +148,8 @@ export MARKHOR_ECO_HOLD_SETUP_SLACK = 60
 # twice as slow as LVT at SS, so its margin is three times as wide.
 export MARKHOR_RECOVER_MARGIN = 20
 export MARKHOR_RECOVER_RVT_MARGIN = 60
+# A recovered cell may leave at most 288 ps of slew at SS on the pins it drives,
+# 10% under the sign-off's 0.32 ns; a cell that drives a pin over the 320 ps
+# limit moves one threshold voltage faster (flow/recover.tcl)
+export MARKHOR_RECOVER_SLEW = 288
+export MARKHOR_RECOVER_SLEW_LIMIT = 320

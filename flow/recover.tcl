@@ -13,8 +13,8 @@
 # - registers, latches and clock gates: a register of another threshold
 #   voltage has another clock-pin capacitance, which moves the clock arrival
 #   of every register on its leaf. A trial on the routed database of route_7
-#   that swapped registers lost 1.45 ps of worst slack on paths that no
-#   swapped cell was on;
+#   that swapped registers as well lost 1.45 ps of worst slack for a cause
+#   that was not found (run cts_8);
 # - every cell that a clock reaches, and the cells ahead of the clock
 #   multiplexers (the dividers' paths), which the timer does not count as
 #   clock network but whose delay is the divided clocks' latency;
@@ -29,7 +29,7 @@
 # the fan-in of any endpoint under the margin that lost slack (see below).
 source $::env(FLOW_DIR)/eco_load.tcl
 if {[info exists ::env(MARKHOR_RECOVER_TEST)]} {
-  # trial on a placed database with placement estimates, no swap written
+  # trial on a placed database with placement estimates
   source $::env(SCRIPTS_DIR)/load.tcl
   set ::clock_tree_built 1
   load_design $::env(MARKHOR_RECOVER_TEST) markhor_func.sdc
@@ -144,6 +144,22 @@ proc input_drivers {inst} {
   }
   return $drivers
 }
+# worst slew at SS (ps) on the pins that a cell's outputs drive
+proc output_slew {inst} {
+  set worst 0.0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach load [[$iterm getNet] getITerms] {
+      set pin [sta::find_pin "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+      if {$pin eq "NULL" || $pin eq ""} continue
+      set slew [get_property $pin slew_max]
+      if {$slew ne "INF" && $slew > $worst} { set worst $slew }
+    }
+  }
+  return $worst
+}
+set slew_limit $::env(MARKHOR_RECOVER_SLEW)
+
 set candidates {}
 set skipped_clock 0
 foreach inst [$block getInsts] {
@@ -190,7 +206,7 @@ foreach pass {SL L} {
     if {$new eq "NULL"} continue
     incr tried
     $inst swapMaster $new
-    set ok [expr {[cell_slack $inst] >= $need}]
+    set ok [expr {[cell_slack $inst] >= $need && [output_slew $inst] <= $slew_limit}]
     if {$ok} {
       foreach driver [input_drivers $inst] {
         if {[cell_slack $driver] < $margin} {
@@ -268,8 +284,46 @@ while {1} {
   }
 }
 
+# slew
+# A slower cell drives its net with a slower edge: the first routed build with
+# this stage (route_9) left 33 pins over the sign-off's 0.32 ns at SS behind
+# three recovered cells. With the extraction read again, a recovered cell
+# that drives a pin over MARKHOR_RECOVER_SLEW goes back to its first master.
+# A cell that drives a pin over the sign-off's limit without a recovery swap
+# (on route_9 a hold cell on the 100 um net from a cal_rx_desc port to its
+# input buffer) moves one threshold voltage faster: its path then had 93 ps
+# of hold slack at FF in both modes, far more than the faster cell takes, and
+# the sign-off's hold check judges the result at every corner.
+set slew_back 0
+set slew_faster 0
+foreach name [dict keys $swaps] {
+  set inst [$block findInst $name]
+  if {[output_slew $inst] <= $slew_limit} continue
+  $inst swapMaster [$db findMaster [dict get $original $name]]
+  dict unset swaps $name
+  incr slew_back
+}
+if {$slew_back} { markhor_recover_parasitics }
+foreach inst [$block getInsts] {
+  if {![regexp {^(\S+)_ASAP7_75t_(L|R)$} [[$inst getMaster] getName] -> base vt]} continue
+  if {[on_clock $inst] || [dict exists $kept [$inst getName]]} continue
+  if {[regexp {^(DFF|SDF|DLL|DHL|ICG)} $base]} continue
+  if {[output_slew $inst] <= $::env(MARKHOR_RECOVER_SLEW_LIMIT)} continue
+  set faster [$db findMaster ${base}_ASAP7_75t_[expr {$vt eq "R" ? "L" : "SL"}]]
+  if {$faster eq "NULL"} continue
+  if {![dict exists $original [$inst getName]]} {
+    dict set original [$inst getName] [[$inst getMaster] getName]
+  }
+  $inst swapMaster $faster
+  dict set swaps [$inst getName] [$faster getName]
+  incr slew_faster
+  puts "markhor recover slew: [$inst getName] to [$faster getName]"
+}
+puts "markhor recover slew: $slew_back recovered cells taken back, $slew_faster cells one threshold voltage faster"
+
 markhor_recover_parasitics
 markhor_recover_report after
+puts "markhor recover: [sta::max_slew_violation_count] slew misses at SS"
 puts "markhor recover: cells by threshold voltage after [vt_counts]"
 set file [open $::env(RESULTS_DIR)/5_recover_swaps.txt w]
 dict for {name master} $swaps {

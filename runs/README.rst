@@ -63,6 +63,12 @@ route_8      tree, hold        -21.5    -309      -        -         -       -  
 route_8      global route      -36.3    -640      -        0         -       -        1,874
 route_8      routed            -28.4    -472      -        0         -       -        1,874
 route_8      routed, changed   -13.6    -149      +5.4     0         -       6,154    1,874
+r14          tree, repaired    -30.4    -444      -        -         -       -        -
+r14          global route      -57.4    -846      -        0         -       -        1,530
+route_9      tree, repaired    -18.1    -86       -        -         -       -        1,230
+route_9      global route      -14.7    -71       -        0         -       -        1,721
+route_9      routed            -7.2     -29       -        0         0       -        1,721
+route_9      routed, changed   +3.15    0         +5.33    0         0       6,140    1,721
 ============ ================= ======== ========= ======== ========= ======= ======== ==========
 
 ``place_1`` placed the RTL at ``1543ebf``; ``place_2`` is the placement that
@@ -139,10 +145,14 @@ buffers on the tree of ``route_7`` (``cts_8.rst``). ``r13a`` is the first
 start of the build with ECO 1 in the source (window order, the previous
 stitch's placement), and ``route_8`` the first routed build of it
 (``route_8.rst``), timed one corner at a time; its last row is read from
-its partial sign-off, with the hold figure at FF in both modes.
+its partial sign-off, with the hold figure at FF in both modes. ``r14`` and
+``route_9`` are builds of one placement on a new machine (``route_9.rst``):
+``r14`` with the load-sized leaves alone, ``route_9`` with the shared memory
+chain heads and the SLVT registers as well, the routing session's setup
+repair and the recovery; ``route_9``'s last row is its whole sign-off.
 
 Records: ``place_1.rst``, ``bench_1.rst`` to ``bench_4.rst``, ``cts_stock.rst``,
-``cts_1.rst`` to ``cts_8.rst``, ``route_1.rst`` to ``route_8.rst``, ``power_1.rst``,
+``cts_1.rst`` to ``cts_8.rst``, ``route_1.rst`` to ``route_9.rst``, ``power_1.rst``,
 ``signoff_1.rst``, ``clocks_1.rst`` (clock insertion breakdown of ``route_5``),
 ``drc_1.rst`` (via rules over the whole GDS of ``route_5``), and
 ``views_1.rst`` and ``views_2.rst`` (hand-off views of ``route_6`` and ``route_7``),

@@ -19,13 +19,17 @@ The pictures are drawn by `make pictures` from the final database of run
 south-west keep-out, and the clock trees from each driver to its loads.
 
 **Status: Release 1.2 is signed off; main is Release 1.3 in progress, not
-signed off.** Main builds one design, whose RTL and testbench carry ECO 1 in
+released.** Main builds one design, whose RTL and testbench carry ECO 1 in
 the source (see the specification, section RTL freeze). Release 1.3 is the
 next implementation of the block, which is to recover power and area
-without giving away any margin. Its first routed build, `route_8`, is
-recorded in `runs/route_8.rst`, and its figures stand against Release 1.2's
-under Releases, Release 1.3. The figures of the targets table below are
-still those of the releases that name them.
+without giving away any margin. Its second routed build, `route_9`
+(`runs/route_9.rst`), passed the whole sign-off (`signoff_9`: SIGNOFF PASS, 28 checks passed, lock among them) and every
+project script but the clock targets of Release 1.3 (clk_core insertion and
+skew, inside the specification's limits but over Release 1.2's). It was
+judged step by step, not by one `make signoff` from a clean checkout, and
+the release run of Release 1.3 is still to come. The figures of the targets
+table below are still those of the releases that name them; Release 1.3's
+stand under Releases.
 
 Release 1.1: `make signoff` from a clean checkout of commit
 `f0a554a` (run `route_7`, record `runs/route_7.rst`) built the block to GDS,
@@ -108,18 +112,25 @@ Release 1.3 keeps the RTL of ECO 1 and changes the implementation. Its
 targets against Release 1.2 are goals in `signoff/markhor_hpe.toml` and
 project steps of `make signoff` (`hold-cells`, `release-targets`):
 
-| target | Release 1.2 (`release_4`) | goal | Release 1.3 so far |
+| target | Release 1.2 (`release_4`) | goal | Release 1.3 so far (`route_9`, `ec176e6` and the slew step of `flow/recover.tcl`) |
 |---|---|---|---|
-| hold cells (`hold*`, `scripts/hold_cells.py`) | 4,287 | at most 2,143 | 1,874 (`route_8`) |
-| standard-cell power at TT, workload run | 9.947 mW | at most 9.450 mW | 8.736 mW (`route_8`) |
-| standard-cell area | 6,383.4 um2 | below it | 6,153.5 um2 (`route_8`) |
-| SLVT share | 12.11% | at most 12.11% | 14.5%, missed (`route_8`) |
-| setup slack, functional mode, SS | +2.0 ps | at least +2.0 ps | -13.6 ps, missed (`route_8`) |
-| hold slack at FF, func / shift | +3.6 / +3.3 ps | at least +3.3 ps | +5.4 / +5.4 ps (`route_8`) |
-| clk_core insertion at SS | 334.9 ps | at most 335.0 ps | 354.5 ps, missed (`route_8`) |
-| skew and crossing skew at SS | at most 56.0 ps | at most 60 ps | 84.5 ps on clk_core, missed (`route_8`) |
+| hold cells (`hold*`, `scripts/hold_cells.py`) | 4,287 | at most 2,143 | 1,721 |
+| standard-cell power at TT, workload run | 9.947 mW | at most 9.450 mW | 8.603 mW |
+| leakage at TT (sign-off's `leakage_power_mw`) | 1.837 mW | recorded | 1.796 mW (FF not measured) |
+| standard-cell area | 6,383.4 um2 | below it | 6,140.4 um2 |
+| SLVT share | 12.11% | at most 12.11% | 9.0% (4,062 of 45,131) |
+| setup slack, functional mode, SS | +2.0 ps | at least +2.0 ps | +3.15 ps |
+| hold slack at FF, func / shift | +3.6 / +3.3 ps | at least +3.3 ps | +5.3 ps (worst of both modes) |
+| clk_core insertion at SS | 334.9 ps | at most 335.0 ps | 345.9 ps, missed |
+| skew and crossing skew at SS | at most 56.0 ps | at most 60 ps | 73.9 ps on clk_core, missed; crossings 48.2 and 43.0 ps |
+| visits per cycle / recirculation latency | 1.0 / 8 | unchanged | 1.0 / 8 |
 
-What has changed so far, with the runs that decided it:
+The first routed build, `route_8` (`runs/route_8.rst`), met the hold-cell,
+power, area and hold targets and missed setup (-13.6 ps), the clock slew
+(92 ps at four leaf pins), the SLVT share (14.5%) and the clock targets
+(354.5 and 84.5 ps).
+
+What has changed, with the runs that decided it:
 
 - The measurement of Release 1.2 (`runs/power_1.rst`): 80% of its hold
   cells serve scan inputs, and none sits between chain neighbours on one
@@ -131,11 +142,25 @@ What has changed so far, with the runs that decided it:
 - Scan inputs are repaired to 7 ps of hold in the flow, the hold target plus
   the 95th percentile of the estimate's gap to the extracted slack, and the
   other endpoints keep 10 ps (`runs/cts_8.rst`).
-- Leaves of up to 24 registers get a BUFx6f in place of a BUFx12, which
-  halves a leaf buffer's power (`runs/cts_8.rst`).
-- A threshold-voltage recovery pass was tried and left out of the flow: on
-  `route_7`'s routed database it still took the worst setup slack from
-  +2.2 to +0.75 ps and so took itself back (`runs/cts_8.rst`).
+- A leaf whose estimated load (clock pins and a spanning tree's wire) is at
+  most 20 fF gets a BUFx6f in place of a BUFx12, and global routing takes a
+  leaf back to BUFx12 where its clock slew at SS exceeds 60 ps. `route_8`'s
+  leaves by register count had left 92 ps of clock slew at TT
+  (`runs/route_9.rst`).
+- Memory clock chains that start on one tree net share one head, and the
+  registers at the ends of paths under 30 ps of setup at SS go to SLVT at the
+  tree step and at global routing. On the same placement the tree step went
+  from -30.4 to -18.1 ps and global routing from -57.4 to -14.7 ps
+  (`runs/route_9.rst`).
+- The routing session repairs setup to 5 ps before its second detailed
+  route (-7.2 to +7.3 ps on `route_9`).
+- Threshold-voltage recovery on the routed database (`flow/recover.tcl`):
+  logic cells go SLVT to LVT with 20 ps of setup left and LVT to RVT with
+  60 ps, a guard takes back swaps in the cone of any endpoint under 20 ps that
+  lost slack once the extraction is read again, and no recovered cell may
+  leave more than 288 ps of slew. On `route_9` SLVT fell from 6,811 cells to
+  4,062 and the worst setup slack stayed at +3.15 ps. Cells are swapped, not
+  downsized, since a smaller cell needs new routes.
 
 ### Release 1.2
 
@@ -246,26 +271,34 @@ of `f0a554a` (2 h 28 min, `runs/route_7.rst`), whose views are recorded in
 
 ## Open items
 
-- Release 1.3 is not signed off. Its first routed build, `route_8`
-  (`runs/route_8.rst`, partial sign-off only), meets the hold-cell, power,
-  area and hold targets, and misses setup at SS (-13.6 ps in the state
-  loop), the clk_core insertion and skew (354.5 and 84.5 ps, over the
-  specification's 350 and 80 ps), the clock slew at four leaf pins (92 ps,
-  limit 60) and the SLVT share (14.5%). The BUFx6f leaves are the likely
-  cause of the clock misses and are not yet separated from the new
-  placement. Its scan_out ports lost their buffers, which the committed
-  order now keeps, not yet on a routed build.
-- The hold cells that the global-route repair adds at scan inputs (415 in
-  `route_8`) are not explained. The registers that the global-route skew
-  step moves onto new leaves are the suspected cause.
-- The threshold-voltage recovery pass is not in the flow (`runs/cts_8.rst`).
+- Release 1.3 is not released. `route_9` passed the sign-off and the
+  project scripts step by step (`runs/route_9.rst`); the release run from a
+  clean checkout, the views of its database and the release bars are still
+  to come.
+- Release 1.3's clock targets are missed on `route_9`: clk_core insertion
+  345.9 ps against 335 ps and skew 73.9 ps against 60 ps at SS, both inside
+  the specification's 350 and 80 ps. The latest registers are the state
+  loop's capturing ones and a recirculation entry behind its gate, the
+  earliest the state loop's launching ones, 2 tree levels apart by design.
+  Two attempts (`route_8`, `route_9`); the row `clock-targets` of
+  `tb/pending` holds it.
+- The placement of `route_9` read -26.35 ps where `route_8`'s record gives
+  -4.25 ps for the same flow files; the cause is not found.
+- The hold cells that the global-route repair adds at scan inputs (388 in
+  the shift step of `route_9`, 415 in `route_8`) are not explained. The
+  registers that the global-route skew step moves are the suspected cause,
+  not checked.
+- The recovery's slew step moves a cell that drives a pin over 0.32 ns at
+  SS one threshold voltage faster without a hold check of its own; on
+  `route_9` that was one hold cell, whose path had 93 ps of hold slack at FF,
+  and the sign-off's hold check judged the result.
 - The clk_core insertion at SS leaves 15.4 ps to its limit of 350 ps, short
   of the 20 ps of margin aimed at for every clock figure. Every other
   figure of the clock report keeps at least 23 ps.
-- The routing session's own change (delay cells and slew repair before a
-  second `detailed_route`, `flow/route_eco.tcl`) has been run at full size
-  in `route_7` only, with seven delay cells and one buffer. A larger change
-  in that session has not been tried.
+- The routing session's own change (delay cells, setup repair and slew
+  repair before a second `detailed_route`, `flow/route_eco.tcl`) has been
+  run at full size in `route_7` (seven delay cells) and `route_9` (four
+  delay cells and 27 cells new or resized).
 - The timing models are functional mode only.
 - Two mutants survive (6, the reset value of the service write enable, and
   14, the clock of recirculation entry 13's gate). Each rests on a written
