@@ -3,11 +3,11 @@ Tree, global-route and routed-database changes on a fresh placement
 
 ``route_9`` is the second routed build of the RTL that carries ECO 1. It ran
 on a new machine from a clean build folder (``build/r14b``, eight threads),
-from the flow of ``ec176e6`` and the slew step of ``flow/recover.tcl`` that
-came after it (see below). Three trials came before it on the same
-placement: ``r14`` (the flow of ``d7537be`` with the load-sized leaves and the
-global-route leaf check), ``r14c`` (a memory retap loop, not kept) and the
-first pass of ``route_9`` itself. The database was judged by the whole
+from the flow of ``ec176e6``, and its recovery stage was run again with the
+slew step that ``6384e9b`` adds (see below). Other builds of the same
+placement are ``r14`` (the flow of ``d7537be`` with the load-sized leaves and
+the global-route leaf check) and ``r14c`` (a memory retap loop, tree step
+only, not kept). The database was judged by the whole
 sign-off (``signoff run``, twelve threads) and the project's scripts.
 
 .. image:: route_9.png

@@ -112,7 +112,7 @@ Release 1.3 keeps the RTL of ECO 1 and changes the implementation. Its
 targets against Release 1.2 are goals in `signoff/markhor_hpe.toml` and
 project steps of `make signoff` (`hold-cells`, `release-targets`):
 
-| target | Release 1.2 (`release_4`) | goal | Release 1.3 so far (`route_9`, `ec176e6` and the slew step of `flow/recover.tcl`) |
+| target | Release 1.2 (`release_4`) | goal | Release 1.3 so far (`route_9`, the flow of `6384e9b`) |
 |---|---|---|---|
 | hold cells (`hold*`, `scripts/hold_cells.py`) | 4,287 | at most 2,143 | 1,721 |
 | standard-cell power at TT, workload run | 9.947 mW | at most 9.450 mW | 8.603 mW |
