@@ -31,7 +31,7 @@ all: final
 # floorplan on.
 CTS_HOOKS := flow/clock_centre.tcl flow/clock.tcl flow/useful_skew.tcl flow/scan_order.tcl flow/hold.tcl
 GRT_HOOKS := flow/grt_setup_only.tcl flow/grt_eco.tcl flow/grt_overflow.tcl
-ROUTE_HOOKS := flow/route_eco.tcl flow/route_probe.tcl flow/eco.tcl flow/eco_hold.tcl flow/eco_apply.tcl \
+ROUTE_HOOKS := flow/route_eco.tcl flow/route_extract.tcl flow/route_probe.tcl flow/eco.tcl flow/eco_hold.tcl flow/eco_apply.tcl \
 	flow/eco_load.tcl flow/final_rc.tcl flow/recover.tcl
 FLOW_INPUTS := flow/config.mk $(filter-out $(CTS_HOOKS) $(GRT_HOOKS) $(ROUTE_HOOKS),$(wildcard flow/*.tcl))
 

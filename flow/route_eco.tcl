@@ -11,26 +11,26 @@ if {![info exists ::all_args]} { error "route eco: the detailed-route step's arg
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 
-# extraction, with the rule deck's via resistances for its duration
-set file [open $::env(PLATFORM_DIR)/setRC.tcl]
-set text [read $file]
-close $file
-set saved {}
-foreach {-> via kilohms} [regexp -all -inline {set_layer_rc -via (V\d) -resistance (\S+)} $text] {
-  set layer [$tech findLayer $via]
-  dict set saved $via [$layer getResistance]
-  $layer setResistance [expr {$kilohms * 1000.0}]
-}
-if {![dict size $saved]} { error "route eco: no via resistance found in setRC.tcl" }
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-dict for {via resistance} $saved {
-  [$tech findLayer $via] setResistance $resistance
-}
-set spef $::env(RESULTS_DIR)/5_2_route_first.spef
-write_spef $spef
-read_spef $spef
+# The first routing is written before anything else, with the router's
+# patches, and extracted in a session of its own (flow/route_extract.tcl):
+# extract_parasitics here would drop the patches from the database that this
+# session goes on to write. On route_10, whose session wrote this database
+# after an extraction here and then stopped, the sign-off found 14,274 M2
+# minimum-area markers among some 34,000 that the router had not reported.
 write_db $::env(RESULTS_DIR)/5_2_route_first.odb
+set spef $::env(RESULTS_DIR)/5_2_route_first.spef
+file delete $spef
+set ::env(MARKHOR_EXTRACT_ODB) 5_2_route_first.odb
+set ::env(MARKHOR_EXTRACT_SPEF) $spef
+exec $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) $::env(FLOW_DIR)/route_extract.tcl \
+  > $::env(LOG_DIR)/5_2_route_extract.log 2>@1
+if {![file exists $spef]} { error "route eco: the extraction wrote no SPEF" }
+# Reduced on reading: OpenROAD 26Q2 keeps a read parasitic network on a net
+# that the resizer destroys, and a net made later in the same slot inherits
+# it without a driver node, a known defect that later versions mend. On
+# route_10 the setup repair below stopped with signal 11 at its 143rd move.
+# Reduced models hold no network.
+read_spef -reduce $spef
 
 puts "markhor route eco: first routing at the slow corner"
 report_worst_slack -max -digits 1
@@ -108,7 +108,9 @@ foreach item $left {
 # changed cells are legalised and their nets routed again below, with the
 # hold cells.
 puts "markhor route eco: setup repair to $::env(MARKHOR_ROUTE_SETUP_MARGIN) ps"
-repair_timing -setup -setup_margin $::env(MARKHOR_ROUTE_SETUP_MARGIN) -repair_tns 100 -verbose
+# Buffers are not removed: removal destroys a net that carries the
+# extraction (see read_spef above).
+repair_timing -setup -setup_margin $::env(MARKHOR_ROUTE_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal -verbose
 report_worst_slack -max -digits 1
 report_tns -max -digits 1
 
