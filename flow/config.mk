@@ -34,7 +34,15 @@ export SLOW_LIB_FILES = $(call markhor_icg_libs,$(WC_NLDM_LIB_FILES)) $(ADDITION
 export FAST_LIB_FILES = $(call markhor_icg_libs,$(BC_NLDM_LIB_FILES)) $(ADDITIONAL_LIBS)
 
 # synthesis
-export SYNTH_ARGS = -noabc
+# -booth maps each multiply to a radix-4 Booth-encoded multiplier and
+# -arith_tree turns chains of adds and multiply-adds into carry-save adder
+# trees with one final adder; without them Yosys maps a multiply to an array
+# of adders. The service multiply, delay plus jitter and the due time are one
+# pipeline stage each: with the array they were 30 to 35 cells deep and missed
+# setup at SS by 17.2 ps on route_10; on the same RTL and floorplan, placement
+# read -31.88 ps without the two options and -2.48 ps with them (run
+# route_11).
+export SYNTH_ARGS = -noabc -booth -arith_tree
 export ADDER_MAP_FILE =
 export ABC_AREA = 0
 export ABC_CLOCK_PERIOD_IN_PS = 1066
