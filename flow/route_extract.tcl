@@ -8,7 +8,6 @@
 # moved into place at the end, so a crash leaves no SPEF and the routing
 # session fails without it.
 read_db $::env(RESULTS_DIR)/$::env(MARKHOR_EXTRACT_ODB)
-source $::env(PLATFORM_DIR)/setRC.tcl
 
 # The technology LEF has no via resistance, so the kit's values (setRC.tcl,
 # in kilohms) go on the cut layers for the extraction.
