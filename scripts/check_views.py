@@ -137,6 +137,31 @@ puts DONE
 """
 
 # the hand-off SDC as the chip top reads it
+# The worst slack of paths from the inputs and to the outputs, where a
+# budget resolved at the wrong corner shows even when the block's own worst
+# path lies inside.
+PORT_SLACK_TCL = r"""
+foreach {side ports} [list inputs [all_inputs -no_clocks] outputs [all_outputs]] {
+  foreach {check delay} {setup max hold min} {
+    if {$side eq "inputs"} {
+      set paths [find_timing_paths -from $ports -path_delay $delay -group_path_count 1]
+    } else {
+      set paths [find_timing_paths -to $ports -path_delay $delay -group_path_count 1]
+    }
+    set worst ""
+    foreach path $paths {
+      set slack [get_property $path slack]
+      if {$worst eq "" || $slack < $worst} { set worst $slack }
+    }
+    if {$worst eq ""} {
+      puts "port slack $side $check none"
+    } else {
+      puts [format "port slack %s %s %.3f" $side $check $worst]
+    }
+  }
+}
+"""
+
 SDC_TCL = r"""
 set list [open {%(libraries)s}]
 foreach lib [split [string trim [read $list]] \n] {
@@ -156,6 +181,7 @@ foreach clock [all_clocks] {
 }
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
+%(port_slacks)s
 puts "SDC END"
 """
 
@@ -173,6 +199,7 @@ read_sdc {%(sdc)s}
 set_propagated_clock [all_clocks]
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
+%(port_slacks)s
 puts "SDC END"
 """
 
@@ -898,12 +925,18 @@ def case_values(text):
 
 
 def slacks(lines):
-    """{"setup": ps, "hold": ps} from report_worst_slack."""
+    """{"setup": ps, "hold": ps} from report_worst_slack, and the same for the port paths
+    ("hold from the inputs", ...; None where no such path is timed)."""
     found = {}
     for line in lines:
         match = re.match(r"worst slack (max|min) (\S+)$", line)
         if match:
             found["setup" if match.group(1) == "max" else "hold"] = float(match.group(2))
+        match = re.match(r"port slack (inputs|outputs) (setup|hold) (\S+)$", line)
+        if match:
+            side = "from the inputs" if match.group(1) == "inputs" else "to the outputs"
+            value = None if match.group(3) == "none" else float(match.group(3))
+            found[f"{match.group(2)} {side}"] = value
     return found
 
 
@@ -971,7 +1004,8 @@ def check_sdc(paths, libraries, netlist, spef, odb, work, failures):
                     script = os.path.join(work, f"views_sdc_{corner}_{mode}_{kind}.tcl")
                     with open(script, "w") as tcl:
                         tcl.write(template % dict(values, sdc=os.path.abspath(sdc), spef=os.path.abspath(spef[corner]),
-                                                  libraries=os.path.abspath(lists[corner])))
+                                                  libraries=os.path.abspath(lists[corner]),
+                                                  port_slacks=PORT_SLACK_TCL))
                     sessions[mode, kind] = session(tool, script)
         except (CheckError, OSError):
             for process in sessions.values():
@@ -999,17 +1033,25 @@ def check_sdc(paths, libraries, netlist, spef, odb, work, failures):
             if reference is None:
                 continue
             handed, flow = slacks(after), slacks(reference)
-            for check in ("setup", "hold"):
-                if check not in handed or check not in flow:
-                    failures.append(f"{name} at {label}: no worst {check} slack in the "
-                                    f"{'sta' if check not in handed else 'openroad'} output")
+            for key in ("setup", "hold", "setup from the inputs", "hold from the inputs",
+                        "setup to the outputs", "hold to the outputs"):
+                check, _, where = key.partition(" ")
+                where = f" {where}" if where else ""
+                if key not in handed or key not in flow:
+                    failures.append(f"{name} at {label}: no worst {check} slack{where} in the "
+                                    f"{'sta' if key not in handed else 'openroad'} output")
                     continue
-                figures.append(f"{name} at {label}: worst {check} {handed[check]:.3f} ps, "
-                               f"committed SDC in the flow {flow[check]:.3f} ps")
-                apart = abs(handed[check] - flow[check])
+                if handed[key] is None or flow[key] is None:
+                    if handed[key] is not flow[key]:
+                        failures.append(f"{name}: {check} paths{where} at {label} are timed by "
+                                        f"{'the committed SDC alone' if handed[key] is None else 'this SDC alone'}")
+                    continue
+                figures.append(f"{name} at {label}: worst {check}{where} {handed[key]:.3f} ps, "
+                               f"committed SDC in the flow {flow[key]:.3f} ps")
+                apart = abs(handed[key] - flow[key])
                 if not math.isfinite(apart) or apart > SLACK_TOLERANCE:
-                    failures.append(f"{name}: worst {check} slack {handed[check]:.3f} ps at {label}, the "
-                                    f"committed SDC gives {flow[check]:.3f} ps (more than "
+                    failures.append(f"{name}: worst {check} slack{where} {handed[key]:.3f} ps at {label}, the "
+                                    f"committed SDC gives {flow[key]:.3f} ps (more than "
                                     f"{SLACK_TOLERANCE} ps apart)")
     return clocks, figures
 
