@@ -8,35 +8,44 @@ resets and scan enter on the north edge. Port behaviour is given in
 *MARKHOR-HPE interface* and the function in *MARKHOR-HPE hop engine
 specification*.
 
-These notes describe ``route_7``, the database that ``make signoff`` built
-from a clean checkout of ``f0a554a``. Every figure comes from it unless
-another run is named. The release runs of Release 1.0 (``release_2``, commit
-``c0c0bcf``) and Release 1.1 (``release_3``, commit ``6463aa8``) built the
-same database byte for byte, with the same sign-off figures, and built and
-checked the hand-off views from it (run records *Release run of c0c0bcf* and
-*Release run of 6463aa8*). Release 1.1 changed the timing models alone, which
-now carry the divided clocks' arcs (run record *Divided-clock arcs in the
-timing models*). The block is signed off by ``signoff_7`` (SIGNOFF PASS, 28
-checks passed), which meets setup and hold in both modes at SS, TT and FF. The worst setup slack is +2.2 ps (functional
-mode at SS) and the worst hold slack +3.5 ps (FF, both modes).
+These notes describe ``route_11``, the layout of ``ab5af2f`` on the frozen
+outline, and ``signoff_11``, its whole sign-off from the checkout of
+``77eea87`` with this run's figures in the sign-off's record. Its RTL carries ECO 1 and
+the mended east credit loop, and its synthesis maps every multiply to a
+radix-4 Booth multiplier and every chain of adds to a carry-save adder tree.
+The routing session stopped after the first detailed route, before its own
+repair, so the rest of the route stage and ``finish`` were run by hand on
+that routing's database (run record *Booth multipliers and the routing
+session's patches*). Every figure comes from ``route_11`` unless another run
+is named, and the views of this database were built and checked as the views
+run ``route_11``.
 
-Release 1.2 is the database of ECO 1, which changes the clk_reg half of the
-register port alone (run record *ECO 1: a request raised as rst_reg_n rises
-runs once*). Its release run (run record *Release run of 96d92e0*, commit
-``96d92e0``) built ``route_7`` again byte for byte, made the ECO on it and
-gave SIGNOFF PASS for both, and built and checked the hand-off views from the
-ECO database, which is the database that the views now come from. The
-figures below are those of ``route_7`` unless the ECO is named, and the run
-record of the ECO gives its timing and clock figures beside them.
+``signoff_11`` gave SIGNOFF PASS, with 29 checks passed. It meets setup and hold in both modes
+at SS, TT and FF. The worst setup slack is +10.6 ps (functional mode at SS)
+and the worst hold slack +5.0 ps (FF, both modes).
 
-From Release 1.3 on, the change of ECO 1 is in the source and the block is
-built from it again. Until that database is built and judged, the figures
-here stay those of the runs they name.
+The released design is still Release 1.2. Release 1.1's database is
+``route_7``, which ``make signoff`` built from a clean checkout of
+``f0a554a`` and ``signoff_7`` signed off (SIGNOFF PASS, 28 checks, worst
+setup +2.2 ps at SS and worst hold +3.5 ps at FF). The release runs of
+Release 1.0 (``release_2``, commit ``c0c0bcf``) and Release 1.1
+(``release_3``, commit ``6463aa8``) built that database byte for byte and
+built and checked the hand-off views from it (run records *Release run of
+c0c0bcf* and *Release run of 6463aa8*). Release 1.1 changed the timing models
+alone, which now carry the divided clocks' arcs (run record *Divided-clock
+arcs in the timing models*). Release 1.2 is the database of ECO 1 on
+``route_7``, which changes the clk_reg half of the register port alone (run
+record *ECO 1: a request raised as rst_reg_n rises runs once*). Its release
+run (run record *Release run of 96d92e0*, commit ``96d92e0``) built
+``route_7`` again byte for byte, made the ECO and gave SIGNOFF PASS for both,
+and built and checked the hand-off views from the ECO database. A top that
+reads the views of Release 1.2 takes its figures from the run records of
+``route_7`` and of the ECO, not from these notes.
 
 The memories have timing and power views at the typical corner only, and the
 power views hold no real energies. Every figure that rests on those views is
 an estimate. That covers timing on paths to and from memory pins (the worst
-hold slack above ends on a data input of ``u_profile_ram0``), clock arrivals
+hold slack above ends on a data input of ``u_source_ram3``), clock arrivals
 at memory clock pins, and every power and IR figure. The sections below mark
 them.
 
@@ -46,7 +55,7 @@ Outline and pins
 The die is 197.64 x 154.44 um and the core lies 2.16 um inside it on every
 side (193.32 x 150.12 um). The outline and the pin positions below have been
 frozen since RTL freeze, and every build takes them as they are. The 13 memories lie inside the core, under the
-abstract's obstructions. Pin centres of ``route_7``, measured from the
+abstract's obstructions. Pin centres of ``route_11``, measured from the
 lower-left corner of the die (read from the views' pin list, which agrees with
 the abstract):
 
@@ -74,8 +83,11 @@ blockages on M1 to M5, M8 and M9 reach from the die corner to its north-east
 corner, so only M6 and M7 may cross it. We read the routed DEF and database
 of ``route_7`` with one-off scripts (not kept) and found no signal wire, no
 cell and no row inside the keep-out, only the M6 and M7 supply straps and the
-vias between them. Pins keep 2 um clear of it, so the west pins start above
-y 34.16 um and the south pins right of x 34.16 um.
+vias between them. On ``route_11`` the project's floorplan check found no
+instance inside it on the placed database, and the views' check found no
+shape of the final database over it on a layer other than M6, V6 and M7. Pins
+keep 2 um clear of it, so the west pins start above y 34.16 um and the south
+pins right of x 34.16 um.
 
 Over the keep-out, from the die corner to (32.16, 32.16) um, the abstract
 obstructs only the block's own shapes, which are the M6 and M7 supply straps.
@@ -91,41 +103,43 @@ block divides clk_core by 2 and 4 into clk_half and clk_qtr behind its own
 clock muxes, so neither leaves the block. The parser learns the clk_half
 phase from ``ig_phase``. The divider flops sit on the clk_core trunk ahead of
 the core mux, so the divided clocks reach their registers later than clk_core
-does. At SS in ``route_7`` the mean arrivals of clk_half and clk_qtr come
-about 12 ps and 24 ps after that of clk_core (see Latency seen by the top).
+does. At SS in ``route_11`` the mean arrivals of clk_half and clk_qtr come
+about 30 ps and 14 ps after that of clk_core (see Latency seen by the top).
 
 Insertion delay from the block's clock pin to the clock pins of its registers
 and memories, read from the clock report and the clock breakdown of
-``route_7`` with the derates unset (ps):
+``route_11`` with the derates unset (ps):
 
 =========== ====== ============================== ================================
 clock       sinks  SS, earliest to latest (skew)  FF, earliest to latest (skew)
 =========== ====== ============================== ================================
-clk_core    5,716  285.3 to 334.6 (49.3)          174.8 to 214.2 (39.4)
-clk_half    764    325.1 to 336.8 (11.7)          194.7 to 209.2 (14.5)
-clk_qtr     294    294.6 (e) to 351.2 (56.6 (e))  175.2 (e) to 215.2 (40.0 (e))
-clk_reg     49     109.8 to 111.8 (2.0)           66.5 to 68.5 (2.0)
-clk_scan    6,823  231.1 (e) to 304.9 (73.7 (e))  137.7 (e) to 195.3 (57.6 (e))
+clk_core    5,742  271.0 to 330.9 (59.9)          169.9 to 213.8 (43.9)
+clk_half    764    327.3 to 336.5 (9.3)           192.8 to 205.6 (12.8)
+clk_qtr     294    287.3 (e) to 321.3 (33.9 (e))  172.4 (e) to 197.6 (25.3 (e))
+clk_reg     51     107.5 to 109.2 (1.7)           64.7 to 66.3 (1.6)
+clk_scan    6,851  240.7 (e) to 317.9 (77.2 (e))  143.9 (e) to 204.5 (60.5 (e))
 =========== ====== ============================== ================================
 
 A figure marked (e) is an estimate. It is set by a memory clock pin, whose
 load comes from a memory model that exists at the typical corner only. In
-``route_7`` the earliest clk_qtr and clk_scan sink at both corners is
+``route_11`` the earliest clk_qtr and clk_scan sink at both corners is
 ``u_source_ram0``, which the clk_qtr mux reaches through two tap buffers. The
 earliest and latest clk_core sinks are registers, and the clk_core memories
-take the clock inside that span (288.2 to 325.2 ps at SS, 182.2 to 205.2 ps
-at FF). The clock report and the breakdown agree on the insertion and skew of
-the three clocks they share. The clock report does not read clk_reg or
-clk_scan, so those rows come from the breakdown alone. clk_scan is the shift
-mode's clock, which reaches every register through the four clock muxes.
+take the clock inside that span (279.9 to 315.1 ps at SS, 177.5 to 200.3 ps at
+FF). The clock report and the breakdown agree within 0.1 ps on the insertion
+and skew of the three clocks they share. The clock report does not read
+clk_reg or clk_scan, so those rows come from the breakdown alone. clk_scan is
+the shift mode's clock, which reaches every register through the four clock
+muxes.
 
 The clock report limits clk_core to 350 ps of insertion, the divided clocks to
-420 ps, and every skew and clk_core crossing skew to 80 ps. ``route_7`` meets
-every limit at both corners. At SS clk_core has 334.6 ps of insertion, which
-is 15.4 ps inside its limit, and 49.3 ps of skew. clk_half has 336.8 ps and
-11.7 ps, clk_qtr 351.2 ps and 56.6 ps. The clk_core/clk_half and
-clk_core/clk_qtr crossings read 25.9 and 55.8 ps. At FF the insertion is 214.2 ps for clk_core, 209.2 ps for
-clk_half and 215.2 ps for clk_qtr, and the crossings read 13.5 and 38.0 ps.
+420 ps, and every skew and clk_core crossing skew to 80 ps. ``route_11``
+meets every limit at both corners. At SS clk_core has 330.9 ps of insertion,
+which is 19.1 ps inside its limit, and 59.9 ps of skew. clk_half has 336.5 ps
+and 9.2 ps, clk_qtr 321.3 ps and 33.9 ps. The clk_core/clk_half and
+clk_core/clk_qtr crossings read 42.7 and 33.9 ps. At FF the insertion is
+213.8 ps for clk_core, 205.6 ps for clk_half and 197.6 ps for clk_qtr, and
+the crossings read 31.1 and 27.0 ps.
 The clk_core/clk_qtr crossing starts at ``u_source_ram0`` at both corners, so
 it is an estimate like the clk_qtr skew.
 
@@ -140,21 +154,21 @@ memories out. The reference register of each port clock is the register
 nearest that mean, which the sign-off picks at each corner. The table gives
 the one picked at SS. Each hand-off SDC carries the one picked at its own
 corner. The sign-off of
-``route_7`` (``signoff_7``) measured (ps):
+``route_11`` (``signoff_11``) measured (ps):
 
 =================== ====== ====== ====== ==================================================
 clock               SS     TT     FF     reference register at SS
 =================== ====== ====== ====== ==================================================
-clk_core            312.5  237.8  196.7  ``u_recirc_merge.u_buffer.g_entry[2].value[47]``
-clk_half            324.3  242.6  199.2  ``u_ingress_gearbox.g_entry[2].word[65]``
-clk_qtr             336.7  251.3  205.4  (no port)
-clk_reg             109.1  81.7   66.7   ``u_register_port.u_busy_sync.u_first``
-clk_scan, shift     282.6  214.3  176.9  ``u_hop_pipeline.slot_c3[27]``
+clk_core            296.2  224.7  186.0  ``u_recirc_merge.u_buffer.g_entry[11].value[82]``
+clk_half            326.4  243.0  198.8  ``u_ingress_gearbox.g_entry[2].word[124]``
+clk_qtr             309.7  231.1  189.6  (no port)
+clk_reg             106.2  79.0   64.3   ``u_register_port.reg_rdata[10]``
+clk_scan, shift     282.3  213.3  175.4  ``u_hop_pipeline.slot_c6[42]``
 =================== ====== ====== ====== ==================================================
 
 clk_half is measured from the ``clk_core`` pin, since it has no pin of its
-own. Its reference comes 11.8 ps after clk_core's at SS and 2.5 ps after it
-at FF. On ``route_6`` the gaps were 42.4 and 17.7 ps.
+own. Its reference comes 30.2 ps after clk_core's at SS and 12.7 ps after it
+at FF. On ``route_7`` the gaps were 11.8 and 2.5 ps.
 
 Port timing
 -----------
@@ -200,24 +214,24 @@ Every other clk_reg crossing is a handshake through ``sync_cell`` pairs and is
 bounded to one clk_core period. Resets and scan ports are covered in their own
 sections.
 
-Worst slack at the ports in ``signoff_7``, functional mode, one corner at a
+Worst slack at the ports in ``signoff_11``, functional mode, one corner at a
 time, taken from the endpoint slacks of the sign-off's timing runs (ps):
 
-====== ========================== ========================= =========================== ==========================
-side   input setup, SS            input hold, FF            output setup, SS            output hold, FF
-====== ========================== ========================= =========================== ==========================
-west   +159.7 ``ig_valid[1]``     +26.7 ``ig_desc[181]``    +12.1 ``ig_ready``          +51.2 ``ig_ready``
-east   +234.3 ``cal_rx_desc[15]`` +11.0 ``cal_rx_desc[92]`` +254.5 ``cal_tx_desc[0]``   +33.1 ``cal_tx_desc[58]``
-south  +711.5 ``reg_wdata[12]``   +45.1 ``reg_req``         +9,097.5 ``reg_rdata[9]``   +55.1 ``reg_rdata[19]``
-====== ========================== ========================= =========================== ==========================
+====== ======================== ========================== ========================== =========================
+side   input setup, SS          input hold, FF             output setup, SS           output hold, FF
+====== ======================== ========================== ========================== =========================
+west   +129.3 ``ig_valid[1]``   +32.1 ``ig_desc[107]``     +18.3 ``ig_ready``         +49.7 ``ig_ready``
+east   +79.2 ``cal_peer_up``    +13.5 ``cal_rx_desc[113]`` +138.5 ``cal_tx_desc[70]`` +40.0 ``cal_tx_desc[59]``
+south  +678.7 ``reg_wdata[22]`` +32.9 ``reg_req``          +9,125.3 ``reg_rdata[1]``  +58.7 ``reg_rdata[0]``
+====== ======================== ========================== ========================== =========================
 
 The sign-off keeps the worst path of each endpoint, so an input port shows up
 here only where its path is the worst at some endpoint. The west output setup
 figure is ``ig_ready`` on its clk_core path from ``port_open``, and
-``ig_phase`` has +66.7 ps. The south input setup figure is a ``reg_wdata``
+``ig_phase`` has +28.4 ps. The south input setup figure is a ``reg_wdata``
 path under the 11,066 ps bound. With minimum budgets of 0 ps, the neighbours'
 own clock-to-output and wire delay is their hold margin at the block's inputs.
-At FF the east inputs have only 11.0 ps of their own.
+At FF the east inputs have only 13.5 ps of their own.
 
 West side
 ~~~~~~~~~
@@ -233,27 +247,27 @@ relation, so a top that times the parser on clk_core must add
 ``ig_valid`` and ``ig_desc``. ``ig_ready`` has two launches, which the models
 give as two clk_core arcs that the top cannot tell apart: ``port_open`` on
 clk_core, which the block times in one clk_core cycle, and ``ready_half`` on
-clk_half, about 106 ps later at SS. Timing ``ig_ready`` in one clk_core cycle
+clk_half, about 37 ps later at SS. Timing ``ig_ready`` in one clk_core cycle
 covers both.
 
-The west budgets count from the clk_half reference, which in ``signoff_7``
-comes 11.8 ps after clk_core's at SS and 2.5 ps after it at FF. A parser
+The west budgets count from the clk_half reference, which in ``signoff_11``
+comes 30.2 ps after clk_core's at SS and 12.7 ps after it at FF. A parser
 register clocked at the clk_core reference therefore sees the clk_half edge
 that much early. Taken from the slacks above, that would leave ``ig_ready``
-about 0.3 ps of setup at SS and the west inputs about 24.2 ps of hold at FF.
-These are differences of reported figures, not a timing run. Note that
-``ig_ready`` keeps almost no setup margin against such a parser.
+about 11.9 ps short of setup at SS and the west inputs about 19.4 ps of hold
+at FF. These are differences of reported figures, not a timing run. Note that
+``ig_ready`` has no setup margin left against such a parser.
 
 Resets
 ------
 
 ============= ====================================== =================== =====================
 reset         synchronizer                           bound to the first  slack at SS
-                                                     stage, no hold      (``signoff_7``)
+                                                     stage, no hold      (``signoff_11``)
 ============= ====================================== =================== =====================
-``rst_n``     ``u_clock_reset.u_core_reset_sync``,   1,066 ps            +950.7 ps
+``rst_n``     ``u_clock_reset.u_core_reset_sync``,   1,066 ps            +945.4 ps
               two stages on clk_core
-``rst_reg_n`` ``u_clock_reset.u_reg_reset_sync``,    10,000 ps           +9,884.9 ps
+``rst_reg_n`` ``u_clock_reset.u_reg_reset_sync``,    10,000 ps           +9,901.3 ps
               two stages on clk_reg
 ============= ====================================== =================== =====================
 
@@ -264,7 +278,7 @@ block's sequencer stretches a short pulse into the full sequence.
 low across at least one rising edge of clk_reg, since it is sampled there,
 and since ECO 1 a request raised at its rise is served exactly once. What each
 reset does at the ports is given in *MARKHOR-HPE interface*, section Resets
-at the ports. On the final netlist of ``route_7`` the project's reset X-check
+at the ports. On the final netlist of ``route_11`` the project's reset X-check
 found the eight control outputs known from cycle 39 on, and ``cal_link_up``
 rising at cycle 1,087.
 
@@ -272,22 +286,24 @@ Scan
 ----
 
 Scan is full scan in eight chains. Every register of the block is on a chain
-except the two divider flops (6,807 of the 6,809 registers). Where a chain
+except the two divider flops (6,835 of the 6,837 registers). Where a chain
 passes from one clock tree to the next, a DLLx1 lockup latch on the launching
-clock holds the data for half a cycle. The scan chain report of ``route_7``:
+clock holds the data for half a cycle. The scan chain report of ``route_11``:
 
 ========== ============= ======================================= ==============
 chains     flops each    clock trees                             lockup latches
 ========== ============= ======================================= ==============
-0 to 3, 5  851           clk_core (gated trees)                  0
-4          850           clk_core (gated trees)                  0
-6          851           clk_core, then clk_half                 1
-7          851           clk_half, clk_qtr, then clk_reg         2
+0          853           clk_core (gated trees)                  0
+1, 4, 5    854           clk_core (gated trees)                  0
+2          856           clk_core (gated trees)                  0
+3          855           clk_core (gated trees)                  0
+6          855           clk_core, then clk_half                 1
+7          854           clk_half, clk_qtr, then clk_reg         2
 ========== ============= ======================================= ==============
 
 Each ``scan_out[i]`` is the last flop of chain ``i`` ANDed with ``scan_en``,
 so it is 0 outside shift. The project's scan shift check passed on
-``route_7``, shifting all eight chains for 1,151 cycles.
+``route_11``, shifting all eight chains for 1,156 cycles.
 
 ================= =================================== ========================================
 port              func                                shift
@@ -302,12 +318,13 @@ port              func                                shift
 other ports       functional budgets                  timed on clk_scan, 2,000 / 0 ps outside
 ================= =================================== ========================================
 
-In shift mode ``signoff_7`` read +706.7 ps of setup and +11.7 ps of hold at
-SS, the hold on the ``reg_wdata[13]`` input. At FF it read the same worst hold
-of +3.5 ps as in functional mode, at a data input of ``u_profile_ram0`` (from
-``u_register_port.g_staging[0].word[1]``). That path ends on a memory pin, so
-its slack is an estimate. The worst scan input has +6.7 ps of hold at FF
-(``scan_in[0]``). Chain 7 begins on a clk_half register, so the timing models
+In shift mode ``signoff_11`` read +826.3 ps of setup and +19.3 ps of hold at
+SS, the hold on the scan path from ``u_hop_pipeline.service_c5[16]`` to
+``service_c5[15]``. At FF it read the same worst hold of +5.0 ps as in
+functional mode, at a data input of ``u_source_ram3`` (from
+``u_generator.g_lane[3].u_lane.lfsr[12]``). That path ends on a memory pin, so
+its slack is an estimate. The worst scan input has +16.2 ps of hold at FF
+(``scan_in[1]``). Chain 7 begins on a clk_half register, so the timing models
 give ``scan_in[7]`` its arcs against clk_core in the same way as the west
 inputs (see Hand-off views).
 
@@ -333,7 +350,7 @@ bars are reached from the M5 straps that cross them.
 The memories' Liberty views have no real energies and a typical corner only,
 so the sign-off counts each memory at its power budget plus the leakage its
 view still states. All power and IR figures below rest on those budgets and
-are estimates. ``signoff_7`` counted:
+are estimates. ``signoff_11`` counted:
 
 =================== ====================================== ======== ========
 memory              instances                              budget   counted
@@ -344,14 +361,13 @@ fakeram_256x64      source memories (4)                    2.0      2.13
 fakeregfile_128x64  state (4) and service (1) files        2.0      2.13
 =================== ====================================== ======== ========
 
-The memories add up to 31.68 mW of the block's 41.81 mW, which ``signoff_7``
+The memories add up to 31.68 mW of the block's 40.28 mW, which ``signoff_11``
 read at TT on the workload run in functional mode. The static IR drop was read
 with the supplies held ideal at 27 points on the M9 straps of each net (three
-a strap). It was 1.51% on VDD (10.6 mV at ``u_state_ram0``) and 1.84% on VSS
-(12.9 mV at the clock buffer ``clkbuf_0_clk_core_g_regs``), against the
-block's limit of 3%. Because the block is flat, that limit belongs to this
-level alone. The top must add its own drop when it shares out the chip's
-budget.
+a strap). It was 1.49% on VDD (10.4 mV at ``u_state_ram0``) and 1.74% on VSS
+(12.2 mV at ``u_state_ram1``), against the block's limit of 3%. Because the
+block is flat, that limit belongs to this level alone. The top must add its
+own drop when it shares out the chip's budget.
 
 Neighbour rules
 ---------------
@@ -396,7 +412,10 @@ corner's OpenROAD run extracts the parasitics itself. The views of the
 ``route_7`` database in ``views_3`` were made from its own SPEF, copied to the
 three corners, in about seven minutes, of which the measured arcs take about
 70 s a corner. In ``release_4`` the views of the ECO database, with the six
-SDC sessions, their check and the fault test took 23 minutes together.
+SDC sessions, their check and the fault test took 23 minutes together. The
+views of ``route_11`` with the check and the fault test of ``77eea87`` took
+61 minutes, beside the sign-off and the project's scripts on the same
+machine.
 
 ================================== =============================================== ===============================
 file                               contents                                        used for
@@ -461,7 +480,8 @@ margin over its registers. ``ig_ready`` gets a copy of its clk_core
 clock-to-output arc, moved by the difference of the two launches, since both
 leave through the same AND gate. The same run measures the clk_core paths
 too, so that the check can hold the method against the tool's own arcs. At SS
-the added arcs read as below, over every bit and both transitions. Four
+the added arcs of the ``route_11`` views read as below, over every bit and
+both transitions. Four
 ``ig_desc`` bits (67, 68, 195 and 196, the cause fields) reach no register and
 have no arcs.
 
@@ -469,11 +489,11 @@ have no arcs.
 port                setup (ps)        hold (ps)         clock-to-output, rise / fall, at
                                                         2.88 fF
 =================== ================= ================= ====================================
-``ig_valid[1:0]``   619.3 to 679.3    134.9 to 156.7
-``ig_desc[255:0]``  -151.7 to -7.2    123.1 to 204.9
-``scan_in[7]``      50.2 to 90.9      -54.5 to -0.1
-``ig_ready``                                            527.8 / 533.7 ps (``port_open``:
-                                                        421.7 / 424.2 ps)
+``ig_valid[1:0]``   612.0 to 709.0    110.8 to 139.7
+``ig_desc[255:0]``  -108.2 to 27.9    99.4 to 181.2
+``scan_in[7]``      -0.4 to 34.1      6.9 to 52.0
+``ig_ready``                                            448.6 / 469.9 ps (``port_open``:
+                                                        411.2 / 413.2 ps)
 =================== ================= ================= ====================================
 
 clk_reg keeps the tool's own arcs, which were not measured again.
@@ -482,7 +502,8 @@ The committed SDCs are not handed off, since they set the budgets through the
 sign-off's procedures. Each mode's SDC is read in the session of each corner
 and written back there, so that every file carries the reference registers
 that the sign-off chooses at its corner (see Latency seen by the top; for
-clk_core at FF on ``route_7``, ``u_hop_pipeline.profile_addr[1]``). A chip
+clk_core at FF on ``route_11``,
+``u_recirc_merge.u_buffer.g_entry[7].value[63]``). A chip
 top reads the file of the corner that it times. Up to Release 1.1 one SDC a
 mode was written at SS and timed at every corner. On the ECO 1 database that
 SDC read 8.6 ps of shift hold at TT, where the committed SDC reads 5.1 ps,
@@ -531,45 +552,60 @@ the database they were written from. It fails in these cases:
   differs from the port table in *MARKHOR-HPE interface*.
 
 It also lists every port without arcs in the SS model. ``make views-faults``
-runs the check on 32 broken copies of the views and expects each to fail.
+runs the check on 35 broken copies of the views and expects each to fail
+with its own message.
 
-On the views of ``release_4`` (the ECO 1 database) the check passed. Its
-figures::
+On the views of ``route_11`` the check passed. Its figures::
 
-    database: 629 signal ports, 120421 instances (72442 fill, tap and decap), 48872 routed signal nets
+    database: 629 signal ports, 119083 instances (73482 fill, tap and decap), 46524 routed signal nets
     GDS: markhor_hpe 197.640 by 154.440 um
-    netlists: 47979 instances without physical cells, 120421 with them
+    netlists: 45601 instances without physical cells, 119083 with them
     slow model: 1932 clk_core arc figures equal the measured paths (910 on clk_core, 1022 on clk_half)
     typical model: 1932 clk_core arc figures equal the measured paths (910 on clk_core, 1022 on clk_half)
     fast model: 1932 clk_core arc figures equal the measured paths (910 on clk_core, 1022 on clk_half)
-    cal_ clock-to-output at the smallest load: SS 374.3 to 576.7 ps, TT 282.6 to 420.7 ps, FF 230.8 to 336.0 ps
-    markhor_hpe_func_slow.sdc at SS: worst setup 2.044 ps, committed SDC in the flow 2.044 ps
-    markhor_hpe_func_slow.sdc at SS: worst hold 15.622 ps, committed SDC in the flow 15.622 ps
-    markhor_hpe_shift_slow.sdc at SS: worst hold 7.767 ps, committed SDC in the flow 7.767 ps
-    markhor_hpe_func_typical.sdc at TT: worst setup 47.489 ps, committed SDC in the flow 47.489 ps
-    markhor_hpe_shift_typical.sdc at TT: worst hold 5.065 ps, committed SDC in the flow 5.065 ps
-    markhor_hpe_func_fast.sdc at FF: worst setup 68.164 ps, committed SDC in the flow 68.164 ps
-    markhor_hpe_func_fast.sdc at FF: worst hold 3.566 ps, committed SDC in the flow 3.566 ps
-    markhor_hpe_shift_fast.sdc at FF: worst hold 3.316 ps, committed SDC in the flow 3.316 ps
+    cal_ clock-to-output at the smallest load: SS 368.9 to 649.8 ps, TT 279.3 to 463.8 ps, FF 228.8 to 355.3 ps
+    markhor_hpe_func_slow.sdc at SS: worst setup 10.560 ps, committed SDC in the flow 10.560 ps
+    markhor_hpe_func_slow.sdc at SS: worst hold 19.289 ps, committed SDC in the flow 19.289 ps
+    markhor_hpe_shift_slow.sdc at SS: worst setup 826.320 ps, committed SDC in the flow 826.320 ps
+    markhor_hpe_shift_slow.sdc at SS: worst hold 19.289 ps, committed SDC in the flow 19.289 ps
+    markhor_hpe_func_typical.sdc at TT: worst setup 48.303 ps, committed SDC in the flow 48.303 ps
+    markhor_hpe_func_typical.sdc at TT: worst hold 11.867 ps, committed SDC in the flow 11.867 ps
+    markhor_hpe_shift_typical.sdc at TT: worst setup 905.528 ps, committed SDC in the flow 905.528 ps
+    markhor_hpe_shift_typical.sdc at TT: worst hold 11.867 ps, committed SDC in the flow 11.867 ps
+    markhor_hpe_func_fast.sdc at FF: worst setup 66.163 ps, committed SDC in the flow 66.163 ps
+    markhor_hpe_func_fast.sdc at FF: worst hold 5.011 ps, committed SDC in the flow 5.011 ps
+    markhor_hpe_shift_fast.sdc at FF: worst setup 949.075 ps, committed SDC in the flow 949.075 ps
+    markhor_hpe_shift_fast.sdc at FF: worst hold 5.011 ps, committed SDC in the flow 5.011 ps
     note: no timing arcs in the slow model on cal_rx_desc (2 bits), clk_scan, ig_desc (4 bits), scan_en, scan_out (8 bits), test_mode
     PASS views
 
-All twelve worst slacks of the hand-off SDCs equal the committed SDC's. The
-views of ``views_3`` (the ``route_7`` database, one SDC a mode) passed the
-check of their day, with all 31 fault cases.
-
-The run record *Release run of 96d92e0* gives the run. The ports without
+All twelve worst slacks of the hand-off SDCs equal the committed SDC's, and
+each equals the figure of ``signoff_11`` for its mode and corner. The check
+also compares the worst setup and hold slack from the inputs and to the
+outputs in each file, and those 24 figures are equal too. The ports without
 arcs are the descriptors' cause fields, which reach no register, the mode
 pins, which the functional SDC holds constant, and ``scan_out``, which
-functional mode holds low. ``make views-faults`` on those views passed all
-32 cases.
+functional mode holds low.
+
+``make views-faults`` on the ``route_11`` views passed all 35 cases with
+the check of the current commit. With the check of ``77eea87``, which
+compared only the block's worst slacks, the case that hands the SS shift SDC
+off for TT was not caught by its own message, because the worst shift hold
+at TT (+11.867 ps) lies inside the block. The port-path figures were added
+for it (run record *Booth multipliers and the routing session's patches*).
+
+The views of Release 1.2 (``release_4``, the ECO 1 database) passed the check
+of their commit with all twelve slacks equal, and all 32 of its fault cases
+(run record *Release run of 96d92e0*). The views of ``views_3`` (the
+``route_7`` database, one SDC a mode) passed the check of their day, with all
+31 fault cases.
 
 Not covered
 -----------
 
 - The timing models are functional mode only. Shift mode has no model.
-- The models' own clock-tree figures (for example 44.9 to 308.5 ps for a
-  rising clk_core in the SS model of ``route_7``) were not reconciled with the
+- The models' own clock-tree figures (for example 52.3 to 298.2 ps for a
+  rising clk_core in the SS model of ``route_11``) were not reconciled with the
   clock report.
 - The flow's ``6_final.gds`` is merged again by every later ``make final``
   call, and the project steps of ``make signoff`` make several. In

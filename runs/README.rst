@@ -73,6 +73,13 @@ route_10     tree, repaired    -41.1    -178      -        -         -       -  
 route_10     global route      -36.8    -284      -        0         -       -        1,362
 route_10     routed            -34.9    -313      -        0         0       -        -
 route_10     routed, changed   -17.2    -78       +5.2     0         -       6,183    1,861
+r16a         placement         -31.88   -83       -        -         -       -        -
+route_11     placement         -2.48    -2        -        -         -       -        -
+route_11     tree, repaired    -0.11    -0.1      -        -         -       -        1,149
+route_11     global route      -1.6     -2        -        0         -       -        1,237
+route_11     routed            -21.4    -51       +2.3     0         0       -        1,237
+route_11     routed, changed   +10.56   0         -        0         -       -        1,237
+signoff_11   sign-off          +10.56   0         +5.01    -         0       6,207    1,237
 ============ ================= ======== ========= ======== ========= ======= ======== ==========
 
 ``place_1`` placed the RTL at ``1543ebf``; ``place_2`` is the placement that
@@ -158,9 +165,16 @@ repair and the recovery; ``route_9``'s last row is its whole sign-off.
 loop on the frozen outline. Its routing session crashed before its repair,
 so its routed row is the first detailed route, and its last row is read
 from its whole sign-off.
+``r16a`` and ``route_11`` (``route_11.rst``) are clean clones of one commit
+built to placement with seven threads, ``r16a`` with synthesis as before and
+``route_11`` with the Booth multipliers and adder trees. ``r16a`` repeated
+``route_10``'s placement exactly. ``route_11``'s routing session stopped on
+an error of its extraction script, so its routed rows come from the hand-run
+rest of the route recipe, the first from ``flow/eco.tcl``'s reading with its
+hold figure from the FF probe, and ``signoff_11`` is its whole sign-off.
 
 Records: ``place_1.rst``, ``bench_1.rst`` to ``bench_4.rst``, ``cts_stock.rst``,
-``cts_1.rst`` to ``cts_8.rst``, ``route_1.rst`` to ``route_10.rst``, ``power_1.rst``,
+``cts_1.rst`` to ``cts_8.rst``, ``route_1.rst`` to ``route_11.rst``, ``power_1.rst``,
 ``signoff_1.rst``, ``clocks_1.rst`` (clock insertion breakdown of ``route_5``),
 ``drc_1.rst`` (via rules over the whole GDS of ``route_5``), and
 ``views_1.rst`` and ``views_2.rst`` (hand-off views of ``route_6`` and ``route_7``),

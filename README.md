@@ -18,23 +18,30 @@ The pictures are drawn by `make pictures` from the final database of run
 `route_7`: the standard cells coloured by unit, the 13 memories and the
 south-west keep-out, and the clock trees from each driver to its loads.
 
-**Status: Release 1.2 is signed off. Main is not signed off.** Main builds
-one design, whose RTL and testbench carry ECO 1 and the mend of the east
-credit loop (see the specification, section RTL freeze), on the outline and
-pin positions frozen at RTL freeze. Its first layout, `route_10`
-(`runs/route_10.rst`), fails the sign-off: setup at SS by 17.2 ps (7
-endpoints, the service multiply and the due-time adders), hold at SS by
-10.9 ps on `scan_in[5]`, one slew pin at 0.3256 ns, two scan inputs without
-their port buffer, seven M2 shapes missing from the GDS, thousands of
-routing and DRC markers (M2 to M5 minimum area and corner spacing, V1
-enclosure) that the router's last pass had not reported, and clk_core skew
-at SS of 80.9 ps against 80 (`scripts/clock_report.py`). OpenROAD crashed
-(signal 11) in the routing session's setup repair, so that session's repair
-and second detailed route never ran on it. The outline goals, the testbench,
-coverage, the reset runs, scan shift, the SLVT share and the hold-cell count
-passed on it. Release 1.3 (power and area recovery) is paused behind the
-mend. Its best build, `route_9`, passed the whole sign-off on an outline
-that the flow had moved, which the frozen outline now rules out.
+**Status: Release 1.2 is the released design. Main's design gives SIGNOFF
+PASS on its layout `route_11`, which was not built by one `make` run.**
+Main builds one design, whose RTL and testbench carry ECO 1 and the mend of
+the east credit loop (see the specification, section RTL freeze), on the
+outline and pin positions frozen at RTL freeze. Its layout `route_11`
+(`runs/route_11.rst`) was judged by `signoff_11`, the whole sign-off run
+from the checkout of `77eea87` with `route_11`'s figures in
+`runs/signoff.csv`:
+
+    SIGNOFF PASS markhor_hpe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Setup at SS is +10.6 ps and hold at FF +5.0 ps in both modes, and every
+project script passes on it (clock report, reset X-check, scan shift, SLVT
+share 7.7%, 1,237 hold cells, floorplan). Its views pass their check and
+fault test. The routing session of `route_11` stopped on an error of its new
+extraction script after the first detailed route. The script was mended
+(`77eea87`), and the rest of the route recipe and ORFS `finish` were run by
+hand on the written database with the Makefile's commands, so `make` from a
+clean checkout has not yet built this database. A second build of the route stage with the
+mended script (`route_12`, from `route_11`'s global route) is recorded
+in `runs/route_11.rst`.
+Release 1.3 (power and area recovery) is not released. The first layout of
+the mend, `route_10`, failed the sign-off on setup, the router's patches and
+two bare scan inputs (`runs/route_10.rst`).
 
 Release 1.1: `make signoff` from a clean checkout of commit
 `f0a554a` (run `route_7`, record `runs/route_7.rst`) built the block to GDS,
@@ -63,34 +70,37 @@ Release 1.1's under Releases.
 
 ## Targets
 
-Every figure below is from `route_7` or its sign-off `signoff_7`
-(commit `f0a554a`) unless the row names another run. The release runs
-`release_1` (`1b791f7`) and `release_2` (`c0c0bcf`) read every one of them
-again on the same database.
+Every figure below is from main's layout `route_11` or its sign-off
+`signoff_11` unless the row names another run. Release 1.1's figures
+(`route_7`, `signoff_7`) are in `runs/route_7.rst`.
 
 | target | limit | measured | run (commit) |
 |---|---|---|---|
-| visits per clk_core cycle, workload run | at least 1.0 | 1.0 | `signoff_7` |
-| recirculation input to calendar output | at most 10 cycles | 8 | `signoff_7` |
-| setup slack at SS, placed, OCV and uncertainty in | within 5% of the period (-53 ps on clk_core) | -0.4 ps; -36.9 ps on the frozen RTL | `place_1` (`1543ebf`); `place_2`, the CI placement of `5c08d00` |
-| setup slack, functional mode, SS / TT / FF, routed | not negative | +2.2 / +46.6 / +67.3 ps (registers +2.2 / +289.2 / +367.5, outputs +12.1 / +46.6 / +67.3 at `ig_ready`) | `signoff_7`; outputs at TT and FF read on `release_1` |
-| hold slack, functional mode, SS / TT / FF | not negative | +17.5 / +9.5 / +3.5 ps | `signoff_7` |
-| hold slack, shift mode, SS / TT / FF | not negative | +11.7 / +9.5 / +3.5 ps | `signoff_7` |
-| slew | 0.32 ns | worst 0.298 ns at SS, 0.244 ns at TT and FF, no pin over | `signoff_7` |
-| clock slew at TT | 60 ps | 40.9 ps | `signoff_7` |
-| insertion delay clk_core / clk_half / clk_qtr at SS | 350 / 420 / 420 ps | 334.6 / 336.8 / 351.2 ps | `route_7`, `scripts/clock_report.py` |
-| skew within a domain, and at crossing flops, at SS | 80 ps | clk_core 49.3, clk_half 11.7, clk_qtr 56.6 ps; crossings clk_core/clk_half 25.9 and clk_core/clk_qtr 55.8 ps | `route_7`, `scripts/clock_report.py` |
-| static IR drop per rail | 3% | VDD 1.51% (10.6 mV), VSS 1.84% (12.9 mV), each memory at its budget | `signoff_7` |
-| power on the workload run | none | 41.81 mW at TT (estimate, see below) | `signoff_7` |
-| SLVT share of cells | at most 25% | 12.1% | `route_7`, `scripts/vt_share.py` |
+| visits per clk_core cycle, workload run | at least 1.0 | 1.0 | `signoff_11` |
+| recirculation input to calendar output | at most 10 cycles | 8 | `signoff_11` |
+| setup slack at SS, placed, OCV and uncertainty in | within 5% of the period (-53 ps on clk_core) | -2.48 ps | `route_11` (flow's figure) |
+| setup slack, functional mode, SS / TT / FF, routed | not negative | +10.6 / +48.3 / +66.2 ps | `signoff_11` |
+| hold slack, functional mode, SS / TT / FF | not negative | +19.3 / +11.9 / +5.0 ps | `signoff_11` |
+| hold slack, shift mode, SS / TT / FF | not negative | +19.3 / +11.9 / +5.0 ps | `signoff_11` |
+| slew | 0.32 ns | worst 0.3193 ns at SS (`input334/A`), 0.227 ns at TT, 0.215 ns at FF, no pin over | `signoff_11` |
+| clock slew at TT | 60 ps | 47.6 ps | `signoff_11` |
+| insertion delay clk_core / clk_half / clk_qtr at SS | 350 / 420 / 420 ps | 330.9 / 336.5 / 321.3 ps | `route_11`, `scripts/clock_report.py` |
+| skew within a domain, and at crossing flops, at SS | 80 ps | clk_core 59.9, clk_half 9.2, clk_qtr 33.9 ps; crossings clk_core/clk_half 42.7 and clk_core/clk_qtr 33.9 ps | `route_11`, `scripts/clock_report.py` |
+| static IR drop per rail | 3% | VDD 1.49% (10.4 mV), VSS 1.74% (12.2 mV), each memory at its budget | `signoff_11` |
+| power on the workload run | none | 40.28 mW at TT (estimate, see below) | `signoff_11` |
+| SLVT share of cells | at most 25% | 7.7% | `route_11`, `scripts/vt_share.py` |
 | utilization at the floorplan | 53% | 53.0% | `place_1` |
-| die area | at most 30,524 um2 | 30,524 um2 (197.64 x 154.44 um) | `signoff_7` |
-| cells, buffers and ties aside | ceiling of 76,000 in the limits (the sign-off allows up to 114,000) | 36,044 (38,752 synthesized) | `signoff_7` |
-| DRC, LVS, routing | clean | pass | `signoff_7` |
-| control outputs known after reset | none unknown | pass on the RTL, the synthesized netlist and the final netlist | `route_7`, `scripts/reset_xcheck.py` |
-| scan chains shift end to end | eight chains | pass, 850 to 851 flops, 3 lockup latches | `route_7`, `scripts/scan_shift.py` |
-| line and branch coverage of the RTL | 90% | 99.7% / 99.0% | `signoff_7` |
-| mutants caught, all modules / control logic | at least 85% / 70% | 93.3% / 100% (28 of 30, 20 of 20) | `signoff_7` |
+| die area | at most 30,524 um2 | 30,524 um2 (197.64 x 154.44 um) | `signoff_11` |
+| cells, buffers and ties aside | ceiling of 76,000 in the limits (the sign-off allows up to 114,000) | 37,106 (39,994 synthesized) | `signoff_11` |
+| DRC, LVS, routing | clean | pass | `signoff_11` |
+| control outputs known after reset | none unknown | pass on the RTL, the synthesized netlist and the final netlist | `route_11`, `scripts/reset_xcheck.py` |
+| scan chains shift end to end | eight chains | pass, 853 to 856 flops, 3 lockup latches | `route_11`, `scripts/scan_shift.py` |
+| line and branch coverage of the RTL | 90% | 99.4% / 98.7% | `signoff_11` |
+| mutants caught, all modules / control logic | at least 85% / 70% | 93.3% / 100% (28 of 30, 20 of 20) | `signoff_11` |
+
+The slew at SS keeps 0.7 ps to its limit, at the input buffer of
+`cal_rx_desc[103]`, which a hold cell drives. The routing session's slew repair,
+which works to 5% under the limit, did not run on `route_11`.
 
 Figures from the memories' power are estimates, since their Liberty energies
 are placeholders. The sign-off reads copies of the memories' views without
@@ -117,18 +127,22 @@ Release 1.3 keeps the RTL of ECO 1 and changes the implementation. Its
 targets against Release 1.2 are goals in `signoff/markhor_hpe.toml` and
 project steps of `make signoff` (`hold-cells`, `release-targets`):
 
-| target | Release 1.2 (`release_4`) | goal | Release 1.3 so far (`route_9`, the flow of `6384e9b`) |
-|---|---|---|---|
-| hold cells (`hold*`, `scripts/hold_cells.py`) | 4,287 | at most 2,143 | 1,721 |
-| standard-cell power at TT, workload run | 9.947 mW | at most 9.450 mW | 8.603 mW |
-| leakage at TT (sign-off's `leakage_power_mw`) | 1.837 mW | recorded | 1.796 mW (FF not measured) |
-| standard-cell area | 6,383.4 um2 | below it | 6,140.4 um2 |
-| SLVT share | 12.11% | at most 12.11% | 9.0% (4,062 of 45,131) |
-| setup slack, functional mode, SS | +2.0 ps | at least +2.0 ps | +3.15 ps |
-| hold slack at FF, func / shift | +3.6 / +3.3 ps | at least +3.3 ps | +5.3 ps (worst of both modes) |
-| clk_core insertion at SS | 334.9 ps | at most 335.0 ps | 345.9 ps, missed |
-| skew and crossing skew at SS | at most 56.0 ps | at most 60 ps | 73.9 ps on clk_core, missed; crossings 48.2 and 43.0 ps |
-| visits per cycle / recirculation latency | 1.0 / 8 | unchanged | 1.0 / 8 |
+| target | Release 1.2 (`release_4`) | goal | `route_9` (flow of `6384e9b`) | `route_11` (main) |
+|---|---|---|---|---|
+| hold cells (`hold*`, `scripts/hold_cells.py`) | 4,287 | at most 2,143 | 1,721 | 1,237 |
+| standard-cell power at TT, workload run | 9.947 mW | at most 9.450 mW | 8.603 mW | 8.598 mW |
+| leakage at TT (sign-off's `leakage_power_mw`) | 1.837 mW | recorded | 1.796 mW | 1.783 mW |
+| standard-cell area | 6,383.4 um2 | below it | 6,140.4 um2 | 6,207.0 um2 |
+| SLVT share | 12.11% | at most 12.11% | 9.0% (4,062 of 45,131) | 7.7% (3,493 of 45,588) |
+| setup slack, functional mode, SS | +2.0 ps | at least +2.0 ps | +3.15 ps | +10.56 ps |
+| hold slack at FF, func / shift | +3.6 / +3.3 ps | at least +3.3 ps | +5.3 ps (worst of both modes) | +5.0 / +5.0 ps |
+| clk_core insertion at SS | 334.9 ps | at most 335.0 ps | 345.9 ps, missed | 330.9 ps |
+| skew and crossing skew at SS | at most 56.0 ps | at most 60 ps | 73.9 ps on clk_core, missed; crossings 48.2 and 43.0 ps | 59.9 ps on clk_core; crossings 42.7 and 33.9 ps |
+| visits per cycle / recirculation latency | 1.0 / 8 | unchanged | 1.0 / 8 | 1.0 / 8 |
+
+`route_11`'s figures are from `signoff_11` and the project scripts on its
+final database (`runs/route_11.rst`). Its clk_core skew keeps 0.1 ps to the
+target. Release 1.3's release run, views and release bars are not done.
 
 `route_9`'s die came out 198.72 x 153.36 um, since the flow then sized it
 from each synthesis, and its figures are not those of the frozen outline.
@@ -169,6 +183,20 @@ What has changed, with the runs that decided it:
   leave more than 288 ps of slew. On `route_9` SLVT fell from 6,811 cells to
   4,062 and the worst setup slack stayed at +3.15 ps. Cells are swapped, not
   downsized, since a smaller cell needs new routes.
+- Synthesis maps multiplies to radix-4 Booth multipliers and add chains to
+  carry-save adder trees (`-booth -arith_tree`). On the mended RTL and the
+  frozen outline placement went from -31.88 to -2.48 ps and the tree step
+  from -41.1 to -0.11 ps, for 2.5% more cells after synthesis
+  (`runs/route_11.rst`).
+- The routing session writes its database before anything extracts it, and
+  the extraction runs in a session of its own. `route_10`'s database, written
+  after an extraction in the session, had lost the router's patches, and the
+  sign-off read about 34,000 routing and DRC markers on it. `route_11` read
+  none.
+- The routing session reads its extraction reduced and its setup repair
+  removes no buffer, to keep clear of an OpenROAD 26Q2 defect that stopped
+  `route_10`'s repair with signal 11 (a destroyed net leaves its read
+  parasitics to the next net made in its slot).
 
 ### Release 1.2
 
@@ -279,24 +307,32 @@ of `f0a554a` (2 h 28 min, `runs/route_7.rst`), whose views are recorded in
 
 ## Open items
 
-- Main's layout `route_10` fails the sign-off (see Status and
-  `runs/route_10.rst`). The routing session crashed in OpenROAD's setup
-  repair, and its setup, slew and hold repair and second detailed route
-  are still to be run on this design. Two scan inputs met their first flop
-  with no buffer because the scan order after the tree dropped the port
-  buffers; the stitch now keeps them, which was checked on `route_10`'s tree
-  database alone, not through a layout. Why seven M2 shapes of the database
-  are not in its GDS, and why the sign-off's routing and DRC checks read
-  about 18,000 markers where the router ended with none, was not traced. The views of `route_10` and their fault test are in
-  `runs/route_10.rst`.
+- `route_11` was not built by one `make` run. Its routing session stopped
+  on the extraction script's error, so the session's hold cells, setup
+  repair, slew repair and second detailed route did not run on it, and the
+  rest of the route recipe was run by hand (`runs/route_11.rst`). A
+  full `make signoff` from a clean checkout is still to be run.
+- The reduced extraction and the repair without buffer removal, which are
+  to keep the routing session clear of OpenROAD's crash, are shown only by
+  `route_12`
+  (`runs/route_11.rst`, The routing session again).
+- On `route_11` the first detailed route read -21.4 ps against global
+  routing's -1.6 ps, at the time counter `u_recirc_merge.now`. The cause was
+  not traced. Threshold-voltage swaps on the routed database mended it.
+- Why seven M2 shapes of `route_10`'s database were missing from its GDS was
+  not traced. `route_11`'s GDS holds every shape of its database.
 - `route_10`'s tree step read -41.1 ps and its global route -36.8 ps after
   the clock delays, against -18.1 and -14.7 ps on `route_9`. The frozen
   outline and pins, and the credit logic's two new registers, were not
-  separated by any experiment.
-- `route_10` passes the outline goals (197.64 x 154.44 um), so the row
-  `markhor_hpe:goals:die_*_um` is gone from `tb/pending`. `runs/signoff.csv`
-  still holds `route_9`'s figures, and the sign-off's `record` check fails
-  on `route_10`'s wire length against it.
+  separated by any experiment. With the Booth multipliers the question no
+  longer decides closure.
+- `runs/signoff.csv` holds `route_11`'s figures (`signoff_11`).
+- On `route_11` the clk_half reference register comes 30.2 ps after
+  clk_core's at SS (11.8 ps on `route_7`). The west budgets count from it,
+  so a parser register clocked at the clk_core reference would see
+  `ig_ready` about 11.9 ps short of setup at SS, taken as a difference of
+  the sign-off's figures and not by a timing run (integration notes, West
+  side). The sign-off's port budgets pass.
 - Release 1.3 is not released, and its release run, views and release bars
   are not done.
 - The new credit rule reserves a transmit credit for every descriptor that
@@ -311,14 +347,11 @@ of `f0a554a` (2 h 28 min, `runs/route_7.rst`), whose views are recorded in
 - The `resets` run accepts either outcome for a profile write raised one
   clk_reg cycle after `rst_reg_n` falls, which the interface says is never
   forwarded before the reset acts.
-- Release 1.3's clock targets are missed on `route_9`: clk_core insertion
-  345.9 ps against 335 ps and skew 73.9 ps against 60 ps at SS, both inside
-  the specification's 350 and 80 ps. The latest registers are the state
-  loop's capturing ones and a recirculation entry behind its gate, the
-  earliest the state loop's launching ones, 2 tree levels apart by design.
-  Two attempts (`route_8`, `route_9`). The locked `tb/pending` no longer
-  holds a row for it, and Release 1.3's targets are not judged on main
-  while it is paused.
+- Release 1.3's clock targets were missed on `route_9` (clk_core insertion
+  345.9 ps against 335 ps and skew 73.9 ps against 60 ps at SS) and are met
+  on `route_11` (330.9 and 59.9 ps), with 0.1 ps of skew to spare. Nothing
+  was changed in the clock tree for it, so the next layout may miss them
+  again.
 - The placement of `route_9` read -26.35 ps where `route_8`'s record gives
   -4.25 ps for the same flow files; the cause is not found.
 - The hold cells that the global-route repair adds at scan inputs (388 in
@@ -328,14 +361,14 @@ of `f0a554a` (2 h 28 min, `runs/route_7.rst`), whose views are recorded in
 - The recovery's slew step moves a cell that drives a pin over 0.32 ns at
   SS one threshold voltage faster without a hold check of its own; on
   `route_9` that was one hold cell, whose path had 93 ps of hold slack at FF,
-  and the sign-off's hold check judged the result.
-- The clk_core insertion at SS leaves 15.4 ps to its limit of 350 ps, short
-  of the 20 ps of margin aimed at for every clock figure. Every other
-  figure of the clock report keeps at least 23 ps.
+  and on `route_11` four hold cells at `cal_rx_desc` inputs. The sign-off's
+  hold check judged the result both times.
+- The clk_core insertion at SS leaves 19.1 ps to its limit of 350 ps on
+  `route_11`, short of the 20 ps of margin aimed at for every clock figure.
 - The routing session's own change (delay cells, setup repair and slew
   repair before a second `detailed_route`, `flow/route_eco.tcl`) has been
   run at full size in `route_7` (seven delay cells) and `route_9` (four
-  delay cells and 27 cells new or resized).
+  delay cells and 27 cells new or resized), not on `route_10` or `route_11`.
 - The timing models are functional mode only.
 - Two mutants survive (6, the reset value of the service write enable, and
   14, the clock of recirculation entry 13's gate). Each rests on a written
