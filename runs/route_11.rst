@@ -197,7 +197,7 @@ results removed, then ``make final NUM_CORES=7``, which ran the route stage
 and ``finish`` from ``route_11``'s global route. It shares the machine with
 ``route_11``'s sign-off and views and runs at low priority. Its first
 detailed route repeated ``route_11``'s marker counts (19,220, 2,899, 2,251)
-through its third pass. ROUTE_12_RESULT
+through its third pass. It had not finished when this record was written.
 
 What was not done
 -----------------
