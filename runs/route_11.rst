@@ -197,7 +197,23 @@ results removed, then ``make final NUM_CORES=7``, which ran the route stage
 and ``finish`` from ``route_11``'s global route. It shares the machine with
 ``route_11``'s sign-off and views and runs at low priority. Its first
 detailed route repeated ``route_11``'s marker counts (19,220, 2,899, 2,251)
-through its third pass. It had not finished when this record was written.
+through its third pass, and ended with no marker after 8,236 s. Its routing
+session then ran whole for the first time on this design. The extraction in
+its own session gave the figures that ``flow/eco.tcl`` had read on
+``route_11`` (-21.4 ps, TNS -51.4 ps, 8 slew misses), and the setup repair,
+on the reduced extraction and without buffer removal, ran to its end with no
+crash::
+
+    markhor route eco: 1 delay cells ahead of u_path_ram1.u_macro/wd_in[125] (hold 2.30 ps at FF, setup 764.0 ps at SS)
+    markhor route eco: 1 delay cells ahead of u_path_ram1.u_macro/wd_in[124] (hold 3.65 ps at FF, setup 771.5 ps at SS)
+    markhor route eco: setup repair to 5 ps
+    worst slack max 5.1
+    markhor route eco: 2 delay cells, 16 cells new or resized, 0 endpoints left
+
+The slew repair resized 5 cells and put in 2 buffers. The session's second
+detailed route, the routed-database change, the recovery and ``finish`` had
+not finished when this record was written, and ``route_12`` was not judged
+by the sign-off.
 
 What was not done
 -----------------
