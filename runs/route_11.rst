@@ -210,10 +210,12 @@ crash::
     worst slack max 5.1
     markhor route eco: 2 delay cells, 16 cells new or resized, 0 endpoints left
 
-The slew repair resized 5 cells and put in 2 buffers. The session's second
-detailed route, the routed-database change, the recovery and ``finish`` had
-not finished when this record was written, and ``route_12`` was not judged
-by the sign-off.
+The slew repair resized 5 cells and put in 2 buffers. The second detailed
+route ended with no marker, and the session took 2,397 s after the first
+route. The routed-database change then read +0.1 ps at SS (with +5.0 ps of hold
+at FF in both modes) and made 13 threshold-voltage swaps, to +10.4 ps. The
+recovery and ``finish`` had not finished when this record was written, and
+``route_12`` was not judged by the sign-off.
 
 What was not done
 -----------------

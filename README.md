@@ -315,9 +315,10 @@ of `f0a554a` (2 h 28 min, `runs/route_7.rst`), whose views are recorded in
 - The reduced extraction and the repair without buffer removal kept the
   routing session's setup repair clear of OpenROAD's crash on `route_12`, the
   route stage built again from `route_11`'s global route (-21.4 to +5.1 ps,
-  16 cells new or resized, 2 delay cells). Its second detailed route and the
-  rest were not finished or judged when this was written
-  (`runs/route_11.rst`, The routing session again).
+  16 cells new or resized, 2 delay cells). Its second detailed route ended
+  with no marker and the routed-database change read +10.4 ps at SS. Its
+  recovery and `finish` had not ended when this was written, and it was not
+  judged by the sign-off (`runs/route_11.rst`, The routing session again).
 - On `route_11` the first detailed route read -21.4 ps against global
   routing's -1.6 ps, at the time counter `u_recirc_merge.now`. The cause was
   not traced. Threshold-voltage swaps on the routed database mended it.
