@@ -42,7 +42,7 @@ module recirc_merge #(
   output logic [31:0]  stat_event
 );
 
-  // The buffer pointers and the credit counters are sized for 16 entries at most.
+  // The buffer pointers and the recirculation credit counters are sized for 16 entries at most.
   if (RECIRC_DEPTH < 8 || RECIRC_DEPTH > 16) begin : g_depth_check
     $error("RECIRC_DEPTH must lie within 8 to 16");
   end
@@ -81,9 +81,6 @@ module recirc_merge #(
   logic [127:0] buffer_head;
   logic         buffer_ready;
   logic         return_ready;
-  logic [15:0]  tx_credits;
-  logic [7:0]   in_flight;
-  logic [15:0]  returning;
   logic         credit_rule;
   logic [15:0]  scrub_gap;
   logic [8:0]   scrub_hop;
@@ -155,49 +152,59 @@ module recirc_merge #(
   // that cycle. returning counts the descriptors sent with a hop other than 7
   // that the calendar has not yet sent back; it moves them to in_flight as they
   // come back, and a return that it does not hold changes only in_flight.
-  // tx_credits stops at 65,535 rather than wrap. The transmit credits and the
-  // returns at the calendar are void in every cycle in which cal_peer_up is 0,
-  // the cycle in which it falls included, so a send in the next cycle needs a
-  // new credit.
-  assign tx_credit_ok = tx_credits != 16'd0;
+  // At most one descriptor a cycle goes to the calendar, and none waits there
+  // longer than the longest wait at a hop (under 2^30 + 3 x 2^25 + 2^20 ticks,
+  // about 73.5 million cycles), so CREDIT_BITS = 27 holds every count that the
+  // specification's delays allow. tx_credits stops at CREDIT_MAX rather than
+  // wrap. The transmit credits and the returns at the calendar are void in
+  // every cycle in which cal_peer_up is 0, the cycle in which it falls
+  // included, so a send in the next cycle needs a new credit.
+  localparam int CREDIT_BITS = 27;
+  localparam logic [CREDIT_BITS-1:0] CREDIT_MAX = '1;
 
-  logic [15:0] tx_credits_up;
-  logic [15:0] returning_held;
-  logic [15:0] returning_up;
-  logic [7:0]  in_flight_old;
-  logic [16:0] owed_old;
-  logic [17:0] spare_old;
+  logic [CREDIT_BITS-1:0] tx_credits;
+  logic [7:0]             in_flight;
+  logic [CREDIT_BITS-1:0] returning;
 
-  always_comb begin
-    tx_credits_up = tx_credits;
-    if (tx_credit_c0 & ~tx_send & (tx_credits != 16'hFFFF)) begin
-      tx_credits_up = tx_credits + 16'd1;
-    end else if (~tx_credit_c0 & tx_send) begin
-      tx_credits_up = tx_credits - 16'd1;
-    end
-  end
+  assign tx_credit_ok = tx_credits != '0;
 
-  assign returning_held = returning + 16'(tx_return);
-  assign returning_up = (rx_valid_c0 & (returning_held != 16'd0)) ? returning_held - 16'd1 : returning_held;
+  logic                   credit_up;
+  logic                   credit_down;
+  logic                   return_back;
+  logic [CREDIT_BITS-1:0] tx_credits_up;
+  logic [CREDIT_BITS-1:0] returning_up;
+  logic [7:0]             in_flight_old;
+  logic [CREDIT_BITS+1:0] spare_old;
+
+  assign credit_up = tx_credit_c0 & ~tx_send & (tx_credits != CREDIT_MAX);
+  assign credit_down = ~tx_credit_c0 & tx_send;
+  assign return_back = rx_valid_c0 & ((returning != '0) | tx_return);
+
+  assign tx_credits_up = tx_credits + CREDIT_BITS'(credit_up) - CREDIT_BITS'(credit_down);
+  assign returning_up = returning + CREDIT_BITS'(tx_return) - CREDIT_BITS'(return_back);
   assign in_flight_old = in_flight + 8'(rx_valid_c0) - 8'(tx_fire);
-  assign owed_old = 17'(in_flight_old) + 17'(returning_up);
-  assign spare_old = 18'(tx_credits_up) - 18'(owed_old);
 
   // The credit rule of the next cycle, tx_credits > in_flight + returning, is
   // taken here from the next values, with this cycle's new descriptor counted
-  // by the last mux.
+  // by the last mux. The sum is written from the registers and the one-bit
+  // changes, so that it is one adder tree.
+  assign spare_old = (CREDIT_BITS+2)'(tx_credits) - (CREDIT_BITS+2)'(in_flight) - (CREDIT_BITS+2)'(returning)
+                   + (CREDIT_BITS+2)'(credit_up) - (CREDIT_BITS+2)'(credit_down)
+                   - (CREDIT_BITS+2)'(rx_valid_c0) + (CREDIT_BITS+2)'(tx_fire)
+                   - (CREDIT_BITS+2)'(tx_return) + (CREDIT_BITS+2)'(return_back);
+
   always_ff @(posedge clk_core_g) begin
     if (rst_core) begin
-      tx_credits <= 16'd0;
+      tx_credits <= '0;
       in_flight <= 8'd0;
-      returning <= 16'd0;
+      returning <= '0;
       credit_rule <= 1'b0;
     end else begin
-      tx_credits <= cal_peer_up ? tx_credits_up : 16'd0;
+      tx_credits <= cal_peer_up ? tx_credits_up : '0;
       in_flight <= in_flight_old + 8'(pick_new);
-      returning <= cal_peer_up ? returning_up : 16'd0;
-      credit_rule <= cal_peer_up & ~spare_old[17] &
-                     (pick_new ? spare_old[16:0] > 17'd1 : spare_old[16:0] != 17'd0);
+      returning <= cal_peer_up ? returning_up : '0;
+      credit_rule <= cal_peer_up & ~spare_old[CREDIT_BITS+1] &
+                     (pick_new ? spare_old[CREDIT_BITS:0] > (CREDIT_BITS+1)'(1) : spare_old[CREDIT_BITS:0] != '0);
     end
   end
 
@@ -223,7 +230,7 @@ module recirc_merge #(
   // Bits 7:0 read 255 while 255 or more transmit credits are held.
   logic [7:0] tx_credits_shown;
 
-  assign tx_credits_shown = (tx_credits[15:8] != 8'd0) ? 8'hFF : tx_credits[7:0];
+  assign tx_credits_shown = (tx_credits[CREDIT_BITS-1:8] != '0) ? 8'hFF : tx_credits[7:0];
   assign credit_status = {3'd0, outstanding, 3'd0, buffer_count + 5'(rx_valid_c0), in_flight, tx_credits_shown};
 
   // statistics
