@@ -377,8 +377,16 @@ Neighbour rules
   earlier cycle is allowed), and must send a return only while it holds a
   recirculation credit. The engine grants 16 recirculation credits
   (``RECIRC_DEPTH``) after initialization.
-- The calendar must not give the engine more than 65,535 transmit credits at
-  once. A credit beyond that is lost, not wrapped.
+- The calendar must not give the engine more than 134,217,727 transmit
+  credits at once. A credit beyond that is lost, not wrapped. To keep one
+  visit per cycle it must keep the engine's credits above the returns it
+  holds by more than the descriptors in the pipeline, about ten, so a
+  calendar that keeps a return's credit until it sends the return back
+  needs about twice as many credits as returns it holds.
+- The calendar must drop every descriptor it holds when it lowers
+  ``cal_peer_up``, the one driven in that first cycle included, and when
+  ``cal_link_up`` falls, and must never send back a descriptor that the
+  engine sent before.
 - ``cal_peer_up`` may be low for a single clk_core cycle. The engine sends
   nothing after its rise until the calendar has given a new credit.
 - The calendar must pass every descriptor with hop 7 to egress and never

@@ -81,11 +81,21 @@ driving ``cal_tx_credit`` to 1 for one cycle per credit. It must return the
 credit of a descriptor that it sends back to the engine no later than the
 cycle in which it drives that descriptor on ``cal_rx_valid``, and it may
 return it any time earlier. With that rule every descriptor in flight can
-leave, and the engine never needs to stall its pipeline. The engine holds at most 65,535 transmit
-credits, so the calendar must not give more than that at once. A credit that
-comes while the engine holds 65,535 is lost rather than wrapping the count.
-The calendar holds its credits for the engine at 0
-while ``cal_link_up`` is 0.
+leave, and the engine never needs to stall its pipeline. The engine counts up
+to 134,217,727 (2^27 - 1) transmit credits, so the calendar must not give more
+than that at once. A credit that comes while the engine holds that many is lost
+rather than wrapping the count. The calendar holds its credits for the engine
+at 0 while ``cal_link_up`` is 0.
+
+A new descriptor leaves only while the engine's credits exceed the descriptors
+in its pipeline and those that it sent for another hop and the calendar has
+not yet sent back (specification, section Merge). To keep one visit per cycle,
+the calendar must therefore keep the engine's credits above the returns it
+holds by more than the descriptors in the pipeline, about ten. A calendar that
+gives a return's credit back when it takes the return only needs to give
+credits for its free entries. One that keeps that credit until it sends the
+return back needs about twice as many credits as the returns it holds. At the specification's longest delays and one visit per
+cycle, the calendar holds up to about 61 million returns.
 
 Receive. The engine grants one recirculation credit per cycle in which
 ``cal_rx_credit`` is 1. The calendar may drive ``cal_rx_valid`` only while it
@@ -101,8 +111,10 @@ Calendar reset. The engine ignores ``cal_rx_valid`` and ``cal_tx_credit`` in
 every cycle in which ``cal_peer_up`` is 0, and drops its transmit credits and
 its count of the descriptors at the calendar in that cycle. Its outputs follow
 one cycle later, so ``cal_tx_valid`` and ``cal_rx_credit`` may still be 1 in
-the first such cycle, and the calendar must accept or drop a descriptor driven
-then. While ``cal_peer_up`` is 0 the engine issues no new descriptors, grants
+the first such cycle. The calendar drops every descriptor it holds when it
+lowers ``cal_peer_up``, the one driven in that first cycle included, and when
+``cal_link_up`` falls, and never sends back a descriptor that the engine sent
+before. While ``cal_peer_up`` is 0 the engine issues no new descriptors, grants
 no recirculation credits, and discards and counts every descriptor that
 reaches its output. ``cal_peer_up`` may be 0 for a single clk_core cycle.
 When it rises, the engine grants ``RECIRC_DEPTH`` less the recirculation

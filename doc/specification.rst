@@ -431,14 +431,22 @@ Because the calendar returns the credit of a returned descriptor no later than
 the descriptor itself, and possibly much earlier, the engine counts such a
 descriptor from the cycle it is sent, and a credit returned early is never
 given to a new descriptor. Every descriptor in flight can then always leave,
-so the east loop cannot deadlock. A return that the engine did not send
-counts only from the input register. The rule is kept in a register, computed
+so the east loop cannot deadlock. The rule is kept in a register, computed
 one cycle ahead from the counts' next values.
 
-Note that a calendar that keeps the credit of each held return until it sends
-the return back needs about twice as many credits as the returns it holds to
-keep new descriptors flowing, because the rule reserves a credit for each of
-them as well.
+The credit count and the count of descriptors at the calendar are 27 bits
+wide, and the credit count stops at 134,217,727 rather than wrap. At most one
+descriptor a cycle goes to the calendar, and each is due back within a hop's
+longest wait from arrival to due time, under 2^30 + 3 x 2^25 + 2^20 ticks
+(73.5 million cycles), so the counts hold every number that the profile's
+delays allow. At one visit per cycle with six-hop paths, five visits in six
+are returns, and the calendar then holds up to about 61 million. Because the
+rule reserves a credit for each of them, new descriptors flow only while the
+calendar keeps the credits held above the returns it holds by more than the
+descriptors from C0 to C8, about ten. A calendar that gives a return's credit
+back when it takes the return meets that with the credits of its free
+entries. One that keeps the credit until it sends the return back needs about
+twice as many credits as the returns it holds.
 
 The recirculation buffer has ``RECIRC_DEPTH`` entries, and the engine grants
 the calendar one recirculation credit for each. A return waits there only when
@@ -606,21 +614,25 @@ their sign-off runs are built from it. From here on a change to the RTL needs a 
 report, a review or a failing test, and the run record of the run that
 follows the change names that reason.
 
-One change has been made since. ECO 1 (run record *ECO 1: a request raised
-as rst_reg_n rises runs once*) makes the register port count a request only
-once it has been seen on three clk_reg edges in a row. The reason is the
-bench's ``resets`` step, which fails on the frozen RTL with a command carried
-out twice. Release 1.2 made that change on the routed database, but the ECO
+Two parts of the RTL have changed since, each for a testbench step that
+fails on the earlier RTL.
+
+The register port counts a request only once it has been seen on three
+clk_reg edges in a row, because the ``resets`` run found a command carried
+out twice (run record *ECO 1: a request raised as rst_reg_n rises runs
+once*). Release 1.2 made that change on the routed database, but the ECO
 could not route the changed nets alone, and every signal net got new wires
 (same record, section Holding the other nets). The change is therefore taken
 into ``rtl/register_port.sv`` and the testbench as the ECO's patches left
 them, and the block is built from the source again for Release 1.3.
 
-The east credit loop has been changed since, for three faults that the
-testbench's ``peer`` and ``burst`` runs now show on the earlier RTL.
-A transmit credit that the calendar returned early was spent by a new
-descriptor, and the return it belonged to was discarded. A ``cal_peer_up`` low
-for one cycle left the old credits in use, and the credit count wrapped at
-256. The credit rule (section Merge) now counts the descriptors at the
-calendar, the credit counts are dropped in the cycle in which ``cal_peer_up``
-is low, and the count stops at 65,535.
+The east credit loop (section Merge) counts the descriptors at the calendar
+as well as those in the pipeline, so a transmit credit that the calendar
+returns early is never spent by a new descriptor. It drops its counts in
+every cycle in which ``cal_peer_up`` is low, so a low of one cycle leaves no
+old credit in use. Its counts are 27 bits wide. The earlier RTL discarded
+the return whose credit had been spent, and its credit count first wrapped
+at 256 and then stopped at 65,535, which let at most 65,535 descriptors wait
+at the calendar and held the engine below one visit per cycle at hop delays
+over about 84 us. The ``peer`` and ``burst`` runs show these faults on the
+earlier RTL.
