@@ -347,6 +347,10 @@ rises
 with no credit or one credit in the first cycle after it
 ``cal_peer_up`` low for one cycle with a descriptor held   burst
 at the calendar and with descriptors in the pipeline
+70,000 descriptors held at the calendar for their second   burst
+hop on 72,000 credits, each credit given back one cycle
+after its send, with new descriptors at one a cycle; 300
+sent back, then a calendar reset
 ``rst_reg_n`` alone while a table command waits for its    resets
 slot, with a request in the first clk_reg cycle after it
 ``rst_n`` and ``rst_reg_n`` together in mid-traffic, with  resets

@@ -437,6 +437,7 @@ module tb_markhor_hpe;
   int case_outputs = 0;
 
   bit calendar_auto = 1'b0;
+  bit calendar_keeps = 1'b0;
   int return_delay_min = 2;
   int return_delay_max = 30;
   bit tx_refund = 1'b1;
@@ -791,7 +792,7 @@ module tb_markhor_hpe;
       end else begin
         script_stalls++;
       end
-    end else if (calendar_auto && up && rx_credits > 0) begin
+    end else if (calendar_auto && !calendar_keeps && up && rx_credits > 0) begin
       for (int i = 0; i < held.size(); i++) begin
         if (held[i].due <= cycle) begin
           logic [127:0] descriptor = held[i].descriptor;
@@ -2563,6 +2564,7 @@ module tb_markhor_hpe;
     calendar_reset_drops_returns();
     credits_past_255();
     credits_past_65535();
+    returns_past_65535();
   endtask
 
   task automatic setup_credit_flows();
@@ -2734,6 +2736,137 @@ module tb_markhor_hpe;
     if (sent != 40) fail($sformatf("%0d of 40 descriptors left after 65,536 transmit credits", sent));
     tx_refund = 1'b1;
     wait_cycles(10);
+    check_counters();
+    check_credits_idle();
+  endtask
+
+  // More than 65,535 descriptors at the calendar
+  // The calendar keeps every forwarded descriptor and gives its credit back in the
+  // next cycle, so the credits held stay at HELD_CREDITS while the descriptors at
+  // the calendar grow by one a cycle. 70,000 of them are 4,465 more than a 16-bit
+  // count allows, and the 2,000 credits to spare cover the ten or so descriptors in
+  // the pipeline. Hop 330 delays them by 2^21 ticks (140 us), longer than the step.
+  localparam int HELD_CREDITS = 72_000;
+  localparam int HELD_DESCRIPTORS = 70_000;
+  localparam int SAMPLE_RETURNS = 300;
+  localparam int STALL_LIMIT = 100;
+
+  task automatic returns_past_65535();
+    logic [31:0] forced_before;
+    logic [31:0] forced_after;
+    logic [31:0] discards_before;
+    logic [31:0] discards_after;
+    longint taken_before;
+    longint done_before;
+    longint returns_before;
+    longint start;
+    longint first = -1;
+    longint last = -1;
+    longint lost;
+    longint span;
+    int presented = 0;
+    int forwarded = 0;
+    int ready_low = 0;
+    int held_most;
+    int sent;
+    bit stopped = 1'b0;
+    held_t oldest;
+
+    table_write(PROFILE, 330, make_profile(RATE_100G, 1 << 21, LIMIT_MAX, 0, 0));
+    counter_read(FORCED_SCRUBS, forced_before);
+    counter_read(PEER_DISCARDS, discards_before);
+
+    // credits up to HELD_CREDITS, one a cycle
+    tx_refund = 1'b0;
+    tx_owed = HELD_CREDITS - tx_credits;
+    wait_cycles(tx_owed + 4);
+    check_credits_idle();
+
+    // two descriptors at every clk_half edge, each credit back one cycle after its send
+    calendar_auto = 1'b1;
+    calendar_keeps = 1'b1;
+    tx_refund = 1'b1;
+    west_rate = 100;
+    west_auto = 1'b0;
+    taken_before = count[NEW_IN];
+    start = cycle;
+    while (forwarded < HELD_DESCRIPTORS) begin
+      while (west_queue.size() < 4 && presented < HELD_DESCRIPTORS) begin
+        west_queue.push_back(make_descriptor(system_time(), 64, TWO_HOP_FLOW, 0));
+        presented++;
+      end
+      @(negedge clk_core);
+      if (cal_tx_valid === 1'b1 && cal_tx_desc[71:69] == 3'd1) begin
+        if (first < 0) first = cycle;
+        last = cycle;
+        forwarded++;
+      end
+      if (ig_phase === 1'b1 && ig_ready !== 1'b1) ready_low++;
+      if (cycle - (first < 0 ? start : last) > STALL_LIMIT) begin
+        fail($sformatf("new descriptors stopped after %0d of %0d, with %0d held at the calendar on %0d transmit credits given (ig_ready %0d)",
+                       forwarded, HELD_DESCRIPTORS, held.size(), HELD_CREDITS, ig_ready));
+        west_queue.delete();
+        stopped = 1'b1;
+        break;
+      end
+    end
+    counter_read(FORCED_SCRUBS, forced_after);
+    held_most = held.size();
+    lost = last - first + 1 - forwarded;
+
+    // A forced scrub takes one slot of the stream and can cost ig_ready one
+    // clk_half edge, so the stream may fall two cycles behind for each.
+    if (!stopped) begin
+      if (count[NEW_IN] - taken_before != presented)
+        fail($sformatf("%0d of %0d presented descriptors were taken", count[NEW_IN] - taken_before, presented));
+      if (lost > 2 * (forced_after - forced_before))
+        fail($sformatf("%0d descriptors left over %0d cycles, %0d cycles late with %0d forced scrubs",
+                       forwarded, last - first + 1, lost, forced_after - forced_before));
+      if (ready_low > forced_after - forced_before)
+        fail($sformatf("ig_ready low at %0d clk_half edges with %0d forced scrubs", ready_low, forced_after - forced_before));
+    end
+
+    // the oldest come back on recirculation credits and find their transmit credits
+    returns_before = return_outputs;
+    done_before = count[DONE_OUT];
+    repeat (SAMPLE_RETURNS) begin
+      oldest = held.pop_front();
+      push_return(oldest.descriptor);
+    end
+    wait_cycles(SAMPLE_RETURNS + 40);
+    counter_read(PEER_DISCARDS, discards_after);
+    if (return_outputs - returns_before != SAMPLE_RETURNS || count[DONE_OUT] - done_before != SAMPLE_RETURNS)
+      fail($sformatf("%0d of %0d returns left for their second hop, %0d of them done, with %0d descriptors at the calendar",
+                     return_outputs - returns_before, SAMPLE_RETURNS, count[DONE_OUT] - done_before, held.size()));
+    if (discards_after != discards_before)
+      fail($sformatf("PEER_DISCARDS went from %0d to %0d while the calendar held %0d descriptors",
+                     discards_before, discards_after, held.size()));
+    $display("burst: %0d descriptors sent in %0d cycles (forced scrubs %0d), at most %0d at the calendar, %0d of them sent back",
+             forwarded, last - first + 1, forced_after - forced_before, held_most, SAMPLE_RETURNS);
+
+    // a calendar reset drops the rest, and two credits then let a pair through
+    // The task resumes here on a clk_reg edge, so it waits for the monitor to
+    // lower cal_peer_up before it asks for the rise.
+    tx_refund = 1'b0;
+    peer_request = 1'b0;
+    wait (cal_peer_up === 1'b0);
+    @(negedge clk_core);
+    peer_request = 1'b1;
+    wait_cycles(40);
+    peer_cutoff = -1;
+    calendar_keeps = 1'b0;
+    if (grants_since_rise != RECIRC_DEPTH)
+      fail($sformatf("%0d recirculation credits granted after the calendar reset, expected %0d", grants_since_rise, RECIRC_DEPTH));
+    tx_owed = 2;
+    wait_cycles(4);
+    send_flow(ONE_HOP_FLOW, 2, 40, sent, span);
+    if (sent != 2 || span != 1)
+      fail($sformatf("%0d of a pair left, %0d cycles apart, on 2 transmit credits after the calendar dropped %0d descriptors, expected 2 back to back",
+                     sent, span, held_most - SAMPLE_RETURNS));
+
+    tx_refund = 1'b1;
+    tx_owed = 2;
+    drain();
     check_counters();
     check_credits_idle();
   endtask

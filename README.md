@@ -338,15 +338,18 @@ of `f0a554a` (2 h 28 min, `runs/route_7.rst`), whose views are recorded in
   side). The sign-off's port budgets pass.
 - Release 1.3 is not released, and its release run, views and release bars
   are not done.
-- The new credit rule reserves a transmit credit for every descriptor that
+- The credit rule reserves a transmit credit for every descriptor that
   the calendar holds for another hop, so a calendar that keeps a return's
   credit until it sends the return back needs about twice as many credits
-  as returns it holds to keep new descriptors flowing (specification,
-  section Merge). The workload run keeps one visit per cycle with the
-  bench's calendar, which gives each credit back at once.
-- The testbench's 65,536-credit step shows only that the count does not
-  wrap. That the count stops at exactly 65,535 would take 65,535 sends and
-  is not checked.
+  as returns it holds to keep new descriptors flowing (interface, East).
+  The `burst` run holds 70,000 descriptors at the calendar on 72,000
+  credits that come back one cycle after each send, and sends 300 of them
+  back. It does not try a calendar that keeps each credit until the
+  return, and the stop of the credit count at 134,217,727 is not
+  simulated.
+- The bench's calendar sends back, after `rst_n`, descriptors that the
+  engine sent before it, which the interface's Calendar reset paragraph no
+  longer allows. The `resets` run passes with them.
 - The `resets` run accepts either outcome for a profile write raised one
   clk_reg cycle after `rst_reg_n` falls, which the interface says is never
   forwarded before the reset acts.
