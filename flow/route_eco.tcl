@@ -99,6 +99,35 @@ foreach item $left {
   puts [format "markhor route eco: left %s (hold %.2f ps at FF, setup %s ps at SS)" $name $slack $setup]
 }
 
+# clock pins far out on a tree net
+# A register whose clock pin has more than clock_slew_limit ps of slew at SS
+# gets a buffer of its own beside it, ahead of the setup repair, which then
+# sees the later clock. On route_13 a launch register of the service multiply
+# hung from a branch net 25 um from its driver, on the wire that runs on to a
+# leaf buffer 74 um away, and read 67.2 ps at TT against the sign-off's 60.
+# Such wire-bound pins read 1.1 to 1.2 times their TT slew at SS, so 60 ps
+# here stands for 50 to 55 ps at TT. A buffer's own input is not a clock pin
+# of the sign-off's check.
+set clock_slew_limit 60.0
+set clock_buffers 0
+foreach pin [get_pins -of_objects [all_registers] -filter "is_clock"] {
+  set slew [get_property $pin slew_max]
+  if {$slew eq "INF" || $slew <= $clock_slew_limit} continue
+  set sink [sta::sta_to_db_pin $pin]
+  set name clkbuf_route_sink_$clock_buffers
+  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_SL -load_pins $pin \
+    -buffer_name $name -net_name clknet_route_sink_$clock_buffers
+  set buffer ""
+  foreach iterm [[$sink getNet] getITerms] {
+    if {[$iterm isOutputSignal]} { set buffer [$iterm getInst] }
+  }
+  if {$buffer eq "" || [[$buffer getMaster] getName] ne "BUFx4f_ASAP7_75t_SL"} { error "route eco: no buffer ahead of [get_full_name $pin]" }
+  $buffer setLocation {*}[[$sink getInst] getLocation]
+  incr clock_buffers
+  puts [format "markhor route eco: %s ahead of %s (%.1f ps of clock slew at SS)" [$buffer getName] [get_full_name $pin] $slew]
+}
+puts "markhor route eco: $clock_buffers clock pins over $clock_slew_limit ps given a buffer"
+
 # setup
 # The routed-database change (flow/eco.tcl) can only swap threshold
 # voltages, and on route_8 it left the state loop 13.6 ps short at SS after
