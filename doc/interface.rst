@@ -369,7 +369,8 @@ raised while the engine initializes, 100 cycles after the
 rise of ``rst_n`` or 2 cycles before ``cal_link_up``
 ``rst_reg_n`` pulses of one, two and three clk_reg cycles  resets
 and of half a cycle, each with a profile write and with a
-SEED write raised at the rise or one clk_reg cycle after it
+SEED write raised at the rise or one clk_reg cycle after
+it
 ========================================================== ====================
 
 In the runs with a waiting table command, the calendar returns a descriptor

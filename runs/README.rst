@@ -80,6 +80,15 @@ route_11     global route      -1.6     -2        -        0         -       -  
 route_11     routed            -21.4    -51       +2.3     0         0       -        1,237
 route_11     routed, changed   +10.56   0         -        0         -       -        1,237
 signoff_11   sign-off          +10.56   0         +5.01    -         0       6,207    1,237
+route_13     placement         -16.54   -95       -        -         -       -        -
+route_13     tree, repaired    -12.01   -48       -        -         -       -        -
+route_13     global route      -26.2    -251      -        0         -       -        1,319
+route_13     routed            -21.2    -192      -        0         0       -        1,319
+route_13     routed, changed   +8.55    0         +5.1     0         0       -        1,319
+signoff_13   sign-off          +8.55    0         +5.07    -         0       6,318    1,319
+route_14     routed            -21.2    -192      -        0         0       -        1,319
+route_14     routed, changed   +9.31    0         +5.1     0         0       -        1,319
+signoff_14   sign-off          +9.31    0         +5.07    -         0       6,318    1,319
 ============ ================= ======== ========= ======== ========= ======= ======== ==========
 
 ``place_1`` placed the RTL at ``1543ebf``; ``place_2`` is the placement that
@@ -173,8 +182,17 @@ an error of its extraction script, so its routed rows come from the hand-run
 rest of the route recipe, the first from ``flow/eco.tcl``'s reading with its
 hold figure from the FF probe, and ``signoff_11`` is its whole sign-off.
 
+``route_13`` (``route_13.rst``) is one ``make final NUM_CORES=8`` in a clean
+clone of ``e55164e``, and ``signoff_13`` its whole sign-off, run with
+``--record`` (failed on one clock pin's slew). ``route_14`` is the route
+stage built again in the same clone from ``route_13``'s global route, with the
+routing session of ``ccd4b99``, and ``signoff_14`` its whole sign-off,
+SIGNOFF PASS. Their routed rows are the routing session's reading of the
+first detailed route and the recovery's last reading, and the hold figures
+are the FF probes' after the second detailed route.
+
 Records: ``place_1.rst``, ``bench_1.rst`` to ``bench_4.rst``, ``cts_stock.rst``,
-``cts_1.rst`` to ``cts_8.rst``, ``route_1.rst`` to ``route_11.rst``, ``power_1.rst``,
+``cts_1.rst`` to ``cts_8.rst``, ``route_1.rst`` to ``route_11.rst``, ``route_13.rst`` (``route_13`` and ``route_14``), ``power_1.rst``,
 ``signoff_1.rst``, ``clocks_1.rst`` (clock insertion breakdown of ``route_5``),
 ``drc_1.rst`` (via rules over the whole GDS of ``route_5``), and
 ``views_1.rst`` and ``views_2.rst`` (hand-off views of ``route_6`` and ``route_7``),

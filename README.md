@@ -19,29 +19,34 @@ The pictures are drawn by `make pictures` from the final database of run
 south-west keep-out, and the clock trees from each driver to its loads.
 
 **Status: Release 1.2 is the released design. Main's design gives SIGNOFF
-PASS on its layout `route_11`, which was not built by one `make` run.**
-Main builds one design, whose RTL and testbench carry ECO 1 and the mend of
-the east credit loop (see the specification, section RTL freeze), on the
-outline and pin positions frozen at RTL freeze. Its layout `route_11`
-(`runs/route_11.rst`) was judged by `signoff_11`, the whole sign-off run
-from the checkout of `77eea87` with `route_11`'s figures in
-`runs/signoff.csv`:
+PASS on its layout `route_14`.**
+Main builds one design, whose RTL and testbench carry ECO 1 and the mended
+east credit loop with 27-bit counts (see the specification, sections Merge
+and RTL freeze), on the outline and pin positions frozen at RTL freeze.
+`route_13` was one `make final NUM_CORES=8` in a clean clone of `e55164e`,
+and its sign-off failed only the clock slew, at one register that the tree
+builder had hung far out on a branch net. The routing session now gives
+such a pin a buffer of its own (`ccd4b99`), and `route_14` is the route
+stage built again by `make final` in the same clone, from `route_13`'s
+global route (`runs/route_13.rst`). Its sign-off `signoff_14`, the whole
+`signoff run` from that clone at `ba2fcff`, compared with the figures that
+`route_13`'s sign-off recorded in `runs/signoff.csv`:
 
-    SIGNOFF PASS markhor_hpe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS markhor_hpe: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
-Setup at SS is +10.6 ps and hold at FF +5.0 ps in both modes, and every
-project script passes on it (clock report, reset X-check, scan shift, SLVT
-share 7.7%, 1,237 hold cells, floorplan). Its views pass their check and
-fault test. The routing session of `route_11` stopped on an error of its new
-extraction script after the first detailed route. The script was mended
-(`77eea87`), and the rest of the route recipe and ORFS `finish` were run by
-hand on the written database with the Makefile's commands, so `make` from a
-clean checkout has not yet built this database. A second build of the route stage with the
-mended script (`route_12`, from `route_11`'s global route) is recorded
-in `runs/route_11.rst`.
-Release 1.3 (power and area recovery) is not released. The first layout of
-the mend, `route_10`, failed the sign-off on setup, the router's patches and
-two bare scan inputs (`runs/route_10.rst`).
+The lock is not applicable there because the clone has no locked limits
+beside it; `signoff run --only lock` from the project's checkout passes.
+Setup at SS is +9.3 ps and hold at FF +5.1 ps in both modes.
+Every project script of `make signoff` passes on it (clock report, reset
+X-check, scan shift, SLVT share 7.8%, memory power, 1,319 hold cells,
+floorplan) except `release-targets`, Release 1.3's own clock targets, which
+misses the clk_core/clk_half crossing skew at SS by 0.7 ps (60.7 ps against
+60; the block's limit is 80).
+`make views-faults VIEWS_RUN=route_14` in the same clone wrote the views,
+whose check passed, and the fault test passed 35 of 35 cases.
+A clean-checkout `make signoff` of main has not been run: `route_14`'s
+route stage was built after a script change, in the clone that had built
+`route_13`. Release 1.3 (power and area recovery) is not released.
 
 Release 1.1: `make signoff` from a clean checkout of commit
 `f0a554a` (run `route_7`, record `runs/route_7.rst`) built the block to GDS,
@@ -70,37 +75,33 @@ Release 1.1's under Releases.
 
 ## Targets
 
-Every figure below is from main's layout `route_11` or its sign-off
-`signoff_11` unless the row names another run. Release 1.1's figures
+Every figure below is from main's layout `route_14` or its sign-off
+`signoff_14` unless the row names another run. Release 1.1's figures
 (`route_7`, `signoff_7`) are in `runs/route_7.rst`.
 
 | target | limit | measured | run (commit) |
 |---|---|---|---|
-| visits per clk_core cycle, workload run | at least 1.0 | 1.0 | `signoff_11` |
-| recirculation input to calendar output | at most 10 cycles | 8 | `signoff_11` |
-| setup slack at SS, placed, OCV and uncertainty in | within 5% of the period (-53 ps on clk_core) | -2.48 ps | `route_11` (flow's figure) |
-| setup slack, functional mode, SS / TT / FF, routed | not negative | +10.6 / +48.3 / +66.2 ps | `signoff_11` |
-| hold slack, functional mode, SS / TT / FF | not negative | +19.3 / +11.9 / +5.0 ps | `signoff_11` |
-| hold slack, shift mode, SS / TT / FF | not negative | +19.3 / +11.9 / +5.0 ps | `signoff_11` |
-| slew | 0.32 ns | worst 0.3193 ns at SS (`input334/A`), 0.227 ns at TT, 0.215 ns at FF, no pin over | `signoff_11` |
-| clock slew at TT | 60 ps | 47.6 ps | `signoff_11` |
-| insertion delay clk_core / clk_half / clk_qtr at SS | 350 / 420 / 420 ps | 330.9 / 336.5 / 321.3 ps | `route_11`, `scripts/clock_report.py` |
-| skew within a domain, and at crossing flops, at SS | 80 ps | clk_core 59.9, clk_half 9.2, clk_qtr 33.9 ps; crossings clk_core/clk_half 42.7 and clk_core/clk_qtr 33.9 ps | `route_11`, `scripts/clock_report.py` |
-| static IR drop per rail | 3% | VDD 1.49% (10.4 mV), VSS 1.74% (12.2 mV), each memory at its budget | `signoff_11` |
-| power on the workload run | none | 40.28 mW at TT (estimate, see below) | `signoff_11` |
-| SLVT share of cells | at most 25% | 7.7% | `route_11`, `scripts/vt_share.py` |
+| visits per clk_core cycle, workload run | at least 1.0 | 1.0 | `signoff_14` |
+| recirculation input to calendar output | at most 10 cycles | 8 | `signoff_14` |
+| setup slack at SS, placed, OCV and uncertainty in | within 5% of the period (-53 ps on clk_core) | -16.54 ps | `route_13` (flow's figure; `route_14` shares its placement) |
+| setup slack, functional mode, SS / TT / FF, routed | not negative | +9.3 / +44.3 / +61.5 ps | `signoff_14` |
+| hold slack, functional mode, SS / TT / FF | not negative | +16.3 / +10.7 / +5.1 ps | `signoff_14` |
+| hold slack, shift mode, SS / TT / FF | not negative | +16.3 / +10.7 / +5.1 ps | `signoff_14` |
+| slew | 0.32 ns | worst 0.2997 ns at SS (`u_hop_pipeline.word_c8[5]` scan input), 0.209 ns at TT, 0.188 ns at FF, no pin over | `signoff_14` |
+| clock slew at TT | 60 ps | 51.9 ps (`route_13`: 67.2 ps, failed) | `signoff_14` |
+| insertion delay clk_core / clk_half / clk_qtr at SS | 350 / 420 / 420 ps | 323.1 / 333.4 / 326.8 ps | `route_14`, `scripts/clock_report.py` |
+| skew within a domain, and at crossing flops, at SS | 80 ps | clk_core 59.8, clk_half 10.6, clk_qtr 40.4 ps; crossings clk_core/clk_half 60.7 and clk_core/clk_qtr 48.8 ps | `route_14`, `scripts/clock_report.py` |
+| static IR drop per rail | 3% | VDD 1.51% (10.6 mV), VSS 1.74% (12.2 mV), each memory at its budget | `signoff_14` |
+| power on the workload run | none | 40.37 mW at TT (estimate, see below) | `signoff_14` |
+| SLVT share of cells | at most 25% | 7.8% | `route_14`, `scripts/vt_share.py` |
 | utilization at the floorplan | 53% | 53.0% | `place_1` |
-| die area | at most 30,524 um2 | 30,524 um2 (197.64 x 154.44 um) | `signoff_11` |
-| cells, buffers and ties aside | ceiling of 76,000 in the limits (the sign-off allows up to 114,000) | 37,106 (39,994 synthesized) | `signoff_11` |
-| DRC, LVS, routing | clean | pass | `signoff_11` |
-| control outputs known after reset | none unknown | pass on the RTL, the synthesized netlist and the final netlist | `route_11`, `scripts/reset_xcheck.py` |
-| scan chains shift end to end | eight chains | pass, 853 to 856 flops, 3 lockup latches | `route_11`, `scripts/scan_shift.py` |
-| line and branch coverage of the RTL | 90% | 99.4% / 98.7% | `signoff_11` |
-| mutants caught, all modules / control logic | at least 85% / 70% | 93.3% / 100% (28 of 30, 20 of 20) | `signoff_11` |
-
-The slew at SS keeps 0.7 ps to its limit, at the input buffer of
-`cal_rx_desc[103]`, which a hold cell drives. The routing session's slew repair,
-which works to 5% under the limit, did not run on `route_11`.
+| die area | at most 30,524 um2 | 30,524 um2 (197.64 x 154.44 um) | `signoff_14` |
+| cells, buffers and ties aside | ceiling of 76,000 in the limits (the sign-off allows up to 114,000) | 37,833 (40,830 synthesized) | `signoff_14` |
+| DRC, LVS, routing | clean | pass | `signoff_14` |
+| control outputs known after reset | none unknown | pass on the RTL, the synthesized netlist and the final netlist | `route_14`, `scripts/reset_xcheck.py` |
+| scan chains shift end to end | eight chains | pass, 856 to 858 flops, 3 lockup latches | `route_14`, `scripts/scan_shift.py` |
+| line and branch coverage of the RTL | 90% | 99.4% / 98.7% | `signoff_14` |
+| mutants caught, all modules / control logic | at least 85% / 70% | 93.3% / 100% (28 of 30, 20 of 20) | `signoff_14` |
 
 Figures from the memories' power are estimates, since their Liberty energies
 are placeholders. The sign-off reads copies of the memories' views without
@@ -127,25 +128,26 @@ Release 1.3 keeps the RTL of ECO 1 and changes the implementation. Its
 targets against Release 1.2 are goals in `signoff/markhor_hpe.toml` and
 project steps of `make signoff` (`hold-cells`, `release-targets`):
 
-| target | Release 1.2 (`release_4`) | goal | `route_9` (flow of `6384e9b`) | `route_11` (main) |
+| target | Release 1.2 (`release_4`) | goal | `route_11` | `route_14` (main) |
 |---|---|---|---|---|
-| hold cells (`hold*`, `scripts/hold_cells.py`) | 4,287 | at most 2,143 | 1,721 | 1,237 |
-| standard-cell power at TT, workload run | 9.947 mW | at most 9.450 mW | 8.603 mW | 8.598 mW |
-| leakage at TT (sign-off's `leakage_power_mw`) | 1.837 mW | recorded | 1.796 mW | 1.783 mW |
-| standard-cell area | 6,383.4 um2 | below it | 6,140.4 um2 | 6,207.0 um2 |
-| SLVT share | 12.11% | at most 12.11% | 9.0% (4,062 of 45,131) | 7.7% (3,493 of 45,588) |
-| setup slack, functional mode, SS | +2.0 ps | at least +2.0 ps | +3.15 ps | +10.56 ps |
-| hold slack at FF, func / shift | +3.6 / +3.3 ps | at least +3.3 ps | +5.3 ps (worst of both modes) | +5.0 / +5.0 ps |
-| clk_core insertion at SS | 334.9 ps | at most 335.0 ps | 345.9 ps, missed | 330.9 ps |
-| skew and crossing skew at SS | at most 56.0 ps | at most 60 ps | 73.9 ps on clk_core, missed; crossings 48.2 and 43.0 ps | 59.9 ps on clk_core; crossings 42.7 and 33.9 ps |
+| hold cells (`hold*`, `scripts/hold_cells.py`) | 4,287 | at most 2,143 | 1,237 | 1,319 |
+| standard-cell power at TT, workload run | 9.947 mW | at most 9.450 mW | 8.598 mW | 8.695 mW |
+| leakage at TT (sign-off's `leakage_power_mw`) | 1.837 mW | recorded | 1.783 mW | 1.789 mW |
+| standard-cell area | 6,383.4 um2 | below it | 6,207.0 um2 | 6,318.0 um2 |
+| SLVT share | 12.11% | at most 12.11% | 7.7% (3,493 of 45,588) | 7.8% (3,632 of 46,647) |
+| setup slack, functional mode, SS | +2.0 ps | at least +2.0 ps | +10.56 ps | +9.31 ps |
+| hold slack at FF, func / shift | +3.6 / +3.3 ps | at least +3.3 ps | +5.0 / +5.0 ps | +5.1 / +5.1 ps |
+| clk_core insertion at SS | 334.9 ps | at most 335.0 ps | 330.9 ps | 323.1 ps |
+| skew and crossing skew at SS | at most 56.0 ps | at most 60 ps | 59.9 ps on clk_core; crossings 42.7 and 33.9 ps | 59.8 ps on clk_core; crossings 60.7 ps (clk_core/clk_half), missed, and 48.8 ps |
 | visits per cycle / recirculation latency | 1.0 / 8 | unchanged | 1.0 / 8 | 1.0 / 8 |
 
-`route_11`'s figures are from `signoff_11` and the project scripts on its
-final database (`runs/route_11.rst`). Its clk_core skew keeps 0.1 ps to the
-target. Release 1.3's release run, views and release bars are not done.
-
-`route_9`'s die came out 198.72 x 153.36 um, since the flow then sized it
-from each synthesis, and its figures are not those of the frozen outline.
+`route_14`'s figures are from `signoff_14` and the project scripts on its
+final database (`runs/route_13.rst`), and `route_11`'s from `signoff_11`
+(`runs/route_11.rst`). `route_14` misses the crossing-skew target by 0.7 ps
+and keeps 0.2 ps of clk_core skew to it. `route_9`'s figures are in
+`runs/route_9.rst`, on a die of 198.72 x 153.36 um that the flow then
+sized from each synthesis. Release 1.3's release run, views and release bars are
+not done.
 
 The first routed build, `route_8` (`runs/route_8.rst`), met the hold-cell,
 power, area and hold targets and missed setup (-13.6 ps), the clock slew
@@ -197,6 +199,11 @@ What has changed, with the runs that decided it:
   removes no buffer, to keep clear of an OpenROAD 26Q2 defect that stopped
   `route_10`'s repair with signal 11 (a destroyed net leaves its read
   parasitics to the next net made in its slot).
+- The routing session gives a register clock pin over 60 ps of slew at SS
+  a clock buffer of its own, beside the register and ahead of the setup
+  repair. `route_13` failed the sign-off on one such pin, a register that
+  the tree builder had hung 25 um out on a branch net (67.2 ps at TT, limit
+  60), and `route_14` has the buffer (`runs/route_13.rst`).
 
 ### Release 1.2
 
@@ -307,21 +314,9 @@ of `f0a554a` (2 h 28 min, `runs/route_7.rst`), whose views are recorded in
 
 ## Open items
 
-- `route_11` was not built by one `make` run. Its routing session stopped
-  on the extraction script's error, so the session's hold cells, setup
-  repair, slew repair and second detailed route did not run on it, and the
-  rest of the route recipe was run by hand (`runs/route_11.rst`). A
-  full `make signoff` from a clean checkout is still to be run.
-- The reduced extraction and the repair without buffer removal kept the
-  routing session's setup repair clear of OpenROAD's crash on `route_12`, the
-  route stage built again from `route_11`'s global route (-21.4 to +5.1 ps,
-  16 cells new or resized, 2 delay cells). Its second detailed route ended
-  with no marker and the routed-database change read +10.4 ps at SS. Its
-  recovery and `finish` had not ended when this was written, and it was not
-  judged by the sign-off (`runs/route_11.rst`, The routing session again).
 - On `route_11` the first detailed route read -21.4 ps against global
   routing's -1.6 ps, at the time counter `u_recirc_merge.now`. The cause was
-  not traced. Threshold-voltage swaps on the routed database mended it.
+  not traced. On `route_13` it read -21.2 ps against -26.2 ps.
 - Why seven M2 shapes of `route_10`'s database were missing from its GDS was
   not traced. `route_11`'s GDS holds every shape of its database.
 - `route_10`'s tree step read -41.1 ps and its global route -36.8 ps after
@@ -329,12 +324,14 @@ of `f0a554a` (2 h 28 min, `runs/route_7.rst`), whose views are recorded in
   outline and pins, and the credit logic's two new registers, were not
   separated by any experiment. With the Booth multipliers the question no
   longer decides closure.
-- `runs/signoff.csv` holds `route_11`'s figures (`signoff_11`).
-- On `route_11` the clk_half reference register comes 30.2 ps after
-  clk_core's at SS (11.8 ps on `route_7`). The west budgets count from it,
-  so a parser register clocked at the clk_core reference would see
-  `ig_ready` about 11.9 ps short of setup at SS, taken as a difference of
-  the sign-off's figures and not by a timing run (integration notes, West
+- `runs/signoff.csv` holds the figures that `route_13`'s sign-off recorded,
+  against which `signoff_14`'s record check passed.
+- On `route_14` the clk_half reference register comes 45.6 ps after
+  clk_core's at SS (30.2 ps on `route_11`, 11.8 ps on `route_7`). The west
+  budgets count from it, so a parser register clocked at the clk_core
+  reference would see `ig_ready` about 30.0 ps short of setup at SS and the
+  west inputs about 7.2 ps of hold at FF, taken as differences of the
+  sign-off's figures and not by a timing run (integration notes, West
   side). The sign-off's port budgets pass.
 - Release 1.3 is not released, and its release run, views and release bars
   are not done.
@@ -353,11 +350,13 @@ of `f0a554a` (2 h 28 min, `runs/route_7.rst`), whose views are recorded in
 - The `resets` run accepts either outcome for a profile write raised one
   clk_reg cycle after `rst_reg_n` falls, which the interface says is never
   forwarded before the reset acts.
-- Release 1.3's clock targets were missed on `route_9` (clk_core insertion
-  345.9 ps against 335 ps and skew 73.9 ps against 60 ps at SS) and are met
-  on `route_11` (330.9 and 59.9 ps), with 0.1 ps of skew to spare. Nothing
-  was changed in the clock tree for it, so the next layout may miss them
-  again.
+- Release 1.3's clock targets are missed on `route_14` by the clk_core to
+  clk_half crossing skew at SS, 60.7 ps against 60 ps (`route_13`: 60.8 ps),
+  so `make signoff`'s `release-targets` step fails. The clk_half capture
+  registers of the gearbox sit near 331 ps and the clk_core registers that
+  read them near 273 ps. Nothing in the flow aims at this target, and the
+  clk_core skew keeps only 0.2 ps to its 60 ps. The block's own limit of
+  80 ps is met.
 - The placement of `route_9` read -26.35 ps where `route_8`'s record gives
   -4.25 ps for the same flow files; the cause is not found.
 - The hold cells that the global-route repair adds at scan inputs (388 in
@@ -369,12 +368,6 @@ of `f0a554a` (2 h 28 min, `runs/route_7.rst`), whose views are recorded in
   `route_9` that was one hold cell, whose path had 93 ps of hold slack at FF,
   and on `route_11` four hold cells at `cal_rx_desc` inputs. The sign-off's
   hold check judged the result both times.
-- The clk_core insertion at SS leaves 19.1 ps to its limit of 350 ps on
-  `route_11`, short of the 20 ps of margin aimed at for every clock figure.
-- The routing session's own change (delay cells, setup repair and slew
-  repair before a second `detailed_route`, `flow/route_eco.tcl`) has been
-  run at full size in `route_7` (seven delay cells) and `route_9` (four
-  delay cells and 27 cells new or resized), not on `route_10` or `route_11`.
 - The timing models are functional mode only.
 - Two mutants survive (6, the reset value of the service write enable, and
   14, the clock of recirculation entry 13's gate). Each rests on a written
@@ -400,10 +393,6 @@ of `f0a554a` (2 h 28 min, `runs/route_7.rst`), whose views are recorded in
   and a top reads the two launches of `ig_ready` (one clk_core cycle for
   `port_open`, two for `ready_half`) as one arc (integration notes, section
   West side). The clk_reg arcs are the tool's own and were not measured.
-- Against a parser register clocked at the clk_core reference, `ig_ready`
-  would keep about 0.3 ps of setup at SS. That is arithmetic on the
-  reported slacks in the integration notes (section West side), not a
-  timing run with the parser.
 - The flow's `6_final.gds` is merged again by each later `make final` call,
   so its copies differ in the GDS date records.
 
