@@ -121,6 +121,9 @@ export MARKHOR_GRT_LEAF_SLEW = 60
 export MARKHOR_GRT_SKEW_OUT_MARGIN = 20
 export MARKHOR_GRT_SKEW_LATEST = 330
 export MARKHOR_GRT_LAUNCH_IN_MARGIN = 60
+# clk_core registers of a crossing with a divided clock are clocked no more
+# than this before the latest register of its crossings (flow/grt_eco.tcl)
+export MARKHOR_GRT_CROSSING_SKEW = 60
 
 # final report
 # The platform gives M8 and M9 no resistance, which stops the drop analysis.

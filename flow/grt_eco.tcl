@@ -289,6 +289,138 @@ if {$step eq "skew"} {
     report_worst_slack -max -digits 1
   }
   puts "markhor global route launch: [dict size $moved] registers clocked one level earlier"
+
+  # crossing registers
+  # The clk_core registers that launch or capture a path to or from a divided
+  # clock are clocked no more than MARKHOR_GRT_CROSSING_SKEW ps before the
+  # latest register of that divided clock's crossings, on global routing's
+  # parasitics at SS. An earlier one gets its clock later by a BUFx2 (about
+  # 25 ps), one buffer for each run of at most four such registers of a leaf
+  # net, as above, when the paths out of it keep MARKHOR_GRT_SKEW_OUT_MARGIN
+  # ps, its data input keeps the hold margin plus 12 ps at FF, and it stays
+  # within the cap. On route_14 the ingress gearbox's output registers, behind
+  # their own clock gate, were the earliest clk_core registers of the
+  # clk_half crossing and set its skew: 76.2 ps here and 60.7 ps in the clock
+  # report of the routed design at SS, against Release 1.3's 60.
+  estimate_parasitics -global_routing
+  # slow-corner latency of every register clock pin, by clock
+  proc markhor_slow_arrivals {} {
+    set arrivals {}
+    dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+      dict for {pin corners} $pins {
+        if {[dict exists $corners slow]} {
+          dict set arrivals $clock [sta::get_full_name $pin] [sta::time_sta_ui [dict get $corners slow]]
+        }
+      }
+    }
+    return $arrivals
+  }
+  # per divided clock: its latest crossing register and the clk_core
+  # registers of its crossings with their arrivals
+  proc markhor_crossing_registers {arrivals} {
+    set found {}
+    foreach divided {clk_half clk_qtr} {
+      set core {}
+      set latest ""
+      foreach {from to} [list clk_core $divided $divided clk_core] {
+        foreach path_end [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay max \
+                            -scenes slow -group_path_count 1000000 -endpoint_path_count 1] {
+          foreach side {startpoint endpoint} clock [list $from $to] {
+            set cell [get_cells -quiet -of_objects [get_property $path_end $side]]
+            if {![llength $cell]} continue
+            set name [get_full_name $cell]
+            if {$clock eq "clk_core"} {
+              if {[dict exists $arrivals clk_core $name/CLK]} { dict set core $name [dict get $arrivals clk_core $name/CLK] }
+            } elseif {[dict exists $arrivals $divided $name/CLK]} {
+              set time [dict get $arrivals $divided $name/CLK]
+              if {$latest eq "" || $time > $latest} { set latest $time }
+            }
+          }
+        }
+      }
+      if {$latest eq "" || ![dict size $core]} { error "global route eco: no crossing between clk_core and $divided at registers" }
+      dict set found $divided [list $latest $core]
+    }
+    return $found
+  }
+  set crossings [markhor_crossing_registers [markhor_slow_arrivals]]
+  set chosen {}
+  set left 0
+  dict for {divided figures} $crossings {
+    lassign $figures latest core
+    set earliest [tcl::mathfunc::min {*}[dict values $core]]
+    puts [format "markhor global route crossing: clk_core/%s, %d clk_core registers, %.1f ps from %.1f to the latest %s register" \
+      $divided [dict size $core] [expr {$latest - $earliest}] $earliest $divided]
+    dict for {name time} $core {
+      if {$latest - $time <= $::env(MARKHOR_GRT_CROSSING_SKEW) || [dict exists $chosen $name]} continue
+      set inst [sta::sta_to_db_inst [sta::find_instance $name]]
+      set reason ""
+      if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+        set reason "no flip-flop"
+      } elseif {[dict exists $moved $name]} {
+        set reason "clocked earlier for setup"
+      } elseif {$time + $step_slow > $cap} {
+        set reason [format "cap %.1f" $cap]
+      } else {
+        set out 1e30
+        foreach output [get_pins -of_objects [sta::find_instance $name] -filter "direction == output"] {
+          set value [get_property $output slack_max]
+          if {$value ne "INF"} { set out [expr {min($out, $value)}] }
+        }
+        if {![dict exists $room $name]} { error "global route eco: no hold figure for $name" }
+        set hold [lindex [dict get $room $name] 0]
+        if {$out - $step_slow < $::env(MARKHOR_GRT_SKEW_OUT_MARGIN)} {
+          set reason [format "%.1f ps out" $out]
+        } elseif {$hold - $step_fast < $::env(HOLD_SLACK_MARGIN)} {
+          set reason [format "%.1f ps of hold" $hold]
+        }
+      }
+      if {$reason ne ""} {
+        puts [format "markhor global route crossing: %s at %.1f ps left, %s" $name $time $reason]
+        incr left
+        continue
+      }
+      dict set chosen $name $time
+    }
+  }
+  set groups {}
+  dict for {name time} $chosen {
+    set iterm [[sta::sta_to_db_inst [sta::find_instance $name]] findITerm CLK]
+    dict lappend groups [[$iterm getNet] getName] $iterm
+  }
+  set crossing_buffers 0
+  dict for {net_name iterms} $groups {
+    set iterms [lsort -command {apply {{a b} {
+      expr {[lindex [[$a getInst] getLocation] 0] - [lindex [[$b getInst] getLocation] 0]}
+    }}} $iterms]
+    for {set first 0} {$first < [llength $iterms]} {incr first 4} {
+      set run [lrange $iterms $first [expr {$first + 3}]]
+      set sum_x 0
+      set sum_y 0
+      foreach iterm $run {
+        lassign [[$iterm getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      add_buffer BUFx2_ASAP7_75t_L markhor_grt_cross_$crossing_buffers [$block findNet $net_name] $run \
+        [expr {$sum_x / [llength $run]}] [expr {$sum_y / [llength $run]}]
+      incr crossing_buffers
+    }
+  }
+  puts "markhor global route crossing: [dict size $chosen] registers clocked later by $crossing_buffers buffers, $left left"
+  if {$crossing_buffers} {
+    detailed_placement
+    global_route -end_incremental
+    global_route -start_incremental
+    estimate_parasitics -global_routing
+    set crossings [markhor_crossing_registers [markhor_slow_arrivals]]
+    dict for {divided figures} $crossings {
+      lassign $figures latest core
+      set earliest [tcl::mathfunc::min {*}[dict values $core]]
+      puts [format "markhor global route crossing: after, clk_core/%s %.1f ps from %.1f to the latest %s register" \
+        $divided [expr {$latest - $earliest}] $earliest $divided]
+    }
+  }
 }
 
 if {$step eq "hold" || $step eq "shift"} {
