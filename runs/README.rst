@@ -89,6 +89,12 @@ signoff_13   sign-off          +8.55    0         +5.07    -         0       6,3
 route_14     routed            -21.2    -192      -        0         0       -        1,319
 route_14     routed, changed   +9.31    0         +5.1     0         0       -        1,319
 signoff_14   sign-off          +9.31    0         +5.07    -         0       6,318    1,319
+route_15     placement         -16.54   -95       -        -         -       -        -
+route_15     tree, repaired    -12.01   -48       -        -         -       -        -
+route_15     global route      -26.2    -251      -        0         -       -        1,317
+route_15     routed            -22.3    -194      -        0         0       -        1,317
+route_15     routed, changed   +6.00    0         +5.9     0         0       -        1,317
+signoff_15   sign-off          +6.00    0         +5.89    -         0       6,320    1,317
 ============ ================= ======== ========= ======== ========= ======= ======== ==========
 
 ``place_1`` placed the RTL at ``1543ebf``; ``place_2`` is the placement that
@@ -190,9 +196,14 @@ routing session of ``ccd4b99``, and ``signoff_14`` its whole sign-off,
 SIGNOFF PASS. Their routed rows are the routing session's reading of the
 first detailed route and the recovery's last reading, and the hold figures
 are the FF probes' after the second detailed route.
+``route_15`` (``route_15.rst``) is one ``make final NUM_CORES=8`` and one
+``make signoff NUM_CORES=8`` in a clean clone of ``bb87db6``, whose
+global-route step clocks later the clk_core registers that set a crossing's
+skew, and ``signoff_15`` is the sign-off of that ``make signoff``, SIGNOFF
+PASS with the lock checked. Its rows are read the same way.
 
 Records: ``place_1.rst``, ``bench_1.rst`` to ``bench_4.rst``, ``cts_stock.rst``,
-``cts_1.rst`` to ``cts_8.rst``, ``route_1.rst`` to ``route_11.rst``, ``route_13.rst`` (``route_13`` and ``route_14``), ``power_1.rst``,
+``cts_1.rst`` to ``cts_8.rst``, ``route_1.rst`` to ``route_11.rst``, ``route_13.rst`` (``route_13`` and ``route_14``), ``route_15.rst``, ``power_1.rst``,
 ``signoff_1.rst``, ``clocks_1.rst`` (clock insertion breakdown of ``route_5``),
 ``drc_1.rst`` (via rules over the whole GDS of ``route_5``), and
 ``views_1.rst`` and ``views_2.rst`` (hand-off views of ``route_6`` and ``route_7``),
