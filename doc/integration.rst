@@ -8,25 +8,32 @@ resets and scan enter on the north edge. Port behaviour is given in
 *MARKHOR-HPE interface* and the function in *MARKHOR-HPE hop engine
 specification*.
 
-These notes describe ``route_14``, the layout of ``e55164e`` on the frozen
-outline, and ``signoff_14``, its whole sign-off from the checkout of
-``ba2fcff``. Its RTL carries ECO 1 and the mended east credit loop with 27-bit
-credit counts, and its synthesis maps every multiply to a radix-4 Booth
-multiplier and every chain of adds to a carry-save adder tree. ``route_14``
-shares its synthesis, placement, tree and global route with ``route_13``,
-which one ``make final NUM_CORES=8`` built from a clean clone of ``e55164e``.
-Its route stage was then built again with the routing session of
-``ccd4b99``, which gives a register clock pin with more than 60 ps of clock
-slew at SS a clock buffer of its own. In ``route_14`` that is one buffer,
-ahead of ``u_hop_pipeline.rate_c4[8]``, whose clock pin had 74.7 ps of slew
-at SS. The sign-off's record check compared this run's figures with those
-recorded by the sign-off of ``route_13``, and passed. Every figure comes from
-``route_14`` unless another run is named, and the views of this database were
-built and checked as the views run ``route_14``.
+These notes describe ``route_15``, the layout of ``bb87db6`` on the frozen
+outline, and ``signoff_15``, its whole sign-off from the same checkout. Its RTL
+carries ECO 1 and the mended east credit loop with 27-bit credit counts, and
+its synthesis maps every multiply to a radix-4 Booth multiplier and every
+chain of adds to a carry-save adder tree. One ``make final NUM_CORES=8`` built
+``route_15`` from a clean clone of ``bb87db6``, and ``make signoff
+NUM_CORES=8`` then signed it off and ran the project's scripts. The routing
+session gives a register clock pin with more than 60 ps of clock slew at SS a
+clock buffer of its own. In ``route_15`` that is one buffer, ahead of
+``u_hop_pipeline.rate_c4[8]``, whose clock pin had 66.5 ps of slew at SS. The
+global-route step clocks the clk_core registers of a crossing with a divided
+clock later where they are more than 60 ps ahead of that crossing's latest
+register, with one BUFx2 for each run of at most four such registers on a
+leaf net. In ``route_15`` these were 127 registers of the ingress gearbox's
+output (``new_desc`` and the like) on 39 buffers, and the clk_core/clk_half
+crossing skew at SS went from 60.7 ps in ``route_14`` to 55.5 ps. The step
+leaves the lockup latch ``scan_lockup_6_0`` alone, and at both corners that
+latch is now the earliest clk_core end of the crossing. The sign-off's record
+check compared this run's figures with those recorded by the sign-off of
+``route_13``, and passed. Every figure comes from ``route_15`` unless another
+run is named, and the views of this database were built and checked as the
+views run ``route_15``.
 
-``signoff_14`` gave SIGNOFF PASS, with 28 checks passed. It meets setup and
-hold in both modes at SS, TT and FF. The worst setup slack is +9.3 ps
-(functional mode at SS) and the worst hold slack +5.1 ps (FF, both modes).
+``signoff_15`` gave SIGNOFF PASS, with 29 checks passed. It meets setup and
+hold in both modes at SS, TT and FF. The worst setup slack is +6.0 ps
+(functional mode at SS) and the worst hold slack +5.9 ps (FF, both modes).
 
 The released design is still Release 1.2. Release 1.1's database is
 ``route_7``, which ``make signoff`` built from a clean checkout of
@@ -58,7 +65,7 @@ Outline and pins
 The die is 197.64 x 154.44 um and the core lies 2.16 um inside it on every
 side (193.32 x 150.12 um). The outline and the pin positions below have been
 frozen since RTL freeze, and every build takes them as they are. The 13 memories lie inside the core, under the
-abstract's obstructions. Pin centres of ``route_14``, measured from the
+abstract's obstructions. Pin centres of ``route_15``, measured from the
 lower-left corner of the die (read from the views' pin list, which agrees with
 the abstract):
 
@@ -86,7 +93,7 @@ blockages on M1 to M5, M8 and M9 reach from the die corner to its north-east
 corner, so only M6 and M7 may cross it. We read the routed DEF and database
 of ``route_7`` with one-off scripts (not kept) and found no signal wire, no
 cell and no row inside the keep-out, only the M6 and M7 supply straps and the
-vias between them. On ``route_14`` the project's floorplan check found no
+vias between them. On ``route_15`` the project's floorplan check found no
 instance inside it on the placed database, and the views' check found no
 shape of the final database over it on a layer other than M6, V6 and M7. Pins
 keep 2 um clear of it, so the west pins start above y 34.16 um and the south
@@ -106,45 +113,45 @@ block divides clk_core by 2 and 4 into clk_half and clk_qtr behind its own
 clock muxes, so neither leaves the block. The parser learns the clk_half
 phase from ``ig_phase``. The divider flops sit on the clk_core trunk ahead of
 the core mux, so the divided clocks reach their registers later than clk_core
-does. At SS in ``route_14`` the mean arrivals of clk_half and clk_qtr come
-about 46 ps and 31 ps after that of clk_core (see Latency seen by the top).
+does. At SS in ``route_15`` the mean arrivals of clk_half and clk_qtr come
+about 47 ps and 30 ps after that of clk_core (see Latency seen by the top).
 
 Insertion delay from the block's clock pin to the clock pins of its registers
 and memories, read from the clock report and the clock breakdown of
-``route_14`` with the derates unset (ps):
+``route_15`` with the derates unset (ps):
 
 =========== ====== ============================== ================================
 clock       sinks  SS, earliest to latest (skew)  FF, earliest to latest (skew)
 =========== ====== ============================== ================================
-clk_core    5,764  263.3 (e) to 323.1 (59.8 (e))  164.9 to 213.2 (48.3)
-clk_half    764    322.9 to 333.5 (10.6)          191.3 to 206.7 (15.4)
-clk_qtr     294    286.4 (e) to 326.8 (40.4 (e))  166.5 (e) to 199.2 (32.7 (e))
-clk_reg     51     135.7 to 138.3 (2.6)           83.5 to 85.9 (2.4)
-clk_scan    6,873  230.0 (e) to 319.8 (89.8 (e))  134.2 (e) to 210.6 (76.4 (e))
+clk_core    5,764  264.2 (e) to 323.0 (58.8 (e))  166.9 (e) to 203.1 (36.2 (e))
+clk_half    764    326.6 to 337.4 (10.8)          194.6 to 210.0 (15.4)
+clk_qtr     294    287.2 (e) to 328.1 (40.9 (e))  166.9 (e) to 200.1 (33.1 (e))
+clk_reg     51     134.7 to 137.1 (2.4)           82.8 to 85.3 (2.5)
+clk_scan    6,873  229.0 (e) to 318.1 (89.0 (e))  133.5 (e) to 199.5 (65.9 (e))
 =========== ====== ============================== ================================
 
 A figure marked (e) is an estimate. It is set by a memory clock pin, whose
 load comes from a memory model that exists at the typical corner only. In
-``route_14`` the earliest clk_qtr and clk_scan sink at both corners is
+``route_15`` the earliest clk_qtr and clk_scan sink at both corners is
 ``u_source_ram0``, which the clk_qtr mux reaches through two tap buffers. The
-latest clk_core sink at both corners and the earliest at FF are registers. At
-SS the earliest clk_core sink is the clock pin of ``u_path_ram0``, 0.4 ps
-ahead of the earliest register, so the SS skew of clk_core is an estimate.
-The clk_core memories take the clock from 263.3 to 282.9 ps at SS and from
-166.5 to 181.3 ps at FF. The clock report and the breakdown agree within
+latest clk_core sink at both corners is a register. At both corners the
+earliest clk_core sink is the clock pin of ``u_path_ram0``, 0.1 ps ahead of
+the earliest register, so the skew of clk_core is an estimate at SS and FF.
+The clk_core memories take the clock from 264.2 to 283.3 ps at SS and from
+166.9 to 181.2 ps at FF. The clock report and the breakdown agree within
 0.1 ps on the insertion and skew of the three clocks they share. The clock
 report does not read clk_reg or clk_scan, so those rows come from the
 breakdown alone. clk_scan is the shift mode's clock, which reaches every
 register through the four clock muxes.
 
 The clock report limits clk_core to 350 ps of insertion, the divided clocks to
-420 ps, and every skew and clk_core crossing skew to 80 ps. ``route_14``
-meets every limit at both corners. At SS clk_core has 323.1 ps of insertion,
-which is 26.9 ps inside its limit, and 59.8 ps of skew. clk_half has 333.4 ps
-and 10.6 ps, clk_qtr 326.8 ps and 40.4 ps. The clk_core/clk_half and
-clk_core/clk_qtr crossings read 60.7 and 48.8 ps. At FF the insertion is
-213.2 ps for clk_core, 206.7 ps for clk_half and 199.2 ps for clk_qtr, and
-the crossings read 40.0 and 27.7 ps.
+420 ps, and every skew and clk_core crossing skew to 80 ps. ``route_15``
+meets every limit at both corners. At SS clk_core has 323.0 ps of insertion,
+which is 27.0 ps inside its limit, and 58.8 ps of skew. clk_half has 337.4 ps
+and 10.8 ps, clk_qtr 328.1 ps and 40.9 ps. The clk_core/clk_half and
+clk_core/clk_qtr crossings read 55.5 and 49.0 ps. At FF the insertion is
+203.1 ps for clk_core, 210.0 ps for clk_half and 200.1 ps for clk_qtr, and
+the crossings read 35.1 and 28.0 ps.
 The clk_core/clk_qtr crossing starts at a clk_core register at SS and at
 ``u_source_ram0`` at FF, so its FF figure is an estimate like the clk_qtr
 skew.
@@ -160,20 +167,20 @@ memories out. The reference register of each port clock is the register
 nearest that mean, which the sign-off picks at each corner. The table gives
 the one picked at SS. Each hand-off SDC carries the one picked at its own
 corner. The sign-off of
-``route_14`` (``signoff_14``) measured (ps):
+``route_15`` (``signoff_15``) measured (ps):
 
 =================== ====== ====== ====== ==================================================
 clock               SS     TT     FF     reference register at SS
 =================== ====== ====== ====== ==================================================
-clk_core            277.1  210.1  173.5  ``u_recirc_merge.u_buffer.g_entry[7].value[94]``
-clk_half            322.7  241.5  199.2  ``u_ingress_gearbox.g_entry[2].word[77]``
-clk_qtr             308.0  228.1  185.4  (no port)
-clk_reg             135.2  101.6  83.8   ``u_register_port.u_busy_sync.u_first``
-clk_scan, shift     274.0  207.3  170.7  ``u_recirc_merge.u_buffer.g_entry[7].value[86]``
+clk_core            279.1  211.6  174.8  ``u_recirc_merge.u_buffer.g_entry[6].value[42]``
+clk_half            326.1  244.7  202.3  ``u_ingress_gearbox.g_entry[2].word[2]``
+clk_qtr             309.2  229.0  186.1  (no port)
+clk_reg             134.1  100.9  83.0   ``u_register_port.reg_state[2]``
+clk_scan, shift     274.5  207.7  171.2  ``u_recirc_merge.u_buffer.g_entry[7].value[35]``
 =================== ====== ====== ====== ==================================================
 
 clk_half is measured from the ``clk_core`` pin, since it has no pin of its
-own. Its reference comes 45.6 ps after clk_core's at SS and 25.6 ps after it
+own. Its reference comes 47.0 ps after clk_core's at SS and 27.5 ps after it
 at FF. On ``route_7`` the gaps were 11.8 and 2.5 ps.
 
 Port timing
@@ -220,24 +227,24 @@ Every other clk_reg crossing is a handshake through ``sync_cell`` pairs and is
 bounded to one clk_core period. Resets and scan ports are covered in their own
 sections.
 
-Worst slack at the ports in ``signoff_14``, functional mode, one corner at a
+Worst slack at the ports in ``signoff_15``, functional mode, one corner at a
 time, taken from the endpoint slacks of the sign-off's timing runs (ps):
 
 ====== ======================== ========================== ========================== =========================
 side   input setup, SS          input hold, FF             output setup, SS           output hold, FF
 ====== ======================== ========================== ========================== =========================
-west   +79.6 ``ig_valid[1]``    +32.9 ``ig_desc[61]``      +15.6 ``ig_ready``         +53.9 ``ig_ready``
-east   +34.6 ``cal_peer_up``    +15.4 ``cal_rx_desc[85]``  +212.7 ``cal_tx_desc[84]`` +40.9 ``cal_tx_desc[46]``
-south  +663.3 ``reg_wdata[15]`` +21.2 ``reg_req``          +9,165.5 ``reg_rdata[14]`` +54.2 ``reg_ack``
+west   +62.2 ``ig_valid[1]``    +33.1 ``ig_desc[102]``     +20.8 ``ig_ready``         +43.3 ``ig_ready``
+east   +34.5 ``cal_peer_up``    +15.9 ``cal_rx_desc[85]``  +221.2 ``cal_tx_desc[84]`` +41.0 ``cal_tx_desc[46]``
+south  +663.4 ``reg_wdata[15]`` +21.5 ``reg_req``          +9,168.6 ``reg_rdata[9]``  +53.5 ``reg_ack``
 ====== ======================== ========================== ========================== =========================
 
 The sign-off keeps the worst path of each endpoint, so an input port shows up
 here only where its path is the worst at some endpoint. The west output setup
 figure is ``ig_ready`` on its clk_core path from ``port_open``, and
-``ig_phase`` has +21.9 ps. The south input setup figure is a ``reg_wdata``
+``ig_phase`` has +21.4 ps. The south input setup figure is a ``reg_wdata``
 path under the 11,066 ps bound. With minimum budgets of 0 ps, the neighbours'
 own clock-to-output and wire delay is their hold margin at the block's inputs.
-At FF the east inputs have only 15.4 ps of their own.
+At FF the east inputs have only 15.9 ps of their own.
 
 West side
 ~~~~~~~~~
@@ -253,14 +260,14 @@ relation, so a top that times the parser on clk_core must add
 ``ig_valid`` and ``ig_desc``. ``ig_ready`` has two launches, which the models
 give as two clk_core arcs that the top cannot tell apart: ``port_open`` on
 clk_core, which the block times in one clk_core cycle, and ``ready_half`` on
-clk_half, about 39 ps later at SS. Timing ``ig_ready`` in one clk_core cycle
+clk_half, about 41 ps later at SS. Timing ``ig_ready`` in one clk_core cycle
 covers both.
 
-The west budgets count from the clk_half reference, which in ``signoff_14``
-comes 45.6 ps after clk_core's at SS and 25.6 ps after it at FF. A parser
+The west budgets count from the clk_half reference, which in ``signoff_15``
+comes 47.0 ps after clk_core's at SS and 27.5 ps after it at FF. A parser
 register clocked at the clk_core reference therefore sees the clk_half edge
 that much early. Taken from the slacks above, that would leave ``ig_ready``
-about 30.0 ps short of setup at SS and the west inputs about 7.2 ps of hold
+about 26.2 ps short of setup at SS and the west inputs about 5.6 ps of hold
 at FF. These are differences of reported figures, not a timing run. Note that
 ``ig_ready`` has no setup margin left against such a parser.
 
@@ -269,11 +276,11 @@ Resets
 
 ============= ====================================== =================== =====================
 reset         synchronizer                           bound to the first  slack at SS
-                                                     stage, no hold      (``signoff_14``)
+                                                     stage, no hold      (``signoff_15``)
 ============= ====================================== =================== =====================
-``rst_n``     ``u_clock_reset.u_core_reset_sync``,   1,066 ps            +933.5 ps
+``rst_n``     ``u_clock_reset.u_core_reset_sync``,   1,066 ps            +936.9 ps
               two stages on clk_core
-``rst_reg_n`` ``u_clock_reset.u_reg_reset_sync``,    10,000 ps           +9,863.9 ps
+``rst_reg_n`` ``u_clock_reset.u_reg_reset_sync``,    10,000 ps           +9,864.0 ps
               two stages on clk_reg
 ============= ====================================== =================== =====================
 
@@ -284,7 +291,7 @@ block's sequencer stretches a short pulse into the full sequence.
 low across at least one rising edge of clk_reg, since it is sampled there,
 and since ECO 1 a request raised at its rise is served exactly once. What each
 reset does at the ports is given in *MARKHOR-HPE interface*, section Resets
-at the ports. On the final netlist of ``route_14`` the project's reset X-check
+at the ports. On the final netlist of ``route_15`` the project's reset X-check
 found the eight control outputs known from cycle 39 on, and ``cal_link_up``
 rising at cycle 1,087.
 
@@ -294,7 +301,7 @@ Scan
 Scan is full scan in eight chains. Every register of the block is on a chain
 except the two divider flops (6,857 of the 6,859 registers). Where a chain
 passes from one clock tree to the next, a DLLx1 lockup latch on the launching
-clock holds the data for half a cycle. The scan chain report of ``route_14``:
+clock holds the data for half a cycle. The scan chain report of ``route_15``:
 
 ========== ============= ======================================= ==============
 chains     flops each    clock trees                             lockup latches
@@ -308,7 +315,7 @@ chains     flops each    clock trees                             lockup latches
 
 Each ``scan_out[i]`` is the last flop of chain ``i`` ANDed with ``scan_en``,
 so it is 0 outside shift. The project's scan shift check passed on
-``route_14``, shifting all eight chains for 1,158 cycles.
+``route_15``, shifting all eight chains for 1,158 cycles.
 
 ================= =================================== ========================================
 port              func                                shift
@@ -323,13 +330,13 @@ port              func                                shift
 other ports       functional budgets                  timed on clk_scan, 2,000 / 0 ps outside
 ================= =================================== ========================================
 
-In shift mode ``signoff_14`` read +855.4 ps of setup and +16.3 ps of hold at
-SS, the hold on the scan path from ``u_hop_pipeline.slot_c6[61]`` to
-``u_loss_jitter.out_desc_c7[61]``. At FF it read the same worst hold of
-+5.1 ps as in functional mode, on the scan path from
-``u_loss_jitter.cal_tx_desc[14]`` to ``u_recirc_merge.rx_desc_c0[38]``, which
-touches no memory. The worst scan input has +17.5 ps of hold at FF in
-functional mode and +17.6 ps in shift (``scan_in[4]``). Chain 7 begins on a
+In shift mode ``signoff_15`` read +854.6 ps of setup and +14.9 ps of hold at
+SS, the hold on the scan path from ``u_hop_pipeline.slot_c6[56]`` to
+``u_loss_jitter.out_desc_c7[56]``. At FF it read the same worst hold of
++5.9 ps as in functional mode, on the scan path from
+``u_hop_pipeline.slot_c6[0]`` to ``u_loss_jitter.out_desc_c7[0]``, which
+touches no memory. The worst scan input has +10.4 ps of hold at FF in
+functional mode and +10.7 ps in shift (``scan_in[1]``). Chain 7 begins on a
 clk_half register, so the timing models give ``scan_in[7]`` its arcs against
 clk_core in the same way as the west inputs (see Hand-off views).
 
@@ -355,7 +362,7 @@ bars are reached from the M5 straps that cross them.
 The memories' Liberty views have no real energies and a typical corner only,
 so the sign-off counts each memory at its power budget plus the leakage its
 view still states. All power and IR figures below rest on those budgets and
-are estimates. ``signoff_14`` counted:
+are estimates. ``signoff_15`` counted:
 
 =================== ====================================== ======== ========
 memory              instances                              budget   counted
@@ -366,7 +373,7 @@ fakeram_256x64      source memories (4)                    2.0      2.13
 fakeregfile_128x64  state (4) and service (1) files        2.0      2.13
 =================== ====================================== ======== ========
 
-The memories add up to 31.68 mW of the block's 40.37 mW, which ``signoff_14``
+The memories add up to 31.68 mW of the block's 40.37 mW, which ``signoff_15``
 read at TT on the workload run in functional mode. The static IR drop was read
 with the supplies held ideal at 27 points on the M9 straps of each net (three
 a strap). It was 1.51% on VDD (10.6 mV at ``u_state_ram0``) and 1.74% on VSS
@@ -426,8 +433,8 @@ corner's OpenROAD run extracts the parasitics itself. The views of the
 three corners, in about seven minutes, of which the measured arcs take about
 70 s a corner. In ``release_4`` the views of the ECO database, with the six
 SDC sessions, their check and the fault test took 23 minutes together. The
-views of ``route_14`` with the check and the fault test of ``ba2fcff`` took
-about 45 minutes, beside the sign-off and the project's scripts on the same
+views of ``route_15`` with the check and the fault test of ``bb87db6`` took
+about 34 minutes, beside the sign-off and the project's scripts on the same
 machine.
 
 ================================== =============================================== ===============================
@@ -493,7 +500,7 @@ margin over its registers. ``ig_ready`` gets a copy of its clk_core
 clock-to-output arc, moved by the difference of the two launches, since both
 leave through the same AND gate. The same run measures the clk_core paths
 too, so that the check can hold the method against the tool's own arcs. At SS
-the added arcs of the ``route_14`` views read as below, over every bit and
+the added arcs of the ``route_15`` views read as below, over every bit and
 both transitions. Four
 ``ig_desc`` bits (67, 68, 195 and 196, the cause fields) reach no register and
 have no arcs.
@@ -502,11 +509,11 @@ have no arcs.
 port                setup (ps)        hold (ps)         clock-to-output, rise / fall, at
                                                         2.88 fF
 =================== ================= ================= ====================================
-``ig_valid[1:0]``   646.1 to 752.2    117.6 to 146.1
-``ig_desc[255:0]``  -127.1 to -29.9   95.0 to 182.6
-``scan_in[7]``      91.8 to 148.2     -112.0 to -42.1
-``ig_ready``                                            454.1 / 476.7 ps (``port_open``:
-                                                        415.3 / 420.8 ps)
+``ig_valid[1:0]``   660.1 to 764.9    121.2 to 149.4
+``ig_desc[255:0]``  -131.5 to -33.4   92.3 to 184.8
+``scan_in[7]``      93.1 to 150.5     -114.1 to -43.0
+``ig_ready``                                            458.4 / 480.3 ps (``port_open``:
+                                                        417.0 / 419.3 ps)
 =================== ================= ================= ====================================
 
 clk_reg keeps the tool's own arcs, which were not measured again.
@@ -515,8 +522,8 @@ The committed SDCs are not handed off, since they set the budgets through the
 sign-off's procedures. Each mode's SDC is read in the session of each corner
 and written back there, so that every file carries the reference registers
 that the sign-off chooses at its corner (see Latency seen by the top; for
-clk_core at FF on ``route_14``,
-``u_hop_pipeline.jitter_bound_c4[11]``). A chip
+clk_core at FF on ``route_15``,
+``u_hop_pipeline.jitter_bound_c4[8]``). A chip
 top reads the file of the corner that it times. Up to Release 1.1 one SDC a
 mode was written at SS and timed at every corner. On the ECO 1 database that
 SDC read 8.6 ps of shift hold at TT, where the committed SDC reads 5.1 ps,
@@ -568,42 +575,42 @@ It also lists every port without arcs in the SS model. ``make views-faults``
 runs the check on 35 broken copies of the views and expects each to fail
 with its own message.
 
-On the views of ``route_14`` the check passed. Its figures::
+On the views of ``route_15`` the check passed. Its figures::
 
-    database: 629 signal ports, 120745 instances (74085 fill, tap and decap), 47666 routed signal nets
+    database: 629 signal ports, 120758 instances (74062 fill, tap and decap), 47702 routed signal nets
     GDS: markhor_hpe 197.640 by 154.440 um
-    netlists: 46660 instances without physical cells, 120745 with them
+    netlists: 46696 instances without physical cells, 120758 with them
     slow model: 1932 clk_core arc figures equal the measured paths (910 on clk_core, 1022 on clk_half)
     typical model: 1932 clk_core arc figures equal the measured paths (910 on clk_core, 1022 on clk_half)
     fast model: 1932 clk_core arc figures equal the measured paths (910 on clk_core, 1022 on clk_half)
-    cal_ clock-to-output at the smallest load: SS 375.1 to 581.9 ps, TT 276.9 to 420.2 ps, FF 221.4 to 332.7 ps
-    markhor_hpe_func_slow.sdc at SS: worst setup 9.312 ps, committed SDC in the flow 9.312 ps
-    markhor_hpe_func_slow.sdc at SS: worst hold 16.324 ps, committed SDC in the flow 16.324 ps
-    markhor_hpe_shift_slow.sdc at SS: worst setup 855.392 ps, committed SDC in the flow 855.392 ps
-    markhor_hpe_shift_slow.sdc at SS: worst hold 16.324 ps, committed SDC in the flow 16.324 ps
-    markhor_hpe_func_typical.sdc at TT: worst setup 44.255 ps, committed SDC in the flow 44.255 ps
-    markhor_hpe_func_typical.sdc at TT: worst hold 10.672 ps, committed SDC in the flow 10.672 ps
-    markhor_hpe_shift_typical.sdc at TT: worst setup 925.906 ps, committed SDC in the flow 925.906 ps
-    markhor_hpe_shift_typical.sdc at TT: worst hold 10.672 ps, committed SDC in the flow 10.672 ps
-    markhor_hpe_func_fast.sdc at FF: worst setup 61.460 ps, committed SDC in the flow 61.460 ps
-    markhor_hpe_func_fast.sdc at FF: worst hold 5.069 ps, committed SDC in the flow 5.069 ps
-    markhor_hpe_shift_fast.sdc at FF: worst setup 963.761 ps, committed SDC in the flow 963.761 ps
-    markhor_hpe_shift_fast.sdc at FF: worst hold 5.069 ps, committed SDC in the flow 5.069 ps
+    cal_ clock-to-output at the smallest load: SS 376.3 to 575.5 ps, TT 278.3 to 417.1 ps, FF 222.8 to 330.4 ps
+    markhor_hpe_func_slow.sdc at SS: worst setup 5.999 ps, committed SDC in the flow 5.999 ps
+    markhor_hpe_func_slow.sdc at SS: worst hold 14.883 ps, committed SDC in the flow 14.883 ps
+    markhor_hpe_shift_slow.sdc at SS: worst setup 854.641 ps, committed SDC in the flow 854.641 ps
+    markhor_hpe_shift_slow.sdc at SS: worst hold 14.883 ps, committed SDC in the flow 14.883 ps
+    markhor_hpe_func_typical.sdc at TT: worst setup 54.760 ps, committed SDC in the flow 54.760 ps
+    markhor_hpe_func_typical.sdc at TT: worst hold 9.154 ps, committed SDC in the flow 9.154 ps
+    markhor_hpe_shift_typical.sdc at TT: worst setup 925.547 ps, committed SDC in the flow 925.547 ps
+    markhor_hpe_shift_typical.sdc at TT: worst hold 9.154 ps, committed SDC in the flow 9.154 ps
+    markhor_hpe_func_fast.sdc at FF: worst setup 75.217 ps, committed SDC in the flow 75.217 ps
+    markhor_hpe_func_fast.sdc at FF: worst hold 5.887 ps, committed SDC in the flow 5.887 ps
+    markhor_hpe_shift_fast.sdc at FF: worst setup 963.554 ps, committed SDC in the flow 963.554 ps
+    markhor_hpe_shift_fast.sdc at FF: worst hold 5.887 ps, committed SDC in the flow 5.887 ps
     note: no timing arcs in the slow model on cal_rx_desc (2 bits), clk_scan, ig_desc (4 bits), scan_en, scan_out (8 bits), test_mode
     PASS views
 
 All twelve worst slacks of the hand-off SDCs equal the committed SDC's, and
-each equals the figure of ``signoff_14`` for its mode and corner. The check
+each equals the figure of ``signoff_15`` for its mode and corner. The check
 also compares the worst setup and hold slack from the inputs and to the
 outputs in each file, and those 24 figures are equal too. The ports without
 arcs are the descriptors' cause fields, which reach no register, the mode
 pins, which the functional SDC holds constant, and ``scan_out``, which
 functional mode holds low.
 
-``make views-faults`` on the ``route_14`` views passed all 35 cases. The
-worst shift hold at TT (+10.672 ps) lies inside the block, so the case that
+``make views-faults`` on the ``route_15`` views passed all 35 cases. The
+worst shift hold at TT (+9.154 ps) lies inside the block, so the case that
 hands the SS shift SDC off for TT is caught by the port-path figures (worst
-hold from the inputs 16.005 ps against the committed SDC's 18.100 ps). The
+hold from the inputs 17.600 ps against the committed SDC's 18.142 ps). The
 check of ``77eea87`` compared only the block's worst slacks and missed that
 case's own message on the views of ``route_11``, which is why the port-path
 figures were added (run record *Booth multipliers and the routing session's
@@ -619,8 +626,8 @@ Not covered
 -----------
 
 - The timing models are functional mode only. Shift mode has no model.
-- The models' own clock-tree figures (for example 39.1 to 298.7 ps for a
-  rising clk_core in the SS model of ``route_14``) were not reconciled with the
+- The models' own clock-tree figures (for example 39.5 to 298.3 ps for a
+  rising clk_core in the SS model of ``route_15``) were not reconciled with the
   clock report.
 - The flow's ``6_final.gds`` is merged again by every later ``make final``
   call, and the project steps of ``make signoff`` make several. In

@@ -15,38 +15,34 @@ macros, divided clocks of 2:1 and 4:1, and functional and scan shift modes.
 ![clock trees](runs/clock.png)
 
 The pictures are drawn by `make pictures` from the final database of run
-`route_7`: the standard cells coloured by unit, the 13 memories and the
+`route_15`: the standard cells coloured by unit, the 13 memories and the
 south-west keep-out, and the clock trees from each driver to its loads.
 
 **Status: Release 1.2 is the released design. Main's design gives SIGNOFF
-PASS on its layout `route_14`.**
+PASS on its layout `route_15`, and every project script passes.**
 Main builds one design, whose RTL and testbench carry ECO 1 and the mended
 east credit loop with 27-bit counts (see the specification, sections Merge
 and RTL freeze), on the outline and pin positions frozen at RTL freeze.
-`route_13` was one `make final NUM_CORES=8` in a clean clone of `e55164e`,
-and its sign-off failed only the clock slew, at one register that the tree
-builder had hung far out on a branch net. The routing session now gives
-such a pin a buffer of its own (`ccd4b99`), and `route_14` is the route
-stage built again by `make final` in the same clone, from `route_13`'s
-global route (`runs/route_13.rst`). Its sign-off `signoff_14`, the whole
-`signoff run` from that clone at `ba2fcff`, compared with the figures that
-`route_13`'s sign-off recorded in `runs/signoff.csv`:
+`route_15` is one `make final NUM_CORES=8` and one `make signoff
+NUM_CORES=8` in a clean clone of `bb87db6`, with `make views-faults
+VIEWS_RUN=route_15` beside the sign-off and nothing run by hand
+(`runs/route_15.rst`). The clone sat beside the locked limits, so its
+sign-off `signoff_15` checked the lock too, and compared its figures with
+those that `route_13`'s sign-off recorded in `runs/signoff.csv`:
 
-    SIGNOFF PASS markhor_hpe: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS markhor_hpe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The lock is not applicable there because the clone has no locked limits
-beside it; `signoff run --only lock` from the project's checkout passes.
-Setup at SS is +9.3 ps and hold at FF +5.1 ps in both modes.
+Setup at SS is +6.0 ps and hold at FF +5.9 ps in both modes.
 Every project script of `make signoff` passes on it (clock report, reset
-X-check, scan shift, SLVT share 7.8%, memory power, 1,319 hold cells,
-floorplan) except `release-targets`, Release 1.3's own clock targets, which
-misses the clk_core/clk_half crossing skew at SS by 0.7 ps (60.7 ps against
-60; the block's limit is 80).
-`make views-faults VIEWS_RUN=route_14` in the same clone wrote the views,
-whose check passed, and the fault test passed 35 of 35 cases.
-A clean-checkout `make signoff` of main has not been run: `route_14`'s
-route stage was built after a script change, in the clone that had built
-`route_13`. Release 1.3 (power and area recovery) is not released.
+X-check, scan shift, SLVT share 7.7%, memory power, 1,317 hold cells and
+Release 1.3's own targets), and so does the floorplan check. The views
+passed their check, and their fault test passed 35 of 35 cases.
+`route_14`, the layout before it, had missed Release 1.3's clk_core/clk_half
+crossing-skew target by 0.7 ps. The global-route step now clocks later the
+clk_core registers that sit more than 60 ps ahead of a crossing's latest
+register (`bb87db6`), and `route_15` reads 55.5 ps. The release bars
+(`signoff run --release`) from the same checkout also gave SIGNOFF PASS with
+29 checks. Release 1.3 (power and area recovery) is not declared.
 
 Release 1.1: `make signoff` from a clean checkout of commit
 `f0a554a` (run `route_7`, record `runs/route_7.rst`) built the block to GDS,
@@ -75,33 +71,33 @@ Release 1.1's under Releases.
 
 ## Targets
 
-Every figure below is from main's layout `route_14` or its sign-off
-`signoff_14` unless the row names another run. Release 1.1's figures
+Every figure below is from main's layout `route_15` or its sign-off
+`signoff_15` unless the row names another run. Release 1.1's figures
 (`route_7`, `signoff_7`) are in `runs/route_7.rst`.
 
 | target | limit | measured | run (commit) |
 |---|---|---|---|
-| visits per clk_core cycle, workload run | at least 1.0 | 1.0 | `signoff_14` |
-| recirculation input to calendar output | at most 10 cycles | 8 | `signoff_14` |
-| setup slack at SS, placed, OCV and uncertainty in | within 5% of the period (-53 ps on clk_core) | -16.54 ps | `route_13` (flow's figure; `route_14` shares its placement) |
-| setup slack, functional mode, SS / TT / FF, routed | not negative | +9.3 / +44.3 / +61.5 ps | `signoff_14` |
-| hold slack, functional mode, SS / TT / FF | not negative | +16.3 / +10.7 / +5.1 ps | `signoff_14` |
-| hold slack, shift mode, SS / TT / FF | not negative | +16.3 / +10.7 / +5.1 ps | `signoff_14` |
-| slew | 0.32 ns | worst 0.2997 ns at SS (`u_hop_pipeline.word_c8[5]` scan input), 0.209 ns at TT, 0.188 ns at FF, no pin over | `signoff_14` |
-| clock slew at TT | 60 ps | 51.9 ps (`route_13`: 67.2 ps, failed) | `signoff_14` |
-| insertion delay clk_core / clk_half / clk_qtr at SS | 350 / 420 / 420 ps | 323.1 / 333.4 / 326.8 ps | `route_14`, `scripts/clock_report.py` |
-| skew within a domain, and at crossing flops, at SS | 80 ps | clk_core 59.8, clk_half 10.6, clk_qtr 40.4 ps; crossings clk_core/clk_half 60.7 and clk_core/clk_qtr 48.8 ps | `route_14`, `scripts/clock_report.py` |
-| static IR drop per rail | 3% | VDD 1.51% (10.6 mV), VSS 1.74% (12.2 mV), each memory at its budget | `signoff_14` |
-| power on the workload run | none | 40.37 mW at TT (estimate, see below) | `signoff_14` |
-| SLVT share of cells | at most 25% | 7.8% | `route_14`, `scripts/vt_share.py` |
+| visits per clk_core cycle, workload run | at least 1.0 | 1.0 | `signoff_15` |
+| recirculation input to calendar output | at most 10 cycles | 8 | `signoff_15` |
+| setup slack at SS, placed, OCV and uncertainty in | within 5% of the period (-53 ps on clk_core) | -16.54 ps | `route_15` (flow's figure; the same as `route_13`'s) |
+| setup slack, functional mode, SS / TT / FF, routed | not negative | +6.0 / +54.8 / +75.2 ps | `signoff_15` |
+| hold slack, functional mode, SS / TT / FF | not negative | +14.9 / +9.2 / +5.9 ps | `signoff_15` |
+| hold slack, shift mode, SS / TT / FF | not negative | +14.9 / +9.2 / +5.9 ps | `signoff_15` |
+| slew | 0.32 ns | worst 0.3023 ns at SS (`u_hop_pipeline.word_c8[5]` scan input), 0.215 ns at TT, 0.200 ns at FF, no pin over | `signoff_15` |
+| clock slew at TT | 60 ps | 40.9 ps (`route_13`: 67.2 ps, failed) | `signoff_15` |
+| insertion delay clk_core / clk_half / clk_qtr at SS | 350 / 420 / 420 ps | 323.0 / 337.4 / 328.1 ps | `route_15`, `scripts/clock_report.py` |
+| skew within a domain, and at crossing flops, at SS | 80 ps | clk_core 58.8, clk_half 10.8, clk_qtr 40.9 ps; crossings clk_core/clk_half 55.5 and clk_core/clk_qtr 49.0 ps | `route_15`, `scripts/clock_report.py` |
+| static IR drop per rail | 3% | VDD 1.51% (10.6 mV), VSS 1.74% (12.2 mV), each memory at its budget | `signoff_15` |
+| power on the workload run | none | 40.37 mW at TT (estimate, see below) | `signoff_15` |
+| SLVT share of cells | at most 25% | 7.7% | `route_15`, `scripts/vt_share.py` |
 | utilization at the floorplan | 53% | 53.0% | `place_1` |
-| die area | at most 30,524 um2 | 30,524 um2 (197.64 x 154.44 um) | `signoff_14` |
-| cells, buffers and ties aside | ceiling of 76,000 in the limits (the sign-off allows up to 114,000) | 37,833 (40,830 synthesized) | `signoff_14` |
-| DRC, LVS, routing | clean | pass | `signoff_14` |
-| control outputs known after reset | none unknown | pass on the RTL, the synthesized netlist and the final netlist | `route_14`, `scripts/reset_xcheck.py` |
-| scan chains shift end to end | eight chains | pass, 856 to 858 flops, 3 lockup latches | `route_14`, `scripts/scan_shift.py` |
-| line and branch coverage of the RTL | 90% | 99.4% / 98.7% | `signoff_14` |
-| mutants caught, all modules / control logic | at least 85% / 70% | 93.3% / 100% (28 of 30, 20 of 20) | `signoff_14` |
+| die area | at most 30,524 um2 | 30,524 um2 (197.64 x 154.44 um) | `signoff_15` |
+| cells, buffers and ties aside | ceiling of 76,000 in the limits (the sign-off allows up to 114,000) | 37,833 (40,830 synthesized) | `signoff_15` |
+| DRC, LVS, routing | clean | pass | `signoff_15` |
+| control outputs known after reset | none unknown | pass on the RTL, the synthesized netlist and the final netlist | `route_15`, `scripts/reset_xcheck.py` |
+| scan chains shift end to end | eight chains | pass, 856 to 858 flops, 3 lockup latches | `route_15`, `scripts/scan_shift.py` |
+| line and branch coverage of the RTL | 90% | 99.4% / 98.7% | `signoff_15` |
+| mutants caught, all modules / control logic | at least 85% / 70% | 93.3% / 100% (28 of 30, 20 of 20) | `signoff_15` |
 
 Figures from the memories' power are estimates, since their Liberty energies
 are placeholders. The sign-off reads copies of the memories' views without
@@ -128,26 +124,30 @@ Release 1.3 keeps the RTL of ECO 1 and changes the implementation. Its
 targets against Release 1.2 are goals in `signoff/markhor_hpe.toml` and
 project steps of `make signoff` (`hold-cells`, `release-targets`):
 
-| target | Release 1.2 (`release_4`) | goal | `route_11` | `route_14` (main) |
+| target | Release 1.2 (`release_4`) | goal | `route_11` | `route_15` (main) |
 |---|---|---|---|---|
-| hold cells (`hold*`, `scripts/hold_cells.py`) | 4,287 | at most 2,143 | 1,237 | 1,319 |
+| hold cells (`hold*`, `scripts/hold_cells.py`) | 4,287 | at most 2,143 | 1,237 | 1,317 |
 | standard-cell power at TT, workload run | 9.947 mW | at most 9.450 mW | 8.598 mW | 8.695 mW |
 | leakage at TT (sign-off's `leakage_power_mw`) | 1.837 mW | recorded | 1.783 mW | 1.789 mW |
-| standard-cell area | 6,383.4 um2 | below it | 6,207.0 um2 | 6,318.0 um2 |
-| SLVT share | 12.11% | at most 12.11% | 7.7% (3,493 of 45,588) | 7.8% (3,632 of 46,647) |
-| setup slack, functional mode, SS | +2.0 ps | at least +2.0 ps | +10.56 ps | +9.31 ps |
-| hold slack at FF, func / shift | +3.6 / +3.3 ps | at least +3.3 ps | +5.0 / +5.0 ps | +5.1 / +5.1 ps |
-| clk_core insertion at SS | 334.9 ps | at most 335.0 ps | 330.9 ps | 323.1 ps |
-| skew and crossing skew at SS | at most 56.0 ps | at most 60 ps | 59.9 ps on clk_core; crossings 42.7 and 33.9 ps | 59.8 ps on clk_core; crossings 60.7 ps (clk_core/clk_half), missed, and 48.8 ps |
+| standard-cell area | 6,383.4 um2 | below it | 6,207.0 um2 | 6,320.5 um2 |
+| SLVT share | 12.11% | at most 12.11% | 7.7% (3,493 of 45,588) | 7.7% (3,608 of 46,683) |
+| setup slack, functional mode, SS | +2.0 ps | at least +2.0 ps | +10.56 ps | +6.00 ps |
+| hold slack at FF, func / shift | +3.6 / +3.3 ps | at least +3.3 ps | +5.0 / +5.0 ps | +5.9 / +5.9 ps |
+| clk_core insertion at SS | 334.9 ps | at most 335.0 ps | 330.9 ps | 323.0 ps |
+| skew and crossing skew at SS | at most 56.0 ps | at most 60 ps | 59.9 ps on clk_core; crossings 42.7 and 33.9 ps | 58.8 ps on clk_core; crossings 55.5 and 49.0 ps |
 | visits per cycle / recirculation latency | 1.0 / 8 | unchanged | 1.0 / 8 | 1.0 / 8 |
 
-`route_14`'s figures are from `signoff_14` and the project scripts on its
-final database (`runs/route_13.rst`), and `route_11`'s from `signoff_11`
-(`runs/route_11.rst`). `route_14` misses the crossing-skew target by 0.7 ps
-and keeps 0.2 ps of clk_core skew to it. `route_9`'s figures are in
-`runs/route_9.rst`, on a die of 198.72 x 153.36 um that the flow then
-sized from each synthesis. Release 1.3's release run, views and release bars are
-not done.
+`route_15`'s figures are from `signoff_15` and the project scripts of the
+same `make signoff` (`runs/route_15.rst`), and `route_11`'s from
+`signoff_11` (`runs/route_11.rst`). `route_15` meets every target, and its
+clk_core skew keeps 1.2 ps to the 60 ps target. `route_14`
+(`runs/route_13.rst`) had missed the crossing-skew target by 0.7 ps
+(60.7 ps). `route_9`'s figures are in `runs/route_9.rst`, on a die of
+198.72 x 153.36 um that the flow then sized from each synthesis.
+`route_15` was one clean-checkout run of `bb87db6`, `make signoff` with the
+views and their fault test beside it, and `signoff run --release` from that
+checkout, lock included, gave SIGNOFF PASS with 29 checks. Release 1.3 has
+not been declared, so the Releases table has no row for it.
 
 The first routed build, `route_8` (`runs/route_8.rst`), met the hold-cell,
 power, area and hold targets and missed setup (-13.6 ps), the clock slew
@@ -204,6 +204,14 @@ What has changed, with the runs that decided it:
   repair. `route_13` failed the sign-off on one such pin, a register that
   the tree builder had hung 25 um out on a branch net (67.2 ps at TT, limit
   60), and `route_14` has the buffer (`runs/route_13.rst`).
+- The global-route step clocks later, by a BUFx2 for each run of at most
+  four registers on a leaf net, every clk_core register of a crossing with
+  a divided clock that is clocked more than 60 ps before the crossing's
+  latest register on global routing's parasitics at SS, where its paths
+  out and its hold at FF have room. On `route_14` the ingress gearbox's
+  output registers, behind their own clock gate, had set the clk_core/clk_half
+  crossing skew at 60.7 ps. On `route_15` 127 of them moved, on 39 buffers,
+  and the crossing read 55.5 ps (`runs/route_15.rst`).
 
 ### Release 1.2
 
@@ -316,7 +324,8 @@ of `f0a554a` (2 h 28 min, `runs/route_7.rst`), whose views are recorded in
 
 - On `route_11` the first detailed route read -21.4 ps against global
   routing's -1.6 ps, at the time counter `u_recirc_merge.now`. The cause was
-  not traced. On `route_13` it read -21.2 ps against -26.2 ps.
+  not traced. On `route_13` it read -21.2 ps against -26.2 ps, and on
+  `route_15` -22.3 ps against -26.2 ps.
 - Why seven M2 shapes of `route_10`'s database were missing from its GDS was
   not traced. `route_11`'s GDS holds every shape of its database.
 - `route_10`'s tree step read -41.1 ps and its global route -36.8 ps after
@@ -325,16 +334,16 @@ of `f0a554a` (2 h 28 min, `runs/route_7.rst`), whose views are recorded in
   separated by any experiment. With the Booth multipliers the question no
   longer decides closure.
 - `runs/signoff.csv` holds the figures that `route_13`'s sign-off recorded,
-  against which `signoff_14`'s record check passed.
-- On `route_14` the clk_half reference register comes 45.6 ps after
-  clk_core's at SS (30.2 ps on `route_11`, 11.8 ps on `route_7`). The west
-  budgets count from it, so a parser register clocked at the clk_core
-  reference would see `ig_ready` about 30.0 ps short of setup at SS and the
-  west inputs about 7.2 ps of hold at FF, taken as differences of the
+  against which the record checks of `signoff_14` and `signoff_15` passed.
+- On `route_15` the clk_half reference register comes 47.0 ps after
+  clk_core's at SS (45.6 ps on `route_14`, 30.2 ps on `route_11`, 11.8 ps on
+  `route_7`). The west budgets count from it, so a parser register clocked
+  at the clk_core reference would see `ig_ready` about 26.2 ps short of
+  setup at SS and the west inputs about 5.6 ps of hold at FF, taken as differences of the
   sign-off's figures and not by a timing run (integration notes, West
   side). The sign-off's port budgets pass.
-- Release 1.3 is not released, and its release run, views and release bars
-  are not done.
+- Release 1.3 is not declared. `route_15` (`bb87db6`) meets its targets and
+  passes the release bars, but no release record has been written for it.
 - The credit rule reserves a transmit credit for every descriptor that
   the calendar holds for another hop, so a calendar that keeps a return's
   credit until it sends the return back needs about twice as many credits
@@ -350,13 +359,13 @@ of `f0a554a` (2 h 28 min, `runs/route_7.rst`), whose views are recorded in
 - The `resets` run accepts either outcome for a profile write raised one
   clk_reg cycle after `rst_reg_n` falls, which the interface says is never
   forwarded before the reset acts.
-- Release 1.3's clock targets are missed on `route_14` by the clk_core to
-  clk_half crossing skew at SS, 60.7 ps against 60 ps (`route_13`: 60.8 ps),
-  so `make signoff`'s `release-targets` step fails. The clk_half capture
-  registers of the gearbox sit near 331 ps and the clk_core registers that
-  read them near 273 ps. Nothing in the flow aims at this target, and the
-  clk_core skew keeps only 0.2 ps to its 60 ps. The block's own limit of
-  80 ps is met.
+- Release 1.3's clk_core skew target keeps 1.2 ps on `route_15` (58.8 ps
+  against 60). Its ends are the memories' clock pins and the west port's
+  output registers, which the flow places for their own reasons, and
+  nothing in the flow aims at this target.
+- The clk_core/clk_half crossing's early end on `route_15` is the scan
+  lockup latch `scan_lockup_6_0` (281.2 ps at SS), which the global-route
+  step's crossing pass leaves, since it moves flip-flops only.
 - The placement of `route_9` read -26.35 ps where `route_8`'s record gives
   -4.25 ps for the same flow files; the cause is not found.
 - The hold cells that the global-route repair adds at scan inputs (388 in
